@@ -1,0 +1,439 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py
+# Writes the testbench cases into tests/cases
+# ============================================================================
+
+import argparse
+import os
+import sys
+
+# one thread for NumPy's libraries
+os.environ.setdefault('OMP_NUM_THREADS', '1')
+os.environ.setdefault('OPENBLAS_NUM_THREADS', '1')
+
+import numpy as np
+
+import efov_model as model
+
+COMMAND = 'python3 model/gen_cases.py'
+CASE_FILES = ['regs_init.hex', 'frames.hex', 'mosaic_init.hex', 'expect_dsc.hex',
+              'expect_tlo.hex', 'expect_regs.hex', 'case.txt']
+ACCESS_CYCLES = 45
+CHECK_CYCLES = 8 * ACCESS_CYCLES
+MAX_CASE_BYTES = 1 << 20
+
+# Worst pose of check_rotation.py (51 tiles at -0.5 rad), moved by whole
+# tiles toward the mosaic origin, which leaves the tile count unchanged.
+WORST_X_FRACTION = 0x0412D000 - (1024 << 16)
+WORST_Y_FRACTION = 0x04000000 - (1024 << 16)
+WORST_THETA      = -32768
+WORST_COUNT      = 51
+
+
+# ----------------------------------------------------------------------------
+# Deterministic integer image source
+# ----------------------------------------------------------------------------
+
+MASK64 = np.uint64(0xFFFFFFFFFFFFFFFF)
+
+
+def hash_field(shape, seed):
+    y, x = np.indices(shape, dtype=np.uint64)
+    with np.errstate(over='ignore'):
+        v = (y * np.uint64(0x9E3779B97F4A7C15) + x * np.uint64(0xC2B2AE3D27D4EB4F)
+             + np.uint64(seed) * np.uint64(0x165667B19E3779F9)) & MASK64
+        v ^= v >> np.uint64(30)
+        v = (v * np.uint64(0xBF58476D1CE4E5B9)) & MASK64
+        v ^= v >> np.uint64(27)
+        v = (v * np.uint64(0x94D049BB133111EB)) & MASK64
+        v ^= v >> np.uint64(31)
+    return v
+
+
+def box_mean(field, size):
+    padded = np.pad(field, (size // 2, size - 1 - size // 2), mode='wrap')
+    sums = np.lib.stride_tricks.sliding_window_view(padded, (size, size)).sum(axis=(2, 3))
+    return sums // (size * size)
+
+
+def make_scene(seed, height=320, width=448):
+    """Speckle on a smooth tissue structure, 8-bit, integer arithmetic only."""
+    grain = box_mean((hash_field((height, width), seed) & np.uint64(255)).astype(np.int64), 2)
+    coarse = box_mean((hash_field((height, width), seed + 1) & np.uint64(255)).astype(np.int64), 15)
+    structure = np.clip((coarse - 128) * 10 + 128, 24, 255)
+    return np.clip((grain * structure) >> 7, 0, 255)
+
+
+def sample_frame(scene, shift_y, shift_x, theta, noise_seed, noise=4):
+    """Frame at a Q16.16 offset and angle in the scene, bilinear, plus noise."""
+    cos, sin = model.cordic(theta)
+    lines, samples = np.indices((model.LINES, model.SAMPLES), dtype=np.int64)
+    half_l = 2 * lines - (model.LINES - 1)
+    half_s = 2 * samples - (model.SAMPLES - 1)
+    centre_y = (scene.shape[0] // 2 << 16) + shift_y
+    centre_x = (scene.shape[1] // 2 << 16) + shift_x
+    scene_y = (centre_y + ((half_l * cos - half_s * sin) >> 1)) >> 8
+    scene_x = (centre_x + ((half_l * sin + half_s * cos) >> 1)) >> 8
+    iy, fy = scene_y >> 8, scene_y & 255
+    ix, fx = scene_x >> 8, scene_x & 255
+    value = ((256 - fy) * (256 - fx) * scene[iy, ix] + (256 - fy) * fx * scene[iy, ix + 1] +
+             fy * (256 - fx) * scene[iy + 1, ix] + fy * fx * scene[iy + 1, ix + 1] + 32768) >> 16
+    jitter = (hash_field(value.shape, noise_seed) % np.uint64(2 * noise + 1)).astype(np.int64) - noise
+    return np.clip(value + jitter, 0, 255)
+
+
+# ----------------------------------------------------------------------------
+# Register set-up
+# ----------------------------------------------------------------------------
+
+def decay_table():
+    entries = []
+    for index in range(64):
+        base = 40000 - 600 * index
+        slope = -600
+        if index == 63:
+            base, slope = 65000, 2000
+        entries.append(((slope & 0xFFFF) << 16) | base)
+    return entries
+
+
+def setup_writes(cols, rows, x, y, theta, min_coef=0x2000, base=0x12_0040_0000,
+                 decay_entries=range(64)):
+    writes = [(model.REG_IRQ_ENABLE, model.IRQ_FRAME_DONE | model.IRQ_FRAME_ERROR),
+              (model.REG_MIN_COEF, min_coef & 0xFFFF),
+              (model.REG_MOSAIC_BASE_LO, base & 0xFFFFF800),
+              (model.REG_MOSAIC_BASE_HI, base >> 32),
+              (model.REG_MOSAIC_SIZE, cols | (rows << 16)),
+              (model.REG_POSE_X, x & 0xFFFFFFFF),
+              (model.REG_POSE_Y, y & 0xFFFFFFFF),
+              (model.REG_POSE_THETA, theta & 0xFFFFFFFF)]
+    table = decay_table()
+    for index in decay_entries:
+        writes.append((model.REG_DECAY_FIRST + index, table[index]))
+    return writes
+
+
+# ----------------------------------------------------------------------------
+# Case run
+# ----------------------------------------------------------------------------
+
+class Case:
+    def __init__(self, name, cols, rows, writes, beats, latency=40, back_to_back=0,
+                 idle=0, mosaic_tiles=None, notes=''):
+        self.name = name
+        self.cols = cols
+        self.rows = rows
+        self.writes = writes
+        self.beats = beats
+        self.latency = latency
+        self.back_to_back = back_to_back
+        self.idle = idle
+        self.mosaic_tiles = mosaic_tiles
+        self.notes = notes
+        self.run()
+
+    def run(self):
+        initial = {k: list(v) for k, v in (self.mosaic_tiles or {}).items()}
+        self.engine = model.Engine(model.Mosaic(self.cols, self.rows, initial))
+        for address, data in self.writes:
+            assert address != model.REG_CTRL
+            self.engine.write_reg(address, data)
+        self.engine.write_reg(model.REG_CTRL, 1)
+
+        self.checks = []
+        self.check_reads = []
+        self.events = []
+        for count, (tlast, tuser, data) in enumerate(self.beats, start=1):
+            events = self.engine.offer_beat(tlast, tuser, data)
+            if not events:
+                continue
+            self.checks.append(count)
+            self.events.append(events)
+            self.check_reads.extend(self.engine.check_reads())
+            self.engine.write_reg(model.REG_IRQ_STATUS, model.IRQ_ALL)
+        assert not self.engine.irq_status & model.IRQ_WRITE_IGNORED
+
+    @property
+    def passes(self):
+        return self.engine.passes
+
+    def cycles(self):
+        total = len(self.beats) + len(self.checks) * CHECK_CYCLES + self.idle
+        total += (len(self.writes) + 1) * ACCESS_CYCLES
+        total += 8192 * len(self.engine.records)
+        for result in self.passes:
+            if result.listed:
+                total += 1024 * len(result.listed) + self.latency + 64
+        return total
+
+    def write(self, root):
+        folder = os.path.join(root, self.name)
+        os.makedirs(folder, exist_ok=True)
+        for name in CASE_FILES:
+            path = os.path.join(folder, name)
+            if os.path.exists(path):
+                os.remove(path)
+
+        write_hex(folder, 'regs_init.hex', 10, [(a << 32) | d for a, d in self.writes])
+        write_hex(folder, 'frames.hex', 33,
+                  [(tlast << 129) | (tuser << 128) | data for tlast, tuser, data in self.beats])
+        if self.mosaic_tiles:
+            lines = []
+            for index in range(self.cols * self.rows):
+                pixels = self.mosaic_tiles.get(index, [0] * model.TILE_PIXELS)
+                lines.extend(model.tile_to_beats(pixels))
+            write_hex(folder, 'mosaic_init.hex', 32, lines)
+        write_hex(folder, 'expect_dsc.hex', 16, self.engine.descriptors)
+        write_hex(folder, 'expect_tlo.hex', 32, self.engine.tlo_beats)
+        write_hex(folder, 'expect_regs.hex', 10, [(a << 32) | d for a, d in self.check_reads])
+
+        base = self.engine.base
+        frames = sum(1 for events in self.events if 'done' in events)
+        text = [
+            '# generated by %s, do not edit' % COMMAND,
+            'generator    = %s' % COMMAND,
+            'frames       = %d' % frames,
+            'beats        = %d' % len(self.beats),
+            'cols         = %d' % self.cols,
+            'rows         = %d' % self.rows,
+            'base         = 0x%010x' % base,
+            'latency      = %d' % self.latency,
+            'checks       = %s' % ' '.join(str(c) for c in self.checks),
+            'back_to_back = %d' % self.back_to_back,
+            'passes       = %s' % ' '.join(str(len(p.listed)) for p in self.passes),
+            'clipped      = %s' % ' '.join(str(int(p.clipped)) for p in self.passes),
+            'descriptors  = %d' % len(self.engine.descriptors),
+            'tlo_beats    = %d' % len(self.engine.tlo_beats),
+            'idle         = %d' % self.idle,
+            'cycles       = %d' % self.cycles(),
+            'notes        = %s' % self.notes,
+        ]
+        with open(os.path.join(folder, 'case.txt'), 'w') as handle:
+            handle.write('\n'.join(text) + '\n')
+
+        size = sum(os.path.getsize(os.path.join(folder, n)) for n in os.listdir(folder))
+        assert size < MAX_CASE_BYTES, (self.name, size)
+        return size
+
+    def summary(self):
+        lines = ['%-9s checks %-2d passes %-14s fit %-10s cycles %d' % (
+            self.name, len(self.checks),
+            ' '.join(str(len(p.listed)) for p in self.passes),
+            ' '.join(str(sum(1 for r in records if not r.flat and r.coef >= self.engine.min_coef))
+                     for records in self.engine.records),
+            self.cycles())]
+        for events, count in zip(self.events, self.checks):
+            lines.append('    beat %-6d %s' % (count, '+'.join(events)))
+        return '\n'.join(lines)
+
+
+def write_hex(folder, name, digits, values):
+    with open(os.path.join(folder, name), 'w') as handle:
+        for value in values:
+            assert 0 <= value < 1 << (4 * digits)
+            handle.write('%0*x\n' % (digits, value))
+
+
+def beats_of(frame):
+    return model.frame_to_beats(frame)
+
+
+def with_flags(beats, index, tlast=None, tuser=None):
+    old_tlast, old_tuser, data = beats[index]
+    beats[index] = (old_tlast if tlast is None else tlast,
+                    old_tuser if tuser is None else tuser, data)
+    return beats
+
+
+def q16(pixels):
+    return int(round(pixels * 65536))
+
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+
+def workload_case():
+    scene = make_scene(11)
+    first = sample_frame(scene, 0, 0, 0, 101)
+    second = sample_frame(scene, q16(2), q16(-3), -1311, 102)
+    beats = beats_of(first) + beats_of(second)
+
+    # place the worst pose so that both passes stay inside the mosaic
+    x = (1 << 21) + WORST_X_FRACTION
+    y = (3 << 21) + WORST_Y_FRACTION
+    trial = Case('workload', 64, 64, setup_writes(64, 64, x, y, WORST_THETA), beats)
+    cols = 1 + max(col for p in trial.passes for col, _ in p.listed)
+    rows = 1 + max(row for p in trial.passes for _, row in p.listed)
+    assert not any(p.clipped for p in trial.passes)
+
+    case = Case('workload', cols, rows, setup_writes(cols, rows, x, y, WORST_THETA), beats,
+                latency=600, back_to_back=1, idle=20000,
+                notes='frames offered back to back, first pass at the largest tile count, '
+                      'second fit clamped at -0.5 rad')
+    assert len(case.passes[0].listed) == WORST_COUNT
+    assert not any(p.clipped for p in case.passes)
+
+    # the second fit turns further than -0.5 rad and must stop at the clamp
+    assert case.engine.pose_theta == WORST_THETA
+    assert case.engine.pose_x != x
+    return case
+
+
+def malformed_case():
+    scene = make_scene(21)
+    first = sample_frame(scene, 0, 0, 0, 201)
+    second = sample_frame(scene, q16(-1.5), q16(2.25), -655, 202)
+    junk = sample_frame(scene, q16(5), q16(5), 0, 203)
+
+    early = with_flags(beats_of(junk)[:1001], 1000, tlast=1)
+    stray = [(0, 0, beats_of(junk)[5][2]), (0, 0, beats_of(junk)[6][2])]
+    unterminated = with_flags(beats_of(junk), 2047, tlast=0)
+    restarted = beats_of(junk)[:700]
+    beats = beats_of(first) + early + stray + unterminated + restarted + beats_of(second)
+
+    x, y = q16(16.5), q16(20.75)
+    case = Case('malformed', 3, 4, setup_writes(3, 4, x, y, 0), beats,
+                notes='valid frame, early tlast at beat 1000, two stray beats, '
+                      'no tlast at beat 2047 during a search, tuser at beat 700, valid frame')
+    assert [e for e in case.events] == [['done'], ['error'], ['error'], ['error'], ['error'],
+                                        ['error'], ['done']]
+    return case
+
+
+RAMP_COLUMNS = (2, 3, 4)
+
+
+def opposing_ramp(frame, patch):
+    y0, x0 = model.patch_origin(patch)
+    p = frame[y0:y0 + 16, x0:x0 + 16].astype(np.int64)
+    rows, cols = np.indices((16, 16), dtype=np.int64)
+    centred = 16 * p - int(p.sum()) // 16
+    slope_r = int((centred * (2 * rows - 15)).sum())
+    slope_c = int((centred * (2 * cols - 15)).sum())
+    rows, cols = np.indices((32, 32), dtype=np.int64)
+    ramp = slope_r * (2 * rows - 31) + slope_c * (2 * cols - 31)
+    scale = int(np.abs(ramp).max())
+    return 128 - (ramp * 100) // scale
+
+
+def flat_case():
+    scene = make_scene(31)
+    first = sample_frame(scene, 0, 0, 0, 301)
+    second = sample_frame(scene, q16(1), q16(-2), 655, 302)
+
+    # flat corner and flat band in both frames: patches 0-2, 8-10 and 40-55
+    for frame in (first, second):
+        frame[0:50, 0:110] = 90
+        frame[76:105, :] = 90
+    third = second.copy()
+
+    # Fourth frame: flat, except the bottom patch row, whose windows reach no
+    # patch above the flat band. Two windows match. Three hold a plain ramp
+    # against the patch's own gradient, so every candidate correlates negatively.
+    fourth = np.full_like(third, 140)
+    window = slice(94, 126)
+    for j in (0, 7):
+        fourth[window, 32 * j:32 * j + 32] = third[window, 32 * j:32 * j + 32]
+    for j in RAMP_COLUMNS:
+        fourth[window, 32 * j:32 * j + 32] = opposing_ramp(third, 56 + j)
+
+    beats = beats_of(first) + beats_of(second) + beats_of(third) + beats_of(fourth)
+    x, y, theta = q16(4.5), q16(2.25), -6554
+    case = Case('flat', 2, 2, setup_writes(2, 2, x, y, theta, min_coef=0), beats,
+                notes='MIN_COEF 0, flat region in frames 1 and 2, frame 3 equal to frame 2, '
+                      'frame 4 flat except two matching patches and three opposing ramps')
+
+    first_fit, equal_fit, short_fit = case.engine.records
+    flat_patches = [r.patch for r in first_fit if r.flat]
+    assert len(flat_patches) >= 4
+    assert all(r.coef == 0 for r in first_fit if r.flat)
+    assert all(r.coef == 32767 for r in equal_fit if not r.flat)
+    assert [r.patch for r in short_fit if not r.flat and r.coef >= 0] == [56, 63]
+    assert [r.patch for r in short_fit if not r.flat and r.coef < 0] == [58, 59, 60]
+    return case
+
+
+def bounds_tiles(cols, rows):
+    tiles = {}
+    field = hash_field((cols * rows, model.TILE_PIXELS), 41)
+    for index in range(cols * rows):
+        pixels = []
+        for k in range(model.TILE_PIXELS):
+            intensity = int(field[index, k] % np.uint64(4096))
+            if k % 97 == 0:
+                intensity = 4095
+            elif k % 89 == 0:
+                intensity = 0
+            if index == 0:
+                count = k % 16
+            else:
+                count = 14 + (((k >> 5) + k) & 1)
+            pixels.append((intensity << 4) | count)
+        tiles[index] = pixels
+    return tiles
+
+
+def bounds_case():
+    scene = make_scene(51)
+    first = sample_frame(scene, 0, 0, 0, 501)
+    second = sample_frame(scene, q16(-2), q16(1), -983, 502)
+    beats = beats_of(first) + beats_of(second)
+
+    cols, rows = 3, 4
+    x, y, theta = q16(25.25) + 0x3000, -q16(76.5), 19661
+    case = Case('bounds', cols, rows, setup_writes(cols, rows, x, y, theta), beats,
+                mosaic_tiles=bounds_tiles(cols, rows),
+                notes='negative pose, footprint across all four mosaic edges, '
+                      'preloaded counts 14 and 15 (tile 0 holds every count)')
+
+    # every edge must have a touched tile beyond it in every pass
+    poses = [(x, y, theta), (case.engine.pose_x, case.engine.pose_y, case.engine.pose_theta)]
+    for pose in poses:
+        warp = model.WarpParameters(*pose)
+        touched = [(c, r) for r in range(-12, 16) for c in range(-12, 16)
+                   if model.tile_touched(warp, c, r)]
+        assert any(c < 0 for c, _ in touched) and any(c >= cols for c, _ in touched)
+        assert any(r < 0 for _, r in touched) and any(r >= rows for _, r in touched)
+    assert all(p.clipped and len(p.listed) == cols * rows for p in case.passes)
+    return case
+
+
+def small_case():
+    scene = make_scene(61)
+    first = sample_frame(scene, 0, 0, 0, 601)
+    second = sample_frame(scene, q16(1.25), q16(-0.75), 328, 602)
+    beats = beats_of(first) + beats_of(second)
+    x, y, theta = q16(10.25), q16(3.5), 3277
+    writes = setup_writes(2, 2, x, y, theta, decay_entries=range(56, 64))
+    return Case('small', 2, 2, writes, beats,
+                notes='short frame pair for reset and back-pressure runs')
+
+
+CASES = {
+    'workload':  workload_case,
+    'malformed': malformed_case,
+    'flat':      flat_case,
+    'bounds':    bounds_case,
+    'small':     small_case,
+}
+
+
+def main():
+    root = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'tests', 'cases')
+    parser = argparse.ArgumentParser(description='write the testbench cases')
+    parser.add_argument('--out', default=root, help='case folder')
+    parser.add_argument('cases', nargs='*', default=list(CASES))
+    args = parser.parse_args()
+
+    for name in args.cases:
+        case = CASES[name]()
+        size = case.write(args.out)
+        print(case.summary())
+        print('    %d bytes' % size)
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
