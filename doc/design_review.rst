@@ -1,0 +1,202 @@
+.. ===========================================================================
+.. design_review.rst
+.. Findings of the plan's design review
+.. ===========================================================================
+
+==========================
+Koblenz-EFOV Design Review
+==========================
+
+1. Findings
+===========
+
+The architecture plan was reviewed against the requirements before design
+work, by reading and arithmetic, with nothing run. Rows R1 to R9 come from a
+first review, in which ordinary operation, limits and mode changes, and the
+budgets were examined separately. Rows R10 to R15 come from a second review of
+the plan. The fixes are part of the Koblenz-EFOV Specification and the
+Koblenz-EFOV Interface. The last column names the test or run that is to cover
+each fix. None of these runs had been made when this table was written, and
+their results are recorded in runs/ and in the sign-off report, not here.
+
+The findings are listed in the following table.
+
++------+--------------------------------+----------+--------------------------------+----------------------+
+| No.  | Failing case                   | Severity | Fix or reason for none         | Covering test or run |
++======+================================+==========+================================+======================+
+| R1   | A second frame is accepted as  | high     | A frame is accepted only after | workload run, with   |
+|      | soon as its bank set is free.  |          | the previous frame's mosaic    | frames offered back  |
+|      | Its search reads the previous  |          | pass has ended. ``frm_tready`` | to back, the search  |
+|      | set's patch rows in every      |          | is low from the last beat      | and pass cycle       |
+|      | cycle while the first frame's  |          | until then.                    | goals, and an        |
+|      | mosaic pass reads all four     |          |                                | assertion that no    |
+|      | banks of that set in every     |          |                                | frame beat is        |
+|      | cycle, for up to 55,296        |          |                                | accepted during a    |
+|      | cycles. The single-port banks  |          |                                | pass                 |
+|      | serve only one, so the search  |          |                                |                      |
+|      | ends about 52,000 cycles late  |          |                                |                      |
+|      | or the warp breaks its fixed   |          |                                |                      |
+|      | schedule.                      |          |                                |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| R2   | At ``LANES`` = 32 the lane     | high     | The search starts once line    | workload run, with   |
+|      | work alone is 8,192 cycles,    |          | 124 is stored, since no window | ``search_cycles`` at |
+|      | the whole allowance. Started   |          | reads lines 125 to 127. The    | most 8,192           |
+|      | after the last beat, with      |          | writer keeps priority and the  |                      |
+|      | about 24 cycles of fill and    |          | search stalls for the last     |                      |
+|      | drain, the search ends at      |          | twelve writes. The limit is    |                      |
+|      | 8,216.                         |          | exactly 262,144/``LANES``.     |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| R3   | A 54-tile pass is 55,296 blend | medium   | The first tile blends behind   | workload run, with a |
+|      | cycles. A first-tile fill of   |          | its own fill and the last      | pass of the largest  |
+|      | 256 port cycles, a last-tile   |          | drains behind its own writes,  | tile count and the   |
+|      | drain of 256 and the pipeline  |          | in the two free port cycles of | memory model at that |
+|      | tail leave about 180 cycles    |          | four. A pass counts from its   | latency, and         |
+|      | for the first read's latency,  |          | first read descriptor to its   | ``mosaic_cycles`` at |
+|      | and the count of the 56,000    |          | last output beat. A            | most 56,000          |
+|      | cycles was not defined.        |          | read-latency allowance of 600  |                      |
+|      |                                |          | cycles is specified.           |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| R4   | In one search cycle a hub row  | medium   | Each macro has its own capture | every bench run at   |
+|      | must deliver the set-1 word of |          | register, and each row a       | ``LANES`` = 32,      |
+|      | a window line and the set-0    |          | current-set and a previous-set | against the model,   |
+|      | word of a patch line. A single |          | select. The routes from the    | and the              |
+|      | set select per row delivers    |          | hubs are sized for 2 x 248     | placed-design        |
+|      | only one.                      |          | window bits, 128 patch bits    | congestion map over  |
+|      |                                |          | and the warp samples.          | the inner macro      |
+|      |                                |          |                                | columns. ``LANES``   |
+|      |                                |          |                                | of 16 and 8 are not  |
+|      |                                |          |                                | run, because the     |
+|      |                                |          |                                | bench cannot         |
+|      |                                |          |                                | override a           |
+|      |                                |          |                                | parameter.           |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| R5   | At power-up, or on ``rst_n``   | high     | The synchronized reset is ORed | the four-state       |
+|      | while idle, the gate-enable    |          | into every clock-gate enable,  | simulation (no       |
+|      | registers reset first, and the |          | and the minimum reset length   | unknown control      |
+|      | registers behind the closed    |          | covers the synchronizer, the   | output after reset), |
+|      | gates never see the edge that  |          | gate and one gated edge.       | and the              |
+|      | a synchronous reset needs.     |          |                                | reset_compute run    |
+|      | ``dsc_tvalid`` and             |          |                                | with ``rst_n`` while |
+|      | ``tlo_tvalid`` stay unknown,   |          |                                | idle and busy, from  |
+|      | and stale set flags survive.   |          |                                | random start states  |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| R6   | A register read is performed   | high     | The handshake registers on     | reset_compute run    |
+|      | on ``clk``, and ``rst_n`` then |          | both sides of the bridge are   | (``rst_n`` in every  |
+|      | clears the acknowledge and the |          | reset by ``rrst_n`` alone. No  | ``clk`` cycle of a   |
+|      | read data just after ``rclk``  |          | access is performed during a   | register transfer),  |
+|      | has sampled the acknowledge.   |          | compute reset. An access not   | reset_register and   |
+|      | The port acknowledges a write  |          | yet performed waits, and one   | reset_both runs      |
+|      | that the reset has erased, or  |          | already performed completes    | (each reset alone    |
+|      | returns 0 for a read. A little |          | with its data from before the  | and together at its  |
+|      | earlier the access is repeated |          | reset.                         | minimum length, from |
+|      | instead.                       |          |                                | random start states) |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| R7   | An all-zero patch against a    | medium   | A patch with a zero variance   | flat run, with the   |
+|      | flat window has SAD 0 at every |          | never enters the fit or the    | pose unaffected by   |
+|      | offset, so the tie rule picks  |          | count, whatever the minimum    | flat patches and     |
+|      | (-8, -8). With a minimum       |          | coefficient.                   | ``FIT_SHORT`` when   |
+|      | coefficient of 0 or below it   |          |                                | fewer than three     |
+|      | enters the fit. Eight such     |          |                                | patches remain       |
+|      | patches shift the translation  |          |                                |                      |
+|      | by one pixel a frame, and they |          |                                |                      |
+|      | count toward the three-patch   |          |                                |                      |
+|      | minimum.                       |          |                                |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| R8   | The bridge's table and         | medium   | The table and the              | the project's power  |
+|      | configuration registers and    |          | configuration registers have   | script, with idle    |
+|      | the writer's input register    |          | their own gate, enabled only   | and full-load        |
+|      | were left ungated, about 1,600 |          | by a register write. Only      | standard-cell power  |
+|      | to 2,700 flops clocked in      |          | handshake registers stay       | from the workload's  |
+|      | every idle cycle, roughly a    |          | ungated, and the writer's data | two windows at TT    |
+|      | third of those clocked during  |          | registers are gated by         |                      |
+|      | a pass. Idle power would       |          | ``frm_tvalid``.                |                      |
+|      | exceed 15% of full load. This  |          |                                |                      |
+|      | is an estimate from flop       |          |                                |                      |
+|      | counts.                        |          |                                |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| R9   | ``LANES`` of 24 and 40 lie in  | medium   | Not adopted. A pass can use    | the first synthesis  |
+|      | the accepted range, and        |          | only two lines of the current  | record in runs/,     |
+|      | scheduling the lanes over      |          | frame. At 40 lanes, 40         | with the cell count  |
+|      | pairs of patches was proposed  |          | consecutive candidates can     | at the chosen        |
+|      | to feed them.                  |          | span three offset rows, and at | ``LANES``            |
+|      |                                |          | 24 a pair's 512 candidates     |                      |
+|      |                                |          | leave a part-filled pass, so   |                      |
+|      |                                |          | neither reaches                |                      |
+|      |                                |          | 262,144/``LANES`` and both     |                      |
+|      |                                |          | need a candidate multiplexer   |                      |
+|      |                                |          | in every lane. ``LANES`` takes |                      |
+|      |                                |          | 8, 16 or 32, and if the cell   |                      |
+|      |                                |          | count at the chosen value is   |                      |
+|      |                                |          | far from 85,000 the planned    |                      |
+|      |                                |          | size is corrected.             |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| R10  | The search starts at line 124. | high     | The pose update and the mosaic | malformed run,       |
+|      | With a source that pauses, or  |          | pass wait for a valid last     | including a missing  |
+|      | a frame that ends early, the   |          | beat. A length or ``tuser``    | ``tlast`` at beat    |
+|      | pose update and the mosaic     |          | error cancels the search,      | 2,047 during a       |
+|      | pass could start before the    |          | keeps the pose and leaves the  | search, and the      |
+|      | frame's last lines have        |          | bank set to be reused.         | sequencer's wait for |
+|      | arrived.                       |          |                                | the stored last beat |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| R11  | After a compute reset, tile    | high     | ``rst_n`` also resets the      | reset_compute run,   |
+|      | beats still held in the        |          | adapter's tile logic, which    | with reads           |
+|      | adapter could be taken as the  |          | discards queued descriptors,   | outstanding          |
+|      | next tile, because ``tli_``    |          | undelivered read beats and     |                      |
+|      | carries no tile identifier.    |          | partial writes. The            |                      |
+|      |                                |          | testbench's adapter model must |                      |
+|      |                                |          | do the same.                   |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| R12  | Reading ahead can deadlock     | high     | The write descriptor of a      | workload and         |
+|      | with an adapter that serves    |          | buffer's old tile always goes  | backpressure runs    |
+|      | descriptors in order. A read   |          | out before the read descriptor | with the in-order    |
+|      | into a buffer whose old tile   |          | of its next tile. The          | adapter model        |
+|      | is not yet written back stands |          | testbench's adapter model      |                      |
+|      | in the queue ahead of the      |          | serves one in-order queue,     |                      |
+|      | write that would free that     |          | which takes about 17 + 256 +   |                      |
+|      | buffer.                        |          | 600 of the 1,024 cycles of a   |                      |
+|      |                                |          | tile.                          |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| R13  | Tiles outside the mosaic were  | high     | ``MOSAIC_SIZE`` holds the      | bounds run, with the |
+|      | read and written, so memory    |          | mosaic's bounds in tiles. A    | footprint across all |
+|      | beyond the mosaic could be     |          | tile outside them gets no      | four edges of the    |
+|      | overwritten.                   |          | descriptor and sets            | mosaic               |
+|      |                                |          | ``TILE_CLIPPED``.              |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| R14  | The running average was        | medium   | At count 15 the stored         | bounds run, with     |
+|      | undefined at overlap count 15, |          | intensity becomes (15 x old +  | tiles preloaded at   |
+|      | where the count cannot grow.   |          | I)/16, rounded half up, with I | counts 14 and 15     |
+|      |                                |          | the interpolated intensity,    |                      |
+|      |                                |          | and the count stays 15.        |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| R15  | The elevational displacement   | medium   | The registers ``ELEV_SUM`` and | workload and regs    |
+|      | had no consumer, so neither    |          | ``FIT_COUNT`` are updated at   | runs, which compare  |
+|      | the decay table nor its result |          | each frame's fit.              | both registers with  |
+|      | could be seen at the ports.    |          |                                | the model after      |
+|      |                                |          |                                | every frame          |
++------+--------------------------------+----------+--------------------------------+----------------------+
+
+2. Budgets recomputed
+=====================
+
+The first review recomputed the following and found them to hold: the frame
+writer's four-beat words, every search window inside the frame and inside one
+64-sample word pair, the exact lane work at 8, 16 and 32 lanes, the normalizer
+widths, the warp-blend depth of 14 plus 3 cycles, the SRAM and port setup
+budgets, a core outline of about 296 x 197 to 308 x 205 um, and about 2,600 M6
+tracks across the inner macro columns. The IR drop, the SLVT share, the scan
+chain lengths, the testbench run time and the CI time were not examined.
+
+3. Additions made in the specification
+======================================
+
+The following points were settled while the specification was written, by
+reasoning, without a review. At the minimum ``rrst_n`` length the ``clk`` side
+of the bridge can leave reset while the request level from before the reset is
+still high, and would then perform that access a second time. The ``clk`` side
+therefore takes a request only after it has seen the request level low since
+its reset (Koblenz-EFOV Specification, section 10). The pass budget of 56,000
+cycles holds only for an adapter that keeps taking descriptors and write beats
+while a read is outstanding. An adapter that finishes each read before it takes
+the next descriptor is served without deadlock, but its passes take longer
+(Koblenz-EFOV Interface, section 3.4). Later changes to the architecture are
+reviewed in the same way as the plan.
