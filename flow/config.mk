@@ -1,0 +1,84 @@
+# ============================================================================
+# config.mk
+# OpenROAD-flow-scripts settings for efov on asap7
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME              = efov
+export DESIGN_NICKNAME          = efov
+export PLATFORM                 = asap7
+export WORK_HOME                = build/flow/orfs
+
+export SYNTH_NETLIST_FILES      = build/flow/synth/efov.v
+export SDC_FILE                 = constraints/efov_flow.sdc
+export EFOV_FLOW_SDC            = $(CURDIR)/constraints/efov_flow.sdc
+
+export ADDITIONAL_LEFS          = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+                                  $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS          = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+                                  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# ----------------------------------------------------------------------------
+# Cells and corners
+# ----------------------------------------------------------------------------
+
+# RVT comes first, so flops, clock buffers, taps and fill are RVT. LVT and
+# SLVT serve the late paths, and SLVT must stay at most 28% of the cells.
+export ASAP7_USE_VT             = RVT LVT SLVT
+
+# DFFHQx4 has no scan twin, the falling-edge and set-reset flops and the
+# latches have none either, and scan flops come only from the scan swap.
+# The platform sets DONT_USE_CELLS itself, so the Makefile passes this list
+# on the command line.
+export EFOV_DONT_USE            = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+                                  DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+export CORNER                   = WC
+export CORNERS                  = slow fast
+export SLOW_LIB_FILES           = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES           = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The outline hook sets DIE_AREA and CORE_AREA from the netlist before the
+# floorplan is made. The pins are placed by the footprint hook of the
+# floorplan step, which makes the flow skip its own pin placement.
+export PRE_FLOORPLAN_TCL        = flow/floorplan.tcl
+export FOOTPRINT_TCL            = flow/pins.tcl
+export POST_FLOORPLAN_TCL       = flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL      = flow/macros.tcl
+export TAPCELL_TCL              = flow/tapcell.tcl
+export PDN_TCL                  = flow/pdn.tcl
+export POST_PDN_TCL             = flow/save_floorplan.tcl
+
+export MACRO_PLACE_HALO         = 2 2
+export MACRO_ROWS_HALO_X        = 2
+export MACRO_ROWS_HALO_Y        = 2
+
+export MIN_ROUTING_LAYER        = M2
+export MAX_ROUTING_LAYER        = M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY            = 0.60
+export GPL_TIMING_DRIVEN        = 1
+export GPL_ROUTABILITY_DRIVEN   = 1
+export TNS_END_PERCENT          = 100
+export SETUP_SLACK_MARGIN       = 0
+export HOLD_SLACK_MARGIN        = 10
+export PRE_DETAIL_PLACE_TCL     = flow/place.tcl
+export POST_DETAIL_PLACE_TCL    = flow/report_place.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export SKIP_CTS_REPAIR_TIMING   = 1
+export POST_CTS_TCL             = flow/post_cts.tcl
