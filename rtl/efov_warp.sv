@@ -710,8 +710,12 @@ module efov_warp (
   end
 
   always_ff @(posedge clk) begin
-    if (wb_s13_valid) begin
-      wb_s14_data[16*wb_s13_pixel +: 16] <= pixel_value;
+    // Constant slice per pixel, because Yosys's SystemVerilog front end read
+    // the variable part-select on the left as a write of pixel 0 alone.
+    for (int pixel = 0; pixel < 4; pixel++) begin
+      if (wb_s13_valid && (wb_s13_pixel == pixel[1:0])) begin
+        wb_s14_data[16*pixel +: 16] <= pixel_value;
+      end
     end
     if (tile_write_next) begin
       wb_s14_word   <= wb_s13_word;
