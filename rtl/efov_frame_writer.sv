@@ -65,7 +65,10 @@ module efov_frame_writer (
   logic                  ev_complete;
   logic                  ev_block_end;
   logic                  next_in_frame;
-  logic [10:0]           next_count;
+  logic                  step_if_plain;
+  logic                  step_if_last;
+  logic [10:0]           count_step;
+  logic                  count_step_last;
   logic [10:0]           beat_index;
   logic [BEAT_WIDTH-1:0] beat_in;
 
@@ -116,14 +119,12 @@ module efov_frame_writer (
     ev_error      = 1'b0;
     ev_complete   = 1'b0;
     next_in_frame = in_frame;
-    next_count    = in_count;
 
     if (!in_frame) begin
       if (frm_tuser && !frm_tlast) begin
         ev_start      = 1'b1;
         ev_keep       = 1'b1;
         next_in_frame = 1'b1;
-        next_count    = 11'd1;
       end else begin
         ev_error = 1'b1;
       end
@@ -131,9 +132,8 @@ module efov_frame_writer (
       ev_abort = 1'b1;
       ev_error = 1'b1;
       if (!frm_tlast) begin
-        ev_start   = 1'b1;
-        ev_keep    = 1'b1;
-        next_count = 11'd1;
+        ev_start = 1'b1;
+        ev_keep  = 1'b1;
       end else begin
         next_in_frame = 1'b0;
       end
@@ -144,7 +144,6 @@ module efov_frame_writer (
     end else begin
       ev_keep     = 1'b1;
       ev_complete = in_count_last;
-      next_count  = in_count + 11'd1;
       if (in_count_last) begin
         next_in_frame = 1'b0;
       end
@@ -163,15 +162,40 @@ module efov_frame_writer (
   assign beat_in[FLAG_BLOCK_END]          = ev_block_end;
   assign beat_in[INDEX_LSB+10:INDEX_LSB]  = beat_index;
 
+  // Beat count. Both outcomes for a beat without tuser, with and without
+  // tlast, are prepared from the registers, so that the port signals only
+  // choose between them.
+  assign step_if_plain   = in_frame && !in_count_last;
+  assign step_if_last    = in_frame && in_count_last;
+  assign count_step      = in_count + 11'd1;
+  assign count_step_last = (in_count == 11'd2046);
+
   always_ff @(posedge gclk) begin
     if (rst) begin
       in_frame      <= 1'b0;
       in_count      <= 11'd0;
       in_count_last <= 1'b0;
     end else if (beat_fire) begin
-      in_frame      <= next_in_frame;
-      in_count      <= next_count;
-      in_count_last <= (next_count == 11'd2047);
+      in_frame <= next_in_frame;
+      case ({frm_tuser, frm_tlast})
+        2'b10: begin
+          in_count      <= 11'd1;
+          in_count_last <= 1'b0;
+        end
+        2'b00: begin
+          if (step_if_plain) begin
+            in_count      <= count_step;
+            in_count_last <= count_step_last;
+          end
+        end
+        2'b01: begin
+          if (step_if_last) begin
+            in_count      <= count_step;
+            in_count_last <= count_step_last;
+          end
+        end
+        default: ;
+      endcase
     end
   end
 

@@ -476,6 +476,7 @@ module efov_pose (
   // ---------------------------------------------------------------------------
 
   logic               divide_start;
+  logic               divide_for_w;
   logic signed [45:0] divide_dividend;
   logic [31:0]        divide_divisor;
   logic               divide_done;
@@ -483,11 +484,12 @@ module efov_pose (
   logic               cordic_start;
   logic               cordic_done;
 
-  assign divide_start = (fit_state == FIT_LAUNCH) && (step_op == OP_DIVIDE);
   assign cordic_start = (fit_state == FIT_LAUNCH) && (step_op == OP_CORDIC);
 
+  // divide_start and divide_for_w are registered by the fit control, so the
+  // divider's wide operand registers see no state decode.
   always_comb begin
-    if (step == 5'd6) begin
+    if (divide_for_w) begin
       divide_dividend = {fit_num[27], fit_num, 17'd0};
       divide_divisor  = acc[31:0];
     end else begin
@@ -538,15 +540,18 @@ module efov_pose (
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      fit_state  <= FIT_IDLE;
-      step       <= 5'd0;
-      pose_ready <= 1'b0;
-      fit_short  <= 1'b0;
-      fit_count  <= 7'd0;
-      elev_sum   <= 22'd0;
+      fit_state    <= FIT_IDLE;
+      step         <= 5'd0;
+      pose_ready   <= 1'b0;
+      fit_short    <= 1'b0;
+      fit_count    <= 7'd0;
+      elev_sum     <= 22'd0;
+      divide_start <= 1'b0;
+      divide_for_w <= 1'b0;
     end else begin
-      pose_ready <= 1'b0;
-      fit_short  <= 1'b0;
+      pose_ready   <= 1'b0;
+      fit_short    <= 1'b0;
+      divide_start <= 1'b0;
       case (fit_state)
         FIT_IDLE: begin
           if (pose_go) begin
@@ -580,8 +585,11 @@ module efov_pose (
           end
         end
         default: begin
-          fit_state <= FIT_LAUNCH;
-          step      <= step + 5'd1;
+          // Steps 6, 8 and 10 are the divisions, step 6 the one for w
+          fit_state    <= FIT_LAUNCH;
+          step         <= step + 5'd1;
+          divide_start <= (step == 5'd5) || (step == 5'd7) || (step == 5'd9);
+          divide_for_w <= (step == 5'd5);
         end
       endcase
     end

@@ -50,14 +50,7 @@ module efov_search_xfer #(
   logic                 valid_macro;
   logic                 valid_capture;
 
-  logic                 cap_half;
-  logic                 cap_prev_odd;
-
-  logic [1:0][127:0]    half_even;
-  logic [1:0][127:0]    half_odd;
   logic [1:0][247:0]    line_window;
-  logic [127:0]         prev_half_even;
-  logic [127:0]         prev_half_odd;
   logic [127:0]         patch_row;
 
   logic                 hub_valid;
@@ -107,42 +100,58 @@ module efov_search_xfer #(
   end
 
   // ==========================================================================
-  // Hub stage: half select and sample interleave
+  // Hub selects
   // ==========================================================================
 
-  assign cap_half     = tag_capture[TAG_WIDTH-2];
-  assign cap_prev_odd = tag_capture[TAG_WIDTH-4];
+  // The half and line selects are decoded from tag_macro at the edge that
+  // loads tag_capture, into one-hot registers repeated for every four bytes
+  // that they steer, so the hub multiplexers see short register nets.
+  // patch_pick[g][q] takes half q[0] of the previous line of parity q[1].
+  localparam int WINDOW_GROUPS = 8;
+  localparam int PATCH_GROUPS  = 4;
+
+  logic                          macro_half;
+  logic                          macro_prev_odd;
+  logic [1:0][WINDOW_GROUPS-1:0] window_low;
+  logic [1:0][WINDOW_GROUPS-1:0] window_high;
+  logic [PATCH_GROUPS-1:0][3:0]  patch_pick;
+
+  assign macro_half     = tag_macro[TAG_WIDTH-2];
+  assign macro_prev_odd = tag_macro[TAG_WIDTH-4];
+
+  always_ff @(posedge gclk) begin
+    window_low  <= {(2 * WINDOW_GROUPS){!macro_half}};
+    window_high <= {(2 * WINDOW_GROUPS){macro_half}};
+    for (int g = 0; g < PATCH_GROUPS; g++) begin
+      for (int q = 0; q < 4; q++) begin
+        patch_pick[g][q] <= ({macro_prev_odd, macro_half} == q[1:0]);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Hub stage: half select and sample interleave
+  // ==========================================================================
 
   // A window row is samples 32 j .. 32 j + 30 of one line, which is one half
   // of the even and odd words of that line.
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      half_even[h] = cap_half ? cur_word[2*h][255:128] : cur_word[2*h][127:0];
-      half_odd[h]  = cap_half ? cur_word[2*h+1][255:128] : cur_word[2*h+1][127:0];
       for (int w = 0; w < 31; w++) begin
-        if (w % 2 == 0) begin
-          line_window[h][8*w +: 8] = half_even[h][8*(w/2) +: 8];
-        end else begin
-          line_window[h][8*w +: 8] = half_odd[h][8*(w/2) +: 8];
-        end
+        line_window[h][8*w +: 8] =
+            ({8{window_low[h][w/4]}}  & cur_word[2*h + w%2][8*(w/2) +: 8])
+          | ({8{window_high[h][w/4]}} & cur_word[2*h + w%2][128 + 8*(w/2) +: 8]);
       end
     end
   end
 
   // Patch row is samples 32 j + 8 .. 32 j + 23 of the previous frame line
   always_comb begin
-    if (cap_prev_odd) begin
-      prev_half_even = cap_half ? prev_word[2][255:128] : prev_word[2][127:0];
-      prev_half_odd  = cap_half ? prev_word[3][255:128] : prev_word[3][127:0];
-    end else begin
-      prev_half_even = cap_half ? prev_word[0][255:128] : prev_word[0][127:0];
-      prev_half_odd  = cap_half ? prev_word[1][255:128] : prev_word[1][127:0];
-    end
     for (int c = 0; c < 16; c++) begin
-      if (c % 2 == 0) begin
-        patch_row[8*c +: 8] = prev_half_even[8*(4+c/2) +: 8];
-      end else begin
-        patch_row[8*c +: 8] = prev_half_odd[8*(4+c/2) +: 8];
+      patch_row[8*c +: 8] = 8'd0;
+      for (int q = 0; q < 4; q++) begin
+        patch_row[8*c +: 8] = patch_row[8*c +: 8]
+          | ({8{patch_pick[c/4][q]}} & prev_word[2*(q/2) + c%2][128*(q%2) + 8*(4 + c/2) +: 8]);
       end
     end
   end
