@@ -79,6 +79,7 @@
       "+test=regs",
       "+test=flat",
       "+test=bounds",
+      "+test=ties",
       "+test=reset_compute",
       "+test=reset_register",
       "+test=reset_both +seed=1",

@@ -99,7 +99,7 @@ def decay_table():
 
 
 def setup_writes(cols, rows, x, y, theta, min_coef=0x2000, base=0x12_0040_0000,
-                 decay_entries=range(64)):
+                 decay_entries=range(64), table=None):
     writes = [(model.REG_IRQ_ENABLE, model.IRQ_FRAME_DONE | model.IRQ_FRAME_ERROR),
               (model.REG_MIN_COEF, min_coef & 0xFFFF),
               (model.REG_MOSAIC_BASE_LO, base & 0xFFFFF800),
@@ -108,7 +108,7 @@ def setup_writes(cols, rows, x, y, theta, min_coef=0x2000, base=0x12_0040_0000,
               (model.REG_POSE_X, x & 0xFFFFFFFF),
               (model.REG_POSE_Y, y & 0xFFFFFFFF),
               (model.REG_POSE_THETA, theta & 0xFFFFFFFF)]
-    table = decay_table()
+    table = table or decay_table()
     for index in decay_entries:
         writes.append((model.REG_DECAY_FIRST + index, table[index]))
     return writes
@@ -120,7 +120,7 @@ def setup_writes(cols, rows, x, y, theta, min_coef=0x2000, base=0x12_0040_0000,
 
 class Case:
     def __init__(self, name, cols, rows, writes, beats, latency=40, back_to_back=0,
-                 idle=0, mosaic_tiles=None, notes=''):
+                 idle=0, mosaic_tiles=None, pause=None, notes=''):
         self.name = name
         self.cols = cols
         self.rows = rows
@@ -130,6 +130,7 @@ class Case:
         self.back_to_back = back_to_back
         self.idle = idle
         self.mosaic_tiles = mosaic_tiles
+        self.pause = pause
         self.notes = notes
         self.run()
 
@@ -160,6 +161,8 @@ class Case:
 
     def cycles(self):
         total = len(self.beats) + len(self.checks) * CHECK_CYCLES + self.idle
+        if self.pause:
+            total += self.pause[1]
         total += (len(self.writes) + 1) * ACCESS_CYCLES
         total += 8192 * len(self.engine.records)
         for result in self.passes:
@@ -206,6 +209,10 @@ class Case:
             'descriptors  = %d' % len(self.engine.descriptors),
             'tlo_beats    = %d' % len(self.engine.tlo_beats),
             'idle         = %d' % self.idle,
+        ]
+        if self.pause:
+            text.append('pause        = %d %d' % self.pause)
+        text += [
             'cycles       = %d' % self.cycles(),
             'notes        = %s' % self.notes,
         ]
@@ -411,12 +418,136 @@ def small_case():
                 notes='short frame pair for reset and back-pressure runs')
 
 
+# ----------------------------------------------------------------------------
+# Exact ties and low-contrast patches
+# ----------------------------------------------------------------------------
+
+# Every row of a patch column repeats with the column's period across the
+# patch, and the next frame holds the column moved by one offset (dy, dx)
+# per search. The window at (dy, dx + period) then matches exactly as well,
+# and the lower index (dy, dx) must win. The four searches give every offset
+# with dx from -8 to 6, dy odd and even, the winning side of some tie, which
+# at 32 lanes is one candidate of 30 of them.
+# Offsets dx of 4 and above come last, because the chain cannot continue
+# from them without a tie on their lower side.
+TIE_PERIODS = (1, 1, 2, 2, 3, 3, 4, 4)
+TIE_OFFSETS = (
+    ((-3, -8), (-2, -7), (1, -5), (0, -4), (3, -2), (2, -1), (-1, 1), (2, 2)),
+    ((2, -8), (-1, -6), (-2, -5), (1, -3), (0, -2), (-3, 0), (0, 1), (-1, 3)),
+    ((1, -7), (0, -6), (3, -4), (-2, -3), (-1, -1), (2, 0), (1, 2), (0, 3)),
+    ((-1, 6), (2, 6), (1, 5), (-2, 5), (3, 4), (0, 4), (-1, 3), (1, 2)),
+)
+TIE_PAUSE_SEARCH = 2
+TIE_PAUSE_BEAT   = 2040
+TIE_PAUSE_CYCLES = 10000
+
+
+def tie_decay_table():
+    """Steep positive slopes, so that each step of a coefficient moves ELEV_SUM."""
+    return [((20000 + 123 * index) << 16) | (1000 + 397 * index) for index in range(64)]
+
+
+def random_frame(seed):
+    return (hash_field((model.LINES, model.SAMPLES), seed) & np.uint64(255)).astype(np.int64)
+
+
+def low_contrast_frame(seed, density=30, amplitude=3):
+    """Level 100 with sparse steps of 1 to amplitude, for small patch variances."""
+    field = hash_field((model.LINES, model.SAMPLES), seed)
+    sparse = (field % np.uint64(1000)).astype(np.int64) < density
+    step = ((field >> np.uint64(20)) % np.uint64(amplitude)).astype(np.int64) + 1
+    return 100 + np.where(sparse, step, 0)
+
+
+def tie_chain(seed):
+    """Frames whose searches each end in one exact tie per patch column."""
+    patterns = []
+    frame = random_frame(seed)
+    for j, period in enumerate(TIE_PERIODS):
+        x0 = 8 + 32 * j
+        pattern = random_frame(seed + 1 + j)[:, :period]
+        for x in range(x0, x0 + 16):
+            frame[:, x] = pattern[:, (x - x0) % period]
+        patterns.append(pattern)
+    frames = [frame]
+
+    for search, offsets in enumerate(TIE_OFFSETS):
+        frame = random_frame(seed + 100 * (search + 1))
+        for j, (period, (dy, dx)) in enumerate(zip(TIE_PERIODS, offsets)):
+            x0 = 8 + 32 * j
+            moved = random_frame(seed + 100 * (search + 1) + 1 + j)[:, :period]
+            for y in range(model.LINES):
+                if 0 <= y - dy < model.LINES:
+                    moved[y] = [patterns[j][y - dy][(k - dx) % period] for k in range(period)]
+            # the pattern also covers the frame's own patches, except in the last
+            start, end = x0 + dx, x0 + dx + 16 + period
+            if search < len(TIE_OFFSETS) - 1:
+                start, end = min(start, x0), max(end, x0 + 16)
+            for x in range(start, end):
+                frame[:, x] = moved[:, (x - x0) % period]
+            patterns[j] = moved
+        frames.append(frame)
+    return frames
+
+
+def candidate_sads(previous, current, patch):
+    y0, x0 = model.patch_origin(patch)
+    reference = previous[y0:y0 + 16, x0:x0 + 16]
+    window = current[y0 - 8:y0 + 23, x0 - 8:x0 + 23]
+    candidates = np.lib.stride_tricks.sliding_window_view(window, (16, 16))
+    return np.abs(candidates - reference).sum(axis=(2, 3))
+
+
+def ties_case():
+    first = low_contrast_frame(71)
+    second = np.clip(np.roll(first, (1, -2), axis=(0, 1)) + low_contrast_frame(72, 15, 2) - 100,
+                     0, 255)
+    chain = tie_chain(73)
+    frames = [first, second] + chain
+    beats = [beat for frame in frames for beat in beats_of(frame)]
+    pause = ((3 + TIE_PAUSE_SEARCH) * model.BEATS + TIE_PAUSE_BEAT, TIE_PAUSE_CYCLES)
+
+    # each tie search: (dy, dx) wins with SAD 0, and (dy, dx + period) is 0 too
+    lanes = set()
+    for search, offsets in enumerate(TIE_OFFSETS):
+        previous, current = chain[search], chain[search + 1]
+        for patch in range(64):
+            dy, dx = offsets[patch % 8]
+            period = TIE_PERIODS[patch % 8]
+            sads = candidate_sads(previous, current, patch)
+            assert int(np.argmin(sads)) == (dy + 8) * 16 + dx + 8, (search, patch)
+            assert sads[dy + 8, dx + 8] == 0 and sads[dy + 8, dx + 8 + period] == 0
+            lanes.add((dy & 1, dx))
+    assert len(lanes) == 30
+
+    # MIN_COEF equal to a coefficient of the low-contrast search
+    x, y, theta = q16(6.75), q16(9.5), 1311
+    table = tie_decay_table()
+    trial = Case('ties', 2, 2, setup_writes(2, 2, x, y, theta, min_coef=0, table=table),
+                 beats, pause=pause)
+    coefficients = sorted(r.coef for r in trial.engine.records[0] if not r.flat)
+    min_coef = coefficients[len(coefficients) // 2]
+    writes = setup_writes(2, 2, x, y, theta, min_coef=min_coef, table=table)
+    case = Case('ties', 2, 2, writes, beats, pause=pause,
+                notes='low-contrast pair with MIN_COEF at a coefficient, then four searches '
+                      'that each end in an exact tie per patch column, source pause '
+                      'after beat %d of the fifth frame' % TIE_PAUSE_BEAT)
+    low = case.engine.records[0]
+    assert not any(r.flat for r in low)
+    assert any(r.coef == min_coef for r in low) and any(r.coef < min_coef for r in low)
+    for search in range(4):
+        records = case.engine.records[2 + search]
+        assert all(r.coef == 32767 for r in records)
+    return case
+
+
 CASES = {
     'workload':  workload_case,
     'malformed': malformed_case,
     'flat':      flat_case,
     'bounds':    bounds_case,
     'small':     small_case,
+    'ties':      ties_case,
 }
 
 

@@ -53,6 +53,8 @@ module efov_tb;
   localparam int  IRQ_FALL_RCLK     = 24;
   localparam int  ERROR_LIMIT       = 40;
   localparam int  MOSAIC_TILES      = 512;
+  localparam int  SEARCH_LIMIT      = 8192;
+  localparam int  SEARCH_SLACK      = 1024;
 
   // --------------------------------------------------------------------------
   // Ports of the block
@@ -274,6 +276,8 @@ module efov_tb;
   int          case_cycles;
   int          case_descriptors;
   int          case_tlo_beats;
+  int          case_pause_beat;
+  int          case_pause_cycles;
   longint      case_base;
   int          check_beats [$];
   int          pass_tiles [$];
@@ -367,6 +371,14 @@ module efov_tb;
             check_beats.push_back(int'(parse_number(tokens[index])));
           end
         end
+        "pause": begin
+          if (tokens.size() != 3) begin
+            report("case.txt: pause needs a beat count and a cycle count");
+          end else begin
+            case_pause_beat   = int'(parse_number(tokens[1]));
+            case_pause_cycles = int'(parse_number(tokens[2]));
+          end
+        end
         "passes": begin
           for (int index = 1; index < tokens.size(); index++) begin
             pass_tiles.push_back(int'(parse_number(tokens[index])));
@@ -389,6 +401,8 @@ module efov_tb;
     case_cycles       = -1;
     case_descriptors  = -1;
     case_tlo_beats    = -1;
+    case_pause_beat   = -1;
+    case_pause_cycles = 0;
     case_base         = 0;
     load_description({case_dir, "/case.txt"});
 
@@ -411,6 +425,8 @@ module efov_tb;
     end
 
     u_source.load({case_dir, "/frames.hex"});
+    u_source.pause_beat   = case_pause_beat;
+    u_source.pause_cycles = case_pause_cycles;
     foreach (pass_tiles[index]) begin
       u_source.pass_has_tiles.push_back(pass_tiles[index] > 0);
     end
@@ -540,11 +556,14 @@ module efov_tb;
     end
   endtask
 
+  logic ctrl_value;
+
   task automatic configure();
     for (int index = 0; index < regs_init_count; index++) begin
       reg_write(regs_init[index][39:32], regs_init[index][31:0]);
     end
     reg_write(CTRL, 32'h1);
+    ctrl_value = 1'b1;
   endtask
 
   // --------------------------------------------------------------------------
@@ -753,12 +772,54 @@ module efov_tb;
   // Figures
   // --------------------------------------------------------------------------
 
-  int      search_cycles_max;
-  int      warp_latency_max;
-  int      pass_index;
-  int      frames_done;
-  realtime idle_start_time;
-  realtime idle_end_time;
+  int          search_cycles_max;
+  int          warp_latency_max;
+  logic [31:0] last_search_cycles;
+  logic [31:0] last_pass_cycles;
+  logic [31:0] last_warp_latency;
+  int          pass_index;
+  int          frames_done;
+  realtime     idle_start_time;
+  realtime     idle_end_time;
+
+  // --------------------------------------------------------------------------
+  // Search time
+  // --------------------------------------------------------------------------
+
+  // SEARCH_CYCLES is judged against the handshakes of beat 1999, after which
+  // the search may start, and of the last beat. The search issues 8192 reads,
+  // so it cannot end earlier than 8192 cycles after beat 1999. When the beats
+  // from 1999 on came without a gap it must end within 8192 cycles of the
+  // last beat, and after a source pause longer than a whole search it ended
+  // first and reads 0.
+  task automatic check_search_cycles(input int index, input logic [31:0] value);
+    longint tail;
+    longint earliest;
+    if (frames_done == 0) begin
+      if (value != 0) begin
+        report($sformatf("check point %0d: SEARCH_CYCLES %0d after a first frame", index, value));
+      end
+      return;
+    end
+    if (frames_done >= u_source.tail_cycles.size()) begin
+      report($sformatf("check point %0d: frame %0d was not seen complete at the port", index, frames_done));
+      return;
+    end
+    tail     = u_source.tail_cycles[frames_done];
+    earliest = longint'(SEARCH_LIMIT) - tail;
+    if (longint'(value) < earliest) begin
+      report($sformatf("check point %0d: SEARCH_CYCLES %0d, the search cannot end before %0d (last beat %0d cycles after beat 1999)",
+                       index, value, earliest, tail));
+    end
+    if (tail == longint'(2047 - u_source.SEARCH_BEAT) && value > SEARCH_LIMIT) begin
+      report($sformatf("check point %0d: SEARCH_CYCLES %0d exceeds %0d without a source stall",
+                       index, value, SEARCH_LIMIT));
+    end
+    if (tail >= longint'(SEARCH_LIMIT + SEARCH_SLACK) && value != 0) begin
+      report($sformatf("check point %0d: SEARCH_CYCLES %0d after a source pause of %0d cycles, expected 0",
+                       index, value, tail));
+    end
+  endtask
 
   // --------------------------------------------------------------------------
   // Check points
@@ -815,6 +876,10 @@ module efov_tb;
       reg_read(SEARCH_CYCLES, search_cycles);
       reg_read(PASS_CYCLES, pass_cycles);
       reg_read(WARP_LATENCY, warp_latency);
+      check_search_cycles(index, search_cycles);
+      last_search_cycles = search_cycles;
+      last_pass_cycles   = pass_cycles;
+      last_warp_latency  = warp_latency;
       if (frames_done > 0 && int'(search_cycles) > search_cycles_max) begin
         search_cycles_max = int'(search_cycles);
       end
@@ -1018,19 +1083,27 @@ module efov_tb;
   // Test regs
   // --------------------------------------------------------------------------
 
-  task automatic regs_reset_values();
-    logic [7:0] addr;
-    for (int index = 0; index <= 16; index++) begin
-      addr = 8'(index);
-      reg_expect(addr, 32'hFFFF_FFFF, 32'h0, "reset value");
+  // Every address, the decay table and the unmapped space included
+  task automatic regs_sweep_zero(input string what);
+    for (int index = 0; index < 256; index++) begin
+      reg_expect(8'(index), 32'hFFFF_FFFF, 32'h0, what);
     end
-    reg_expect(8'h40, 32'hFFFF_FFFF, 32'h0, "DECAY[0] reset value");
-    reg_expect(8'h5F, 32'hFFFF_FFFF, 32'h0, "DECAY[31] reset value");
-    reg_expect(8'h7F, 32'hFFFF_FFFF, 32'h0, "DECAY[63] reset value");
-    reg_expect(8'h11, 32'hFFFF_FFFF, 32'h0, "unmapped 0x11");
-    reg_expect(8'h3F, 32'hFFFF_FFFF, 32'h0, "unmapped 0x3F");
-    reg_expect(8'h80, 32'hFFFF_FFFF, 32'h0, "unmapped 0x80");
-    reg_expect(8'hFF, 32'hFFFF_FFFF, 32'h0, "unmapped 0xFF");
+  endtask
+
+  task automatic regs_reset_values();
+    regs_sweep_zero("reset value");
+  endtask
+
+  // Distinct in both halves for every entry
+  function automatic logic [31:0] decay_pattern(input int index);
+    return {16'h8000 ^ 16'(index * 16'h0301), 16'h1357 + 16'(index * 16'h0F1D)};
+  endfunction
+
+  // Whole table against the values written
+  task automatic decay_table_check(input logic [31:0] written [64], input string what);
+    for (int index = 0; index < 64; index++) begin
+      reg_expect(DECAY_FIRST + 8'(index), 32'hFFFF_FFFF, written[index], what);
+    end
   endtask
 
   task automatic write_expect(input logic [7:0]  addr,
@@ -1045,6 +1118,7 @@ module efov_tb;
   // Writes while disabled and idle: fields, clamping, read-only and
   // unmapped addresses. The block is reset afterwards.
   task automatic regs_while_disabled();
+    logic [31:0] table_value [64];
     write_expect(MOSAIC_BASE_LO, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_F800, "MOSAIC_BASE_LO low bits");
     write_expect(MOSAIC_BASE_HI, 32'hFFFF_FFFF, 32'h0000_00FF, 32'h0000_00FF, "MOSAIC_BASE_HI field");
     write_expect(MOSAIC_SIZE, 32'hFFFF_FFFF, 32'h00FF_00FF, 32'h00FF_00FF, "MOSAIC_SIZE fields");
@@ -1062,8 +1136,11 @@ module efov_tb;
     write_expect(8'h40, 32'h1234_5678, 32'hFFFF_FFFF, 32'h1234_5678, "DECAY[0]");
     write_expect(8'h6A, 32'hFEDC_0001, 32'hFFFF_FFFF, 32'hFEDC_0001, "DECAY[42]");
     write_expect(8'h7F, 32'h8000_FFFF, 32'hFFFF_FFFF, 32'h8000_FFFF, "DECAY[63]");
-    reg_expect(8'h41, 32'hFFFF_FFFF, 32'h0, "DECAY[1] untouched");
-    reg_expect(8'h7E, 32'hFFFF_FFFF, 32'h0, "DECAY[62] untouched");
+    table_value = '{default: 32'h0};
+    table_value[0]  = 32'h1234_5678;
+    table_value[42] = 32'hFEDC_0001;
+    table_value[63] = 32'h8000_FFFF;
+    decay_table_check(table_value, "DECAY after three writes");
     write_expect(IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0000_001F, 32'h0000_001F, "IRQ_ENABLE field");
     write_expect(IRQ_ENABLE, 32'h0000_0000, 32'h0000_001F, 32'h0000_0000, "IRQ_ENABLE cleared");
     reg_expect(IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "no flag from writes while disabled");
@@ -1074,7 +1151,7 @@ module efov_tb;
     write_expect(8'h80, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0, "unmapped 0x80 after a write");
     write_expect(8'hFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0, "unmapped 0xFF after a write");
     reg_expect(IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "no flag from unmapped writes");
-    reg_expect(8'h40, 32'hFFFF_FFFF, 32'h1234_5678, "DECAY[0] after unmapped writes");
+    decay_table_check(table_value, "DECAY after unmapped writes");
 
     // read-only: values stay, a flag is not judged
     write_expect(STATUS, 32'hFFFF_FFFF, 32'h0000_003F, 32'h0, "STATUS is read-only");
@@ -1086,15 +1163,17 @@ module efov_tb;
     write_expect(FRAME_COUNT, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0, "FRAME_COUNT is read-only");
     reg_write(IRQ_STATUS, IRQ_ALL);
 
+    // every entry in turn, then the whole table
+    for (int index = 0; index < 64; index++) begin
+      table_value[index] = decay_pattern(index);
+      reg_write(DECAY_FIRST + 8'(index), table_value[index]);
+    end
+    decay_table_check(table_value, "DECAY after writing every entry");
+
     // a reset returns every register to zero
     compute_reset(2 * RESET_CLK_MIN);
     check_after_compute_reset("regs");
-    reg_expect(MOSAIC_BASE_LO, 32'hFFFF_FFFF, 32'h0, "MOSAIC_BASE_LO after reset");
-    reg_expect(MOSAIC_SIZE, 32'hFFFF_FFFF, 32'h0, "MOSAIC_SIZE after reset");
-    reg_expect(POSE_X, 32'hFFFF_FFFF, 32'h0, "POSE_X after reset");
-    reg_expect(POSE_THETA, 32'hFFFF_FFFF, 32'h0, "POSE_THETA after reset");
-    reg_expect(8'h40, 32'hFFFF_FFFF, 32'h0, "DECAY[0] after reset");
-    reg_expect(8'h7F, 32'hFFFF_FFFF, 32'h0, "DECAY[63] after reset");
+    regs_sweep_zero("after reset");
   endtask
 
   // An RW* write while enabled or busy leaves the register and sets
@@ -1158,15 +1237,34 @@ module efov_tb;
     last_frame = index == check_beats.size() - 1 && check_beats[index] == case_beats;
     if (last_frame) begin
       reg_write(CTRL, 32'h0);
+      ctrl_value = 1'b0;
       reg_expect(STATUS, STATUS_BUSY, STATUS_BUSY, "STATUS busy after ENABLE cleared");
       ignored_write(POSE_X, "POSE_X while disabled and busy");
       reg_write(IRQ_STATUS, IRQ_WRITE_IGNORED);
     end
   endtask
 
+  // Value of every address once the case has drained
+  function automatic logic [31:0] expected_after_case(input logic [7:0] addr, input int last);
+    case (addr)
+      CTRL:           return {31'd0, ctrl_value};
+      STATUS:         return frames_done > 0 ? STATUS_PREV_VALID : 32'h0;
+      IRQ_STATUS:     return 32'h0;
+      POSE_X, POSE_Y, POSE_THETA, FIT_COUNT, ELEV_SUM, FRAME_COUNT:
+                      return expected_read(last, addr);
+      SEARCH_CYCLES:  return last_search_cycles;
+      PASS_CYCLES:    return last_pass_cycles;
+      WARP_LATENCY:   return last_warp_latency;
+      default:        return configured(addr);
+    endcase
+  endfunction
+
   task automatic regs_after_case();
     int last;
     last = check_beats.size() - 1;
+    for (int index = 0; index < 256; index++) begin
+      reg_expect(8'(index), 32'hFFFF_FFFF, expected_after_case(8'(index), last), "after the case");
+    end
     reg_expect(STATUS, 32'h0000_003F, frames_done > 0 ? STATUS_PREV_VALID : 32'h0, "STATUS after the case");
     reg_expect(FRAME_COUNT, 32'hFFFF_FFFF, expected_read(last, FRAME_COUNT), "FRAME_COUNT after the case");
     reg_write(CTRL, 32'h0);
@@ -1177,7 +1275,7 @@ module efov_tb;
     reg_expect(IRQ_STATUS, IRQ_WRITE_IGNORED, 32'h0, "no WRITE_IGNORED while disabled and idle");
     reg_write(CTRL, 32'h1);
     reg_expect(STATUS, STATUS_PREV_VALID, 32'h0, "PREV_VALID after ENABLE 0 to 1");
-    reg_expect(CTRL, 32'h0000_0001, 32'h1, "CTRL");
+    reg_expect(CTRL, 32'hFFFF_FFFF, 32'h1, "CTRL");
     reg_write(CTRL, 32'h0);
   endtask
 
@@ -1431,6 +1529,7 @@ module efov_tb;
       "malformed": return "malformed";
       "flat":      return "flat";
       "bounds":    return "bounds";
+      "ties":      return "ties";
       default:     return "small";
     endcase
   endfunction
@@ -1477,7 +1576,7 @@ module efov_tb;
     power_up_reset(test_name == "reset_both");
 
     case (test_name)
-      "workload", "malformed", "flat", "bounds", "reset_register": ;
+      "workload", "malformed", "flat", "bounds", "ties", "reset_register": ;
 
       "backpressure": begin
         u_source.gap_permille        = 250;

@@ -17,6 +17,8 @@ module efov_tb_frame_source #(
 );
 
   localparam int      FRAME_BEATS = 2048;
+  // The beat after which the writer stores line 124, which starts a search
+  localparam int      SEARCH_BEAT = 1999;
   // Outputs change 0.1 ns after the clk edge. The block takes some inputs
   // on gated clocks, which rise a delta after clk in a simulation without
   // delays, and must not see the new value at the same edge.
@@ -38,6 +40,11 @@ module efov_tb_frame_source #(
   longint      last_accept_cycle;
   logic        pass_has_tiles [$];
   int          frames_closed;
+  longint      search_line_cycle;
+  longint      tail_cycles [$];
+  int          pause_beat;
+  int          pause_cycles;
+  int          pause_left;
   int unsigned errors;
   int unsigned hold_reported;
 
@@ -59,6 +66,10 @@ module efov_tb_frame_source #(
     first_accept_time = 0.0;
     last_accept_cycle = 0;
     frames_closed     = 0;
+    search_line_cycle = 0;
+    pause_beat        = -1;
+    pause_cycles      = 0;
+    pause_left        = 0;
     errors            = 0;
     hold_reported     = 0;
   end
@@ -105,6 +116,8 @@ module efov_tb_frame_source #(
       frame_beat    = -1;
       frame_clean   = 1'b0;
       frames_closed = 0;
+      pause_left    = 0;
+      tail_cycles.delete();
     end else begin
       cycle = cycle + 1;
 
@@ -131,6 +144,9 @@ module efov_tb_frame_source #(
         end else if (frame_beat >= 0) begin
           frame_beat = frame_beat + 1;
         end
+        if (frame_beat == SEARCH_BEAT) begin
+          search_line_cycle = cycle;
+        end
         if (frame_beat >= 0 && frm_tlast != (frame_beat == FRAME_BEATS - 1)) begin
           frame_clean = 1'b0;
         end
@@ -138,6 +154,7 @@ module efov_tb_frame_source #(
           if (frame_clean && frame_beat == FRAME_BEATS - 1) begin
             ingest_frames = ingest_frames + 1;
             frames_closed = frames_closed + 1;
+            tail_cycles.push_back(cycle - search_line_cycle);
             if (cycle - frame_first_cycle + 1 > ingest_max) begin
               ingest_max = int'(cycle - frame_first_cycle + 1);
             end
@@ -148,9 +165,15 @@ module efov_tb_frame_source #(
 
         accepted = accepted + 1;
         frm_tvalid <= #(DRIVE_DELAY) 1'b0;
+        if (accepted == pause_beat) begin
+          pause_left = pause_cycles;
+        end
       end
 
-      if (!(frm_tvalid && !frm_tready)) begin
+      // pause of the case after its beat
+      if (pause_left > 0) begin
+        pause_left = pause_left - 1;
+      end else if (!(frm_tvalid && !frm_tready)) begin
         if (accepted < total && accepted < limit && ($urandom % 1000) >= gap_permille) begin
           frm_tvalid <= #(DRIVE_DELAY) 1'b1;
           frm_tlast  <= #(DRIVE_DELAY) beats[accepted][129];

@@ -32,6 +32,7 @@ TB_RUNS        := test=workload \
                   test=regs \
                   test=flat \
                   test=bounds \
+                  test=ties \
                   test=reset_compute \
                   test=reset_register \
                   test=reset_both$(comma)seed=1 \
