@@ -1,0 +1,100 @@
+# ============================================================================
+# equiv.mk
+# Equivalence checks of the netlists against the RTL
+# ============================================================================
+
+# eqcheck refuses a path through a symbolic link, and build/ may be one, so
+# every path handed to it is resolved. It also refuses inputs in its working
+# folder, so each check runs in its own folder with its inputs in in/.
+EQUIV_DIR            := $(shell readlink -f build)/equiv
+EQUIV_THREADS        ?= 4
+EQUIV_WALL_S         ?= 300
+EQUIV_LIBS            = $(strip $(SYNTH_LIBS) $(MACRO_LIBS))
+
+# Layout cells without logic, dropped from the final netlist's copy
+EQUIV_PHYSICAL_CELLS ?= TAPCELL_* FILLER_* FILLERxp5_* DECAPx*
+
+.PHONY: equiv equiv-synth equiv-final equiv-force
+equiv: equiv-synth equiv-final
+
+# ----------------------------------------------------------------------------
+# Input stamps
+# ----------------------------------------------------------------------------
+
+# The reference and the stages are made again when the content or the path
+# of an input changes, not its date. $(1) is the stamp, $(2) the files and
+# $(3) the settings.
+define equiv_stamp
+$(EQUIV_DIR)/$(1).sha256: equiv-force
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); printf '%s\n' '$(3)' | sha256sum; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call equiv_stamp,reference,$(RTL_FILES) tools/equiv.mk,$(EQUIV_LIBS)))
+$(eval $(call equiv_stamp,stages,$(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk \
+  tools/equiv/synth_stages.tcl,$(SYNTH_VERSION) $(EQUIV_LIBS) $(EFOV_DONT_USE) $(SYNTH_SDC)))
+
+# ----------------------------------------------------------------------------
+# Synthesized netlist against the RTL
+# ----------------------------------------------------------------------------
+
+EQUIV_SYNTH_NETLIST  ?= $(BUILD)/synth/efov.v
+EQUIV_SYNTH          := $(EQUIV_DIR)/synth
+
+$(EQUIV_SYNTH)/in/ref.v: $(EQUIV_DIR)/reference.sha256
+	@mkdir -p $(@D)
+	$(SYNTH_TOOL) ref --top efov $(addprefix --lib ,$(EQUIV_LIBS)) --threads $(EQUIV_THREADS) \
+	  --findings $(EQUIV_SYNTH)/findings.txt -o $@ $(RTL_FILES) > $(EQUIV_SYNTH)/ref.log 2>&1 \
+	  || { cat $(EQUIV_SYNTH)/ref.log; exit 1; }
+
+# A second run of the synthesis script writes the stages that guide both
+# proofs. Its netlist equals the flow's byte for byte when the inputs agree.
+$(EQUIV_SYNTH)/in/stages/ladder.txt: $(EQUIV_DIR)/stages.sha256
+	@rm -rf $(@D) $(EQUIV_SYNTH)/gatesyn
+	@mkdir -p $(@D) $(EQUIV_SYNTH)/gatesyn
+	$(SYNTH_TOOL) tools/equiv/synth_stages.tcl $(@D) $(EQUIV_THREADS) $(EQUIV_SYNTH)/gatesyn \
+	  $(SYNTH_SDC) "$(strip $(SYNTH_LIBS))" "$(MACRO_LIBS)" "$(strip $(EFOV_DONT_USE))" \
+	  "$(RTL_FILES)" > $(EQUIV_SYNTH)/stages.log 2>&1 \
+	  || { tail -20 $(EQUIV_SYNTH)/stages.log; exit 1; }
+
+equiv-synth: $(EQUIV_SYNTH)/in/ref.v $(EQUIV_SYNTH)/in/stages/ladder.txt $(EQUIV_SYNTH_NETLIST)
+	cp $(EQUIV_SYNTH_NETLIST) $(EQUIV_SYNTH)/in/efov.v
+	@cmp -s $(EQUIV_SYNTH)/in/efov.v $(EQUIV_SYNTH)/gatesyn/efov.v \
+	  || echo "equiv-synth: the stages come from a netlist other than $(EQUIV_SYNTH_NETLIST)"
+	tools/equiv/run.sh $(EQUIV_SYNTH) tools/equiv/synth.job "$(EQUIV_LIBS)" \
+	  $(EQUIV_THREADS) $(EQUIV_WALL_S)
+
+# ----------------------------------------------------------------------------
+# Last layout netlist against the RTL
+# ----------------------------------------------------------------------------
+
+# The placed netlist by default; set EQUIV_FINAL_NETLIST to a later one
+EQUIV_FINAL          := $(EQUIV_DIR)/final
+EQUIV_FINAL_DEF      ?= $(BUILD)/efov_place.def
+EQUIV_FINAL_NETLIST  ?= $(EQUIV_FINAL)/layout/efov.v
+
+# Written afresh on every call, since the DEF can be swapped for another
+.PHONY: $(EQUIV_FINAL)/layout/efov.v
+$(EQUIV_FINAL)/layout/efov.v: $(EQUIV_FINAL_DEF)
+	@mkdir -p $(@D)
+	DEF=$(EQUIV_FINAL_DEF) NETLIST=$@ $(PNR_TOOL) -no_splash -exit -threads 1 \
+	  flow/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
+	  || { tail -20 $(@D)/write_netlist.log; exit 1; }
+
+# Scan is held off, and the scan outputs, which the RTL ties low, are taken
+# off both designs because the stitched chains now drive them.
+$(EQUIV_FINAL)/in/ref.v: $(EQUIV_DIR)/reference.sha256
+	@mkdir -p $(@D)
+	$(SYNTH_TOOL) ref --top efov $(addprefix --lib ,$(EQUIV_LIBS)) --threads $(EQUIV_THREADS) \
+	  --remove-port scan_out --findings $(EQUIV_FINAL)/findings.txt -o $@ $(RTL_FILES) \
+	  > $(EQUIV_FINAL)/ref.log 2>&1 || { cat $(EQUIV_FINAL)/ref.log; exit 1; }
+
+equiv-final: $(EQUIV_FINAL)/in/ref.v $(EQUIV_SYNTH)/in/stages/ladder.txt $(EQUIV_FINAL_NETLIST)
+	rm -rf $(EQUIV_FINAL)/in/stages
+	cp -r $(EQUIV_SYNTH)/in/stages $(EQUIV_FINAL)/in/stages
+	python3 tools/equiv/prepare_netlist.py --remove-port scan_out \
+	  $(foreach cell,$(EQUIV_PHYSICAL_CELLS),--drop-cell '$(cell)') \
+	  $(EQUIV_FINAL_NETLIST) $(EQUIV_FINAL)/in/efov.v
+	tools/equiv/run.sh $(EQUIV_FINAL) tools/equiv/final.job "$(EQUIV_LIBS)" \
+	  $(EQUIV_THREADS) $(EQUIV_WALL_S)
