@@ -20,11 +20,16 @@ SYNTH_VERSION     = $(shell $(SYNTH_TOOL) --version 2>/dev/null | head -1)
 PNR_TOOL          = /usr/local/bin/laypnr
 PNR_VERSION       = $(shell $(PNR_TOOL) -version 2>/dev/null | head -1)
 
+# Skew and register pin slew limits of the tree, in the router's own
+# options of clock_tree_synthesis. flow/config.mk appends them to CTS_ARGS.
+PNR_CTS_LIMITS    = -max_skew 30 -max_sink_slew 60
+
 # OpenROAD-flow-scripts runs every layout step in the router.
 FLOW_RUN          = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                     DESIGN_CONFIG=flow/config.mk \
                     OPENROAD_EXE=$(PNR_TOOL) \
-                    NUM_CORES=$(THREADS)
+                    NUM_CORES=$(THREADS) \
+                    EFOV_CTS_LIMITS="$(PNR_CTS_LIMITS)"
 
 # ----------------------------------------------------------------------------
 # Simulation and equivalence
