@@ -15,10 +15,11 @@ BUILD           := build/flow
 STAMPS          := $(BUILD)/stamps
 ORFS_RESULTS    := $(WORK_HOME)/results/asap7/efov/base
 ORFS_REPORTS    := $(WORK_HOME)/reports/asap7/efov/base
+ORFS_LOGS       := $(WORK_HOME)/logs/asap7/efov/base
 LIBRARY_DIR     := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-.PHONY: all synth floorplan place check-floorplan cts route finish views signoff clean FORCE
-all: synth floorplan place
+.PHONY: all synth floorplan place check-floorplan cts grt route finish views signoff clean FORCE
+all: synth floorplan place cts grt route finish
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -83,8 +84,8 @@ $(BUILD)/efov_floorplan.def: $(STAMPS)/floorplan.sha256 $(BUILD)/synth/efov.v
 # Placement
 # ----------------------------------------------------------------------------
 
-PLACE_INPUTS    := $(STAMPS)/floorplan.sha256 flow/config.mk flow/place.tcl flow/report_place.tcl \
-                   flow/picture.tcl scripts/check_floorplan.py
+PLACE_INPUTS    := $(STAMPS)/floorplan.sha256 flow/config.mk flow/scan_stitch.tcl flow/place.tcl \
+                   flow/report_place.tcl flow/picture.tcl scripts/check_floorplan.py
 
 $(eval $(call content_stamp,place,$(PLACE_INPUTS),$(PNR_VERSION) $(EFOV_DONT_USE)))
 
@@ -93,6 +94,7 @@ place: $(BUILD)/efov_place.def
 $(BUILD)/efov_place.def: $(STAMPS)/place.sha256 $(BUILD)/efov_floorplan.def
 	$(FLOW_RUN) DONT_USE_CELLS="$(EFOV_DONT_USE)" do-place
 	cp $(ORFS_REPORTS)/3_place_timing.rpt $(BUILD)/efov_place_timing.rpt
+	cp $(ORFS_RESULTS)/scan_chains.txt $(BUILD)/scan_chains.txt
 	cp $(ORFS_RESULTS)/3_place.def $@
 	DEF=$@ IMAGE=$(BUILD)/efov_place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/efov_place_picture.log 2>&1
@@ -106,12 +108,94 @@ check-floorplan: $(BUILD)/efov_place.def
 	python3 scripts/check_floorplan.py --stage place --def $< --config flow/config.mk
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+CTS_INPUTS      := $(STAMPS)/place.sha256 flow/config.mk tools/tools.mk flow/pre_cts.tcl \
+                   flow/post_cts.tcl flow/check_scan_chains.py
+
+$(eval $(call content_stamp,cts,$(CTS_INPUTS),$(PNR_VERSION) $(EFOV_DONT_USE)))
+
+cts: $(BUILD)/efov_cts.def
+
+$(BUILD)/efov_cts.def: $(STAMPS)/cts.sha256 $(BUILD)/efov_place.def
+	$(FLOW_RUN) DONT_USE_CELLS="$(EFOV_DONT_USE)" do-cts
+	cp $(ORFS_REPORTS)/4_cts_clock.rpt $(BUILD)/efov_cts_clock.rpt
+	cp $(ORFS_RESULTS)/4_cts.def $@
+	python3 flow/check_scan_chains.py --def $@ --chains $(BUILD)/scan_chains.txt \
+	  > $(BUILD)/efov_cts_scan.txt || { grep -v '^PASS' $(BUILD)/efov_cts_scan.txt; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+GRT_INPUTS      := $(STAMPS)/cts.sha256 flow/config.mk flow/pre_grt.tcl flow/post_grt.tcl \
+                   flow/congestion_map.py
+
+$(eval $(call content_stamp,grt,$(GRT_INPUTS),$(PNR_VERSION) $(EFOV_DONT_USE)))
+
+grt: $(BUILD)/efov_grt.def
+
+$(BUILD)/efov_grt.def: $(STAMPS)/grt.sha256 $(BUILD)/efov_cts.def
+	$(FLOW_RUN) DONT_USE_CELLS="$(EFOV_DONT_USE)" do-5_1_grt
+	cp $(ORFS_REPORTS)/5_grt_timing.rpt $(BUILD)/efov_grt_timing.rpt
+	{ grep -h 'Global route overflow' $(ORFS_LOGS)/5_1_grt.log; \
+	  grep -h 'comment\|bbox' $(ORFS_REPORTS)/5_grt_congestion.rpt || true; } > $(BUILD)/efov_grt_overflow.txt
+	cp $(ORFS_RESULTS)/5_1_grt.def $@
+	python3 flow/congestion_map.py --guide $(ORFS_RESULTS)/route.guide --def $@ \
+	  --lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	  --out $(BUILD)/efov_congestion.png > $(BUILD)/efov_congestion.txt
+
+# ----------------------------------------------------------------------------
+# Detailed route and filler cells
+# ----------------------------------------------------------------------------
+
+ROUTE_INPUTS    := $(STAMPS)/grt.sha256 flow/config.mk flow/post_route.tcl
+
+$(eval $(call content_stamp,route,$(ROUTE_INPUTS),$(PNR_VERSION) $(EFOV_DONT_USE)))
+
+route: $(BUILD)/efov_route.def
+
+$(BUILD)/efov_route.def: $(STAMPS)/route.sha256 $(BUILD)/efov_grt.def
+	$(FLOW_RUN) DONT_USE_CELLS="$(EFOV_DONT_USE)" \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(ORFS_RESULTS)/5_route.def $@
+
+# ----------------------------------------------------------------------------
+# Final layout, GDS and netlist
+# ----------------------------------------------------------------------------
+
+FINAL           := $(BUILD)/final
+FINISH_INPUTS   := $(STAMPS)/route.sha256 flow/config.mk flow/pre_final.tcl flow/post_final.tcl \
+                   flow/clock_slew.tcl flow/picture.tcl flow/check_scan_chains.py
+
+$(eval $(call content_stamp,finish,$(FINISH_INPUTS),$(PNR_VERSION) $(EFOV_DONT_USE)))
+
+finish: $(FINAL)/efov.def
+
+$(FINAL)/efov.def: $(STAMPS)/finish.sha256 $(BUILD)/efov_route.def
+	@mkdir -p $(@D)
+	$(FLOW_RUN) DONT_USE_CELLS="$(EFOV_DONT_USE)" do-finish do-gds
+	cp $(ORFS_RESULTS)/6_final.gds $(FINAL)/efov.gds
+	cp $(ORFS_RESULTS)/6_final.v $(FINAL)/efov.v
+	cp $(ORFS_REPORTS)/6_finish.rpt $(BUILD)/efov_final_timing.rpt
+	cp $(ORFS_REPORTS)/6_final_corners.rpt $(BUILD)/efov_final_corners.rpt
+	cp $(ORFS_RESULTS)/6_final.def $@
+	ODB=$(ORFS_RESULTS)/6_final.odb SPEF=$(ORFS_RESULTS)/6_final.spef SDC=$(SYNTH_SDC) \
+	  CLOCK_SLEW_LIMIT=60 $(PNR_TOOL) -no_splash -threads $(THREADS) -exit flow/clock_slew.tcl \
+	  > $(BUILD)/efov_clock_slew.log 2>&1 || { tail -3 $(BUILD)/efov_clock_slew.log; exit 1; }
+	DEF=$@ IMAGE=$(BUILD)/efov_route.png PIXELS=600 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/efov_route_picture.log 2>&1
+	python3 flow/check_scan_chains.py --def $@ --chains $(BUILD)/scan_chains.txt \
+	  > $(BUILD)/efov_final_scan.txt || { grep -v '^PASS' $(BUILD)/efov_final_scan.txt; exit 1; }
+
+# ----------------------------------------------------------------------------
 # Later stages
 # ----------------------------------------------------------------------------
 
-cts route finish views signoff:
+views signoff:
 	@echo "make $@: this stage has no script yet" >&2
 	@exit 1
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/efov_*
+	rm -rf $(BUILD)/synth $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/efov_* $(BUILD)/final $(BUILD)/scan_chains.txt

@@ -73,6 +73,7 @@ export GPL_ROUTABILITY_DRIVEN   = 1
 export TNS_END_PERCENT          = 100
 export SETUP_SLACK_MARGIN       = 0
 export HOLD_SLACK_MARGIN        = 10
+export POST_GLOBAL_PLACE_TCL    = flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL     = flow/place.tcl
 export POST_DETAIL_PLACE_TCL    = flow/report_place.tcl
 
@@ -80,5 +81,37 @@ export POST_DETAIL_PLACE_TCL    = flow/report_place.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# LVT buffers shorten the insertion delay, and with it the derate that
+# every path pays on its clock. EFOV_CTS_LIMITS comes from the Makefile and
+# holds the tree to 30 ps of skew, the spread that registers on port paths
+# may have around the mean arrival, and to 60 ps of slew at the register
+# pins, the typical-corner limit, here met at the slow corner.
+export CTS_BUF_CELLS            = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                                  BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+                                  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CTS_ARGS                 = -sink_clustering_enable -repair_clock_nets \
+                                  -buf_list "$(CTS_BUF_CELLS)" $(EFOV_CTS_LIMITS)
 export SKIP_CTS_REPAIR_TIMING   = 1
+export PRE_CTS_TCL              = flow/pre_cts.tcl
 export POST_CTS_TCL             = flow/post_cts.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# The last global route is checked for gcell edges over their adjusted
+# capacity. Two to four edges, one track each at the inner bank edges and
+# the stream registers, stayed over it in every seed, with free tracks
+# left, no overflow in the router's layer table and no violation after
+# detailed routing, so up to four are let through.
+export EFOV_GRT_OVERFLOW_LIMIT  = 4
+export PRE_GLOBAL_ROUTE_TCL     = flow/pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL    = flow/post_grt.tcl
+export POST_FILLCELL_TCL        = flow/post_route.tcl
+
+# ----------------------------------------------------------------------------
+# Final report and GDS
+# ----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL     = flow/pre_final.tcl
+export POST_FINAL_REPORT_TCL    = flow/post_final.tcl

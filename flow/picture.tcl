@@ -23,7 +23,11 @@ foreach net [$block getNets] {
   }
 }
 
-# About 1,500 pixels across the die
+# About 1,500 pixels across the die, unless PIXELS asks for fewer
+set pixels 1500
+if {[info exists ::env(PIXELS)]} {
+  set pixels $::env(PIXELS)
+}
 set die   [$block getDieArea]
 set width [expr {double([$die dx]) / [$block getDbUnitsPerMicron]}]
-save_image -resolution [expr {$width / 1500.0}] $::env(IMAGE)
+save_image -resolution [expr {$width / $pixels}] $::env(IMAGE)

@@ -3,3 +3,12 @@ synth-1,synthesis,95061,,,,,,38528.5,,synth_1.rst
 place-1,detailed placement,113709,-186.33,-82382.55,-4.54,0.0990 (placement),not routed,42206,67.6,place_1.rst
 place-2,detailed placement,107785,-8.90,-11.92,-4.28,0.0992 (placement),not routed,41522,66.5,place_1.rst
 place-3,detailed placement,106949,23.29,0.00,-3.25,0.0989 (placement),not routed,41843,67.0,place_1.rst
+place-4,detailed placement,114363,11.85,0.00,-0.74,0.0991 (placement),not routed,41902,67.4,cts_1.rst
+cts-1,clock tree,,-301.8,-372791,-449.1,not routed,not routed,,70.7,cts_1.rst
+cts-2,clock tree,,-40.6,-4665,2.0,not routed,not routed,,68.9,cts_1.rst
+cts-3,clock tree,,5.9,0.00,10.0,not routed,not routed,,68.6,cts_1.rst
+cts-4,clock tree,,12.1,0.00,10.0,not routed,not routed,,68.3,cts_1.rst
+grt-1,global route,,6.87,0.00,10.01,139 edges over adjusted capacity,not routed,,,route_1.rst
+grt-2,global route,,7.54,0.00,10.01,7 edges over adjusted capacity,not routed,,,route_1.rst
+grt-8,global route,120612,-7.50,-7.50,4.65,2 to 4 edges over adjusted capacity by seed,not routed,42628,68.6,route_1.rst
+route-1,final (GDS),120612,12.24,0.00,9.04,3 edges over adjusted capacity (waived),0,42628,68.6,route_1.rst

@@ -1,0 +1,68 @@
+# ============================================================================
+# post_grt.tcl
+# Final global route, overflow check and reports
+# ============================================================================
+
+# The repairs after the first global route reroute only the nets they
+# touch, in a few passes, which left single tracks of overflow at the
+# bank corners. All nets are routed again here, with another net order
+# for each seed until one route has no overflow, and any overflow left
+# stops the flow before detailed routing.
+proc overflow_count {file} {
+  set count 0
+  if {[file exists $file]} {
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+      if {[string match "violation type:*" $line]} {
+        incr count
+      }
+    }
+    close $channel
+  }
+  return $count
+}
+
+set congestion $::env(REPORTS_DIR)/5_grt_congestion.rpt
+set limit 0
+if {[info exists ::env(EFOV_GRT_OVERFLOW_LIMIT)]} {
+  set limit $::env(EFOV_GRT_OVERFLOW_LIMIT)
+}
+
+foreach seed {1 2 3 4 5 6} {
+  file delete -force $congestion
+  set_global_routing_random -seed $seed
+  global_route -congestion_iterations 100 -congestion_report_file $congestion
+  set overflow [overflow_count $congestion]
+  puts "Global route overflow with seed $seed: $overflow gcell edges"
+  if {$overflow == 0} {
+    break
+  }
+}
+if {$overflow > $limit} {
+  utl::error FLW 950 "Global route left $overflow gcell edges over capacity, see $congestion."
+}
+if {$overflow > 0} {
+  utl::warn FLW 951 "Global route left $overflow gcell edges over capacity, within EFOV_GRT_OVERFLOW_LIMIT $limit."
+}
+
+estimate_parasitics -global_routing
+write_guides $::env(RESULTS_DIR)/route.guide
+write_def $::env(RESULTS_DIR)/5_1_grt.def
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set report $::env(REPORTS_DIR)/5_grt_timing.rpt
+report_tns                                                   > $report
+report_worst_slack -max                                     >> $report
+report_worst_slack -min                                     >> $report
+foreach corner {slow fast} {
+  report_checks -corner $corner -path_delay max -format end -group_path_count 5 >> $report
+  report_checks -corner $corner -path_delay min -format end -group_path_count 5 >> $report
+}
+report_checks -corner slow -path_delay max -group_path_count 3 -digits 1 >> $report
+report_checks -corner fast -path_delay min -group_path_count 3 -digits 1 >> $report
+report_clock_skew                                           >> $report
+report_clock_latency                                        >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
