@@ -37,3 +37,7 @@ FLOW_RUN          = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 SIM_TOOL          = poppy
 EQUIV_TOOL        = eqcheck
+
+# Four-state simulation of the testbench: file list, top module, seed
+tb_four_state_command = $(SIM_TOOL) sim --timescale 1ns/1ps --threads 3 \
+                        --cache build/tb/four-state-cache -f $(1) --top $(2) --seed $(3)
