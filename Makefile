@@ -197,5 +197,17 @@ views signoff:
 	@echo "make $@: this stage has no script yet" >&2
 	@exit 1
 
+# ----------------------------------------------------------------------------
+# Cases, simulation, equivalence and CI
+# ----------------------------------------------------------------------------
+
+.PHONY: cases
+cases:
+	python3 model/gen_cases.py
+
+include tb/sim.mk
+include tools/equiv.mk
+include ci.mk
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/efov_* $(BUILD)/final $(BUILD)/scan_chains.txt

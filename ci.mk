@@ -1,0 +1,31 @@
+# ============================================================================
+# ci.mk
+# Continuous-integration target
+# ============================================================================
+
+CI_STAGE        ?= finish
+CI_THREADS      ?= 8
+SIGNOFF_CONFIG  := signoff/efov.toml
+
+.PHONY: ci ci-function ci-flow ci-early
+
+ci: ci-function ci-flow ci-early
+
+# ---------------------------------------------------------------- function
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants \
+	  -j $(CI_THREADS) --out build/signoff/ci-function
+
+# ---------------------------------------------------------------- layout
+# The flow stops by itself on a router violation, an overflow over its
+# waiver or a failed final check; the final netlist is then proved equal
+# to the RTL.
+ci-flow:
+	$(MAKE) --no-print-directory $(CI_STAGE)
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory equiv-final EQUIV_FINAL_DEF=build/flow/final/efov.def
+
+# ---------------------------------------------------------------- constraints
+ci-early: ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/efov_place.def \
+	  -j $(CI_THREADS) --out build/signoff/ci-early
