@@ -25,7 +25,14 @@ RVT cells                           61,861 (65.1%)
 
 The count stays under the 110,000 cells allowed for the synthesized
 netlist and is 12% over the planned 85,000 placed cells. The SLVT share
-is under half the 28% limit. The RTL was still changing while these runs
+is under half the 28% limit.
+
+``LANES`` stays at 32. The lane array is about 30,000 of these cells, so
+16 lanes would come nearer 85,000 placed cells, but a search at 16 lanes
+takes 16,384 cycles after the last beat and misses the locked limit of
+8,192. The planned size is therefore to be corrected to the measured
+count, and nothing is added or removed to reach it. The routed block of
+route-1 holds 113,841 placed cells (run signoff-1). The RTL was still changing while these runs
 were made, and later syntheses of newer RTL gave 96,418 to 96,568 cells
 with the same flavours and 12.8% SLVT (``make synth`` on the RTL of
 place-2 and place-3).
