@@ -15,6 +15,7 @@ ci: ci-function ci-flow ci-early
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants \
 	  -j $(CI_THREADS) --out build/signoff/ci-function
+	$(MAKE) --no-print-directory tb-four-state
 
 # ---------------------------------------------------------------- layout
 # The flow stops by itself on a router violation, an overflow over its
