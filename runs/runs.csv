@@ -13,3 +13,4 @@ grt-2,global route,,7.54,0.00,10.01,7 edges over adjusted capacity,not routed,,,
 grt-8,global route,120612,-7.50,-7.50,4.65,2 to 4 edges over adjusted capacity by seed,not routed,42628,68.6,route_1.rst
 route-1,final (GDS),120612,12.24,0.00,9.04,3 edges over adjusted capacity (waived),0,42628,68.6,route_1.rst
 signoff-1,sign-off (logic timing layout),113841,18.98,0.00,8.95,3 edges over adjusted capacity (waived),0,18683,68.6,signoff_1.rst
+decks-1,sign-off (drc lvs gatesim),113841,,,,,0,,,signoff_1.rst

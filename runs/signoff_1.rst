@@ -84,3 +84,28 @@ run sc-2 (``--only structure,crossings``) then passed both checks,
 The IR figure comes from supplies fed over the block's own M9 pin
 shapes, not from the package's bump pattern, so it is optimistic until
 the integration gives the bump positions.
+
+4. decks-1
+==========
+
+The decks and the gate-level simulations ran afterwards on the same
+layout::
+
+   signoff run signoff/efov.toml --only drc,lvs,gatesim,goals -j 4
+
+LVS passed (7 of 7 items), and the gate-level simulations passed every
+run of the bench on the synthesized and the final netlist from three
+random starts and from all ones (24 of 24 items). The workload on the
+final netlist measured a warp-blend latency of 17 cycles. DRC passed with
+no marker outside the 14 rules that stock blocks break (56,233 markers
+there), on 131 of the die's 651 windows. The goals check was asked for
+without the bench, so it found no bench figures and stopped with an
+error; the goals are judged in runs that include the bench.
+
+::
+
+   PASS  lvs          7 of 7 items passed, 271 s
+   PASS  gatesim      24 of 24 items passed, 1705 s
+   PASS  drc          3 of 3 items passed, 2508 s
+           note: the deck ran on 131 of the die's 651 windows; --seed draws others
+           note: 56233 markers lie in 14 rules that stock blocks break too, and are not judged
