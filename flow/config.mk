@@ -99,12 +99,9 @@ export POST_CTS_TCL             = flow/post_cts.tcl
 # Routing
 # ----------------------------------------------------------------------------
 
-# The last global route is checked for gcell edges over their adjusted
-# capacity. Two to four edges, one track each at the inner bank edges and
-# the stream registers, stayed over it in every seed, with free tracks
-# left, no overflow in the router's layer table and no violation after
-# detailed routing, so up to four are let through.
-export EFOV_GRT_OVERFLOW_LIMIT  = 4
+# The last global route must leave no gcell edge over its adjusted
+# capacity. flow/post_grt.tcl tries up to six net orders and stops the flow
+# when none of them routes clean.
 export PRE_GLOBAL_ROUTE_TCL     = flow/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL    = flow/post_grt.tcl
 export POST_FILLCELL_TCL        = flow/post_route.tcl

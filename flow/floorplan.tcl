@@ -1,6 +1,6 @@
 # ============================================================================
 # floorplan.tcl
-# Core and die outline from the synthesized area
+# Core and die outline from the starting netlist
 # ============================================================================
 
 # The core holds the cells and the macros at 63% starting utilization in a
@@ -24,13 +24,22 @@ set site_width  [expr {double([$site getWidth]) / $dbu}]
 set row_height  [expr {double([$site getHeight]) / $dbu}]
 
 # ----------------------------------------------------------------------------
-# Synthesized area
+# Starting area
 # ----------------------------------------------------------------------------
 
+# Every flop is counted at the size of its scan twin, which replaces it
+# right after this step, so the outline holds the netlist that placement
+# starts from.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive flavour]} {
+    set twin [[ord::get_db] findMaster "SDFHx${drive}_ASAP7_75t_${flavour}"]
+    if {$twin ne "NULL"} {
+      set master $twin
+    }
+  }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]

@@ -17,18 +17,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------------
 
-# M1 and M2 follow the rows. M5 and M6 are the intermediate straps at the
-# pitch of the stock grid, M7 joins them to the M8 and M9 straps, which
-# carry the block's supply pins.
+# M1 and M2 follow the rows. M5 and M6 are the intermediate straps, M5 at
+# the pitch of the stock grid and M6 at twice that, to leave M6 tracks for
+# the hub traffic over the banks. M7 joins them to the M8 and M9 straps,
+# which carry the block's supply pins. M8 and M9 carry no signals, so
+# their straps are wide and dense. The block is fed from bumps, each over
+# only a few straps, and the straps spread the current between them.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.80 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 10.80 -offset 2.000
-add_pdn_stripe -grid core -layer M8 -width 0.800 -spacing 0.500 -pitch 21.60 -offset 3.000
-add_pdn_stripe -grid core -layer M9 -width 0.800 -spacing 0.500 -pitch 21.60 -offset 3.000
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch 10.80 -offset 3.000
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 10.80 -offset 3.000
 
 # Vias from M6 up get a wider cut pitch, because the default arrays place
 # V6 and V7 cuts 34 nm apart where the deck asks for 45 nm.

@@ -8,41 +8,44 @@
 # bank corners. All nets are routed again here, with another net order
 # for each seed until one route has no overflow, and any overflow left
 # stops the flow before detailed routing.
-proc overflow_count {file} {
-  set count 0
-  if {[file exists $file]} {
-    set channel [open $file]
-    foreach line [split [read $channel] \n] {
-      if {[string match "violation type:*" $line]} {
-        incr count
-      }
-    }
-    close $channel
+#
+# The overflow is counted from the route's markers in the database, which
+# are cleared before each route. The congestion report file is no measure:
+# after a route without overflow it still holds the markers of an earlier
+# route.
+proc clear_overflow_markers {} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
   }
-  return $count
+}
+
+proc overflow_count {} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category eq "NULL"} {
+    return 0
+  }
+  return [$category getMarkerCount]
 }
 
 set congestion $::env(REPORTS_DIR)/5_grt_congestion.rpt
-set limit 0
-if {[info exists ::env(EFOV_GRT_OVERFLOW_LIMIT)]} {
-  set limit $::env(EFOV_GRT_OVERFLOW_LIMIT)
+set seeds {1 2 3 4 5 6}
+if {[info exists ::env(EFOV_GRT_SEEDS)]} {
+  set seeds $::env(EFOV_GRT_SEEDS)
 }
 
-foreach seed {1 2 3 4 5 6} {
-  file delete -force $congestion
+foreach seed $seeds {
+  clear_overflow_markers
   set_global_routing_random -seed $seed
   global_route -congestion_iterations 100 -congestion_report_file $congestion
-  set overflow [overflow_count $congestion]
+  set overflow [overflow_count]
   puts "Global route overflow with seed $seed: $overflow gcell edges"
   if {$overflow == 0} {
     break
   }
 }
-if {$overflow > $limit} {
-  utl::error FLW 950 "Global route left $overflow gcell edges over capacity, see $congestion."
-}
 if {$overflow > 0} {
-  utl::warn FLW 951 "Global route left $overflow gcell edges over capacity, within EFOV_GRT_OVERFLOW_LIMIT $limit."
+  utl::error FLW 950 "Global route left $overflow gcell edges over capacity, see $congestion."
 }
 
 estimate_parasitics -global_routing
