@@ -180,6 +180,9 @@ $(FINAL)/efov.def: $(STAMPS)/finish.sha256 $(BUILD)/efov_route.def
 	cp $(ORFS_RESULTS)/6_final.v $(FINAL)/efov.v
 	cp $(ORFS_REPORTS)/6_finish.rpt $(BUILD)/efov_final_timing.rpt
 	cp $(ORFS_REPORTS)/6_final_corners.rpt $(BUILD)/efov_final_corners.rpt
+	cp $(ORFS_RESULTS)/6_final.odb $(FINAL)/efov.odb
+	cp $(ORFS_RESULTS)/6_final.spef $(FINAL)/efov.spef
+	cp $(ORFS_RESULTS)/6_final.sdc $(FINAL)/efov.sdc
 	cp $(ORFS_RESULTS)/6_final.def $@
 	ODB=$(ORFS_RESULTS)/6_final.odb SPEF=$(ORFS_RESULTS)/6_final.spef SDC=$(SYNTH_SDC) \
 	  CLOCK_SLEW_LIMIT=60 $(PNR_TOOL) -no_splash -threads $(THREADS) -exit flow/clock_slew.tcl \
@@ -190,12 +193,32 @@ $(FINAL)/efov.def: $(STAMPS)/finish.sha256 $(BUILD)/efov_route.def
 	  > $(BUILD)/efov_final_scan.txt || { grep -v '^PASS' $(BUILD)/efov_final_scan.txt; exit 1; }
 
 # ----------------------------------------------------------------------------
-# Later stages
+# Sign-off
 # ----------------------------------------------------------------------------
 
-views signoff:
-	@echo "make $@: this stage has no script yet" >&2
-	@exit 1
+# The sign-off command runs first, then every check of the project's own,
+# each one even when an earlier one failed. build/signoff/own/checks.txt
+# lists them with their verdicts. A run is recorded only when the caller
+# gives SIGNOFF_ARGS=--record.
+SIGNOFF_THREADS ?= 4
+SIGNOFF_ARGS    ?=
+OWN_CHECKS      := flow-checks vt-share utilization clock-tree stage-slack views-check \
+                   scan-flush reset-four-state power-windows warp-latency-final
+
+signoff: finish views
+	@mkdir -p build/signoff/own
+	@rm -f build/signoff/own/checks.txt
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > build/signoff/own/$$check.log 2>&1; then \
+	    verdict=PASS; \
+	  else \
+	    verdict=FAIL; status=1; \
+	  fi; \
+	  printf '%-24s %s\n' $$check $$verdict | tee -a build/signoff/own/checks.txt; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Cases, simulation, equivalence and CI
@@ -206,6 +229,9 @@ cases:
 	python3 model/gen_cases.py
 
 include tb/sim.mk
+include tb/checks.mk
+include scripts/metrics.mk
+include flow/views.mk
 include tools/equiv.mk
 include ci.mk
 

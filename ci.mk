@@ -13,17 +13,20 @@ ci: ci-function ci-flow ci-early
 
 # ---------------------------------------------------------------- function
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	  -j $(CI_THREADS) --out build/signoff/ci-function
 	$(MAKE) --no-print-directory tb-four-state
 
 # ---------------------------------------------------------------- layout
-# The flow stops by itself on a router violation, an overflow over its
-# waiver or a failed final check; the final netlist is then proved equal
-# to the RTL.
+# The flow stops by itself on global route overflow or a failed final
+# check. The flow checks then fail on an illegal macro, an unconnected
+# supply, an unrouted net, a router violation or negative slack that
+# signoff/pending doesn't list, and the final netlist is proved equal to
+# the RTL.
 ci-flow:
 	$(MAKE) --no-print-directory $(CI_STAGE)
 	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory flow-checks
 	$(MAKE) --no-print-directory equiv-final EQUIV_FINAL_DEF=build/flow/final/efov.def
 
 # ---------------------------------------------------------------- constraints

@@ -21,8 +21,12 @@ set_clock_uncertainty -hold  8   [get_clocks rclk]
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_load 5 [all_outputs]
+# The timing views leave the ports bare (port_drivers 0), because the
+# timing model would otherwise count this driver into every arc.
+if {![info exists port_drivers] || $port_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+  set_load 5 [all_outputs]
+}
 
 # ----------------------------------------------------------------------------
 # Port budgets

@@ -22,6 +22,7 @@ TB_SOURCES     := tb/efov_tb_reg_master.sv \
                   tb/efov_tb_frame_source.sv \
                   tb/efov_tb_tile_adapter.sv \
                   tb/efov_tb.sv
+TB_INCLUDES    := tb/efov_tb_dut.svh
 TB_FILES       := $(TB_MODELS) $(TB_RTL) $(TB_SOURCES)
 
 # Every run of the bench, with its plusargs joined by commas
@@ -42,9 +43,9 @@ TB_BINARY      := $(TB_BUILD)/verilator/V$(TB_TOP)
 
 # ---------------------------------------------------------------- build
 
-$(TB_BUILD)/files.f: $(TB_FILES) tb/sim.mk
+$(TB_BUILD)/files.f: $(TB_FILES) $(TB_INCLUDES) tb/sim.mk
 	mkdir -p $(TB_BUILD)
-	printf '%s\n' $(TB_FILES) > $@
+	printf '%s\n' +incdir+tb $(TB_FILES) > $@
 
 $(TB_BINARY): $(TB_BUILD)/files.f
 	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps \
