@@ -136,15 +136,28 @@ block's LEF.
 6. Power
 ========
 
-The supply pins ``VDD`` and ``VSS`` are the block's straps on M8 and M9, and
-the chip's grid must connect to them from above. Signals use M1 to M7 only, so
-M8 and M9 over the block carry power alone.
+The supply pins ``VDD`` and ``VSS`` are the block's straps on M8 and M9, 1.6 um
+wide at a pitch of 10.8 um for each net. Signals use M1 to M7 only, so M8 and
+M9 over the block carry power alone.
+
+The block is fed from supply bumps of 16 um that stand directly on its M9
+straps. VDD and VSS bumps each lie on a grid of 64.8 x 60 um, staggered
+against each other, as given in the following table (coordinates from the
+die's lower left corner). Chip integration must place bumps at least this
+densely over the block, or feed every strap at a finer pitch.
+
+========== ===================== ========== ========= ====================
+Net        First bump (um)       x pitch    y pitch   Bumps over the block
+========== ===================== ========== ========= ====================
+``VDD``    (16.2, 30.0)          64.8 um    60 um     15
+``VSS``    (48.6, 60.0)          64.8 um    60 um     15
+========== ===================== ========== ========= ====================
 
 The block's static IR drop is limited to 3% of the supply on each rail,
-counted from its own supply pins, with each frame bank taken at 4 mW and each
-tile buffer at 1.5 mW. This is the block's share of the chip's drop budget.
-The drop of the chip's grid down to these pins adds to it and must be budgeted
-by chip integration.
+counted from these bumps, with each frame bank taken at 4 mW and each tile
+buffer at 1.5 mW. This is the block's share of the chip's drop budget. The
+drop in the bumps and the package adds to it and must be budgeted by chip
+integration.
 
 7. Scan
 =======

@@ -703,6 +703,13 @@ down to the gates. ``rclk`` feeds only the register side of the bridge.
 The macros' clock pins are sinks of the register tree, not of a separate
 macro tree, and each is on the same gated branch as its capture register.
 
+The tree of ``clk`` is built for at most 30 ps of skew. With extracted
+parasitics at SS and without the 5% derate, the spread of the arrivals at its
+register clock pins must stay within 35 ps, and its insertion delay, from the
+``clk`` pin to the latest register clock pin, within 300 ps. The port budgets of section 12.5 count from the mean
+arrival, so the skew is what a port register can lose, and the insertion
+delay sets the 5% derate that every path pays on its clock (15 ps at 300 ps).
+
 The clocks are asynchronous. Every signal that crosses between them goes
 through ``efov_sync2`` (stages ``sync_stage1`` and ``sync_stage2``) as a level
 whose companions are held stable, as described in section 10. No other path
@@ -820,8 +827,21 @@ core at 63%                                      58,300 to 63,100 um^2
 width x height at 3:2                            296 x 197 to 308 x 205 um
 ================================================ ============================
 
-The plan is a core of about 300 by 200 um. The outline is recomputed from the
-cell area of the first synthesis and frozen at RTL freeze.
+The plan was a core of about 300 by 200 um. At RTL freeze the outline was
+computed from the frozen netlist, with every flop counted at the size of the
+scan flop that replaces it before placement, as given in the following table.
+It stays fixed from then on.
+
+================================================ ============================
+Item                                             Value
+================================================ ============================
+standard cells, flops as scan flops              17,173.1 um^2
+macros                                           23,748.5 um^2
+core at 62.9%, 771 rows of 0.270 um              312.28 x 208.17 um
+margin for pins and the grid's edge, each side   2.16 um (8 rows)
+die                                              316.60 x 212.49 um
+die area                                         67,274.8 um^2
+================================================ ============================
 
 16.2 Arrangement
 ----------------
