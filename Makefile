@@ -232,6 +232,7 @@ include tb/sim.mk
 include tb/checks.mk
 include scripts/metrics.mk
 include flow/views.mk
+include scripts/power.mk
 include tools/equiv.mk
 include ci.mk
 

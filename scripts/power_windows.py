@@ -1,0 +1,267 @@
+#!/usr/bin/env python3
+# ============================================================================
+# power_windows.py
+# Workload windows, idle power ratio and warp latency
+# ============================================================================
+
+import argparse
+import re
+import sys
+
+FIGURE = re.compile(r"^FIGURE (\w+) (\S+)$", re.M)
+WINDOW_FIGURES = ("full_start_ns", "full_end_ns", "idle_start_ns", "idle_end_ns")
+
+
+class Failure(Exception):
+    pass
+
+
+def read(path):
+    try:
+        with open(path) as handle:
+            return handle.read()
+    except OSError as error:
+        raise Failure(f"cannot read {path}: {error.strerror}")
+
+
+def bench_figures(path):
+    text = read(path)
+    if not re.search(r"^BENCH PASS$", text, re.M) or re.search(r"BENCH FAIL|%Error", text):
+        raise Failure(f"{path}: the bench did not pass")
+    figures = {}
+    for name, value in FIGURE.findall(text):
+        figures[name] = value
+    return figures
+
+
+def picoseconds(figures, name, path):
+    if name not in figures:
+        raise Failure(f"{path}: no figure {name}")
+    try:
+        return round(float(figures[name]) * 1000.0)
+    except ValueError:
+        raise Failure(f"{path}: figure {name} is not a number: {figures[name]}")
+
+
+def windows(path):
+    figures = bench_figures(path)
+    full_start, full_end, idle_start, idle_end = (picoseconds(figures, name, path) for name in WINDOW_FIGURES)
+    if not 0 < full_start < full_end <= idle_start < idle_end:
+        raise Failure(f"{path}: windows out of order: full {full_start} to {full_end} ps, "
+                      f"idle {idle_start} to {idle_end} ps")
+    return {"full": (full_start, full_end), "idle": (idle_start, idle_end)}
+
+
+# ---------------------------------------------------------------- reports
+
+def saif_duration_ps(path):
+    text = read(path)[:2000]
+    duration = re.search(r"\(DURATION (\d+)\)", text)
+    timescale = re.search(r"\(TIMESCALE (\d+) ?(fs|ps|ns|us)\)", text)
+    if not duration or not timescale:
+        raise Failure(f"{path}: no DURATION or TIMESCALE")
+    factor = {"fs": 0.001, "ps": 1.0, "ns": 1000.0, "us": 1.0e6}[timescale.group(2)]
+    return int(duration.group(1)) * int(timescale.group(1)) * factor
+
+
+def unknown_share(path):
+    """Share of pin time that the run spent at X or Z, over the written pins."""
+    unknown = 0
+    total = 0
+    for zero, one, other in re.findall(r"\(T0 (\d+)\) \(T1 (\d+)\) \(TX (\d+)\)", read(path)):
+        unknown += int(other)
+        total += int(zero) + int(one) + int(other)
+    if total == 0:
+        raise Failure(f"{path}: no state durations")
+    return unknown / total
+
+
+def power_groups(path):
+    groups = {}
+    for line in read(path).splitlines():
+        fields = line.split()
+        if len(fields) >= 5 and fields[0] in ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"):
+            try:
+                groups[fields[0]] = float(fields[4])
+            except ValueError:
+                raise Failure(f"{path}: cannot read the line: {line.strip()}")
+    for name in ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"):
+        if name not in groups:
+            raise Failure(f"{path}: no {name} row")
+    return groups
+
+
+def macro_total(path):
+    total = 0.0
+    count = 0
+    for line in read(path).splitlines():
+        fields = line.split()
+        if len(fields) == 5 and re.match(r"^[-+0-9.e]+$", fields[3]):
+            total += float(fields[3])
+            count += 1
+    if count == 0:
+        raise Failure(f"{path}: no macro listed")
+    return total, count
+
+
+def annotation(path):
+    counts = {}
+    for line in read(path).splitlines():
+        if line.startswith(("Unannotated", "Annotated")):
+            break
+        fields = line.split()
+        if len(fields) == 2 and fields[1].isdigit():
+            counts[fields[0]] = int(fields[1])
+        elif fields:
+            raise Failure(f"{path}: cannot read the line: {line.strip()}")
+    total = sum(counts.values())
+    if total == 0:
+        raise Failure(f"{path}: no pin counted")
+    return counts.get("saif", 0), total
+
+
+def missing_liberty(path):
+    """Cells without a Liberty view, other than physical-only cells."""
+    missing = []
+    for line in read(path).splitlines():
+        fields = line.split()
+        if len(fields) == 3 and fields[0] == "POWER" and fields[1] == "no_liberty":
+            if not re.match(r"^(TAPCELL|FILLER|DECAP)", fields[2]):
+                missing.append(fields[2])
+    return missing
+
+
+# ---------------------------------------------------------------- commands
+
+def command_windows(args):
+    spans = windows(args.log)
+    for name, (start, end) in spans.items():
+        print(f"{name}_start_ps={start}")
+        print(f"{name}_end_ps={end}")
+
+
+def command_power(args):
+    lines = []
+    failures = []
+    spans = windows(args.log)
+    result = {}
+
+    for name in ("full", "idle"):
+        folder = f"{args.work}/{name}"
+        start, end = spans[name]
+
+        # Activity run against the reference run. At the end of the idle
+        # window the bench's own finish may come before the window module's.
+        log = read(f"{folder}/run.log")
+        endings = [f"WINDOW END {end / 1000.0:.3f}"]
+        if name == "idle":
+            endings.append(f"FIGURE idle_end_ns {end / 1000.0:.3f}")
+        if not any(ending in log for ending in endings):
+            raise Failure(f"{folder}/run.log: the run did not reach the window's end at {end / 1000.0:.3f} ns")
+        reference = [line for line in read(args.log).splitlines() if " NOTE " in line]
+        for line in [line for line in log.splitlines() if " NOTE " in line]:
+            if line not in reference:
+                raise Failure(f"{folder}/run.log departs from the reference run: {line}")
+
+        duration = saif_duration_ps(f"{folder}/activity.saif")
+        if abs(duration - (end - start)) > 1.0:
+            raise Failure(f"{folder}/activity.saif covers {duration:.0f} ps, the window {end - start} ps")
+
+        groups = power_groups(f"{folder}/power.rpt")
+        macros, macro_count = macro_total(f"{folder}/macros.rpt")
+        if abs(macros - groups["Macro"]) > 1.0e-3 * max(groups["Macro"], 1.0e-9):
+            raise Failure(f"{folder}: macro instances sum to {macros:.6e} W, the Macro group is "
+                          f"{groups['Macro']:.6e} W")
+        cells = groups["Total"] - groups["Macro"] - groups["Pad"]
+
+        annotated, pins = annotation(f"{folder}/annotation.rpt")
+        share = annotated / pins
+        unknown = unknown_share(f"{folder}/pins.saif")
+        unparasitic = re.search(r"^POWER loaded_nets_without_parasitics (\d+)$", read(f"{folder}/run_power.log"), re.M)
+        if not unparasitic:
+            raise Failure(f"{folder}/run_power.log: no count of nets without parasitics")
+        if int(unparasitic.group(1)) > 0:
+            raise Failure(f"{folder}: {unparasitic.group(1)} loaded nets have no parasitics")
+        missing = missing_liberty(f"{folder}/run_power.log")
+        if missing:
+            raise Failure(f"{folder}: cells without a Liberty view: {' '.join(sorted(set(missing))[:10])}")
+
+        result[name] = cells
+        lines.append(f"{name + ' window':<22} {start / 1000.0:>11.3f} to {end / 1000.0:.3f} ns")
+        lines.append(f"{name + ' cells':<22} {cells * 1000.0:>11.4f} mW   "
+                     f"(total {groups['Total'] * 1000.0:.4f} mW less {macro_count} macros "
+                     f"{groups['Macro'] * 1000.0:.4f} mW)")
+        lines.append(f"{name + ' annotation':<22} {share * 100.0:>11.2f} %    ({annotated} of {pins} pins)")
+        lines.append(f"{name + ' unknown time':<22} {unknown * 100.0:>11.2f} %")
+        if share < args.annotation_min:
+            failures.append(f"annotation: {share * 100.0:.2f}% of pins annotated in the {name} window, at least "
+                            f"{args.annotation_min * 100.0:.2f}% needed")
+
+    if result["full"] <= 0.0:
+        raise Failure(f"full-load standard-cell power is {result['full']} W")
+    ratio = result["idle"] / result["full"]
+    lines.append(f"{'idle / full':<22} {ratio * 100.0:>11.2f} %")
+    lines.append(f"{'limit':<22} {args.limit * 100.0:>11.2f} %")
+    if ratio > args.limit:
+        failures.append(f"ratio: idle power is {ratio * 100.0:.2f}% of full-load power, "
+                        f"at most {args.limit * 100.0:.2f}% allowed")
+    return lines, failures
+
+
+def command_latency(args):
+    figures = bench_figures(args.log)
+    if "warp_latency_cycles" not in figures:
+        raise Failure(f"{args.log}: no figure warp_latency_cycles")
+    try:
+        latency = int(figures["warp_latency_cycles"])
+    except ValueError:
+        raise Failure(f"{args.log}: warp_latency_cycles is not a whole number: {figures['warp_latency_cycles']}")
+    lines = [f"{'warp latency':<22} {latency:>11d} cycles",
+             f"{'limit':<22} {args.limit:>11d} cycles"]
+    failures = []
+    if latency > args.limit:
+        failures.append(f"latency: {latency} cycles, at most {args.limit} allowed")
+    return lines, failures
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    parse = commands.add_parser("windows", help="print the two windows of a bench log in ps")
+    parse.add_argument("--log", required=True)
+
+    power = commands.add_parser("power", help="judge the idle to full-load power ratio")
+    power.add_argument("--log", required=True, help="bench log of the reference run")
+    power.add_argument("--work", required=True, help="folder with full/ and idle/")
+    power.add_argument("--limit", type=float, required=True)
+    power.add_argument("--annotation-min", type=float, required=True)
+    power.add_argument("--summary", required=True)
+
+    latency = commands.add_parser("latency", help="judge the warp-blend latency of a bench log")
+    latency.add_argument("--log", required=True)
+    latency.add_argument("--limit", type=int, required=True)
+    latency.add_argument("--summary", required=True)
+
+    args = parser.parse_args()
+    if args.command == "windows":
+        try:
+            command_windows(args)
+        except Failure as failure:
+            sys.exit(f"power_windows: {failure}")
+        return
+
+    try:
+        lines, failures = (command_power if args.command == "power" else command_latency)(args)
+    except Failure as failure:
+        lines, failures = [], [f"error: {failure}"]
+    lines += [f"FAIL {failure}" for failure in failures]
+    lines.append("FAIL" if failures else "PASS")
+    with open(args.summary, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
