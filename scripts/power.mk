@@ -64,16 +64,24 @@ POWER_BENCH_FILES    := tb/models/fakeram7_256x256.sv \
                         tb/efov_tb_tile_adapter.sv \
                         tb/efov_tb.sv \
                         tb/gate/efov_power_window.sv
-POWER_RUN_INPUTS     := $(POWER_GATE)/files.f $(POWER_NETLIST) $(POWER_BENCH_FILES) \
-                        $(wildcard tests/cases/workload/*)
 POWER_TOPS           := efov_tb efov_power_window
 POWER_PLUSARGS       := +test=workload +period_ns=$(POWER_PERIOD_NS)
+
+# The runs and reports are made again when the content or the path of an
+# input changes, not its date, with the top Makefile's content stamps.
+$(eval $(call content_stamp,power_run,$(POWER_NETLIST) $(POWER_BENCH_FILES) tb/efov_tb_dut.svh \
+  tb/gate/gate_files.py $(wildcard tests/cases/workload/*) scripts/power.mk tools/checks_power.mk, \
+  $(POWER_PLATFORM) $(POWER_VT) $(POWER_TOPS) $(POWER_PLUSARGS)))
+$(eval $(call content_stamp,power_report,$(POWER_LAYOUT_FILES) $(POWER_SPEF) $(POWER_SDC) \
+  scripts/power_windows.tcl tb/gate/saif_pins.py,$(POWER_LAYOUT) $(POWER_LIBS)))
+
+POWER_RUN_INPUTS     := $(POWER_GATE)/files.f $(STAMPS)/power_run.sha256
 
 .PHONY: power-windows power-windows-selftest warp-latency-final warp-latency-final-selftest
 
 # ---------------------------------------------------------------- reference run
 
-$(POWER_GATE)/files.f: $(POWER_NETLIST) tb/gate/gate_files.py
+$(POWER_GATE)/files.f: $(STAMPS)/power_run.sha256
 	@mkdir -p $(@D)
 	python3 tb/gate/gate_files.py --netlist $(POWER_NETLIST) \
 	  --models $(POWER_PLATFORM)/verilog/stdcell --out $(@D) $(POWER_BENCH_FILES)
@@ -106,8 +114,7 @@ $(1)/$(2)/activity.saif: $(1)/windows.txt $(POWER_RUN_INPUTS)
 	if [ $$$$status -ne 0 ]; then tail -n 20 $(1)/$(2)/run.log; echo "power: $(2) run ended with status $$$$status"; exit 1; fi
 	mv $$@.run $$@
 
-$(1)/$(2)/power.rpt: $(1)/$(2)/activity.saif $(POWER_NETLIST) $(POWER_LAYOUT_FILES) $(POWER_SPEF) $(POWER_SDC) \
-                     scripts/power_windows.tcl tb/gate/saif_pins.py
+$(1)/$(2)/power.rpt: $(1)/$(2)/activity.saif $(STAMPS)/power_report.sha256
 	python3 tb/gate/saif_pins.py --netlist $(POWER_NETLIST) --scope $(POWER_SCOPE) \
 	  --saif $$< --out $(1)/$(2)/pins.saif
 	@rm -f $$@
