@@ -13,12 +13,18 @@ read_lef $lef_dir/fakeram_256x64.lef
 read_def $::env(DEF)
 
 # The grid hides the cells, and display controls work only with a window,
-# so the supply wires are dropped from this session before the picture.
+# so the supply wires and pins are dropped from this session before the
+# picture.
 set block [ord::get_db_block]
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     foreach wire [$net getSWires] {
       odb::dbSWire_destroy $wire
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+      }
     }
   }
 }

@@ -14,3 +14,8 @@ grt-8,global route,120612,-7.50,-7.50,4.65,2 to 4 edges over adjusted capacity b
 route-1,final (GDS),120612,12.24,0.00,9.04,3 edges over adjusted capacity (waived),0,42628,68.6,route_1.rst
 signoff-1,sign-off (logic timing layout),113841,18.98,0.00,8.95,3 edges over adjusted capacity (waived),0,18683,68.6,signoff_1.rst
 decks-1,sign-off (drc lvs gatesim),113841,,,,,0,,,signoff_1.rst
+fp-1,final (GDS),,7.89,0.00,-1.37,1 to 6 by seed (old count),0,,,route_2.rst
+fp-2,final (GDS),,8.88,0.00,9.34,1 to 3 by seed (waived),48,,,route_2.rst
+fp-3,final (GDS),,9.70,0.00,9.55,0 in 3 of 6 seeds,48,,,route_2.rst
+route-2,final (GDS),114443,16.78,0.00,9.85,0 (seed 3),0,42681,65.7,route_2.rst
+signoff-2,whole sign-off (every group and mode),114443,21.52,0.00,9.60,0 (seed 3),0,18729,65.7,signoff_2.rst

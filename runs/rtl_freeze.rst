@@ -1,0 +1,30 @@
+==========
+RTL freeze
+==========
+
+The RTL is frozen as it stands in commit 0621100, the last commit that
+changed ``rtl/``. The runs of the first full pass, from scan stitching to
+the whole sign-off run, called for no further RTL change. The figures that
+decided it are given in the following table.
+
+=======================================  ==========================================  ===============
+Figure                                   Value                                       Run
+=======================================  ==========================================  ===============
+testbench runs                           12 of 12 pass, RTL and both netlists        function-3,
+                                                                                     decks-1
+line and branch coverage                 99.3% and 98.9%, limit 90%, no exclusion    function-3
+mutants caught, all and control          29 of 30 and 19 of 20                       function-3
+control outputs after each reset         never unknown, 80 runs from unknown and     route-2
+                                         random start states                         (reset check)
+equivalence of the final netlist         proved                                      signoff-1
+=======================================  ==========================================  ===============
+
+The frozen netlist has 97,353 cells and 24,257 registers (``make synth``).
+Its outline, with every flop counted as a scan flop, is given in the
+Koblenz-EFOV Specification, section 16.1, and stands as a goal on the die
+area in ``signoff/efov.toml``.
+
+From now on CI runs coverage with the other function checks. A later change
+of the design's function is made as an ECO on the routed database, with the
+RTL change kept as a patch, so that the frozen design still rebuilds from
+this commit's sources.
