@@ -196,25 +196,31 @@ The macros inside the block have a typical-only Liberty view. The block's
 timing models at SS and FF, and every figure that depends on macro timing,
 are therefore estimates.
 
-9. Figures to be measured
-=========================
+9. Measured figures
+===================
 
-The figures that depend on the implementation are not measured yet. They are
-listed in the following table and are filled in from the project's runs.
+The figures that depend on the implementation are listed in the following
+table, from the route-2 layout and the whole sign-off run signoff-2 (records
+in runs/).
 
 ============================================ =================================
 Figure                                       Value
 ============================================ =================================
-core outline and die area                    to be measured (planned about
-                                             300 x 200 um)
-cell count, flop count                       to be measured
-scan chain lengths                           to be measured
-setup and hold slack, both modes, SS and FF  to be measured
-clock insertion delay and port skew          to be measured
-idle and full-load standard-cell power, TT   to be measured
-static IR drop per rail                      to be measured
-SLVT share of cells                          to be measured
-warp-blend latency, RTL and final netlist    to be measured
-longest pass and search, in cycles           to be measured
-input pin capacitance                        to be measured
+core outline                                 312.28 x 208.17 um
+die outline and area                         316.60 x 212.49 um, 67,274.8 um^2
+placed cells, flops                          114,443 and 24,257
+scan chains                                  chain 0 of 83 flops (rclk),
+                                             22 of 1,051 and one of 1,052
+setup and hold slack, SS and FF              +21.5 ps and +9.6 ps (func);
+                                             +5,477 ps and +9.6 ps (shift)
+clock insertion delay, clk at SS             301.1 ps (285 ps mean)
+port skew                                    10.5 ps
+idle and full-load standard-cell power, TT   3.03 mW and 20.90 mW (14.49%)
+static IR drop per rail, from the bumps      2.15% (VDD), 2.25% (VSS)
+SLVT share of cells                          11.41%
+warp-blend latency, RTL and final netlist    17 and 17 cycles
+longest pass and search, in cycles           52,848 (51 tiles) and 8,179
+input pin capacitance, TT                    0.75 to 20.3 fF (``frm_tdata``
+                                             highest), ``tli_tlast`` 0.01 fF
+                                             (unread)
 ============================================ =================================
