@@ -34,7 +34,9 @@ def read_pending(path):
             if not line.strip() or line.lstrip().startswith("#"):
                 continue
             words = line.split(None, 1)
-            if len(words) < 2 or words[0].count(":") not in (1, 2):
+            # A key without a colon is a miss of one of the project's own
+            # checks, which names no sign-off item.
+            if len(words) < 2 or words[0].count(":") > 2:
                 summary.report("FAIL", "pending", f"{path} line {number} is no 'item  reason' row: {line.strip()[:60]}")
                 continue
             rows.append(words[0])
@@ -44,6 +46,8 @@ def read_pending(path):
 def pending_row(rows, item):
     for key in rows:
         parts = key.split(":")
+        if len(parts) < 2:
+            continue
         if parts[0].startswith("early/") or not fnmatch.fnmatchcase(DESIGN, parts[0]):
             continue
         if parts[1] != "slack":
