@@ -16,6 +16,7 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	  -j $(CI_THREADS) --out build/signoff/ci-function
 	$(MAKE) --no-print-directory tb-four-state
+	$(MAKE) --no-print-directory reset-four-state
 
 # ---------------------------------------------------------------- layout
 # The flow stops by itself on global route overflow or a failed final
