@@ -19,3 +19,4 @@ fp-2,final (GDS),,8.88,0.00,9.34,1 to 3 by seed (waived),48,,,route_2.rst
 fp-3,final (GDS),,9.70,0.00,9.55,0 in 3 of 6 seeds,48,,,route_2.rst
 route-2,final (GDS),114443,16.78,0.00,9.85,0 (seed 3),0,42681,65.7,route_2.rst
 signoff-2,whole sign-off (every group and mode),114443,21.52,0.00,9.60,0 (seed 3),0,18729,65.7,signoff_2.rst
+signoff-3,whole sign-off (every group and mode),114443,21.52,0.00,9.60,0 (seed 3),0,18729,65.7,signoff_2.rst

@@ -88,11 +88,27 @@ Check                       Figure                                           Ver
 ``make clock-tree``         301.1 ps insertion delay at SS, limit 300 ps     fail
 ==========================  ===============================================  =======
 
-The clock insertion miss stands in ``signoff/pending``. Two trial trees on
-copies of the route-2 build, one with a BUFx24 root and one with 40 ps of
-skew allowed, estimated 306.8 and 308.3 ps at the tree step against 302.2
-ps, so neither was taken further. The idle power ratio leaves 0.5 points of
+The clock insertion miss stands in ``signoff/pending``. Three trial trees
+on copies of the route-2 build, one with a BUFx24 root, one with 40 ps of
+skew allowed and one with sink clusters of up to 40 registers, estimated
+306.8, 308.3 and 318.3 ps of latest arrival at the tree step against 302.2
+ps for route-2, so none was taken further. route-2 remains the best
+figure. The idle power ratio leaves 0.5 points of
 margin, and about a fifth of the full-load window's time is unknown in the
 simulation (mostly the SRAM models' read data in cycles without a read), so
 the full-load figure is probably low and the ratio pessimistic. That is
 reasoning, not a measurement.
+
+5. signoff-3
+============
+
+signoff-3 ran the whole sign-off again on the same layout and configuration,
+with the stale row removed from ``signoff/pending`` and without
+``--record``, so the record check compared its figures with those of
+signoff-2. It took 73 minutes at four threads::
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS efov: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The figures equal those of signoff-2. The block is still not signed off,
+because the own clock-tree check misses its insertion delay limit.
