@@ -23,7 +23,7 @@ keepout             no cell inside the macro halo of the configuration
 pin_sides           streams, clk, rst_n and scan on the south edge on M5,
                     register port, rclk and rrst_n on the west edge on M4
                     below the bank columns, supply pins on M8 or M9
-pin_order           frm_ west of clk, tlo_ and dsc_ east of it
+pin_order           ``frm_`` west of clk, ``tlo_`` and ``dsc_`` east of it
 routing_layers      MIN_ROUTING_LAYER M2 and MAX_ROUTING_LAYER M7
 signal_pin_layers   no signal pin above M7
 ==================  =====================================================

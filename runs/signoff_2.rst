@@ -80,13 +80,13 @@ The sign-off command judges neither the scan chains nor the targets of the
 specification that the project's own checks measure. Those checks gave the
 results in the following table on the same layout.
 
-==========================  ===============================================  =======
-Check                       Figure                                           Verdict
-==========================  ===============================================  =======
-``make power-windows``      20.90 mW full load, 3.03 mW idle (14.49%)        pass
-``make warp-latency-final`` 17 cycles on the final netlist                   pass
-``make clock-tree``         301.1 ps insertion delay at SS, limit 300 ps     fail
-==========================  ===============================================  =======
+==============================  =============================================  =======
+Check                           Figure                                         Verdict
+==============================  =============================================  =======
+``make power-windows``          20.90 mW full load, 3.03 mW idle (14.49%)      pass
+``make warp-latency-final``     17 cycles on the final netlist                 pass
+``make clock-tree``             301.1 ps insertion delay at SS, limit 300 ps   fail
+==============================  =============================================  =======
 
 The clock insertion miss stands in ``signoff/pending``. Three trial trees
 on copies of the route-2 build, one with a BUFx24 root, one with 40 ps of
