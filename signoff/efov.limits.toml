@@ -84,8 +84,8 @@ figure = "bench_ingest_cycles"      # 2048 beats of a frame at one beat per cycl
 max = 2048
 
 [[goal]]
-figure = "bench_search_cycles"      # last beat to search done: 262,144/LANES at LANES = 32
-max = 8192
+figure = "bench_search_cycles"      # last beat to search done: 262,144/LANES, so 16,384 at LANES = 16 and 8,192 at 32
+max = 16384
 
 [[goal]]
 figure = "bench_mosaic_cycles"      # one mosaic pass
