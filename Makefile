@@ -6,6 +6,10 @@
 SHELL           := /bin/bash
 .SHELLFLAGS     := -eu -o pipefail -c
 
+# A stage whose final check fails must not leave its result behind, or
+# the next make would take it as built.
+.DELETE_ON_ERROR:
+
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk

@@ -72,7 +72,11 @@ export GPL_TIMING_DRIVEN        = 1
 export GPL_ROUTABILITY_DRIVEN   = 1
 export TNS_END_PERCENT          = 100
 export SETUP_SLACK_MARGIN       = 0
-export HOLD_SLACK_MARGIN        = 10
+
+# Hold is repaired to 20 ps at the tree and at global route, because a
+# scan-in path lost 11.3 ps of hold from the global-route estimate to the
+# routed extraction and ended 1.45 ps short at the slow corner.
+export HOLD_SLACK_MARGIN        = 20
 export POST_GLOBAL_PLACE_TCL    = flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL     = flow/place.tcl
 export POST_DETAIL_PLACE_TCL    = flow/report_place.tcl

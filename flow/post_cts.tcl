@@ -108,6 +108,30 @@ proc repeater_chain {index net x y pin_x pin_y last_net} {
   return [list $buffers $nets]
 }
 
+# A chain is laid on the straight line from its driver to the pin, so a
+# line across another macro, or across the far side of its own, would have
+# its buffers pushed to the macro edge by legalization and leave one long
+# unbuffered wire to the pin. Such drivers are not taken.
+proc crosses_macro {x y pin_x pin_y} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set steps [expr {max(1, int((abs($pin_x - $x) + abs($pin_y - $y)) / $dbu))}]
+  foreach box $::macro_boxes {
+    lassign $box x_min y_min x_max y_max
+    if {max($x, $pin_x) <= $x_min || min($x, $pin_x) >= $x_max
+        || max($y, $pin_y) <= $y_min || min($y, $pin_y) >= $y_max} {
+      continue
+    }
+    for {set step 0} {$step < $steps} {incr step} {
+      set px [expr {$x + ($pin_x - $x) * double($step) / $steps}]
+      set py [expr {$y + ($pin_y - $y) * double($step) / $steps}]
+      if {$px > $x_min && $px < $x_max && $py > $y_min && $py < $y_max} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc remove_chain {chain} {
   lassign $chain buffers nets
   foreach buffer $buffers {
@@ -119,6 +143,13 @@ proc remove_chain {chain} {
 }
 
 set ::macro_buffer  [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set ::macro_boxes   {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 set ::macro_spacing 40.0
 set macro_lead    40.0
 set trials        4
@@ -181,8 +212,14 @@ dict for {name net_name} $::macro_clock_nets {
       continue
     }
     lassign [centre $driver] x y
+    if {[crosses_macro $x $y $pin_x $pin_y]} {
+      continue
+    }
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
     lappend candidates [list $net $x $y [arrival $driver] $distance]
+  }
+  if {[llength $candidates] == 0} {
+    utl::error FLW 942 "No clock net reaches $name without crossing a macro."
   }
 
   set buffered [odb::dbNet_create $block macro_clock_$index]

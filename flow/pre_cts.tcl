@@ -22,37 +22,126 @@ set_wire_rc -clock -layer M5
 
 # Each unit's gate is moved to the centre of its registers, the root of
 # the gated subtree, since placement leaves the gates near their enable
-# logic, up to 120 um from the registers they clock. A gate whose enable
-# comes from an input port stays, because that path has only the port's
-# share of the period, less the gate's early clock.
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set from_port 0
-  foreach source [get_fanin -to [get_pins "[$inst getName]/ENA"] -startpoints_only] {
-    if {[string first / [get_full_name $source]] < 0} {
-      set from_port 1
-    }
-  }
-  if {$from_port} {
-    puts "Pre-CTS: [$inst getName] stays beside its enable from a port."
-    continue
-  }
-  set sum_x 0
-  set sum_y 0
-  set sinks 0
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+# logic, up to 120 um from the registers they clock. Gates with an enable
+# from an input port move too, since that path keeps over 300 ps of slack
+# (the frame writer's gate, from frm_tvalid, in the routed trial).
+#
+# A unit whose registers lie in two regions (the frame store beside both
+# bank groups, for example) would get its gate between them and long
+# branches under it, which set the insertion delay of the whole tree. Its
+# registers are split in two by their positions, and when the two centres
+# lie more than 80 um apart, two clock lengths of one buffer level, and
+# each region holds at least 64 registers, a copy of the gate with the
+# same inputs clocks the second region, and every gate then stands at the
+# centre of its own registers. A second split, to four gates a unit, made
+# the tree above the gates one level deeper and was not kept.
+set ::region_distance 80.0
+set ::region_sinks    64
+set ::region_depth    1
+set ::dbu             [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc sink_points {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} {
       continue
     }
     set box [[$iterm getInst] getBBox]
-    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    incr sinks
+    lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
-  if {$sinks > 0} {
-    $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+  return $points
+}
+
+proc centre_of {points} {
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    incr sum_x [lindex $point 1]
+    incr sum_y [lindex $point 2]
+  }
+  set count [llength $points]
+  list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+
+# Two-means on the register positions, seeded with the extreme corners
+proc split_regions {points} {
+  set first  [lindex $points 0]
+  set second [lindex $points 0]
+  foreach point $points {
+    if {[lindex $point 1] + [lindex $point 2] < [lindex $first 1] + [lindex $first 2]} {
+      set first $point
+    }
+    if {[lindex $point 1] + [lindex $point 2] > [lindex $second 1] + [lindex $second 2]} {
+      set second $point
+    }
+  }
+  set centre_a [lrange $first 1 2]
+  set centre_b [lrange $second 1 2]
+  for {set round 0} {$round < 20} {incr round} {
+    set group_a {}
+    set group_b {}
+    foreach point $points {
+      lassign $point iterm x y
+      set to_a [expr {hypot($x - [lindex $centre_a 0], $y - [lindex $centre_a 1])}]
+      set to_b [expr {hypot($x - [lindex $centre_b 0], $y - [lindex $centre_b 1])}]
+      if {$to_a <= $to_b} {
+        lappend group_a $point
+      } else {
+        lappend group_b $point
+      }
+    }
+    if {[llength $group_a] == 0 || [llength $group_b] == 0} {
+      break
+    }
+    set centre_a [centre_of $group_a]
+    set centre_b [centre_of $group_b]
+  }
+  list $group_a $group_b
+}
+
+# One gate and its registers, split when the two halves lie far apart
+proc place_gate {inst points depth} {
+  set block [ord::get_db_block]
+  lassign [split_regions $points] group_a group_b
+  if {$depth < $::region_depth && [llength $group_a] >= $::region_sinks && [llength $group_b] >= $::region_sinks} {
+    lassign [centre_of $group_a] ax ay
+    lassign [centre_of $group_b] bx by
+    set distance [expr {(abs($ax - $bx) + abs($ay - $by)) / double($::dbu)}]
+    if {$distance > $::region_distance} {
+      set base [$inst getName]
+      regsub {_region[0-9]+$} $base {} base
+      set number [incr ::region_count($base)]
+      set copy [odb::dbInst_create $block [$inst getMaster] ${base}_region$number]
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm getNet] ne "NULL" && $pin ne "GCLK" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+          [$copy findITerm $pin] connect [$iterm getNet]
+        }
+      }
+      set region_net [odb::dbNet_create $block [[[$inst findITerm GCLK] getNet] getName]_region$number]
+      [$copy findITerm GCLK] connect $region_net
+      foreach point $group_b {
+        [lindex $point 0] connect $region_net
+      }
+      $copy setPlacementStatus PLACED
+      puts [format "Pre-CTS: %s split, %d and %d registers, centres %.0f um apart." \
+        [$inst getName] [llength $group_a] [llength $group_b] $distance]
+      place_gate $inst $group_a [expr {$depth + 1}]
+      place_gate $copy $group_b [expr {$depth + 1}]
+      return
+    }
+  }
+  lassign [centre_of $points] x y
+  $inst setLocation $x $y
+}
+
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set points [sink_points [[$inst findITerm GCLK] getNet]]
+  if {[llength $points] > 0} {
+    place_gate $inst $points 0
   }
 }
 detailed_placement

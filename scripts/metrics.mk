@@ -43,7 +43,7 @@ define metric_refuses
 	echo "metrics selftest: failed as expected, $(2)"
 endef
 
-.PHONY: metrics metrics-selftest vt-share utilization clock-tree flow-checks \
+.PHONY: metrics metrics-selftest vt-share utilization clock-tree clock-paths flow-checks \
         vt-share-selftest utilization-selftest clock-tree-selftest flow-checks-selftest
 
 metrics: vt-share utilization clock-tree flow-checks
@@ -95,6 +95,13 @@ clock-tree:
 	python3 scripts/check_clock_tree.py --input $(METRIC_ODB) --input $(METRIC_SPEF) --input $(METRIC_SDC) \
 	  $(foreach corner,$(METRIC_CORNERS),--corner $(corner)=$(METRICS)/clock_tree_$(corner).txt) \
 	  --out $(METRICS)/clock_tree.txt
+
+# Stage-by-stage clock paths of the latest and earliest register at SS,
+# for reading the tree. Nothing is judged here.
+clock-paths:
+	@mkdir -p $(METRICS)
+	$(call metric_session,flow/clock_path_report.tcl,$(METRICS)/clock_paths_SS.txt,CORNER=SS)
+	@grep -q '^earliest ' $(METRICS)/clock_paths_SS.txt || { tail -5 $(METRICS)/clock_paths_SS.log; exit 1; }
 
 clock-tree-selftest:
 	@mkdir -p $(METRIC_SELFTEST)
