@@ -40,4 +40,4 @@ EQUIV_TOOL        = eqcheck
 
 # Four-state simulation of the testbench: file list, top module, seed
 tb_four_state_command = $(SIM_TOOL) sim --timescale 1ns/1ps --threads 3 \
-                        --cache build/tb/four-state-cache -f $(1) --top $(2) --seed $(3)
+                        --cache $(TB_BUILD)/four-state-cache -f $(1) --top $(2) --seed $(3)
