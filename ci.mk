@@ -16,6 +16,7 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	  -j $(CI_THREADS) --out build/signoff/ci-function
 	$(MAKE) --no-print-directory tb-four-state
+	$(MAKE) --no-print-directory tb-search-selftest
 	$(MAKE) --no-print-directory reset-four-state
 
 # ---------------------------------------------------------------- layout

@@ -67,6 +67,9 @@
       "tb/efov_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "EFOV_LANES": "32"
+    },
     "data": [
       "tests/cases"
     ],

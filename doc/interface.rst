@@ -145,27 +145,30 @@ and 9.
 3.3 Descriptor order
 --------------------
 
-A pass lists tiles ``t0`` to ``tT-1``. Its descriptors and ``tlo_`` beats go
-out in the order given in the following table.
+A pass lists tiles ``t0`` to ``tT-1``, and tile ``t`` is held in tile buffer
+``t % 2``. Its descriptors go out on ``dsc_`` in the order given in the
+following table.
 
 +----------------------------------------+----------------------------------------+
-| Event                                  | Sent on ``dsc_`` and ``tlo_``          |
+| Event                                  | Sent on ``dsc_``                       |
 +========================================+========================================+
 | pass start                             | read ``t0``, then read ``t1`` if ``T`` |
 |                                        | > 1                                    |
 +----------------------------------------+----------------------------------------+
-| tile ``t`` blended, ``t+2`` listed     | write ``t``, its 128 beats, then read  |
-|                                        | ``t+2``                                |
+| tile ``t`` blended, ``t+2`` listed     | write ``t``, then read ``t+2`` at once |
 +----------------------------------------+----------------------------------------+
-| tile ``T-2`` blended                   | write ``T-2``, its 128 beats           |
+| tile ``T-2`` blended                   | write ``T-2``                          |
 +----------------------------------------+----------------------------------------+
-| after the 128 beats of ``T-2``, or     | write ``T-1``, then its 128 beats,     |
-| after read ``t0`` when ``T`` = 1       | each as soon as it is blended          |
+| tile ``T-2`` drained from its buffer,  | write ``T-1``                          |
+| or read ``t0`` sent when ``T`` = 1     |                                        |
 +----------------------------------------+----------------------------------------+
 
-The ``tlo_`` beats of a write follow that write's descriptor and precede the
-next descriptor's beats. The read beats on ``tli_`` must come in the order of
-the read descriptors.
+The 128 ``tlo_`` beats of a write follow its descriptor and go out while the
+buffer drains, so they can overlap the descriptors that follow. The beats of
+the last tile ``T-1`` each go out as soon as they are blended. The read of
+``t+2`` follows the write of ``t`` at once, so that its latency runs while
+tile ``t`` drains. The read beats on ``tli_`` must come in the order of the
+read descriptors.
 
 3.4 Adapter timing and pass length
 ----------------------------------
@@ -188,6 +191,39 @@ Every pass lists at most 54 tiles, because ``POSE_THETA`` is clamped to
 holds its queue until a read has delivered its last beat is served correctly,
 but its passes can then take longer than 56,000 cycles. A pass with no listed
 tile ends at once with ``PASS_CYCLES`` = 0.
+
+3.5 Order of service
+--------------------
+
+The adapter may answer a read descriptor before a write descriptor that it
+took earlier and has not finished, when the two name different tiles. It may
+also take the beats of a write before an earlier read of another tile has
+delivered its beats. The cases are given in the following table.
+
+====================== ====================== ==================================
+Taken first            Taken later            The adapter
+====================== ====================== ==================================
+write of a tile        read of another tile   may deliver the read's beats first
+write of a tile        read of the same tile  must return the written data to
+                                              the read
+read of a tile         write of another tile  may take the write's beats first
+====================== ====================== ==================================
+
+Within one pass the block never reads a tile whose write is unfinished, and
+never writes a tile before its read has delivered the last beat, because a
+tile is written only after it has been blended. A read and a write of the same
+tile therefore meet only across passes, where a pass reads the tiles that the
+previous pass wrote. Reads are answered in the order of their descriptors, and
+writes are taken in the order of theirs.
+
+When the read of ``t+2`` is answered ahead of the write of ``t``, its beats
+reach buffer ``t % 2`` while tile ``t`` still drains. The block then fills each
+word only after the drain has read out the old word at the same place
+(Koblenz-EFOV Specification, section 8.4), so the tile written to memory is the
+blended one. The adapter must keep taking the write's ``tlo_`` beats while it
+delivers such a read. The fill waits for the drain, so an adapter that holds
+``tlo_tready`` low until the read has delivered its last beat deadlocks the
+pass.
 
 4. Register port
 ================

@@ -416,11 +416,13 @@ it.
 
 The listed tiles ``t0`` to ``tT-1`` use tile buffer ``t % 2``, and their
 descriptors go out in the order given in the Koblenz-EFOV Interface, section
-3.3. A buffer's old tile is always written (descriptor and beats) before the
-read of its next tile is requested. An adapter that serves the descriptors
-strictly in order can thus always deliver the next read's beats into a free
-buffer, and no order of service can deadlock the pass. A pass with no listed
-tile ends at once.
+3.3. The write descriptor of a buffer's old tile always goes out before the
+read descriptor of its next tile, which follows at once, so that the read
+latency runs while the old tile drains. An adapter that serves the
+descriptors strictly in order delivers the next tile only after the old one
+has drained. An adapter that answers the read first, as the Koblenz-EFOV
+Interface, section 3.5, allows, is served by the fill interlock of section
+8.4. A pass with no listed tile ends at once.
 
 8.4 Tile-buffer slots
 ---------------------
@@ -449,6 +451,15 @@ stays ahead. A word is issued to the warp only after it has been filled, and
 the warp inserts bubbles of whole words while the fill is behind. The first
 tile therefore blends behind its own fill, and the last tile drains behind its
 own writes, in phases 2 and 3.
+
+The next tile of a buffer can arrive while the old tile still drains, when the
+adapter answers its read ahead of the old tile's write. The fill takes the
+port before the drain, but a word is filled only after the drain has read the
+old word at the same address, so the fill follows the drain through the
+buffer (the fill interlock). Whenever the fill is held, the drain has the
+port, so the pair moves on as long as the adapter takes the write beats. The
+last tile of a pass needs no interlock, because no read follows it into its
+buffer.
 
 9. Warp-blend pipeline
 ======================

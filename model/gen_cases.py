@@ -439,7 +439,18 @@ TIE_OFFSETS = (
 )
 TIE_PAUSE_SEARCH = 2
 TIE_PAUSE_BEAT   = 2040
-TIE_PAUSE_CYCLES = 10000
+# longer than the search at 8 lanes (32,768 cycles) and the bench's slack
+TIE_PAUSE_CYCLES = 34000
+
+# A pair after the chain in which every patch column moves by (dy, 7). A
+# diagonal column holds a value for each x + y, so (dy+k, 7-k) matches as
+# well, and a column whose lines repeat every 8 also matches at (dy+8, 7).
+# No lower index lies in either set, so dx = 7 wins the tie. The columns
+# give both parities of dy, with the other side of the tie in the same pass
+# or a later one at 32 lanes.
+TIE_EDGE_COLUMNS = (('diagonal', -8), ('diagonal', -3), ('lines', -6), ('lines', -1),
+                    ('diagonal', 4), ('diagonal', 5), ('diagonal', 6), ('lines', -5))
+TIE_EDGE_DX      = 7
 
 
 def tie_decay_table():
@@ -490,6 +501,29 @@ def tie_chain(seed):
     return frames
 
 
+def tie_edge_pair(seed):
+    """Two frames whose search ends in a tie won by dx = 7 in every patch column."""
+    previous = random_frame(seed)
+    current = random_frame(seed + 1)
+    y, x = np.indices((model.LINES, 32))
+    for j, (kind, dy) in enumerate(TIE_EDGE_COLUMNS):
+        if kind == 'diagonal':
+            values = (hash_field((1, 512), seed + 2 + j)[0] & np.uint64(255)).astype(np.int64)
+            previous[:, 32 * j:32 * j + 32] = values[64 + x + y]
+            current[:, 32 * j:32 * j + 32] = values[64 + x + y - dy - TIE_EDGE_DX]
+        else:
+            values = (hash_field((8, 64), seed + 2 + j) & np.uint64(255)).astype(np.int64)
+            previous[:, 32 * j:32 * j + 32] = values[y % 8, 16 + x]
+            current[:, 32 * j:32 * j + 32] = values[(y - dy) % 8, 16 + x - TIE_EDGE_DX]
+    return [previous, current]
+
+
+def tie_edge_partners(kind, dy):
+    if kind == 'diagonal':
+        return [(dy + k, TIE_EDGE_DX - k) for k in range(1, 16) if dy + k <= 7]
+    return [(dy + 8, TIE_EDGE_DX)]
+
+
 def candidate_sads(previous, current, patch):
     y0, x0 = model.patch_origin(patch)
     reference = previous[y0:y0 + 16, x0:x0 + 16]
@@ -503,7 +537,8 @@ def ties_case():
     second = np.clip(np.roll(first, (1, -2), axis=(0, 1)) + low_contrast_frame(72, 15, 2) - 100,
                      0, 255)
     chain = tie_chain(73)
-    frames = [first, second] + chain
+    edge = tie_edge_pair(81)
+    frames = [first, second] + chain + edge
     beats = [beat for frame in frames for beat in beats_of(frame)]
     pause = ((3 + TIE_PAUSE_SEARCH) * model.BEATS + TIE_PAUSE_BEAT, TIE_PAUSE_CYCLES)
 
@@ -520,6 +555,16 @@ def ties_case():
             lanes.add((dy & 1, dx))
     assert len(lanes) == 30
 
+    # the pair after the chain: (dy, 7) wins, and every partner is 0 too
+    for patch in range(64):
+        kind, dy = TIE_EDGE_COLUMNS[patch % 8]
+        sads = candidate_sads(edge[0], edge[1], patch)
+        assert int(np.argmin(sads)) == (dy + 8) * 16 + TIE_EDGE_DX + 8, patch
+        ties = [(row - 8, col - 8) for row, col in zip(*np.nonzero(sads == 0))]
+        assert sorted(ties) == sorted([(dy, TIE_EDGE_DX)] + tie_edge_partners(kind, dy)), patch
+        lanes.add((dy & 1, TIE_EDGE_DX))
+    assert len(lanes) == 32
+
     # MIN_COEF equal to a coefficient of the low-contrast search
     x, y, theta = q16(6.75), q16(9.5), 1311
     table = tie_decay_table()
@@ -529,15 +574,20 @@ def ties_case():
     min_coef = coefficients[len(coefficients) // 2]
     writes = setup_writes(2, 2, x, y, theta, min_coef=min_coef, table=table)
     case = Case('ties', 2, 2, writes, beats, pause=pause,
-                notes='low-contrast pair with MIN_COEF at a coefficient, then four searches '
+                notes='low-contrast pair with MIN_COEF at a coefficient, four searches '
                       'that each end in an exact tie per patch column, source pause '
-                      'after beat %d of the fifth frame' % TIE_PAUSE_BEAT)
+                      'after beat %d of the fifth frame, then a pair whose ties are won '
+                      'by dx = 7' % TIE_PAUSE_BEAT)
     low = case.engine.records[0]
     assert not any(r.flat for r in low)
     assert any(r.coef == min_coef for r in low) and any(r.coef < min_coef for r in low)
     for search in range(4):
         records = case.engine.records[2 + search]
         assert all(r.coef == 32767 for r in records)
+    edge_records = case.engine.records[-1]
+    assert all(r.coef == 32767 for r in edge_records)
+    assert [(r.dy, r.dx) for r in edge_records] == \
+        [(TIE_EDGE_COLUMNS[n % 8][1], TIE_EDGE_DX) for n in range(64)]
     return case
 
 

@@ -53,8 +53,18 @@ module efov_tb;
   localparam int  IRQ_FALL_RCLK     = 24;
   localparam int  ERROR_LIMIT       = 40;
   localparam int  MOSAIC_TILES      = 512;
-  localparam int  SEARCH_LIMIT      = 8192;
   localparam int  SEARCH_SLACK      = 1024;
+  localparam int  AHEAD_BEATS_MIN   = 16;
+
+  // The search ends within 262,144/LANES cycles of the last beat. The bench
+  // cannot read the parameter inside a netlist, so its build passes the
+  // design's LANES as EFOV_LANES, and a bench built without it fails.
+`ifdef EFOV_LANES
+  localparam int  LANES             = `EFOV_LANES;
+`else
+  localparam int  LANES             = 0;
+`endif
+  localparam int  SEARCH_LIMIT      = LANES > 0 ? 262144 / LANES : 0;
 
   // --------------------------------------------------------------------------
   // Ports of the block
@@ -704,11 +714,12 @@ module efov_tb;
   // --------------------------------------------------------------------------
 
   // SEARCH_CYCLES is judged against the handshakes of beat 1999, after which
-  // the search may start, and of the last beat. The search issues 8192 reads,
-  // so it cannot end earlier than 8192 cycles after beat 1999. When the beats
-  // from 1999 on came without a gap it must end within 8192 cycles of the
-  // last beat, and after a source pause longer than a whole search it ended
-  // first and reads 0.
+  // the search may start, and of the last beat. The search takes
+  // SEARCH_LIMIT cycles of lane work, so it cannot end earlier than that
+  // after beat 1999. When the beats from 1999 on came without a gap it must
+  // end within SEARCH_LIMIT cycles of the last beat, and after a source pause
+  // longer than a whole search it ended first and reads 0. A bench built for
+  // another lane count than the design's fails one of the first two bounds.
   task automatic check_search_cycles(input int index, input logic [31:0] value);
     longint tail;
     longint earliest;
@@ -1442,12 +1453,13 @@ module efov_tb;
 
   function automatic string default_case(input string test);
     case (test)
-      "workload":  return "workload";
-      "malformed": return "malformed";
-      "flat":      return "flat";
-      "bounds":    return "bounds";
-      "ties":      return "ties";
-      default:     return "small";
+      "workload":    return "workload";
+      "malformed":   return "malformed";
+      "flat":        return "flat";
+      "bounds":      return "bounds";
+      "ties":        return "ties";
+      "reads_ahead": return "bounds";
+      default:       return "small";
     endcase
   endfunction
 
@@ -1477,6 +1489,12 @@ module efov_tb;
     end
     #(1ps);
 
+    if (LANES != 8 && LANES != 16 && LANES != 32) begin
+      report($sformatf("bench built for LANES %0d: EFOV_LANES must be the design's 8, 16 or 32", LANES));
+      finish_run();
+    end
+    $display("NOTE LANES %0d, search limit %0d cycles after the last beat", LANES, SEARCH_LIMIT);
+
     load_case();
 
     // room for the case as often as the test plays it, and four times that
@@ -1484,6 +1502,7 @@ module efov_tb;
       "reset_compute":  plays = 3.0;
       "reset_both":     plays = 5.0;
       "backpressure":   plays = 2.5;
+      "reads_ahead":    plays = 2.5;
       default:          plays = 1.5;
     endcase
     fork
@@ -1501,6 +1520,16 @@ module efov_tb;
         u_adapter.tli_gap_permille   = 250;
         u_adapter.tlo_stall_permille = 300;
         u_adapter.latency_min        = 1;
+      end
+
+      // Reads come at once and write beats are taken slowly, so the next
+      // tile of a buffer arrives while its old tile still drains.
+      "reads_ahead": begin
+        u_adapter.reads_ahead        = 1'b1;
+        u_adapter.dsc_stall_permille = 100;
+        u_adapter.tlo_stall_permille = 600;
+        u_adapter.latency_min        = 1;
+        u_adapter.latency_max        = 8;
       end
 
       "regs": begin
@@ -1541,6 +1570,15 @@ module efov_tb;
 
     play_plan();
 
+    if (test_name == "reads_ahead") begin
+      $display("NOTE %0d reads answered ahead of an unfinished write, at most %0d beats taken ahead",
+               u_adapter.ahead_reads, u_adapter.ahead_beats_max);
+      if (u_adapter.ahead_beats_max < AHEAD_BEATS_MIN) begin
+        report($sformatf("no read delivered %0d beats ahead of an unfinished write, so no fill met a drain",
+                         AHEAD_BEATS_MIN));
+      end
+    end
+
     if (test_name == "workload") begin
       $display("FIGURE ingest_cycles %0d", u_source.ingest_max);
       $display("FIGURE search_cycles %0d", search_cycles_max);
@@ -1559,3 +1597,31 @@ module efov_tb;
   end
 
 endmodule
+
+// ----------------------------------------------------------------------------
+// Lane count against the RTL
+// ----------------------------------------------------------------------------
+
+// Bound into the RTL top only, because a netlist has no LANES parameter.
+// The elaboration error stops a build that treats it as fatal, and the run
+// fails at time zero in any other.
+`ifdef EFOV_TB_RTL
+module efov_tb_lanes_check #(
+  parameter int DESIGN_LANES = 0
+) ();
+
+  if (DESIGN_LANES != `EFOV_LANES) begin : g_mismatch
+    $error("efov has LANES %0d, the bench was built with EFOV_LANES %0d", DESIGN_LANES, `EFOV_LANES);
+  end
+
+  initial begin
+    if (DESIGN_LANES != `EFOV_LANES) begin
+      $display("BENCH FAIL");
+      $error("efov has LANES %0d, the bench was built with EFOV_LANES %0d", DESIGN_LANES, `EFOV_LANES);
+    end
+  end
+
+endmodule
+
+bind efov efov_tb_lanes_check #(.DESIGN_LANES(LANES)) u_tb_lanes_check ();
+`endif

@@ -1,6 +1,6 @@
 // ============================================================================
 // efov_tb_tile_adapter.sv
-// In-order tile memory adapter with output checks
+// Tile memory adapter with output checks
 // ============================================================================
 
 module efov_tb_tile_adapter #(
@@ -50,6 +50,7 @@ module efov_tb_tile_adapter #(
   int          dsc_stall_permille;
   int          tli_gap_permille;
   int          tlo_stall_permille;
+  logic        reads_ahead;
 
   // expected streams
   int          dsc_total;
@@ -61,13 +62,18 @@ module efov_tb_tile_adapter #(
   int unsigned tlo_reported;
   int unsigned r1_reported;
 
-  // descriptor queue
+  // descriptor queue, oldest at the head
   logic [63:0] queue_desc  [0:QUEUE_DEPTH-1];
   longint      queue_ready [0:QUEUE_DEPTH-1];
   int          queue_tile  [0:QUEUE_DEPTH-1];
+  int          queue_beats [0:QUEUE_DEPTH-1];
+  int          queue_ahead [0:QUEUE_DEPTH-1];
   int          queue_head;
   int          queue_count;
-  int          head_beat;
+
+  // reads answered ahead of an unfinished write
+  int          ahead_reads;
+  int          ahead_beats_max;
 
   // pass measurement at the ports
   longint      cycle;
@@ -95,6 +101,7 @@ module efov_tb_tile_adapter #(
     dsc_stall_permille = 0;
     tli_gap_permille   = 0;
     tlo_stall_permille = 0;
+    reads_ahead        = 1'b0;
     dsc_total          = 0;
     tlo_total          = 0;
     dsc_count          = 0;
@@ -105,7 +112,8 @@ module efov_tb_tile_adapter #(
     r1_reported        = 0;
     queue_head         = 0;
     queue_count        = 0;
-    head_beat          = 0;
+    ahead_reads        = 0;
+    ahead_beats_max    = 0;
     cycle              = 0;
     outstanding        = 0;
     pass_first_cycle   = 0;
@@ -177,6 +185,66 @@ module efov_tb_tile_adapter #(
   endfunction
 
   // --------------------------------------------------------------------------
+  // Order of service
+  // --------------------------------------------------------------------------
+
+  function automatic int slot_of(input int position);
+    return (queue_head + position) % QUEUE_DEPTH;
+  endfunction
+
+  function automatic logic is_write(input int slot);
+    return queue_desc[slot][63];
+  endfunction
+
+  function automatic logic finished(input int slot);
+    return queue_beats[slot] == TILE_BEATS;
+  endfunction
+
+  // In order, only the oldest descriptor is served. With reads_ahead the
+  // oldest unfinished read and the oldest unfinished write are served side
+  // by side, each in the order of its own kind, and an entry still waits
+  // for an older unfinished entry of the other kind on the same tile.
+  // Returns the slot, or -1 when no descriptor of that kind may move.
+  function automatic int serving(input logic write);
+    int slot;
+    if (queue_count == 0) begin
+      return -1;
+    end
+    if (!reads_ahead) begin
+      return is_write(queue_head) == write ? queue_head : -1;
+    end
+    for (int position = 0; position < queue_count; position++) begin
+      slot = slot_of(position);
+      if (is_write(slot) == write && !finished(slot)) begin
+        for (int older = 0; older < position; older++) begin
+          if (is_write(slot_of(older)) != write && !finished(slot_of(older)) &&
+              queue_tile[slot_of(older)] == queue_tile[slot]) begin
+            return -1;
+          end
+        end
+        return slot;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic logic write_pending_before(input int slot);
+    for (int position = 0; slot_of(position) != slot; position++) begin
+      if (is_write(slot_of(position)) && !finished(slot_of(position))) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic retire();
+    while (queue_count > 0 && finished(queue_head)) begin
+      queue_head  = (queue_head + 1) % QUEUE_DEPTH;
+      queue_count = queue_count - 1;
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Ports
   // --------------------------------------------------------------------------
 
@@ -184,13 +252,14 @@ module efov_tb_tile_adapter #(
   // not yet delivered and partly written tiles are dropped, and the mosaic
   // returns to its initial content because every test restarts its case.
   always @(posedge clk or negedge rst_n) begin
+    int read_slot;
+    int write_slot;
     if (!rst_n) begin
       dsc_tready  <= 1'b0;
       tli_tvalid  <= 1'b0;
       tlo_tready  <= 1'b0;
       queue_head  = 0;
       queue_count = 0;
-      head_beat   = 0;
       outstanding        = 0;
       pass_active        = 1'b0;
       passes_since_reset = 0;
@@ -200,6 +269,10 @@ module efov_tb_tile_adapter #(
       restore_mosaic();
     end else begin
       cycle = cycle + 1;
+
+      // the entries that moved beats at this edge
+      read_slot  = serving(1'b0);
+      write_slot = serving(1'b1);
 
       // descriptor taken
       if (dsc_tvalid && dsc_tready) begin
@@ -225,7 +298,7 @@ module efov_tb_tile_adapter #(
         end else begin
           int slot;
           int tile;
-          slot = (queue_head + queue_count) % QUEUE_DEPTH;
+          slot = slot_of(queue_count);
           tile = int'(dsc_tdata[55:48]) * cols + int'(dsc_tdata[47:40]);
           if (dsc_tdata[47:40] >= cols || dsc_tdata[55:48] >= rows || tile >= MAX_TILES) begin
             $display("[%0t] DSC  tile col %0d row %0d outside the mosaic", $time,
@@ -236,6 +309,8 @@ module efov_tb_tile_adapter #(
           queue_desc[slot]  = dsc_tdata;
           queue_tile[slot]  = tile;
           queue_ready[slot] = cycle + pick_latency();
+          queue_beats[slot] = 0;
+          queue_ahead[slot] = 0;
           queue_count       = queue_count + 1;
         end
 
@@ -259,20 +334,32 @@ module efov_tb_tile_adapter #(
       end
 
       // read beat taken
-      if (tli_tvalid && tli_tready) begin
-        head_beat  = head_beat + 1;
+      if (tli_tvalid && tli_tready && read_slot < 0) begin
+        $display("[%0t] TLI  beat taken with no read to serve", $time);
+        errors = errors + 1;
+      end else if (tli_tvalid && tli_tready) begin
+        if (write_pending_before(read_slot)) begin
+          queue_ahead[read_slot] = queue_ahead[read_slot] + 1;
+        end
+        queue_beats[read_slot] = queue_beats[read_slot] + 1;
         tli_tvalid <= #(DRIVE_DELAY) 1'b0;
-        if (head_beat == TILE_BEATS) begin
-          head_beat   = 0;
-          queue_head  = (queue_head + 1) % QUEUE_DEPTH;
-          queue_count = queue_count - 1;
+        if (finished(read_slot) && queue_ahead[read_slot] > 0) begin
+          ahead_reads = ahead_reads + 1;
+          if (queue_ahead[read_slot] > ahead_beats_max) begin
+            ahead_beats_max = queue_ahead[read_slot];
+          end
         end
       end
 
       // write beat taken
-      if (tlo_tvalid && tlo_tready) begin
+      if (tlo_tvalid && tlo_tready && write_slot < 0) begin
+        $display("[%0t] TLO  beat taken with no write to serve", $time);
+        errors = errors + 1;
+      end else if (tlo_tvalid && tlo_tready) begin
         int address;
-        address = queue_tile[queue_head] * TILE_BEATS + head_beat;
+        int beat;
+        beat    = queue_beats[write_slot];
+        address = queue_tile[write_slot] * TILE_BEATS + beat;
         if (tlo_count >= tlo_total) begin
           if (tlo_reported < REPORT_LIMIT) begin
             $display("[%0t] TLO  extra beat %032h", $time, tlo_tdata);
@@ -282,22 +369,19 @@ module efov_tb_tile_adapter #(
         end else if (tlo_tdata !== expect_tlo[tlo_count][127:0]) begin
           if (tlo_reported < REPORT_LIMIT) begin
             $display("[%0t] TLO  beat %0d (tile beat %0d) is %032h, expected %032h",
-                     $time, tlo_count, head_beat, tlo_tdata, expect_tlo[tlo_count][127:0]);
+                     $time, tlo_count, beat, tlo_tdata, expect_tlo[tlo_count][127:0]);
           end
           tlo_reported = tlo_reported + 1;
           errors       = errors + 1;
         end
-        if (tlo_tlast !== (head_beat == TILE_BEATS - 1)) begin
-          $display("[%0t] TLO  tlast %b on tile beat %0d", $time, tlo_tlast, head_beat);
+        if (tlo_tlast !== (beat == TILE_BEATS - 1)) begin
+          $display("[%0t] TLO  tlast %b on tile beat %0d", $time, tlo_tlast, beat);
           errors = errors + 1;
         end
-        tlo_count       = tlo_count + 1;
-        mosaic[address] = tlo_tdata;
-        head_beat       = head_beat + 1;
-        if (head_beat == TILE_BEATS) begin
-          head_beat   = 0;
-          queue_head  = (queue_head + 1) % QUEUE_DEPTH;
-          queue_count = queue_count - 1;
+        tlo_count                = tlo_count + 1;
+        mosaic[address]          = tlo_tdata;
+        queue_beats[write_slot]  = beat + 1;
+        if (finished(write_slot)) begin
           outstanding = outstanding - 1;
           if (outstanding == 0) begin
             pass_count         = pass_count + 1;
@@ -313,25 +397,31 @@ module efov_tb_tile_adapter #(
         end
       end
 
+      retire();
+
       // next cycle's handshake outputs
       dsc_tready <= #(DRIVE_DELAY) ($urandom % 1000) >= dsc_stall_permille;
 
-      if (queue_count > 0 && !queue_desc[queue_head][63]) begin
-        tlo_tready <= #(DRIVE_DELAY) 1'b0;
+      read_slot  = serving(1'b0);
+      write_slot = serving(1'b1);
+
+      if (read_slot >= 0) begin
         if (!(tli_tvalid && !tli_tready)) begin
-          if (cycle + 1 >= queue_ready[queue_head] && ($urandom % 1000) >= tli_gap_permille) begin
+          if (cycle + 1 >= queue_ready[read_slot] && ($urandom % 1000) >= tli_gap_permille) begin
             tli_tvalid <= #(DRIVE_DELAY) 1'b1;
-            tli_tlast  <= #(DRIVE_DELAY) head_beat == TILE_BEATS - 1;
-            tli_tdata  <= #(DRIVE_DELAY) mosaic[queue_tile[queue_head] * TILE_BEATS + head_beat];
+            tli_tlast  <= #(DRIVE_DELAY) queue_beats[read_slot] == TILE_BEATS - 1;
+            tli_tdata  <= #(DRIVE_DELAY) mosaic[queue_tile[read_slot] * TILE_BEATS + queue_beats[read_slot]];
           end else begin
             tli_tvalid <= #(DRIVE_DELAY) 1'b0;
           end
         end
-      end else if (queue_count > 0) begin
-        tli_tvalid <= #(DRIVE_DELAY) 1'b0;
-        tlo_tready <= #(DRIVE_DELAY) ($urandom % 1000) >= tlo_stall_permille;
       end else begin
         tli_tvalid <= #(DRIVE_DELAY) 1'b0;
+      end
+
+      if (write_slot >= 0) begin
+        tlo_tready <= #(DRIVE_DELAY) ($urandom % 1000) >= tlo_stall_permille;
+      end else begin
         tlo_tready <= #(DRIVE_DELAY) 1'b0;
       end
     end

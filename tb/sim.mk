@@ -17,13 +17,24 @@ TB_TOP         := efov_tb
 TB_MODELS      := tb/models/ICGx2_ASAP7_75t_R.sv \
                   tb/models/fakeram7_256x256.sv \
                   tb/models/fakeram_256x64.sv
-TB_RTL         := rtl/efov_pkg.sv $(filter-out rtl/efov_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TB_RTL_DIR     ?= rtl
+TB_RTL         := $(TB_RTL_DIR)/efov_pkg.sv \
+                  $(filter-out $(TB_RTL_DIR)/efov_pkg.sv,$(sort $(wildcard $(TB_RTL_DIR)/*.sv)))
 TB_SOURCES     := tb/efov_tb_reg_master.sv \
                   tb/efov_tb_frame_source.sv \
                   tb/efov_tb_tile_adapter.sv \
                   tb/efov_tb.sv
 TB_INCLUDES    := tb/efov_tb_dut.svh
 TB_FILES       := $(TB_MODELS) $(TB_RTL) $(TB_SOURCES)
+
+# The bench takes the lane count from the default of the top's LANES, the
+# value that the design is built with. TB_LANES_BIND = 1 binds a check of
+# that value into the RTL top, which a netlist bench cannot have.
+ifeq ($(origin TB_LANES),undefined)
+TB_LANES       := $(shell sed -n 's/^ *parameter int LANES *= *\([0-9][0-9]*\).*/\1/p' $(TB_RTL_DIR)/efov.sv)
+endif
+TB_LANES_BIND  ?= 1
+TB_DEFINES     := +define+EFOV_LANES=$(TB_LANES) $(if $(filter 1,$(TB_LANES_BIND)),+define+EFOV_TB_RTL)
 
 # Every run of the bench, with its plusargs joined by commas
 TB_RUNS        := test=workload \
@@ -34,6 +45,7 @@ TB_RUNS        := test=workload \
                   test=flat \
                   test=bounds \
                   test=ties \
+                  test=reads_ahead \
                   test=reset_compute \
                   test=reset_register \
                   test=reset_both$(comma)seed=1 \
@@ -43,17 +55,24 @@ TB_BINARY      := $(TB_BUILD)/verilator/V$(TB_TOP)
 
 # ---------------------------------------------------------------- build
 
-$(TB_BUILD)/files.f: $(TB_FILES) $(TB_INCLUDES) tb/sim.mk
-	mkdir -p $(TB_BUILD)
-	printf '%s\n' +incdir+tb $(TB_FILES) > $@
+# The file list is written on every call and replaced only when it
+# changes, so that a new lane count or RTL folder rebuilds the bench.
+$(TB_BUILD)/files.f: FORCE
+	@case "$(TB_LANES)" in 8|16|32) ;; \
+	  *) echo "tb: no lane count 8, 16 or 32 in $(TB_RTL_DIR)/efov.sv (found '$(TB_LANES)')"; exit 1 ;; esac
+	@mkdir -p $(TB_BUILD)
+	@printf '%s\n' +incdir+tb $(TB_DEFINES) $(TB_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(TB_BINARY): $(TB_BUILD)/files.f
-	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps \
+# USERERROR is the bench's lane check at elaboration, and must stop the
+# build while other warnings do not.
+$(TB_BINARY): $(TB_BUILD)/files.f $(TB_FILES) $(TB_INCLUDES)
+	verilator --binary --timing -Wno-fatal -Werror-USERERROR --timescale 1ns/1ps \
 	  -j $(TB_THREADS) --top $(TB_TOP) -Mdir $(TB_BUILD)/verilator \
 	  -f $(TB_BUILD)/files.f > $(TB_BUILD)/verilator.log 2>&1 \
 	  || { tail -n 40 $(TB_BUILD)/verilator.log; exit 1; }
 
-.PHONY: tb-build tb-run tb-four-state
+.PHONY: tb-build tb-run tb-four-state tb-search-selftest
 
 tb-build: $(TB_BINARY)
 
@@ -78,7 +97,7 @@ tb-run: $(TB_BINARY)
 	  plusargs="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(TB_PERIOD_NS)"; \
 	  log=$(TB_BUILD)/logs/$$run.log; \
 	  start=$$(date +%s%N); \
-	  $(TB_BINARY) $$plusargs > $$log 2>&1; status=$$?; \
+	  status=0; $(TB_BINARY) $$plusargs > $$log 2>&1 || status=$$?; \
 	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  $(tb_judge); \
 	done; \
@@ -93,9 +112,65 @@ tb-four-state: $(TB_BUILD)/files.f
 	  plusargs="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(TB_PERIOD_NS)"; \
 	  log=$(TB_BUILD)/logs-four-state/$$run.log; \
 	  start=$$(date +%s%N); \
+	  status=0; \
 	  $(call tb_four_state_command,$(TB_BUILD)/files.f,$(TB_TOP),$${seed:-1}) \
-	    $$plusargs > $$log 2>&1; status=$$?; \
+	    $$plusargs > $$log 2>&1 || status=$$?; \
 	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  $(tb_judge); \
 	done; \
 	[ $$failed -eq 0 ]
+
+# ---------------------------------------------------------------- search-time self-test
+
+# Bad inputs of the bench's search-time check, each built in its own folder
+# and run on one case with a searched frame:
+#   late_start   RTL copy with tests/cases/search_late_start.patch, whose
+#                search starts only after the last beat
+#   lanes_other  the unchanged RTL and a bench built for another lane count,
+#                without the bound check, as on a netlist
+#   lanes_bound  the same with the bound check, which must stop the build
+# The search-time runs count as caught only when the bench ended with BENCH
+# FAIL and its error count equals the number of search-time failures.
+TB_SELFTEST_DIR      := $(TB_BUILD)/search-selftest
+TB_SELFTEST_SUMMARY  := $(TB_BUILD)/search_selftest.txt
+TB_SELFTEST_RUN      := test=workload,case=small
+TB_SELFTEST_PATCH    := tests/cases/search_late_start.patch
+TB_SELFTEST_LANES    := $(if $(filter 16,$(TB_LANES)),32,16)
+TB_SELFTEST_MAKE      = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+TB_SEARCH_FAILURE    := SEARCH_CYCLES [0-9]*\( exceeds\|, the search cannot end before\)
+
+tb-search-selftest:
+	@rm -rf $(TB_SELFTEST_DIR) $(TB_SELFTEST_SUMMARY)
+	@mkdir -p $(TB_SELFTEST_DIR)/late_start
+	@cp -r $(TB_RTL_DIR) $(TB_SELFTEST_DIR)/late_start/rtl
+	@patch --quiet -p1 -d $(TB_SELFTEST_DIR)/late_start < $(TB_SELFTEST_PATCH) \
+	  || { echo "$(TB_SELFTEST_PATCH) does not apply" | tee $(TB_SELFTEST_SUMMARY); exit 1; }
+	@missed=0; \
+	for input in late_start lanes_other lanes_bound; do \
+	  folder=$(TB_SELFTEST_DIR)/$$input; mkdir -p $$folder; \
+	  case $$input in \
+	    late_start)  settings="TB_RTL_DIR=$$folder/rtl TB_LANES=$(TB_LANES)" ;; \
+	    lanes_other) settings="TB_LANES=$(TB_SELFTEST_LANES) TB_LANES_BIND=0" ;; \
+	    lanes_bound) settings="TB_LANES=$(TB_SELFTEST_LANES) TB_LANES_BIND=1" ;; \
+	  esac; \
+	  status=0; \
+	  $(TB_SELFTEST_MAKE) tb-run TB_BUILD=$$folder TB_RUNS=$(TB_SELFTEST_RUN) TB_THREADS=$(TB_THREADS) \
+	    $$settings > $$folder/check.log 2>&1 || status=$$?; \
+	  log=$$folder/logs/$(TB_SELFTEST_RUN).log; \
+	  if [ $$input = lanes_bound ]; then \
+	    line=$$(grep -m 1 'the bench was built with EFOV_LANES' $$folder/verilator.log 2>/dev/null || true); \
+	    if [ $$status -ne 0 ] && [ -n "$$line" ] && [ ! -e $$log ]; then verdict=caught; \
+	    else verdict=MISSED; missed=$$((missed + 1)); fi; \
+	  else \
+	    line=$$( { grep -m 1 "$(TB_SEARCH_FAILURE)" $$log 2>/dev/null || true; } | sed 's/^\[[0-9]*\] //'); \
+	    found=$$(grep -c "$(TB_SEARCH_FAILURE)" $$log 2>/dev/null || true); \
+	    errors=$$(sed -n 's/^RUN .* errors=\([0-9]*\)$$/\1/p' $$log 2>/dev/null || true); \
+	    if [ $$status -ne 0 ] && [ -n "$$line" ] && [ "$$errors" = "$$found" ] \
+	       && grep -q '^BENCH FAIL$$' $$log; then verdict=caught; \
+	    else verdict=MISSED; missed=$$((missed + 1)); fi; \
+	  fi; \
+	  printf '%-12s %-7s %s\n' $$input $$verdict "$${line:-no search-time failure, see $$folder/check.log}" \
+	    | tee -a $(TB_SELFTEST_SUMMARY); \
+	done; \
+	if [ $$missed -eq 0 ]; then echo "TB SEARCH SELFTEST PASS" | tee -a $(TB_SELFTEST_SUMMARY); \
+	else echo "TB SEARCH SELFTEST FAIL: $$missed bad inputs not caught" | tee -a $(TB_SELFTEST_SUMMARY); exit 1; fi
