@@ -68,7 +68,7 @@
     ],
     "inc": [],
     "defines": {
-      "EFOV_LANES": "32"
+      "EFOV_LANES": "16"
     },
     "data": [
       "tests/cases"

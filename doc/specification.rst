@@ -31,8 +31,8 @@ Item                                  Value
 Compute clock ``clk``                 727 ps (1.375 GHz) at SS, 0.63 V, 100 C
 Register clock ``rclk``               5 ns (200 MHz), asynchronous to ``clk``
 Modes                                 ``func`` and ``shift`` (scan at 100 MHz)
-Sizing parameter ``LANES``            8, 16 or 32 (default 32)
-Planned size                          about 85,000 placed cells, ten macros
+Sizing parameter ``LANES``            8, 16 or 32 (default 16)
+Planned size                          about 96,000 placed cells, ten macros
 Frame                                 128 lines x 256 samples, 8-bit unsigned
 Patch search                          64 patches of 16 x 16, offsets -8 to +7
 Mosaic pixel                          16 bits, Q8.4 intensity and 4-bit count
@@ -48,13 +48,13 @@ Koblenz-EFOV Integration Notes.
 
 A frame passes through the units in a fixed order, under the control of the
 sequencer (``efov_sequencer``). The steps are listed in the following table,
-with their length at ``LANES`` = 32.
+with their length at ``LANES`` = 16.
 
 === ============================ ============================================
 No. Step                         Length in ``clk`` cycles
 === ============================ ============================================
 1   ingest, 2,048 beats           2,048 when the source never pauses
-2   search (starts during         ends at most 8,192 after the last beat
+2   search (starts during         ends at most 16,384 after the last beat
     ingest, at line 124)          (section 12.2)
 3   correlation                   1,024 and the pipeline (section 5.1)
 4   normalizer and decay lookup   one record a cycle (sections 5.3 and 6)
@@ -62,8 +62,8 @@ No. Step                         Length in ``clk`` cycles
 6   mosaic pass                   at most 56,000 for 54 tiles (section 12.3)
 === ============================ ============================================
 
-A frame therefore occupies the engine for about 67,000 cycles (49 us) at
-``LANES`` = 32, which is an estimate from the budgets below and not a
+A frame therefore occupies the engine for about 75,000 cycles (55 us) at
+``LANES`` = 16, which is an estimate from the budgets below and not a
 measurement. The next frame is accepted only after the mosaic pass has ended,
 because its search reads the banks of the previous frame while the warp reads
 every bank of the current frame in every cycle of the pass.
@@ -177,6 +177,12 @@ Each patch has 256 candidates of 16 rows, so the lane work of a frame is
 in every cycle. Values such as 24 or 40 would need a candidate multiplexer in
 every lane and would still leave part-filled passes, because a pass can use
 only two lines of the current frame.
+
+The block is built at ``LANES`` = 16. At 32 lanes the first synthesis gave
+97,353 cells and the routed tree of ``clk`` came out above its 300 ps insertion
+delay (section 13). At 16 lanes synthesis gives 80,828 cells, the search takes
+16,384 cycles and every target is met, as the run record of the sizing trial
+shows.
 
 4.3 Bank reads
 --------------
@@ -684,8 +690,10 @@ their pins.
 13. Clocking
 ============
 
-``clk`` feeds one integrated clock gate per unit, placed near the root of the
-unit's subtree. Each gate is an ``efov_clock_gate`` (an
+``clk`` feeds one integrated clock gate per unit, placed at the centre of the
+unit's registers. A unit whose registers lie in two regions more than 80 um
+apart gets a copy of its gate, with the same inputs, for the second region.
+Each gate is an ``efov_clock_gate`` (an
 ``ICGx2_ASAP7_75t_R``), and the unit's synchronous reset is ORed into its
 enable, because a synchronous reset needs a clock edge. The test enable of
 every gate is ``scan_en``. The gates are listed in the following table.
@@ -846,12 +854,12 @@ It stays fixed from then on.
 ================================================ ============================
 Item                                             Value
 ================================================ ============================
-standard cells, flops as scan flops              17,173.1 um^2
+standard cells, flops as scan flops              14,049.3 um^2
 macros                                           23,748.5 um^2
-core at 62.9%, 771 rows of 0.270 um              312.28 x 208.17 um
+core at 62.9%, 741 rows of 0.270 um              300.13 x 200.07 um
 margin for pins and the grid's edge, each side   2.16 um (8 rows)
-die                                              316.60 x 212.49 um
-die area                                         67,274.8 um^2
+die                                              304.452 x 204.390 um
+die area                                         62,226.9 um^2
 ================================================ ============================
 
 16.2 Arrangement
@@ -871,8 +879,10 @@ centre across the inner macro column of their group on M6, the only horizontal
 routing layer that the macros leave free. At 64 nm pitch that is about 2,600
 tracks over the 168 um of a column. The demand per hub is about 450 signals (a
 window row of 248 bits, a patch row of 128 bits, 16 warp sample bits and the
-read addresses), under a fifth of the tracks. This is an estimate, to be
-checked on the placed design's congestion map.
+read addresses), under a fifth of the tracks. This is an estimate. On the
+global-route congestion map at ``LANES`` = 16 no gcell edge is over capacity and
+the M6 crossings of the inner columns are the busiest places, so the hub
+channels and the centre column keep the sizes planned for 32 lanes.
 
 The placement of the units is listed in the following table, with north up.
 

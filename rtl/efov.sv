@@ -4,7 +4,7 @@
 // ============================================================================
 
 module efov #(
-  parameter int LANES = 32
+  parameter int LANES = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -28,3 +28,23 @@ From now on CI runs coverage with the other function checks. A later change
 of the design's function is made as an ECO on the routed database, with the
 RTL change kept as a patch, so that the frozen design still rebuilds from
 this commit's sources.
+
+Second freeze at LANES = 16
+===========================
+
+A sizing trial (``runs/sizing.rst``) took the frozen RTL through the whole
+flow at ``LANES`` = 16 and 32 with the same scripts. At 32 lanes the insertion
+delay of ``clk`` stayed above the 300 ps of the specification, section 13,
+and at 16 lanes every measured target was met, so the default of ``LANES`` in
+``rtl/efov.sv`` is now 16. That line is the only change of ``rtl/``, and the RTL
+is frozen again at the commit that makes it (the next commit after
+``b45297a``). The bench takes the lane count as ``EFOV_LANES`` and checks the
+search against 262,144/``LANES``.
+
+At ``LANES`` = 16 the netlist has 80,828 cells and 20,169 registers (``make
+synth``). The outline is computed again by the rule of section 16.1 of the
+specification, 304.452 x 204.390 um (62,226.9 um^2), and stands as the goal
+on the die area in ``signoff/efov.toml``. The figures of the bench, coverage,
+mutants, the reset check and equivalence at this freeze come from the
+sign-off run of the final layout, ``runs/signoff_4.rst``.
+

@@ -1,0 +1,126 @@
+=====================================================
+cts-5 to cts-8: clock insertion delay of clk
+=====================================================
+
+1. Miss
+=======
+
+On the route-2 layout (``LANES`` = 32) the latest register clock pin of
+``clk`` arrived 301.1 ps after the clock port at SS without derates, 1.1 ps
+over the 300 ps of the specification, section 13, and the arrival spread
+was 26.2 ps. Three earlier trial trees changed settings of the tree builder
+(a BUFx24 root, 40 ps of skew, 40-register clusters) without a reading of
+the paths, and all came out longer.
+
+Every figure below comes from ``make clock-paths`` (``flow/clock_path_report.tcl``)
+and ``make clock-tree`` on the final database of the run named. The report
+walks back from the latest and the earliest register clock pin to the port
+and gives the delay of each wire and each cell at SS with the extracted
+parasitics and no derates. Each run is a whole flow from synthesis to the
+final GDS, so its placement differs from the others and a few picoseconds
+of each difference are placement noise.
+
+2. Reading of the latest path
+=============================
+
+The following table splits the latest path of route-2 into its stages.
+
+========================================  ========  ========================
+Stage                                     ps        Note
+========================================  ========  ========================
+``clk`` port to the root buffer           23.6      90 um, port at the south edge
+root buffer ``BUFx16f``                   40.1      at the centre of the core
+top level to the lane array's gate        38.3      one buffer, 205 um net
+lane array gate ``ICGx2``                 33.9      incl. its input wire
+four levels under the gate                165.3     3,909 registers
+========================================  ========  ========================
+
+The wires of the whole path add to 51 ps and the cells to 250 ps, so the
+delay is set by the depth of the path, eight cells of about 31 to 40 ps
+each at SS. The earliest register (a ``tlo_`` skid entry, not gated) also
+passes eight cells, three of them single-load buffers that the tree builder
+adds to balance the ungated branch against the gated ones. Every branch
+therefore takes the depth of the deepest gated subtree, the one under the
+lane array's gate.
+
+At ``LANES`` = 16 (run trial-16 in ``runs/sizing.rst``) the lane array
+holds half the registers and its subtree is one level shallower. The
+insertion delay falls to 282.1 ps and the spread rises to 32.4 ps. The
+latest path is then the frame writer's, whose 848 registers lie in two
+regions 89 um apart (the stream skid at the south edge and the bank write
+words at the north banks). Its gate stands between them, reached by a
+116 um branch of the top level, and under it a 78 um branch reaches the
+south region.
+
+=========================================  ========  =======================
+Stage (trial-16)                           ps        Note
+=========================================  ========  =======================
+``clk`` port to the root buffer            24.0      87 um
+root buffer ``BUFx16f``                    38.7
+two top-level buffers to the writer gate   86.2      116 um branch to the west
+frame writer gate ``ICGx2``                27.9
+three levels under the gate                105.4     78 um branch to the south
+=========================================  ========  =======================
+
+The clock gates of six units have their registers in two regions more than
+80 um apart. The frame store's are the extreme case, 1,025 registers at
+each bank group, 210 um apart, with one gate between the groups.
+
+3. Attempts
+===========
+
+The following table gives each attempt with its reason, all at
+``LANES`` = 16. Setup and hold are the final report's worst slack at SS.
+
+========  ==========================================  =========  ========  =======  =======
+Run       Change and reason                           Insertion  Spread    Setup    Hold
+========  ==========================================  =========  ========  =======  =======
+trial-16  none (the route-2 scripts)                  282.05     32.39     +9.59    +7.99
+cts-5     a gate for each of two register regions      283.38     27.23     +9.63    -1.45
+          (units other than those gated from a port)
+cts-6     cts-5 and the port-gated units too, with    275.79     28.09     +13.94   +14.35
+          20 ps of hold margin
+cts-7     cts-6 with up to four regions a unit        279.54     30.30     +16.08   +12.62
+========  ==========================================  =========  ========  =======  =======
+
+cts-5 splits the registers of each gate into two regions by their
+positions and, when the two centres lie more than 80 um apart with at
+least 64 registers in each, adds a copy of the gate with the same inputs
+for the second region (``flow/pre_cts.tcl``). Six gates were split. The
+spread fell by 5 ps, but the frame writer's gate was left out, because the
+earlier script kept a gate with an enable from an input port beside its
+enable logic, and the writer path stayed the latest at 283.4 ps.
+
+The writer gate's enable from ``frm_tvalid`` keeps 333 ps of slack on the
+cts-5 layout, so the exception had no cause left, and cts-6 splits that
+gate too. The latest path became a branch of the mosaic's second region at
+275.8 ps. cts-6 also raised the hold margin of the repairs from 10 to 20 ps
+after the scan-in path ``u_mosaic.u_tli_skid.entry0[71]/SI`` of cts-5 lost
+11.3 ps of hold between the global-route estimate and the routed
+extraction, ending at -1.45 ps at SS. That is not a clock tree change and
+does not move the insertion delay.
+
+cts-7 splits each region once more. Three more gates were added, the top
+level needed one more buffer level to reach ten more gate inputs, and the
+latest path (the writer's north region) came to 279.5 ps. It was not kept.
+
+The chains that hang the macro clock pins on the tree were also changed
+in cts-5. The chain to bank 1 of trial-16 was laid on a straight line
+across bank 5, so legalization pushed its buffers to the far edge of that
+macro and left 56 um of unbuffered wire, 62.9 ps of slew at TT against the
+60 ps limit of the flow. Drivers whose line crosses a macro are no longer
+taken, and the worst clock pin slew at TT is 48.8 ps in cts-6.
+
+4. Result
+=========
+
+cts-6 is kept. The insertion delay of ``clk`` at SS moves from 301.1 ps
+(route-2, ``LANES`` = 32) to 275.8 ps, of which about 19 ps come from the
+smaller lane array and 6 ps from the region gates. The arrival spread is
+28.1 ps against the 35 ps of section 13. The figures of the final layout
+stand in ``runs/signoff_4.rst``.
+
+Not tried: a stronger clock gate in place of ``ICGx2`` (each gate is now
+followed by a buffer of 25 to 35 ps), wider clock trunk wires (the port
+wire alone costs 19 to 24 ps), and moving the clock port. None of them is
+needed for the limit at ``LANES`` = 16.
