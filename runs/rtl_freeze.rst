@@ -37,8 +37,7 @@ flow at ``LANES`` = 16 and 32 with the same scripts. At 32 lanes the insertion
 delay of ``clk`` stayed above the 300 ps of the specification, section 13,
 and at 16 lanes every measured target was met, so the default of ``LANES`` in
 ``rtl/efov.sv`` is now 16. That line is the only change of ``rtl/``, and the RTL
-is frozen again at the commit that makes it (the next commit after
-``b45297a``). The bench takes the lane count as ``EFOV_LANES`` and checks the
+is frozen again at commit 60a1c93, which makes it. The bench takes the lane count as ``EFOV_LANES`` and checks the
 search against 262,144/``LANES``.
 
 At ``LANES`` = 16 the netlist has 80,828 cells and 20,169 registers (``make

@@ -20,3 +20,9 @@ fp-3,final (GDS),,9.70,0.00,9.55,0 in 3 of 6 seeds,48,,,route_2.rst
 route-2,final (GDS),114443,16.78,0.00,9.85,0 (seed 3),0,42681,65.7,route_2.rst
 signoff-2,whole sign-off (every group and mode),114443,21.52,0.00,9.60,0 (seed 3),0,18729,65.7,signoff_2.rst
 signoff-3,whole sign-off (every group and mode),114443,21.52,0.00,9.60,0 (seed 3),0,18729,65.7,signoff_2.rst
+trial-32,final (GDS),116858,5.94,0.00,14.03,0 (seed 1),0,,65.0,sizing.rst
+trial-8,synthesis,73880,,,,,,34682.1,,sizing.rst
+trial-16,final (GDS; clock pin slew check failed),95852,9.59,0.00,7.99,0 (seed 4),0,,65.5,sizing.rst
+cts-5,final (GDS),,9.63,0.00,-1.45,0 (seed 1),0,,,cts_2.rst
+cts-6,final (GDS),97450,13.94,0.00,14.35,0 (seed 1),0,,65.7,cts_2.rst
+cts-7,final (GDS),,16.08,0.00,12.62,0 (seed 1),0,,,cts_2.rst
