@@ -580,6 +580,16 @@ and gives 218 ps from clock to output and 50 ps of setup and hold. Sign-off
 derates them by 10%, to 240 ps and 55 ps. Every figure derived from these
 values is an estimate until a characterized view of the macros exists.
 
+In a cycle with ``ce_in`` asserted the read port returns the addressed word
+after the clock edge, and in a write cycle the word from before the write.
+The port holds that word through the cycles without ``ce_in`` until the next
+access. At power-up the words and the read port hold arbitrary values. The
+design must not depend on the held word or on a word that has not been
+written. The simulation models of the macros therefore give unknown read
+data between accesses and at power-up by default, so that a four-state run
+of the testbench shows such a dependence. The power runs select the holding
+read port and random starting words, as the macros behave.
+
 12. Derived budgets
 ===================
 
@@ -720,7 +730,11 @@ registers stay ungated. An idle block thus toggles little more than the tree
 down to the gates. ``rclk`` feeds only the register side of the bridge.
 
 The macros' clock pins are sinks of the register tree, not of a separate
-macro tree, and each is on the same gated branch as its capture register.
+macro tree. The tile buffers are clocked from the mosaic's gated branch, as
+their capture registers are. Each frame bank is clocked from ``clk`` itself,
+and only its capture register from the frame store's gated clock, so the
+eight bank clock pins and their buffers run in idle (0.63 mW of the idle cell
+power at 32 lanes, in the run record of the power check).
 
 The tree of ``clk`` is built for at most 30 ps of skew. With extracted
 parasitics at SS and without the 5% derate, the spread of the arrivals at its
@@ -921,6 +935,8 @@ frame bank taken at 4 mW and each tile buffer at 1.5 mW.
 The idle standard-cell power, with the clocks running and no frame in flight,
 must be at most 15% of the full-load standard-cell power. Both are taken at TT
 from the testbench workload, over the two windows that the workload run marks,
-by the project's power script.
+by the project's power script. The script takes a window as a measurement
+only when at most 1% of its pin time is unknown in the gate-level run. That
+figure is a limit of the script, not a target of the block.
 
 At most 28% of the standard cells may use the SLVT flavour.

@@ -34,6 +34,11 @@ WARP_LATENCY_LIMIT   := 17
 # the unannotated pins rests on default activities.
 POWER_ANNOTATION_MIN := 0.99
 
+# Limit of this check, not of the specification. An unknown net records no
+# toggles, so a window with more than 1% of its pin time unknown is not
+# taken as a measurement.
+POWER_UNKNOWN_MAX    := 0.01
+
 # ---------------------------------------------------------------- views
 
 POWER_NLDM           := $(POWER_PLATFORM)/lib/NLDM
@@ -65,23 +70,37 @@ POWER_BENCH_FILES    := tb/models/fakeram7_256x256.sv \
                         tb/efov_tb.sv \
                         tb/gate/efov_power_window.sv
 POWER_TOPS           := efov_tb efov_power_window
-POWER_PLUSARGS       := +test=workload +period_ns=$(POWER_PERIOD_NS)
+# The macro models hold their last read data between reads and start from
+# random content, as the macros do. Their default, unknown data between
+# reads and at power-up, would leave the search path unknown for most of
+# the run.
+POWER_PLUSARGS       := +test=workload +period_ns=$(POWER_PERIOD_NS) +sram_read_hold +sram_random_start
 
 # The runs and reports are made again when the content or the path of an
-# input changes, not its date, with the top Makefile's content stamps.
-$(eval $(call content_stamp,power_run,$(POWER_NETLIST) $(POWER_BENCH_FILES) tb/efov_tb_dut.svh \
+# input changes, not its date. The stamps work as the top Makefile's, but
+# stay in the check's own folder: name, input files, settings.
+POWER_STAMPS         := $(POWER_BUILD)/stamps
+
+define power_stamp
+$(POWER_STAMPS)/$(1).sha256: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); printf '%s\n' '$(3)' | sha256sum; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call power_stamp,power_run,$(POWER_NETLIST) $(POWER_BENCH_FILES) tb/efov_tb_dut.svh \
   tb/gate/gate_files.py $(wildcard tests/cases/workload/*) scripts/power.mk tools/checks_power.mk, \
   $(POWER_PLATFORM) $(POWER_VT) $(POWER_TOPS) $(POWER_PLUSARGS)))
-$(eval $(call content_stamp,power_report,$(POWER_LAYOUT_FILES) $(POWER_SPEF) $(POWER_SDC) \
+$(eval $(call power_stamp,power_report,$(POWER_LAYOUT_FILES) $(POWER_SPEF) $(POWER_SDC) \
   scripts/power_windows.tcl tb/gate/saif_pins.py,$(POWER_LAYOUT) $(POWER_LIBS)))
 
-POWER_RUN_INPUTS     := $(POWER_GATE)/files.f $(STAMPS)/power_run.sha256
+POWER_RUN_INPUTS     := $(POWER_GATE)/files.f $(POWER_STAMPS)/power_run.sha256
 
 .PHONY: power-windows power-windows-selftest warp-latency-final warp-latency-final-selftest
 
 # ---------------------------------------------------------------- reference run
 
-$(POWER_GATE)/files.f: $(STAMPS)/power_run.sha256
+$(POWER_GATE)/files.f: $(POWER_STAMPS)/power_run.sha256
 	@mkdir -p $(@D)
 	python3 tb/gate/gate_files.py --netlist $(POWER_NETLIST) \
 	  --models $(POWER_PLATFORM)/verilog/stdcell --out $(@D) $(POWER_BENCH_FILES)
@@ -114,7 +133,7 @@ $(1)/$(2)/activity.saif: $(1)/windows.txt $(POWER_RUN_INPUTS)
 	if [ $$$$status -ne 0 ]; then tail -n 20 $(1)/$(2)/run.log; echo "power: $(2) run ended with status $$$$status"; exit 1; fi
 	mv $$@.run $$@
 
-$(1)/$(2)/power.rpt: $(1)/$(2)/activity.saif $(STAMPS)/power_report.sha256
+$(1)/$(2)/power.rpt: $(1)/$(2)/activity.saif $(POWER_STAMPS)/power_report.sha256
 	python3 tb/gate/saif_pins.py --netlist $(POWER_NETLIST) --scope $(POWER_SCOPE) \
 	  --saif $$< --out $(1)/$(2)/pins.saif
 	@rm -f $$@
@@ -146,7 +165,7 @@ $(eval $(call power_check,$(POWER_SELFTEST),tests/cases/power_idle_busy.log))
 # ---------------------------------------------------------------- judges
 
 POWER_JUDGE = python3 scripts/power_windows.py power --limit $(POWER_RATIO_LIMIT) \
-              --annotation-min $(POWER_ANNOTATION_MIN)
+              --annotation-min $(POWER_ANNOTATION_MIN) --unknown-max $(POWER_UNKNOWN_MAX)
 
 power-windows: $(POWER_BUILD)/full/power.rpt $(POWER_BUILD)/idle/power.rpt
 	$(POWER_JUDGE) --log $(POWER_BUILD)/bench.log --work $(POWER_BUILD) \
@@ -167,12 +186,25 @@ endef
 
 # The first bad bench log marks an idle window inside the first mosaic
 # pass, and is measured in full. The second starts the idle window inside
-# the full-load window, and is refused before any run.
+# the full-load window, and is refused before any run. The pin activity
+# file with 1.2% of its pin time unknown takes the place of the first
+# one's full-load pins, beside that window's own reports.
+POWER_UNKNOWN_WORK   := $(POWER_SELFTEST)/unknown
+POWER_WINDOW_FILES   := run.log activity.saif power.rpt macros.rpt annotation.rpt run_power.log \
+                        classes.txt instances.json
+
 power-windows-selftest: $(POWER_SELFTEST)/full/power.rpt $(POWER_SELFTEST)/idle/power.rpt
 	$(call power_refuses,$(POWER_JUDGE) --log tests/cases/power_idle_busy.log --work $(POWER_SELFTEST) \
 	  --summary $(POWER_BUILD)/power_windows_selftest.txt,$(POWER_BUILD)/power_windows_selftest.txt,ratio)
 	$(call power_refuses,$(POWER_JUDGE) --log tests/cases/power_windows_overlap.log --work $(POWER_SELFTEST) \
 	  --summary $(POWER_SELFTEST)/power_windows_overlap.txt,$(POWER_SELFTEST)/power_windows_overlap.txt,error)
+	@rm -rf $(POWER_UNKNOWN_WORK)
+	@mkdir -p $(POWER_UNKNOWN_WORK)/full
+	@ln -s $(abspath $(POWER_SELFTEST)/idle) $(POWER_UNKNOWN_WORK)/idle
+	@for file in $(POWER_WINDOW_FILES); do ln -s $(abspath $(POWER_SELFTEST)/full)/$$file $(POWER_UNKNOWN_WORK)/full/$$file; done
+	@cp tests/cases/power_unknown.saif $(POWER_UNKNOWN_WORK)/full/pins.saif
+	$(call power_refuses,$(POWER_JUDGE) --log tests/cases/power_idle_busy.log --work $(POWER_UNKNOWN_WORK) \
+	  --summary $(POWER_UNKNOWN_WORK)/power_windows.txt,$(POWER_UNKNOWN_WORK)/power_windows.txt,unknown)
 
 warp-latency-final-selftest:
 	@mkdir -p $(POWER_BUILD)

@@ -5,11 +5,31 @@
 # ============================================================================
 
 import argparse
+import json
 import re
 import sys
 
 FIGURE = re.compile(r"^FIGURE (\w+) (\S+)$", re.M)
 WINDOW_FIGURES = ("full_start_ns", "full_end_ns", "idle_start_ns", "idle_end_ns")
+GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
+
+# Classes of the clock network walk and the breakdown row of each. A
+# register's internal power goes to its clock branch, its switching power
+# to the data.
+CLOCK_CLASSES = {
+    "ungated_buffer":   "clock tree to the gates",
+    "ungated_logic":    "clock tree to the gates",
+    "gate":             "clock gates",
+    "ungated_register": "ungated registers",
+    "gated_buffer":     "gated branches",
+    "gated_logic":      "gated branches",
+    "gated_register":   "gated branches",
+}
+BREAKDOWN_ROWS = ("leakage", "clock tree to the gates", "clock gates", "ungated registers",
+                  "gated branches", "data")
+
+STATE_FIELD = re.compile(r"\((T0|T1|TX) ")
+SAIF_RECORD = re.compile(r"^\((?:\\.|[^\s()\\])+ \(T0 (\d+)\) \(T1 (\d+)\) \(TX (\d+)\)(?: \((?:TC|IG) \d+\))*\)$")
 
 
 class Failure(Exception):
@@ -66,29 +86,45 @@ def saif_duration_ps(path):
 
 def unknown_share(path):
     """Share of pin time that the run spent at X or Z, over the written pins."""
+    text = read(path)
+    duration = re.search(r"^\(DURATION (\d+)\)$", text, re.M)
+    if not duration:
+        raise Failure(f"{path}: no DURATION")
+    duration = int(duration.group(1))
     unknown = 0
     total = 0
-    for zero, one, other in re.findall(r"\(T0 (\d+)\) \(T1 (\d+)\) \(TX (\d+)\)", read(path)):
-        unknown += int(other)
-        total += int(zero) + int(one) + int(other)
+    for number, line in enumerate(text.splitlines(), 1):
+        if not STATE_FIELD.search(line):
+            continue
+        record = SAIF_RECORD.match(line)
+        if not record:
+            raise Failure(f"{path}:{number}: cannot read the record: {line.strip()}")
+        zero, one, other = (int(value) for value in record.groups())
+        if zero + one + other != duration:
+            raise Failure(f"{path}:{number}: state times add up to {zero + one + other}, the duration is {duration}")
+        unknown += other
+        total += duration
     if total == 0:
         raise Failure(f"{path}: no state durations")
     return unknown / total
 
 
 def power_groups(path):
+    """Total power of each group, and its internal, switching and leakage parts."""
     groups = {}
+    parts = {}
     for line in read(path).splitlines():
         fields = line.split()
-        if len(fields) >= 5 and fields[0] in ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"):
+        if len(fields) >= 5 and fields[0] in GROUPS:
             try:
-                groups[fields[0]] = float(fields[4])
+                parts[fields[0]] = tuple(float(field) for field in fields[1:5])
             except ValueError:
                 raise Failure(f"{path}: cannot read the line: {line.strip()}")
-    for name in ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"):
+            groups[fields[0]] = parts[fields[0]][3]
+    for name in GROUPS:
         if name not in groups:
             raise Failure(f"{path}: no {name} row")
-    return groups
+    return groups, parts
 
 
 def macro_total(path):
@@ -118,6 +154,36 @@ def annotation(path):
     if total == 0:
         raise Failure(f"{path}: no pin counted")
     return counts.get("saif", 0), total
+
+
+def breakdown(folder, cells):
+    """Cell power of a window by its share of the clock network, in W."""
+    classes = {}
+    for number, line in enumerate(read(f"{folder}/classes.txt").splitlines(), 1):
+        fields = line.split()
+        if len(fields) != 2 or fields[0] not in CLOCK_CLASSES:
+            raise Failure(f"{folder}/classes.txt:{number}: cannot read the line: {line.strip()}")
+        classes[fields[1]] = fields[0]
+    if not any(kind == "gate" for kind in classes.values()):
+        raise Failure(f"{folder}/classes.txt: no clock gate on the clock network")
+    try:
+        instances = json.loads(read(f"{folder}/instances.json"))
+        rows = dict.fromkeys(BREAKDOWN_ROWS, 0.0)
+        for instance in instances:
+            internal, switching, leakage = (float(instance[key]) for key in ("internal", "switching", "leakage"))
+            kind = classes.get(re.sub(r"\\(.)", r"\1", instance["name"]), "data")
+            rows["leakage"] += leakage
+            if kind.endswith("_register"):
+                rows[CLOCK_CLASSES[kind]] += internal
+                rows["data"] += switching
+            else:
+                rows[CLOCK_CLASSES.get(kind, "data")] += internal + switching
+    except (ValueError, KeyError, TypeError) as error:
+        raise Failure(f"{folder}/instances.json: cannot read the instance powers: {error}")
+    total = sum(rows.values())
+    if abs(total - cells) > 1.0e-3 * cells:
+        raise Failure(f"{folder}: the breakdown adds up to {total:.6e} W, the cells to {cells:.6e} W")
+    return rows
 
 
 def missing_liberty(path):
@@ -167,7 +233,7 @@ def command_power(args):
         if abs(duration - (end - start)) > 1.0:
             raise Failure(f"{folder}/activity.saif covers {duration:.0f} ps, the window {end - start} ps")
 
-        groups = power_groups(f"{folder}/power.rpt")
+        groups, parts = power_groups(f"{folder}/power.rpt")
         macros, macro_count = macro_total(f"{folder}/macros.rpt")
         if abs(macros - groups["Macro"]) > 1.0e-3 * max(groups["Macro"], 1.0e-9):
             raise Failure(f"{folder}: macro instances sum to {macros:.6e} W, the Macro group is "
@@ -186,6 +252,8 @@ def command_power(args):
         if missing:
             raise Failure(f"{folder}: cells without a Liberty view: {' '.join(sorted(set(missing))[:10])}")
 
+        rows = breakdown(folder, cells)
+
         result[name] = cells
         lines.append(f"{name + ' window':<22} {start / 1000.0:>11.3f} to {end / 1000.0:.3f} ns")
         lines.append(f"{name + ' cells':<22} {cells * 1000.0:>11.4f} mW   "
@@ -193,9 +261,18 @@ def command_power(args):
                      f"{groups['Macro'] * 1000.0:.4f} mW)")
         lines.append(f"{name + ' annotation':<22} {share * 100.0:>11.2f} %    ({annotated} of {pins} pins)")
         lines.append(f"{name + ' unknown time':<22} {unknown * 100.0:>11.2f} %")
+        for group in ("Sequential", "Clock", "Combinational", "Macro"):
+            internal, switching, leakage, _ = (value * 1000.0 for value in parts[group])
+            lines.append(f"{name + ' ' + group.lower():<22} {internal:>11.4f} mW internal, "
+                         f"{switching:.4f} mW switching, {leakage:.4f} mW leakage")
+        for row in BREAKDOWN_ROWS:
+            lines.append(f"{name + ' ' + row:<36} {rows[row] * 1000.0:>9.4f} mW {rows[row] / cells * 100.0:>6.2f} %")
         if share < args.annotation_min:
             failures.append(f"annotation: {share * 100.0:.2f}% of pins annotated in the {name} window, at least "
                             f"{args.annotation_min * 100.0:.2f}% needed")
+        if unknown > args.unknown_max:
+            failures.append(f"unknown: {unknown * 100.0:.2f}% of pin time unknown in the {name} window, at most "
+                            f"{args.unknown_max * 100.0:.2f}% allowed")
 
     if result["full"] <= 0.0:
         raise Failure(f"full-load standard-cell power is {result['full']} W")
@@ -236,6 +313,7 @@ def main():
     power.add_argument("--work", required=True, help="folder with full/ and idle/")
     power.add_argument("--limit", type=float, required=True)
     power.add_argument("--annotation-min", type=float, required=True)
+    power.add_argument("--unknown-max", type=float, required=True)
     power.add_argument("--summary", required=True)
 
     latency = commands.add_parser("latency", help="judge the warp-blend latency of a bench log")

@@ -61,6 +61,59 @@ foreach master [lsort [array names unbound]] {
   puts "POWER no_liberty $master"
 }
 
+# ---------------------------------------------------------------- clock network
+
+# Every cell on a clock network is given a class for the judge's breakdown,
+# by a walk from each clock source. Buffers and inverters carry a branch on,
+# a clock gate starts a gated branch, and registers and macros end it.
+set registers [dict create]
+foreach cell [all_registers -cells] {
+  dict set registers [get_full_name $cell] 1
+}
+set classes [dict create]
+set work {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend work [list [get_nets -of_objects $source] ungated]
+  }
+}
+while {[llength $work] > 0} {
+  set work [lassign $work item]
+  lassign $item net branch
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    if {[dict exists $classes $name] || [get_property $cell is_memory]} {
+      continue
+    }
+    if {[get_property $cell is_clock_gate]} {
+      dict set classes $name gate
+      set next gated
+    } elseif {[dict exists $registers $name]} {
+      dict set classes $name ${branch}_register
+      continue
+    } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+      dict set classes $name ${branch}_buffer
+      set next $branch
+    } else {
+      dict set classes $name ${branch}_logic
+      set next $branch
+    }
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      set output_net [get_nets -quiet -of_objects $output]
+      if {$output_net ne ""} {
+        lappend work [list $output_net $next]
+      }
+    }
+  }
+}
+set classes_out [open $::env(POWER_OUT)/classes.txt w]
+dict for {name class} $classes {
+  puts $classes_out "$class $name"
+}
+close $classes_out
+puts "POWER clock_network_cells [dict size $classes]"
+
 # ---------------------------------------------------------------- activity
 
 read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)
@@ -69,6 +122,8 @@ report_activity_annotation > $::env(POWER_OUT)/annotation.rpt
 # ---------------------------------------------------------------- power
 
 report_power -digits 6 > $::env(POWER_OUT)/power.rpt
+report_power -digits 6 -instances [get_cells -filter "is_memory == false"] -format json \
+  > $::env(POWER_OUT)/instances.json
 
 # The macros are reported one by one, so that the judge can take them off
 # the total and check the result against the total less the macro group.

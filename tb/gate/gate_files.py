@@ -11,6 +11,8 @@ import re
 import sys
 
 CELL_NAME = re.compile(r"^\s*([A-Za-z0-9_]+)_ASAP7_75t_(R|L|SL)\s", re.M)
+LANE_NAME = re.compile(r"\\u_search_engine\.u_lanes\.g_lane\[(\d+)\]\.")
+LANE_COUNTS = (8, 16, 32)
 MODULE_HEAD = re.compile(r"^module\s+(\w+)\s*\(([^)]*)\)\s*;(.*?)^endmodule", re.M | re.S)
 PORT_DECL = re.compile(r"^\s*(input|output|inout)\b([^;]*);", re.M)
 
@@ -67,9 +69,16 @@ def main():
     modules = kit_modules(model_files)
 
     with open(args.netlist) as handle:
-        used = set(CELL_NAME.findall(handle.read()))
+        text = handle.read()
+    used = set(CELL_NAME.findall(text))
     if not used:
         sys.exit(f"gate_files: no standard cell found in {args.netlist}")
+
+    # The bench needs the design's lane count at build time, and a netlist
+    # has no parameters left, so the count is taken from its lane instances.
+    lanes = len(set(LANE_NAME.findall(text)))
+    if lanes not in LANE_COUNTS:
+        sys.exit(f"gate_files: {lanes} search lanes in {args.netlist}, expected 8, 16 or 32")
 
     # The kit has models of its RVT cells only. LVT and SLVT cells have the
     # same logic, so each gets a thin module around its RVT model.
@@ -95,9 +104,11 @@ def main():
     # read after them, which would round the bench's clock edges. They are
     # listed last for that reason.
     paths = args.files + [args.netlist, alias_path] + model_files
-    write_if_changed(os.path.join(args.out, "files.f"), "".join(os.path.abspath(path) + "\n" for path in paths))
+    write_if_changed(os.path.join(args.out, "files.f"), f"+define+EFOV_LANES={lanes}\n"
+                     + "".join(os.path.abspath(path) + "\n" for path in paths))
 
-    print(f"gate_files: {len(used)} cell types, {len(aliases)} aliases, {len(model_files)} model files")
+    print(f"gate_files: {len(used)} cell types, {len(aliases)} aliases, {len(model_files)} model files, "
+          f"{lanes} lanes")
 
 
 if __name__ == "__main__":
