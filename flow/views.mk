@@ -203,3 +203,23 @@ views-selftest: views-check
 	$(call views_refuses,python3 flow/stage_slack.py --report tests/cases/views_stage_empty.txt \
 	  --odb none --spef none,$(SELFTEST_DIR)/format_empty.log,no register)
 	@echo "views-selftest: every bad input refused"
+
+# ----------------------------------------------------------------------------
+# Views read back
+# ----------------------------------------------------------------------------
+
+# The hand-off netlist, SPEF and SDC timed as a chip-level timer would take
+# them, one corner and one mode a session. Nothing is judged here.
+VIEWS_READ_RUNS := SS_func SS_shift TT_func TT_shift FF_func FF_shift
+
+.PHONY: views-read
+views-read: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES))
+	@for run in $(VIEWS_READ_RUNS); do \
+	  corner=$${run%_*}; mode=$${run#*_}; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner MODE=$$mode VIEWS=$(VIEWS_DIR) \
+	    $(VIEWS_ROUTER) flow/views_read.tcl > $(VIEWS_LOGS)/read_$$run.log 2>&1 \
+	    || { tail -5 $(VIEWS_LOGS)/read_$$run.log; exit 1; }; \
+	  grep -q '^output irq_frame_done' $(VIEWS_LOGS)/read_$$run.log \
+	    || { echo "views-read: $$run incomplete"; exit 1; }; \
+	  grep -E '^(corner|setup|hold|input|output|reference)' $(VIEWS_LOGS)/read_$$run.log; \
+	done | tee $(VIEWS_DIR)/views_read.txt
