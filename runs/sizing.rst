@@ -86,7 +86,8 @@ with the shorter search.
 
 The floorplan scripts find the banks, hubs and units by query and size the
 outline from the netlist, so the 16-lane layout needed no change of them. The
-global-route congestion map of cts-6 shows no gcell edge over capacity. Its
+global-route congestion map of cts-6 (``doc/images/efov_congestion_lanes16.png``,
+drawn by ``flow/congestion_map.py``) shows no gcell edge over capacity. Its
 busiest places are the M6 crossings of the inner bank columns, which carry
 the hub traffic to the centre, and the strip along the south edge, so the
 20 um hub channels and the centre column keep their sizes.
