@@ -47,6 +47,9 @@ global route overflow            0            0           .            0        
 ``clk`` arrival spread (ps)      26.20        22.10       .            32.39       28.09
 SLVT share                       11.41%       11.49%      .            10.56%      11.26%
 clock pin slew at TT (ps)        under 60     41.1        .            62.9        48.8
+idle cell power at TT (mW)       3.04         3.02        .            .           2.66
+full-load cell power (mW)        21.53        21.67       .            .           20.86
+idle / full-load                 14.14%       13.92%      .            .           12.75%
 ===============================  ===========  ==========  ===========  ==========  ==========
 
 The bench's workload run on the RTL gives the figures in the following table
@@ -72,10 +75,12 @@ tree also costs setup (+5.94 ps against +13.94 ps). The 16-lane design has
 17% fewer synthesized cells, comes nearer the planned size, and needs a
 4% smaller die, 62,226.9 um^2 against 67,274.8 um^2.
 
-The idle and full-load power, the IR drop and the sign-off figures of the
-adopted layout stand in ``runs/signoff_4.rst``. The power check of the
-32-lane layout rested on a full-load window with about a fifth of its pin
-time unknown, so it gives no basis for a comparison and none is made.
+The power figures come from ``make power-windows`` with the holding SRAM
+read port of ``runs/power_1.rst``, with no unknown pin time in any window
+(route-2 as that record gives it, trial-32 and cts-6 in build folders of
+their own). At 16 lanes the idle cell power is 12% lower and the ratio
+1.2 points further from the 15% limit. The IR drop and the sign-off figures
+of the adopted layout stand in ``runs/signoff_4.rst``.
 
 At 8 lanes synthesis gives 73,880 cells, and the search would take 32,768
 cycles. It was not taken further, because 16 lanes already meet every target
