@@ -304,9 +304,11 @@ Address      Name               Access Reset  Fields
 The result registers change as follows. ``POSE_X``, ``POSE_Y`` and
 ``POSE_THETA`` change at each fit with three or more used patches.
 ``FIT_COUNT`` and ``ELEV_SUM`` change at every fit, which is done for each
-valid frame that has a previous frame. ``SEARCH_CYCLES`` changes at the end of
-every search, and is 0 when the search ended before the last beat. A first
-frame and an aborted frame leave all five unchanged. ``PASS_CYCLES``,
+valid frame that has a previous frame. A first frame and an aborted frame
+leave these five unchanged. ``SEARCH_CYCLES`` is cleared at each valid last
+beat and, when the search ends after that beat, takes its count at the end of
+the search. It therefore reads 0 after a first frame and after a search that
+ended before the last beat, and an aborted frame leaves it unchanged. ``PASS_CYCLES``,
 ``WARP_LATENCY`` and ``FRAME_COUNT`` change at the end of every pass.
 ``PASS_CYCLES`` stops at 65,535, ``WARP_LATENCY`` is 0 after a pass with no
 tile, and ``FRAME_COUNT`` wraps at 2^32.
@@ -380,9 +382,11 @@ given in the following table.
 | write to ``CTRL`` while a frame is in flight | ``ENABLE`` changes at once, and the frame    |
 |                                              | completes                                    |
 +----------------------------------------------+----------------------------------------------+
-| ``ENABLE`` set from 0 while a frame is in    | ``PREV_VALID`` is cleared at once and set    |
-| flight                                       | again when that frame's pass ends, so the    |
-|                                              | next frame is searched against it            |
+| ``ENABLE`` set from 0 while a frame is in    | ``PREV_VALID`` is cleared at once and stays  |
+| flight                                       | 0 when that frame's pass ends, so the next   |
+|                                              | frame is a first frame. The frame in flight  |
+|                                              | keeps the decision taken at its first beat   |
+|                                              | (Koblenz-EFOV Specification, section 2)      |
 +----------------------------------------------+----------------------------------------------+
 | write of 1 to an ``IRQ_STATUS`` bit in the   | the bit stays set                            |
 | cycle that sets it                           |                                              |
@@ -421,9 +425,11 @@ between whole words.
 
 ``rst_n`` and ``rrst_n`` must each be low for their minimum length, given in
 the Koblenz-EFOV Specification, section 14.2. No port accepts a transfer while
-the logic behind it is in reset. Within 5 ``clk`` cycles of the fall of
-``rst_n`` every stream ``tready`` and ``tvalid`` output is low, and it stays
-low until ``rst`` is released. The outcome of each reset during a transfer is
+the logic behind it is in reset. Within 4 ``clk`` cycles of the fall of
+``rst_n`` every stream ``tready`` and ``tvalid`` output is low, at the same
+edge as the internal reset rises, and it stays low until ``rst`` is
+released. It can rise again at the first ``clk`` edge after ``rst`` has
+fallen. The outcome of each reset during a transfer is
 given in the following table.
 
 +----------------------------------------------+----------------------------------------------+
@@ -467,4 +473,5 @@ given in the following table.
 
 The register master must hold ``reg_req`` low while ``rrst_n`` is low. A
 request raised after ``rrst_n`` has risen is taken once the ``rclk`` side has
-left reset, at most 4 ``rclk`` cycles later.
+left reset, at the latest at the fifth ``rclk`` edge after the rise, because
+the first edge can be lost to metastability.

@@ -32,7 +32,7 @@ Compute clock ``clk``                 727 ps (1.375 GHz) at SS, 0.63 V, 100 C
 Register clock ``rclk``               5 ns (200 MHz), asynchronous to ``clk``
 Modes                                 ``func`` and ``shift`` (scan at 100 MHz)
 Sizing parameter ``LANES``            8, 16 or 32 (default 16)
-Planned size                          about 96,000 placed cells, ten macros
+Planned size                          about 97,000 placed cells, ten macros
 Frame                                 128 lines x 256 samples, 8-bit unsigned
 Patch search                          64 patches of 16 x 16, offsets -8 to +7
 Mosaic pixel                          16 bits, Q8.4 intensity and 4-bit count
@@ -76,7 +76,9 @@ running search, leaves the pose and every result register unchanged, starts no
 mosaic pass, and leaves its bank set to be written by the next frame.
 
 The first frame after reset, and the first after ``CTRL.ENABLE`` goes from 0 to
-1, has no previous frame (``STATUS.PREV_VALID`` = 0). It skips steps 2 to 5
+1, has no previous frame (``STATUS.PREV_VALID`` = 0). Each frame takes this
+decision once, at its first beat, so a change of ``ENABLE`` later in the
+frame affects only the frames after it. It skips steps 2 to 5
 except for the CORDIC, and its mosaic pass runs at the current pose. Every
 completed pass sets ``PREV_VALID``, so the frame just blended becomes the
 previous frame of the next one.
@@ -182,7 +184,8 @@ The block is built at ``LANES`` = 16. At 32 lanes the first synthesis gave
 97,353 cells and the routed tree of ``clk`` came out above its 300 ps insertion
 delay (section 13). At 16 lanes synthesis gives 80,828 cells, the search takes
 16,384 cycles and every target is met, as the run record of the sizing trial
-shows.
+shows. The bench runs at the lane count that the block is built with, so the
+8 and 32 lane schedules below are no longer simulated.
 
 4.3 Bank reads
 --------------
@@ -733,8 +736,9 @@ The macros' clock pins are sinks of the register tree, not of a separate
 macro tree. The tile buffers are clocked from the mosaic's gated branch, as
 their capture registers are. Each frame bank is clocked from ``clk`` itself,
 and only its capture register from the frame store's gated clock, so the
-eight bank clock pins and their buffers run in idle (0.63 mW of the idle cell
-power at 32 lanes, in the run record of the power check).
+eight bank clock pins and their buffers run in idle. At 32 lanes their
+buffers took 0.63 mW of the idle cell power (run record of the power check).
+At 16 lanes this share was not split out.
 
 The tree of ``clk`` is built for at most 30 ps of skew. With extracted
 parasitics at SS and without the 5% derate, the spread of the arrivals at its
@@ -763,8 +767,12 @@ a scan flop without an asynchronous reset. The macros are not reset.
 
 ``rst_n`` alone resets the whole compute side, the configuration and status
 registers included. It drops the frame and the tiles in flight, and holds
-every stream ``tready`` and ``tvalid`` output low while ``rst`` is high. It
-does not reset the bridge's handshake. ``rrst_n`` alone resets only the
+every stream ``tready`` and ``tvalid`` output low while ``rst`` is high. The
+registers that drive these outputs are cleared by ``rst`` and also by the
+synchronizer's output ahead of it (``rst_handshake``), so they are low from
+the edge at which ``rst`` rises, and no stream transfer completes in a cycle
+in which ``rst`` is high. No distribution stage is placed in front of them.
+It does not reset the bridge's handshake. ``rrst_n`` alone resets only the
 register side, which is the bridge's handshake on both clocks and the
 interrupt output register. The outcome of each reset at the ports is given in
 the Koblenz-EFOV Interface, section 7.
@@ -846,7 +854,9 @@ are stitched.
 ------------
 
 The core is a 3:2 rectangle at 63% starting utilization over cells and macros.
-The derivation from the present estimate of the cell area is given in the
+The outline rule of the requirements is applied to the core, the area that
+the rows fill, as the placer counts utilization. The die adds a margin on
+each side, so its own ratio is 1.490. The derivation from the present estimate of the cell area is given in the
 following table.
 
 ================================================ ============================

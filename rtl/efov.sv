@@ -57,25 +57,29 @@ module efov #(
   // ==========================================================================
 
   logic rst;
+  logic rst_handshake;
   logic rrst;
   logic rrst_clk;
 
   efov_reset_sync u_rst_sync (
-    .clk         (clk),
-    .rst_n_async (rst_n),
-    .rst         (rst)
+    .clk           (clk),
+    .rst_n_async   (rst_n),
+    .rst           (rst),
+    .rst_handshake (rst_handshake)
   );
 
   efov_reset_sync u_rrst_sync (
-    .clk         (rclk),
-    .rst_n_async (rrst_n),
-    .rst         (rrst)
+    .clk           (rclk),
+    .rst_n_async   (rrst_n),
+    .rst           (rrst),
+    .rst_handshake ()
   );
 
   efov_reset_sync u_rrst_clk_sync (
-    .clk         (clk),
-    .rst_n_async (rrst_n),
-    .rst         (rrst_clk)
+    .clk           (clk),
+    .rst_n_async   (rrst_n),
+    .rst           (rrst_clk),
+    .rst_handshake ()
   );
 
   // ==========================================================================
@@ -314,6 +318,7 @@ module efov #(
   efov_frame_writer u_frame_writer (
     .clk            (clk),
     .rst            (rst),
+    .rst_handshake  (rst_handshake),
     .test_en        (scan_en),
     .frm_tvalid     (frm_tvalid),
     .frm_tready     (frm_tready),
@@ -470,37 +475,38 @@ module efov #(
   // ==========================================================================
 
   efov_mosaic_ctrl u_mosaic (
-    .clk          (clk),
-    .rst          (rst),
-    .test_en      (scan_en),
-    .pass_start   (pass_start),
-    .pass_done    (pass_done),
-    .warp_cos     (warp_cos),
-    .warp_sin     (warp_sin),
-    .warp_ku      (warp_ku),
-    .warp_kv      (warp_kv),
-    .pose_x       (pose_x),
-    .pose_y       (pose_y),
-    .cfg_base     (cfg_base),
-    .cfg_cols     (cfg_cols),
-    .cfg_rows     (cfg_rows),
-    .tile_clipped (tile_clipped),
-    .pass_cycles  (pass_cycles),
-    .warp_latency (warp_latency),
-    .wrp_re       (wrp_re),
-    .wrp_addr     (wrp_addr),
-    .cur_word     (cur_word),
-    .dsc_tvalid   (dsc_tvalid),
-    .dsc_tready   (dsc_tready),
-    .dsc_tdata    (dsc_tdata),
-    .tli_tvalid   (tli_tvalid),
-    .tli_tready   (tli_tready),
-    .tli_tdata    (tli_tdata),
-    .tli_tlast    (tli_tlast),
-    .tlo_tvalid   (tlo_tvalid),
-    .tlo_tready   (tlo_tready),
-    .tlo_tdata    (tlo_tdata),
-    .tlo_tlast    (tlo_tlast)
+    .clk           (clk),
+    .rst           (rst),
+    .rst_handshake (rst_handshake),
+    .test_en       (scan_en),
+    .pass_start    (pass_start),
+    .pass_done     (pass_done),
+    .warp_cos      (warp_cos),
+    .warp_sin      (warp_sin),
+    .warp_ku       (warp_ku),
+    .warp_kv       (warp_kv),
+    .pose_x        (pose_x),
+    .pose_y        (pose_y),
+    .cfg_base      (cfg_base),
+    .cfg_cols      (cfg_cols),
+    .cfg_rows      (cfg_rows),
+    .tile_clipped  (tile_clipped),
+    .pass_cycles   (pass_cycles),
+    .warp_latency  (warp_latency),
+    .wrp_re        (wrp_re),
+    .wrp_addr      (wrp_addr),
+    .cur_word      (cur_word),
+    .dsc_tvalid    (dsc_tvalid),
+    .dsc_tready    (dsc_tready),
+    .dsc_tdata     (dsc_tdata),
+    .tli_tvalid    (tli_tvalid),
+    .tli_tready    (tli_tready),
+    .tli_tdata     (tli_tdata),
+    .tli_tlast     (tli_tlast),
+    .tlo_tvalid    (tlo_tvalid),
+    .tlo_tready    (tlo_tready),
+    .tlo_tdata     (tlo_tdata),
+    .tlo_tlast     (tlo_tlast)
   );
 
   // ==========================================================================

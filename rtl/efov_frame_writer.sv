@@ -6,6 +6,7 @@
 module efov_frame_writer (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_handshake,
   input  logic         test_en,
 
   // frame stream
@@ -201,7 +202,7 @@ module efov_frame_writer (
 
   // Ready register, outside the gate so that accept_en is seen while idle
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_handshake) begin
       frm_ready <= 1'b0;
     end else if (beat_fire) begin
       frm_ready <= next_in_frame || accept_en;

@@ -6,6 +6,7 @@
 module efov_mosaic_ctrl (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   rst_handshake,
   input  logic                   test_en,
 
   input  logic                   pass_start,
@@ -81,7 +82,7 @@ module efov_mosaic_ctrl (
     .WIDTH (64)
   ) u_dsc_skid (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (rst_handshake),
     .in_valid  (desc_valid),
     .in_ready  (desc_ready),
     .in_data   (desc_data),
@@ -94,7 +95,7 @@ module efov_mosaic_ctrl (
     .WIDTH (129)
   ) u_tli_skid (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (rst_handshake),
     .in_valid  (tli_tvalid),
     .in_ready  (tli_tready),
     .in_data   ({tli_tlast, tli_tdata}),
@@ -107,7 +108,7 @@ module efov_mosaic_ctrl (
     .WIDTH (129)
   ) u_tlo_skid (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (rst_handshake),
     .in_valid  (drain_valid),
     .in_ready  (drain_ready),
     .in_data   ({drain_last, drain_data}),

@@ -6,7 +6,8 @@
 module efov_reset_sync (
   input  logic clk,
   input  logic rst_n_async,
-  output logic rst
+  output logic rst,
+  output logic rst_handshake
 );
 
   logic rst_n_synced;
@@ -24,5 +25,11 @@ module efov_reset_sync (
   always_ff @(posedge clk) begin
     rst <= !rst_n_synced;
   end
+
+  // Port handshake registers take their reset from the synchronizer output
+  // as well, so that they clear at the edge at which rst rises. Cleared by
+  // rst alone, they would hold a ready or valid high in the first cycle of
+  // the reset and complete a transfer that the logic behind them drops.
+  assign rst_handshake = rst || !rst_n_synced;
 
 endmodule
