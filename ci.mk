@@ -17,6 +17,7 @@ ci-function:
 	  -j $(CI_THREADS) --out build/signoff/ci-function
 	$(MAKE) --no-print-directory tb-four-state
 	$(MAKE) --no-print-directory tb-search-selftest
+	$(MAKE) --no-print-directory tb-reset-selftest
 	$(MAKE) --no-print-directory reset-four-state
 
 # ---------------------------------------------------------------- layout

@@ -406,10 +406,12 @@ module efov_tb;
   // Monitors
   // --------------------------------------------------------------------------
 
-  // Stream handshake outputs must be low while the synchronized compute
-  // reset is active. Four clk edges are allowed for the synchronizer and the
-  // reset register after rst_n falls, and the three edges after it rises are
-  // still inside the reset.
+  // Stream handshake outputs must be low in every cycle in which rst is
+  // high. rst_n moves between clk edges (checked below), so the synchronizer
+  // takes each change at the next edge and rst follows two edges later, at
+  // the third. The outputs are read as they were before the edge, which puts
+  // the cycles with rst high at the fourth edge after the fall of rst_n up to
+  // the third edge after its rise.
   int unsigned reset_low_edges;
   int unsigned reset_high_edges;
   int unsigned reset_span;
@@ -430,7 +432,8 @@ module efov_tb;
       reset_low_edges  = 0;
       reset_high_edges = reset_high_edges + 1;
     end
-    in_reset = (!rst_n && reset_low_edges >= 5) || (rst_n && reset_high_edges <= 3 && reset_span >= 5);
+    in_reset = (!rst_n && reset_low_edges >= 4) ||
+               (rst_n && reset_high_edges <= 3 && reset_span + reset_high_edges >= 4);
 
     if (armed && in_reset && {frm_tready, tli_tready, dsc_tvalid, tlo_tvalid} !== 4'b0000) begin
       report($sformatf("stream handshake high in reset: frm_tready %b tli_tready %b dsc_tvalid %b tlo_tvalid %b",
@@ -440,6 +443,31 @@ module efov_tb;
         ^{frm_tready, tli_tready, dsc_tvalid, tlo_tvalid} === 1'bx) begin
       report("stream handshake output unknown after reset");
     end
+  end
+
+  // The edge counts above assume that rst_n moves between clk edges. A
+  // change within 1 ps of a rising clk edge races the synchronizer and is
+  // reported instead. rst_n is sampled on both sides of the edge, because a
+  // process waiting on @(rst_n) was not woken by a change made in the time
+  // step of the edge.
+  logic rst_n_before_edge;
+
+  always @(posedge clk) begin
+    logic    at_edge;
+    realtime edge_time;
+    at_edge   = rst_n;
+    edge_time = $realtime;
+    if (armed && at_edge !== rst_n_before_edge) begin
+      report($sformatf("rst_n changed at or just before the clk edge at %0.3f ns", edge_time));
+    end
+
+    #1ps;
+    if (armed && rst_n !== at_edge) begin
+      report($sformatf("rst_n changed at or just after the clk edge at %0.3f ns", edge_time));
+    end
+
+    #((clk_period_ns - 0.002) * 1ns);
+    rst_n_before_edge = rst_n;
   end
 
   // --------------------------------------------------------------------------

@@ -72,7 +72,7 @@ $(TB_BINARY): $(TB_BUILD)/files.f $(TB_FILES) $(TB_INCLUDES)
 	  -f $(TB_BUILD)/files.f > $(TB_BUILD)/verilator.log 2>&1 \
 	  || { tail -n 40 $(TB_BUILD)/verilator.log; exit 1; }
 
-.PHONY: tb-build tb-run tb-four-state tb-search-selftest
+.PHONY: tb-build tb-run tb-four-state tb-search-selftest tb-reset-selftest
 
 tb-build: $(TB_BINARY)
 
@@ -174,3 +174,38 @@ tb-search-selftest:
 	done; \
 	if [ $$missed -eq 0 ]; then echo "TB SEARCH SELFTEST PASS" | tee -a $(TB_SELFTEST_SUMMARY); \
 	else echo "TB SEARCH SELFTEST FAIL: $$missed bad inputs not caught" | tee -a $(TB_SELFTEST_SUMMARY); exit 1; fi
+
+# ---------------------------------------------------------------- reset handshake self-test
+
+# Bad input of the bench's handshake check in reset: an RTL copy with
+# tests/cases/reset_handshake_late.patch, whose handshake registers clear one
+# clk edge after rst rises. Each run below takes the compute reset in traffic
+# and counts as caught only when the bench ended with BENCH FAIL and reported
+# a handshake output high in reset.
+TB_RESET_SELFTEST_DIR      := $(TB_BUILD)/reset-selftest
+TB_RESET_SELFTEST_SUMMARY  := $(TB_BUILD)/reset_selftest.txt
+TB_RESET_SELFTEST_RUNS     := test=reset_compute test=reset_both$(comma)seed=1
+TB_RESET_SELFTEST_PATCH    := tests/cases/reset_handshake_late.patch
+TB_RESET_FAILURE           := stream handshake high in reset
+
+tb-reset-selftest:
+	@rm -rf $(TB_RESET_SELFTEST_DIR) $(TB_RESET_SELFTEST_SUMMARY)
+	@mkdir -p $(TB_RESET_SELFTEST_DIR)
+	@cp -r $(TB_RTL_DIR) $(TB_RESET_SELFTEST_DIR)/rtl
+	@patch --quiet -p1 -d $(TB_RESET_SELFTEST_DIR) < $(TB_RESET_SELFTEST_PATCH) \
+	  || { echo "$(TB_RESET_SELFTEST_PATCH) does not apply" | tee $(TB_RESET_SELFTEST_SUMMARY); exit 1; }
+	@status=0; \
+	$(TB_SELFTEST_MAKE) tb-run TB_BUILD=$(TB_RESET_SELFTEST_DIR) TB_RUNS="$(TB_RESET_SELFTEST_RUNS)" \
+	  TB_THREADS=$(TB_THREADS) TB_RTL_DIR=$(TB_RESET_SELFTEST_DIR)/rtl TB_LANES=$(TB_LANES) \
+	  > $(TB_RESET_SELFTEST_DIR)/check.log 2>&1 || status=$$?; \
+	missed=0; \
+	for run in $(TB_RESET_SELFTEST_RUNS); do \
+	  log=$(TB_RESET_SELFTEST_DIR)/logs/$$run.log; \
+	  line=$$( { grep -m 1 "$(TB_RESET_FAILURE)" $$log 2>/dev/null || true; } | sed 's/^\[[0-9]*\] //'); \
+	  if [ $$status -ne 0 ] && [ -n "$$line" ] && grep -q '^BENCH FAIL$$' $$log; then verdict=caught; \
+	  else verdict=MISSED; missed=$$((missed + 1)); fi; \
+	  printf '%-28s %-7s %s\n' $$run $$verdict "$${line:-no handshake failure, see $(TB_RESET_SELFTEST_DIR)/check.log}" \
+	    | tee -a $(TB_RESET_SELFTEST_SUMMARY); \
+	done; \
+	if [ $$missed -eq 0 ]; then echo "TB RESET SELFTEST PASS" | tee -a $(TB_RESET_SELFTEST_SUMMARY); \
+	else echo "TB RESET SELFTEST FAIL: $$missed runs did not catch the late handshake reset" | tee -a $(TB_RESET_SELFTEST_SUMMARY); exit 1; fi
