@@ -198,5 +198,76 @@ its reset (Koblenz-EFOV Specification, section 10). The pass budget of 56,000
 cycles holds only for an adapter that keeps taking descriptors and write beats
 while a read is outstanding. An adapter that finishes each read before it takes
 the next descriptor is served without deadlock, but its passes take longer
-(Koblenz-EFOV Interface, section 3.4). Later changes to the architecture are
-reviewed in the same way as the plan.
+(Koblenz-EFOV Interface, section 3.4).
+
+4. Review of the 16-lane plan
+=============================
+
+After the trial synthesis at 32, 16 and 8 lanes (runs/sizing.rst), ``LANES``
+was set to 16, and the outline was recomputed by the rule of the
+Koblenz-EFOV Specification, section 16.1. The plan at 16 lanes was then
+reviewed against the requirements, by reading and arithmetic, with nothing
+run. The review examined the search schedule and its bound, the bank reads
+and the fan-out, the outline, pins and channels, the port and macro timing
+budgets, the resets and crossings, the register widths, the pass budget and
+the scan capacity. It did not examine the IR drop, the bumps, the idle power
+ratio or the SLVT share, for which the plan gives no figures. Rows R2 and R9
+above were written for 32 lanes. The findings are listed in the following
+table.
+
++------+--------------------------------+----------+--------------------------------+----------------------+
+| No.  | Failing case                   | Severity | Fix or reason for none         | Covering test or run |
++======+================================+==========+================================+======================+
+| R16  | In the first cycle of a        | medium   | The handshake registers also   | reset_compute and    |
+|      | compute reset the stream ready |          | clear on the synchronizer      | reset_both runs with |
+|      | and valid outputs were still   |          | output ahead of ``rst``, so    | the tightened reset  |
+|      | high, because their registers  |          | they are low in every cycle in | monitor, and ``make  |
+|      | cleared one edge after ``rst`` |          | which ``rst`` is high, and     | tb-reset-selftest``  |
+|      | rose. A beat or descriptor     |          | within 4 cycles of the fall of |                      |
+|      | taken in that cycle completed  |          | ``rst_n``.                     |                      |
+|      | at the port and was dropped.   |          |                                |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| R17  | The Interface said that        | low      | None in the RTL, which clears  | ties run, whose      |
+|      | ``SEARCH_CYCLES`` changes at   |          | the register at each valid     | source pauses 34,000 |
+|      | the end of every search. A     |          | last beat and loads the count  | cycles at beat 2,040 |
+|      | source that pauses for over    |          | only when a later search ends, | of one frame. No run |
+|      | 16,420 cycles after beat 1,999 |          | so an abort leaves it          | aborts a frame after |
+|      | lets the search end before the |          | unchanged. The Interface,      | such a pause.        |
+|      | last beat, so the register     |          | section 5.1, now says so.      |                      |
+|      | would change before the frame  |          |                                |                      |
+|      | is known to be valid.          |          |                                |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| R18  | ``ENABLE`` set from 0 to 1     | medium   | None in the RTL. A frame       | none. No run makes   |
+|      | with a frame in flight had two |          | decides at its first beat      | this write with a    |
+|      | outcomes in the documents, one |          | whether it has a previous      | frame in flight, and |
+|      | making the next frame a first  |          | frame, and the next frame is a | the bench's model    |
+|      | frame and one searching it     |          | first frame. The               | takes the decision   |
+|      | against the frame in flight.   |          | Specification, section 2, and  | at the last beat.    |
+|      |                                |          | the Interface, section 7.1,    | Listed as open.      |
+|      |                                |          | now say so.                    |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| R19  | Figures left from 32 lanes:    | low      | The 0.63 mW is marked as a     | workload run at      |
+|      | the idle share of the bank     |          | 32-lane figure. The bench runs | ``LANES`` = 16,      |
+|      | clocks (0.63 mW), and the      |          | at the lane count that is      | whose search check   |
+|      | covers of R2 and R4, which     |          | built, and the Specification,  | follows              |
+|      | name 32-lane runs that the     |          | section 4.2, says that the 8   | 262,144/``LANES``    |
+|      | bench no longer makes.         |          | and 32 lane schedules are no   |                      |
+|      |                                |          | longer simulated.              |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| R20  | The die of 304.452 x 204.390   | low      | The Specification, section     | ``make               |
+|      | um is 1.490:1 and 60.7%        |          | 16.1, states that the rule     | check-floorplan``    |
+|      | utilized. Only the core meets  |          | applies to the core, the area  | (outline and         |
+|      | the 3:2 rule at 63%.           |          | that the rows fill, as the     | utilization of the   |
+|      |                                |          | placer counts utilization.     | core)                |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| R21  | The Interface promised that a  | low      | The Interface, section 7.2,    | none. The bench      |
+|      | register request is taken at   |          | now gives the fifth ``rclk``   | checks no bound on   |
+|      | most 4 ``rclk`` cycles after   |          | edge after the rise.           | this.                |
+|      | ``rrst_n`` rises. With the     |          |                                |                      |
+|      | first edge lost to             |          |                                |                      |
+|      | metastability it takes         |          |                                |                      |
+|      | slightly more.                 |          |                                |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+
+R16 changed the RTL (runs/rtl_freeze.rst). The other rows changed the
+documents only, because the RTL already behaved as the corrected text says.

@@ -47,3 +47,26 @@ on the die area in ``signoff/efov.toml``. The figures of the bench, coverage,
 mutants, the reset check and equivalence at this freeze come from the
 sign-off run of the final layout, ``runs/signoff_4.rst``.
 
+
+Third freeze after the review of the 16-lane plan
+=================================================
+
+The review of the plan at 16 lanes (Koblenz-EFOV Design Review, row R16)
+showed that the stream handshake registers cleared one ``clk`` edge after
+``rst`` rose, so that a transfer could complete in the first cycle of the
+compute reset, against the Koblenz-EFOV Specification, section 14.1. No
+view had been handed over, so the RTL was changed rather than patched by an
+ECO: ``efov_reset_sync`` gives ``rst_handshake``, and ``frm_tready`` and the
+three skid buffers of the tile and descriptor streams take their reset from
+it. The bench's reset monitor was tightened to the same cycle, and fails on
+the old RTL (``make tb-reset-selftest``). The RTL is frozen again at commit
+96167de.
+
+The netlist has 80,947 cells and 20,169 registers (``make synth``), 119 cells
+more than at the second freeze. The cell area with flops counted as scan
+flops grew from 14,049.3 to 14,058.3 um^2, and the outline rule gives the
+same core of 300.13 x 200.07 um, so the die and its goal on the die area
+stay as they were. The figures of the bench, coverage, mutants, the reset
+check and equivalence at this freeze come from run signoff-5
+(``runs/signoff_4.rst``). A later change of the design's function is made
+as an ECO, as stated above.
