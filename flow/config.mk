@@ -85,14 +85,16 @@ export POST_DETAIL_PLACE_TCL    = flow/report_place.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# LVT buffers shorten the insertion delay, and with it the derate that
-# every path pays on its clock. EFOV_CTS_LIMITS comes from the Makefile and
-# holds the tree to 30 ps of skew, the spread that registers on port paths
-# may have around the mean arrival, and to 60 ps of slew at the register
-# pins, the typical-corner limit, here met at the slow corner.
-export CTS_BUF_CELLS            = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
-                                  BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
-                                  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+# SLVT buffers shorten the insertion delay, and with it the derate that
+# every path pays on its clock. Built from LVT buffers, the tree of the
+# final netlist came out 3 ps over the insertion limit. EFOV_CTS_LIMITS
+# comes from the Makefile and holds the tree to 30 ps of skew, the spread
+# that registers on port paths may have around the mean arrival, and to
+# 60 ps of slew at the register pins, the typical-corner limit, here met at
+# the slow corner.
+export CTS_BUF_CELLS            = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+                                  BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
+                                  BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CTS_ARGS                 = -sink_clustering_enable -repair_clock_nets \
                                   -buf_list "$(CTS_BUF_CELLS)" $(EFOV_CTS_LIMITS)
 export SKIP_CTS_REPAIR_TIMING   = 1
