@@ -124,3 +124,60 @@ Not tried: a stronger clock gate in place of ``ICGx2`` (each gate is now
 followed by a buffer of 25 to 35 ps), wider clock trunk wires (the port
 wire alone costs 19 to 24 ps), and moving the clock port. None of them is
 needed for the limit at ``LANES`` = 16.
+
+5. After the reset handshake change
+===================================
+
+The third RTL freeze (``runs/rtl_freeze.rst``) changed 119 cells of the
+netlist, and the layout that followed (run signoff-5, ``runs/signoff_4.rst``)
+placed differently. Its latest register clock pin of ``clk`` arrived
+302.82 ps after the port at SS, against the 300 ps of the specification,
+section 13, with a spread of 33.61 ps. The following table compares the
+latest path with that of cts-6.
+
+=======================================  ==========  ==========  ================================
+Stage                                    cts-6 (ps)  signoff-5   Note (signoff-5)
+                                                     (ps)
+=======================================  ==========  ==========  ================================
+port to the clock gate's pin             89.4        142.1       root at the port, three buffers
+clock gate ``ICGx2``                     25.8        36.2
+levels under the gate                    160.2       124.1       three buffers
+leaf wire                                0.4         0.4
+total                                    275.8       302.8       mosaic, first region
+=======================================  ==========  ==========  ================================
+
+In cts-6 the tree builder put the root buffer at the centre of the core
+and fed the gates from one level below it. In signoff-5 it put the root at
+the port and built two more levels above the leaves (path depth 7 to 9,
+against 6 to 7 in cts-6), so every gate is reached 53 ps later. The
+depth is the tree builder's own choice, which the flow does not set, so
+the attempts below take the cell delay down instead. Each is a whole run
+from the tree step on the signoff-5 netlist, in a build folder of its own.
+
+==========  ==================================================  ==========  ========  =========================
+Run         Change and reason                                   Insertion   Spread    Result
+==========  ==================================================  ==========  ========  =========================
+cts-9       leaves aim at 48 ps of slew, 4/5 of the 60 ps      270 to 284  .         stopped: see below
+            limit, in place of the libraries' 37.5 ps, for     at the
+            fewer leaves and levels                            tree step
+cts-10      the 27 buffers above the gates swapped to SLVT,     278.58      35.30     spread over 35 ps
+            which are shared by every path
+cts-11      every buffer of the tree in SLVT                    251.37      25.12     kept
+==========  ==================================================  ==========  ========  =========================
+
+cts-9 left no tree net near the east frame banks. With a chain path of
+one bend allowed, their clock pins were reached 110 to 180 ps after their
+aim, and the east frame store gate's clock pin had 63.6 ps of slew at TT,
+so the flow stopped at its clock slew check. cts-10 moved the ungated skid
+registers at the south edge forward with the top levels, and the spread
+rose to 35.30 ps. In that run the repair also drove ``scan_out[5]``
+through an inverter, which the flow's scan check rejects, because it
+follows buffers only. That did not occur in cts-11.
+
+cts-11 builds the tree from the SLVT buffers of the same sizes
+(``flow/config.mk``). The tree step reports a latency of 241.9 to 256.1 ps
+with 734 leaf buffers. On the final database the insertion delay of
+``clk`` is 251.37 ps at SS (spread 25.12 ps), 192.82 ps at TT and
+162.36 ps at FF. ``make flow-checks`` reads +10.74 ps of setup slack at SS
+and +10.30 ps of hold slack at FF, and 10.41% of the cells are SLVT. The
+sign-off run of this layout is signoff-6 (``runs/signoff_4.rst``).

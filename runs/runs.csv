@@ -26,3 +26,8 @@ trial-16,final (GDS; clock pin slew check failed),95852,9.59,0.00,7.99,0 (seed 4
 cts-5,final (GDS),,9.63,0.00,-1.45,0 (seed 1),0,,,cts_2.rst
 cts-6,final (GDS),97450,13.94,0.00,14.35,0 (seed 1),0,,65.7,cts_2.rst
 cts-7,final (GDS),,16.08,0.00,12.62,0 (seed 1),0,,,cts_2.rst
+signoff-4,whole sign-off (every group and mode; every own check passed),97450,17.46,0.00,12.17,0 (seed 1),0,15530.0,65.7,signoff_4.rst
+signoff-5,whole sign-off (every group and mode; own clock-tree check failed),97472,18.08,0.00,5.85,0 (seed 2),0,15510.1,65.7,signoff_4.rst
+cts-9,final (flow stopped at its clock slew check),,,,,,,,,cts_2.rst
+cts-10,final (flow stopped at its scan check),,,,,,,,,cts_2.rst
+cts-11,final (GDS),96375,10.74,0.00,9.01,0 (seed 1),0,,,cts_2.rst
