@@ -31,3 +31,4 @@ signoff-5,whole sign-off (every group and mode; own clock-tree check failed),974
 cts-9,final (flow stopped at its clock slew check),,,,,,,,,cts_2.rst
 cts-10,final (flow stopped at its scan check),,,,,,,,,cts_2.rst
 cts-11,final (GDS),96375,10.74,0.00,9.01,0 (seed 1),0,,,cts_2.rst
+signoff-6,whole sign-off (every group and mode; every own check passed),96375,16.79,0.00,12.29,0 (seed 1),0,15358.1,65.4,signoff_4.rst
