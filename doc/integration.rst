@@ -30,6 +30,30 @@ block are its own, and the port budgets below count from their mean arrival,
 so the chip must deliver each clock to its pin without further balancing
 against the block's registers.
 
+The insertion delay from each clock pin to the block's register clock pins,
+for the SoC's clock balancing, is given in the following table. It was
+measured by ``make clock-tree`` on the final layout of run signoff-6, with
+extracted parasitics and without derates.
+
+======  ========  =============  ===========  ===========
+Corner  Clock     Earliest (ps)  Latest (ps)  Spread (ps)
+======  ========  =============  ===========  ===========
+SS      ``clk``   226.2          251.4        25.1
+SS      ``rclk``  86.2           90.5         4.3
+TT      ``clk``   174.6          192.8        18.2
+TT      ``rclk``  64.5           67.0         2.5
+FF      ``clk``   143.1          162.4        19.2
+FF      ``rclk``  52.2           53.9         1.7
+======  ========  =============  ===========  ===========
+
+The port budgets count from the mean arrival at the registers as the
+sign-off command computes it, 232.6, 178.7, 149.8 ps for ``clk`` and 87.0, 64.6, 51.8 ps
+for ``rclk`` at SS, TT and FF.
+
+The ten SRAM clock pins hang on the ``clk`` tree and arrive at
+167.09 to 243.12 ps at SS. They are not balanced with the registers, and the
+paths to and from them are timed with these arrivals.
+
 2. Resets
 =========
 
@@ -37,12 +61,32 @@ against the block's registers.
 the block. Their minimum lengths are 8 ``clk`` cycles and 4 ``rclk`` cycles,
 derived in the Koblenz-EFOV Specification, section 14.2. At power-up both must
 stay low until both clocks run. No order between the two resets is required,
-and either can be asserted alone at any time, with the outcomes given in the
-Koblenz-EFOV Interface, section 7.2.
+and either can be asserted alone at any time. What each reset alone does at
+the ports is given in the following table (Koblenz-EFOV Interface, section
+7.2, has every case).
+
++-------------------+----------------------------------------------------------+
+| Reset             | Outcome at the ports                                     |
++===================+==========================================================+
+| ``rst_n`` alone   | Every stream ``tready`` and ``tvalid`` output is low     |
+|                   | within 4 ``clk`` cycles of the fall and until the        |
+|                   | internal reset ends, and no stream transfer completes in |
+|                   | that time. The frame and the tiles in flight are         |
+|                   | dropped, and every register returns to its reset value,  |
+|                   | so ``ENABLE`` is 0. A register access completes, on the  |
+|                   | reset values if it was not yet performed.                |
++-------------------+----------------------------------------------------------+
+| ``rrst_n`` alone  | The register port's handshake and ``irq_frame_done``     |
+|                   | are reset, and a read in flight is dropped. A write      |
+|                   | already taken is performed once or not at all. Stream    |
+|                   | transfers and the compute side are not affected. A       |
+|                   | request raised after the rise is taken at the latest at  |
+|                   | the fifth ``rclk`` edge.                                 |
++-------------------+----------------------------------------------------------+
 
 ``rst_n`` must also reset the adapter's tile logic (section 3). The register
 master must hold ``reg_req`` low while ``rrst_n`` is low, which is simplest
-when it shares that reset.
+when it shares that reset, and must repeat an access that the reset cut.
 
 3. Tile memory adapter
 ======================
@@ -58,7 +102,10 @@ the mosaic. Its obligations are listed in the following table.
 |                              | adapter. Read beats must come in the order   |
 |                              | of the read descriptors, and the beats of a  |
 |                              | write are those that follow its descriptor   |
-|                              | on ``tlo_``.                                 |
+|                              | on ``tlo_``. A read of one tile may be       |
+|                              | answered ahead of an unfinished write of     |
+|                              | another (Koblenz-EFOV Interface, section     |
+|                              | 3.5).                                        |
 +------------------------------+----------------------------------------------+
 | read after write             | A read must return the data of every write   |
 |                              | whose descriptor was accepted before it,     |
@@ -76,6 +123,8 @@ the mosaic. Its obligations are listed in the following table.
 |                              | in memory unchanged. Stale read beats would  |
 |                              | otherwise be taken as the next tile, because |
 |                              | ``tli_`` carries no tile identifier.         |
+|                              | ``rrst_n`` alone does not concern the        |
+|                              | adapter.                                     |
 +------------------------------+----------------------------------------------+
 | latency for the pass budget  | The conditions of the Koblenz-EFOV           |
 |                              | Interface, section 3.4, among them the       |
@@ -115,23 +164,52 @@ output to drive 5 fF. A chip that drives harder or loads less keeps the
 budget. A longer wire between the block and its neighbour must be counted
 inside the neighbour's share of the period.
 
+The Liberty models give the port timing at each corner, as summarized in the
+following table (``make views-check`` in run signoff-6). The clock-to-output
+arcs count from the clock pin, so they include the insertion delay of
+section 1.
+
+======  =============================
+Corner  Clock-to-output, outputs (ps)
+======  =============================
+SS      201.2 to 816.6
+TT      141.9 to 560.1
+FF      107.9 to 419.4
+======  =============================
+
+Within the block, the registers at the ports are clocked within 8.3 ps of
+the mean arrival at SS, TT and FF (port skew, run signoff-6). At the second
+freeze the models' clock-to-output arcs read 51 to 60 ps below the routed
+timing of the same ports at SS, and their setup arcs within 40 ps
+(``runs/views_1.rst``, section 3), so they are estimates. A chip-level
+check of hold at the block's ports should use flat timing with the block's
+netlist and SPEF.
+
+The views are written without a driving cell on the clock ports. Timed so,
+at SS, one path inside the block (``u_mosaic.u_warp.row_u[1]`` to
+``u_mosaic.u_warp.pos_u[34]``) is 1.29 ps short, and the SS model gives a
+minimum period of 728.3 ps for ``clk``. With the specification's driver on
+every port, as the sign-off command times the block, the worst setup slack
+at SS is +16.8 ps (``runs/views_1.rst``, section 7). A chip that delivers
+``clk`` with a nearly ideal edge must allow for this path.
+
 5. Pins
 =======
 
-The pins are placed by side, as listed in the following table.
+The pins are placed by side, as listed in the following table. The LEF holds
+their exact positions.
 
-======== ================================================================ =====
-Side     Pins                                                             Count
-======== ================================================================ =====
-south    ``frm_*``, ``tli_*``, ``tlo_*``, ``dsc_*``, ``clk``, ``rst_n``   462
-south,   ``scan_en``, ``scan_in[23:0]``, ``scan_out[23:0]``               49
+======== ================================================================ ===== =====
+Side     Pins                                                             Layer Count
+======== ================================================================ ===== =====
+south    ``frm_*``, ``tli_*``, ``tlo_*``, ``dsc_*``, ``clk``, ``rst_n``   M5    462
+south,   ``scan_en``, ``scan_in[23:0]``, ``scan_out[23:0]``               M5    49
 east end
-west     ``reg_*``, ``irq_frame_done``, ``rclk``, ``rrst_n``              78
-======== ================================================================ =====
+west     ``reg_*``, ``irq_frame_done``, ``rclk``, ``rrst_n``              M4    78
+======== ================================================================ ===== =====
 
 The streams face the NoC adapter on the south side, and the register port
-faces the register master on the west side. Exact pin positions are in the
-block's LEF.
+faces the register master on the west side.
 
 6. Power
 ========
@@ -142,85 +220,133 @@ M9 over the block carry power alone.
 
 The block is fed from supply bumps of 16 um that stand directly on its M9
 straps. VDD and VSS bumps each lie on a grid of 64.8 x 60 um, staggered
-against each other, as given in the following table (coordinates from the
-die's lower left corner). Chip integration must place bumps at least this
-densely over the block, or feed every strap at a finer pitch.
+against each other, as given in the following table (coordinates of the
+first bump's centre from the die's lower left corner). Chip integration must
+place bumps at least this densely over the block, or feed every strap at a
+finer pitch.
 
 ========== ===================== ========== ========= ====================
 Net        First bump (um)       x pitch    y pitch   Bumps over the block
 ========== ===================== ========== ========= ====================
 ``VDD``    (16.2, 30.0)          64.8 um    60 um     15
-``VSS``    (48.6, 60.0)          64.8 um    60 um     15
+``VSS``    (48.6, 60.0)          64.8 um    60 um     12
 ========== ===================== ========== ========= ====================
 
-The block's static IR drop is limited to 3% of the supply on each rail,
-counted from these bumps, with each frame bank taken at 4 mW and each tile
-buffer at 1.5 mW. This is the block's share of the chip's drop budget. The
-drop in the bumps and the package adds to it and must be budgeted by chip
-integration.
+The power and the static IR drop of the final layout are given in the
+following table (run signoff-6 and its ``make power-windows``). The
+workload is the testbench's sustained run at TT. The drop rests on the
+sign-off command's power of that workload, whose macro share comes from the
+macros' Liberty views, well above the 4 mW a frame bank and 1.5 mW a tile
+buffer that the specification assumes.
+
+============================================  ===============================================
+Figure                                        Value
+============================================  ===============================================
+power over the whole workload                 89.5 mW, 71.2 mW of it the macros' estimate
+current of each rail, mean over the workload  128 mA at 0.7 V
+mean current a bump                           8.5 mA (VDD, 15 bumps), 10.7 mA (VSS, 12 bumps)
+full-load standard-cell power                 20.61 mW
+idle standard-cell power                      2.73 mW (13.24% of full load)
+unknown activity, full and idle window        0.00% and 0.00%
+static IR drop, VDD                           1.98% (13.8 mV)
+static IR drop, VSS                           2.78% (19.5 mV)
+============================================  ===============================================
+
+The 3% limit of the specification is the block's share of the chip's drop
+budget, counted from the bumps above. The drop in the SoC's grid above the
+bumps, the bumps and the package adds to it and must be budgeted by chip
+integration, so a chip that feeds the block more sparsely than the table
+above also takes a larger drop inside the block.
 
 7. Scan
 =======
 
-The block has full scan on 24 chains. Chain 0 is clocked by ``rclk``, chains 1
-to 23 by ``clk``, and no chain has more than 1,500 flops. Scan shift runs at
-100 MHz on both clocks with ``scan_en`` high. ``scan_en`` also opens every
-clock gate, and it must be low in functional operation. Chain lengths, the
-order of their flops, and whether each chain inverts (the kit's scan flops
-have only an inverted output) are delivered with the stitched netlist.
+The block has full scan on 24 chains, listed in the following table. Scan
+shift runs at 100 MHz on both clocks with ``scan_en`` high. ``scan_en`` also
+opens every clock gate, and it must be low in functional operation. The
+kit's scan flops have only an inverted output, so each chain inverts at
+some flops. The order of the flops of each chain is written by the flow
+with the stitched netlist (``build/flow/scan_chains.txt``).
+
+======== ============ =============================== ========================
+Chains   Clock        Flops a chain                   Ports
+======== ============ =============================== ========================
+0        ``rclk``     83                              ``scan_in[0]``,
+                                                      ``scan_out[0]``
+1 to 23  ``clk``      873 or 874                      ``scan_in[23:1]``,
+                                                      ``scan_out[23:1]``
+======== ============ =============================== ========================
+
+``make scan-flush`` shifts a pattern through every chain of the final
+netlist (0 failures, 24 chains, 20,169 registers, run signoff-6).
 
 8. Hand-off views
 =================
 
-The block is handed over with the views listed in the following table.
+The block is handed over with the views listed in the following table, all
+written by ``make views`` into ``build/views/`` from the final database. The
+LEF and the Liberty models are also kept in ``views/``, and the sign-off
+run checks that they equal what ``make views`` writes.
 
-============================== ===============================================
-View                           Contents
-============================== ===============================================
-GDS                            the routed block, macros merged
-LEF                            abstract with pins, obstructions and the M8
-                               and M9 supply straps
-Liberty                        timing models at SS, TT and FF, one corner per
-                               file
-netlist and SPEF               the final netlist and its extracted parasitics
-SDC                            one file for each mode, ``func`` and ``shift``
-power figures                  idle and full-load power from the workload
+============================== =========================================== ==========================
+View                           Contents                                    Target
+============================== =========================================== ==========================
+GDS                            the routed block, macros merged as empty    ``make views``
+                               cells
+LEF                            abstract with pins, obstructions and the    ``make views``
+                               M8 and M9 supply straps
+Liberty                        timing models at SS, TT and FF, one         ``make views``
+                               corner per file, each written in a session
+                               of its own
+netlist and SPEF               the final netlist and its extracted         ``make views``
+                               parasitics
+SDC                            one file for each mode, ``func`` and        ``make views``
+                               ``shift``, without port drivers
+power figures                  idle and full-load power from the workload  ``make power-windows``
                                at TT
-warp-blend latency             as measured by the testbench on the RTL and
-                               on the final netlist
-per-stage slack                worst slack of each normalizer and warp-blend
-                               stage, from the routed database at SS
-============================== ===============================================
+warp-blend latency             as measured by the testbench on the RTL     ``make tb-run``,
+                               and on the final netlist                    ``make warp-latency-final``
+per-stage slack                worst slack of each normalizer and          ``make stage-slack``
+                               warp-blend stage, routed database at SS
+============================== =========================================== ==========================
 
-The macros inside the block have a typical-only Liberty view. The block's
-timing models at SS and FF, and every figure that depends on macro timing,
-are therefore estimates.
+``make views-read`` loads the netlist, SPEF and SDC with the Liberty of one
+corner, a corner and a mode per session, as a chip-level timer would
+(``runs/views_1.rst``).
 
 9. Measured figures
 ===================
 
 The figures that depend on the implementation are listed in the following
-table, from the route-2 layout and the whole sign-off run signoff-2 (records
-in runs/).
+table, from the final layout of run signoff-6 (commit 9f75efe), made by
+``make signoff`` from a clean checkout (``runs/signoff_4.rst``).
 
-============================================ =================================
-Figure                                       Value
-============================================ =================================
-core outline                                 312.28 x 208.17 um
-die outline and area                         316.60 x 212.49 um, 67,274.8 um^2
-placed cells, flops                          114,443 and 24,257
-scan chains                                  chain 0 of 83 flops (rclk),
-                                             22 of 1,051 and one of 1,052
-setup and hold slack, SS and FF              +21.5 ps and +9.6 ps (func);
-                                             +5,477 ps and +9.6 ps (shift)
-clock insertion delay, clk at SS             301.1 ps (285 ps mean)
-port skew                                    10.5 ps
-idle and full-load standard-cell power, TT   3.03 mW and 20.90 mW (14.49%)
-static IR drop per rail, from the bumps      2.15% (VDD), 2.25% (VSS)
-SLVT share of cells                          11.41%
-warp-blend latency, RTL and final netlist    17 and 17 cycles
-longest pass and search, in cycles           52,848 (51 tiles) and 8,179
-input pin capacitance, TT                    0.75 to 20.3 fF (``frm_tdata``
-                                             highest), ``tli_tlast`` 0.01 fF
-                                             (unread)
-============================================ =================================
+==========================================  ===================================
+Figure                                      Value
+==========================================  ===================================
+core outline                                300.13 x 200.07 um
+die outline and area                        304.452 x 204.390 um, 62,226.9 um^2
+synthesized cells, registers                80,937 and 20,169
+placed standard cells                       96,375
+setup slack at SS, func and shift           +16.8 ps and +5,440 ps
+hold slack, worst corner                    +12.3 ps (FF)
+clock insertion delay, clk at SS            251.37 ps, spread 25.12 ps
+port skew, clock pin slew at TT             8.3 ps and 29.1 ps
+idle and full-load standard-cell power, TT  2.73 and 20.61 mW (13.24%)
+static IR drop, VDD and VSS                 1.98% (13.8 mV) and 2.78% (19.5 mV)
+SLVT share of cells                         10.41%
+warp-blend latency, RTL and final netlist   17 and 17 cycles
+search and longest pass, in cycles          16,367 and 52,848 (51 tiles)
+==========================================  ===================================
+
+10. Estimates
+=============
+
+The macros inside the block have a typical-only Liberty view and no layout.
+Every figure that depends on them is therefore an estimate: the timing of
+paths to and from the frame banks and tile buffers at SS and FF, the
+block's SS and FF timing models, the macros' power (71.2 mW of the
+workload's 89.5 mW), the rail currents and the static IR drop. The
+standard-cell power comes from a simulation without cell delays, so it
+leaves glitch power out. The merged GDS holds the macros as empty cells,
+which chip integration must replace with the macros' layout.

@@ -740,7 +740,10 @@ eight bank clock pins and their buffers run in idle. At 32 lanes their
 buffers took 0.63 mW of the idle cell power (run record of the power check).
 At 16 lanes this share was not split out.
 
-The tree of ``clk`` is built for at most 30 ps of skew. With extracted
+The tree of ``clk`` is built from SLVT buffers for at most 30 ps of skew.
+Its depth is the tree builder's choice, and with LVT buffers one extra
+level above the clock gates took the insertion delay over its limit. With
+extracted
 parasitics at SS and without the 5% derate, the spread of the arrivals at its
 register clock pins must stay within 35 ps, and its insertion delay, from the
 ``clk`` pin to the latest register clock pin, within 300 ps. The port budgets of section 12.5 count from the mean

@@ -154,16 +154,16 @@ depth is the tree builder's own choice, which the flow does not set, so
 the attempts below take the cell delay down instead. Each is a whole run
 from the tree step on the signoff-5 netlist, in a build folder of its own.
 
-==========  ==================================================  ==========  ========  =========================
-Run         Change and reason                                   Insertion   Spread    Result
-==========  ==================================================  ==========  ========  =========================
-cts-9       leaves aim at 48 ps of slew, 4/5 of the 60 ps      270 to 284  .         stopped: see below
-            limit, in place of the libraries' 37.5 ps, for     at the
-            fewer leaves and levels                            tree step
-cts-10      the 27 buffers above the gates swapped to SLVT,     278.58      35.30     spread over 35 ps
-            which are shared by every path
-cts-11      every buffer of the tree in SLVT                    251.37      25.12     kept
-==========  ==================================================  ==========  ========  =========================
+========  ================================================  ==========  ======  ==================
+Run       Change and reason                                 Insertion   Spread  Result
+========  ================================================  ==========  ======  ==================
+cts-9     leaves aim at 48 ps of slew, 4/5 of the 60 ps     270 to 284  .       stopped, see below
+          limit, in place of the libraries' 37.5 ps, for    at the
+          fewer leaves and levels                           tree step
+cts-10    the 27 buffers above the gates swapped to SLVT,   278.58      35.30   spread over 35 ps
+          which are shared by every path
+cts-11    every buffer of the tree in SLVT                  251.37      25.12   kept
+========  ================================================  ==========  ======  ==================
 
 cts-9 left no tree net near the east frame banks. With a chain path of
 one bend allowed, their clock pins were reached 110 to 180 ps after their

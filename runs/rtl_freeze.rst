@@ -67,6 +67,7 @@ more than at the second freeze. The cell area with flops counted as scan
 flops grew from 14,049.3 to 14,058.3 um^2, and the outline rule gives the
 same core of 300.13 x 200.07 um, so the die and its goal on the die area
 stay as they were. The figures of the bench, coverage, mutants, the reset
-check and equivalence at this freeze come from run signoff-5
-(``runs/signoff_4.rst``). A later change of the design's function is made
+check and equivalence at this freeze come from runs signoff-5 and
+signoff-6 (``runs/signoff_4.rst``), which pass them with the same figures.
+A later change of the design's function is made
 as an ECO, as stated above.

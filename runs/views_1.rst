@@ -136,3 +136,42 @@ replace them with the real macros' layout. Nothing else was reported missing.
 
 The port arcs of the shift mode were not compared, and the TT and FF models
 were checked by ``make views-check`` alone.
+
+7. Second reading, final layout
+===============================
+
+The views of the final layout were written by ``make views`` in run
+signoff-6 (a clean clone of commit 9f75efe), and the committed LEF and
+Liberty equal them (the sign-off command's rebuilt check). The LEF is the
+same as above. ``make views-check`` printed::
+
+   NOTE ss: 589 pins, minimum period clk 728.3 ps, rclk 671.1 ps, clock-to-output 201.2 to 816.6 ps
+   NOTE tt: 589 pins, minimum period clk 517.6 ps, rclk 522.0 ps, clock-to-output 141.9 to 560.1 ps
+   NOTE ff: 589 pins, minimum period clk 418.4 ps, rclk 430.5 ps, clock-to-output 107.9 to 419.4 ps
+   PASS views: 12526 checks passed, 0 failed, 589 ports
+
+``make views-read`` on the same views gave the figures in the following
+table.
+
+=======  ======  ================  ===============
+Corner   Mode    Setup WNS (ps)    Hold WNS (ps)
+=======  ======  ================  ===============
+SS       func    -1.29             +37.06
+SS       shift   +5,443.69         +37.06
+TT       func    +140.45           +20.23
+TT       shift   +5,580.38         +20.23
+FF       func    +197.24           +8.98
+FF       shift   +5,655.70         +8.98
+=======  ======  ================  ===============
+
+The SS session finds one path 1.29 ps short (total -1.32 ps), from
+``u_mosaic.u_warp.row_u[1]`` to ``u_mosaic.u_warp.pos_u[34]``, and the SS
+model's minimum period of 728.3 ps says the same. The views are timed
+without a driving cell on the clock ports, as a chip-level timer drives
+them from its own tree, whereas the sign-off command times the block with
+the specification's drivers on every port and with its own extraction,
+and gives +16.8 ps of setup slack at SS. The flow's own final check gives
++10.74 ps with those drivers. The miss therefore depends on the clock
+port's transition, and a chip that delivers ``clk`` with an ideal edge
+and reads this SPEF sees it. It was not closed by an ECO, and is listed as
+open in the README and the integration notes.
