@@ -14,7 +14,7 @@ EQUIV_LIBS            = $(strip $(SYNTH_LIBS) $(MACRO_LIBS))
 # Layout cells without logic, dropped from the final netlist's copy
 EQUIV_PHYSICAL_CELLS ?= TAPCELL_* FILLER_* FILLERxp5_* DECAPx*
 
-.PHONY: equiv equiv-synth equiv-final equiv-force
+.PHONY: equiv equiv-synth equiv-final equiv-force equiv-prepare-selftest
 equiv: equiv-synth equiv-final
 
 # ----------------------------------------------------------------------------
@@ -98,3 +98,21 @@ equiv-final: $(EQUIV_FINAL)/in/ref.v $(EQUIV_SYNTH)/in/stages/ladder.txt $(EQUIV
 	  $(EQUIV_FINAL_NETLIST) $(EQUIV_FINAL)/in/efov.v
 	tools/equiv/run.sh $(EQUIV_FINAL) tools/equiv/final.job "$(EQUIV_LIBS)" \
 	  $(EQUIV_THREADS) $(EQUIV_WALL_S)
+
+# Bad input of the merge of clock gate copies: a copy whose enable is the
+# gate's enable inverted must stop the preparation, and a copy behind an
+# inverter pair must be merged.
+EQUIV_SELFTEST := $(EQUIV_DIR)/selftest
+
+equiv-prepare-selftest:
+	@mkdir -p $(EQUIV_SELFTEST)
+	@python3 tools/equiv/prepare_netlist.py tests/cases/equiv_gate_copy_good.v $(EQUIV_SELFTEST)/good.v \
+	  > $(EQUIV_SELFTEST)/good.log 2>&1 && grep -q ', 1 clock gate copies merged' $(EQUIV_SELFTEST)/good.log \
+	  || { cat $(EQUIV_SELFTEST)/good.log; echo "EQUIV PREPARE SELFTEST FAIL: the good copy was not merged"; exit 1; }
+	@if python3 tools/equiv/prepare_netlist.py tests/cases/equiv_gate_copy_inverted.v $(EQUIV_SELFTEST)/bad.v \
+	  > $(EQUIV_SELFTEST)/bad.log 2>&1; then \
+	  echo "EQUIV PREPARE SELFTEST FAIL: the inverted copy was merged"; exit 1; fi
+	@grep -q 'takes ENA from enable inverted' $(EQUIV_SELFTEST)/bad.log \
+	  || { cat $(EQUIV_SELFTEST)/bad.log; echo "EQUIV PREPARE SELFTEST FAIL: no enable message"; exit 1; }
+	@cat $(EQUIV_SELFTEST)/bad.log
+	@echo "EQUIV PREPARE SELFTEST PASS"

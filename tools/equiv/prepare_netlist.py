@@ -65,7 +65,78 @@ for line in text.splitlines(keepends=True):
 if skipping:
     sys.exit("prepare_netlist: the netlist ends inside a dropped instance")
 
-with open(args.output, "w") as output:
-    output.writelines(kept)
+text = "".join(kept)
 
-print(f"prepare_netlist: {len(args.remove_port)} ports removed, {dropped} layout cells dropped")
+# ----------------------------------------------------------------------------
+# Clock gate copies
+# ----------------------------------------------------------------------------
+
+# The layout gives a unit's clock gate a copy for each further register
+# region (NAME_region1, ...). The prover finds no partner for the registers
+# behind a copy, so each copy is merged back into its gate here, once its
+# enable and test enable are shown to come from the same nets as the gate's,
+# through buffers and inverters of the same parity. A copy with other inputs
+# stops the check.
+cell_pattern = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
+pin_pattern = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^)\s]+)\s*\)")
+
+buffer_input = {}
+gates = {}
+gate_spans = {}
+for match in cell_pattern.finditer(text):
+    master, name, body = match.group(1), match.group(2).strip(), match.group(3)
+    pins = {pin: net.strip() for pin, net in pin_pattern.findall(body)}
+    if master.startswith(("BUF", "INV")) and "A" in pins and "Y" in pins:
+        buffer_input[pins["Y"]] = (pins["A"], master.startswith("INV"))
+    elif master.startswith("ICG"):
+        gates[name] = pins
+        gate_spans[name] = match.span()
+
+
+def root_net(net):
+    seen = set()
+    inverted = False
+    while net in buffer_input and net not in seen:
+        seen.add(net)
+        net, flips = buffer_input[net]
+        inverted ^= flips
+    return (net, inverted)
+
+
+renames = {}
+removed = []
+for name, pins in gates.items():
+    copy = re.match(r"^(.*)_region\d+$", name)
+    if copy is None:
+        continue
+    base = copy.group(1)
+    if base not in gates:
+        sys.exit(f"prepare_netlist: clock gate copy {name} has no gate {base}")
+    for pin in ("ENA", "SE"):
+        ours, theirs = root_net(pins.get(pin)), root_net(gates[base].get(pin))
+        if ours != theirs:
+            described = ["%s%s" % (net, " inverted" if inverted else "") for net, inverted in (ours, theirs)]
+            sys.exit(f"prepare_netlist: clock gate copy {name} takes {pin} from {described[0]}, "
+                     f"its gate {base} from {described[1]}")
+    renames[pins["GCLK"]] = gates[base]["GCLK"]
+    removed.append(name)
+
+for name in sorted(removed, key=lambda gate: gate_spans[gate][0], reverse=True):
+    start, end = gate_spans[name]
+    text = text[:start] + text[end:]
+
+if renames:
+    for net in renames:
+        text, count = re.subn(r"^\s*wire\s+" + re.escape(net) + r"\s*;\n", "", text, count=1, flags=re.M)
+    def net_token(net):
+        if net.startswith("\\"):
+            return re.escape(net) + r"(?=\s)"
+        return r"(?<![\w$\\])" + re.escape(net) + r"(?![\w$\[])"
+    pattern = re.compile("|".join(net_token(net) for net in renames))
+    text = pattern.sub(lambda found: renames[found.group(0)], text)
+
+with open(args.output, "w") as output:
+    output.write(text)
+
+print(f"prepare_netlist: {len(args.remove_port)} ports removed, {dropped} layout cells dropped, "
+      f"{len(removed)} clock gate copies merged")
