@@ -113,3 +113,32 @@ The following were not checked by these runs:
   checked with ``EQUIV_FINAL_NETLIST`` once the flow writes it.
 - Registers one to one. Free matching does not show which register of the
   netlist stands for which register of the RTL.
+
+5. Routed netlist with clock gate copies
+========================================
+
+CI proves the routed netlist (``EQUIV_FINAL_DEF=build/flow/final/efov.def``).
+Since the clock tree step gives five units a copy of their clock gate for a
+second register region (``runs/cts_2.rst``), that proof ended without an
+answer (exit code 2) after about 220 s, on the layouts of signoff-4 and
+signoff-6 alike. The prover found no partner for 7,077 to 7,277 registers,
+of which 5,549 sit behind the five copies, and named ``dsc_tdata[0]``
+among the outputs it could not relate. The same proof on the placed
+netlist of signoff-6, which has no copies, passed in 18 s, and so did the
+proof of the synthesized netlist. Naming the resets, treating the gates as
+enables and allowing copied gates in the job file did not give an answer
+either.
+
+The preparation of the netlist copy (``tools/equiv/prepare_netlist.py``)
+now merges each copy (``NAME_region1``) into its gate, once it has shown
+that the copy's enable and test enable come from the same nets as the
+gate's through buffers and inverters of the same parity. It stops on a
+copy whose inputs differ. On the routed netlist of signoff-6 (commit
+9f75efe) the proof then passed in 20 s with the job file unchanged. ``make
+equiv-prepare-selftest`` feeds the merge a copy whose enable is inverted,
+which must stop it, and one behind an inverter pair, which must be merged.
+
+What the merge leaves out: the copies' clock inputs come from other
+branches of the tree than their gates'. That the two are the same clock is
+taken from the tree's construction and the sign-off command's clock
+checks, not proved here.
