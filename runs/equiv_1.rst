@@ -109,8 +109,8 @@ The following were not checked by these runs:
   ``rclk``, because the pulse rule is off with two clocks.
 - The shift mode. ``scan_en`` is held at 0 and ``scan_out`` is not
   compared, so the chains themselves are not proved here.
-- A routed netlist. Only the placed one was run. The routed netlist can be
-  checked with ``EQUIV_FINAL_NETLIST`` once the flow writes it.
+- A routed netlist. Only the placed one was run here. Section 5 covers the
+  routed netlist that CI now proves.
 - Registers one to one. Free matching does not show which register of the
   netlist stands for which register of the RTL.
 
@@ -137,6 +137,7 @@ copy whose inputs differ. On the routed netlist of signoff-6 (commit
 9f75efe) the proof then passed in 20 s with the job file unchanged. ``make
 equiv-prepare-selftest`` feeds the merge a copy whose enable is inverted,
 which must stop it, and one behind an inverter pair, which must be merged.
+The verdict lines are kept in ``tools/equiv/logs/equiv_2.txt``.
 
 What the merge leaves out: the copies' clock inputs come from other
 branches of the tree than their gates'. That the two are the same clock is
