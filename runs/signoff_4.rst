@@ -122,3 +122,32 @@ and are estimates.
   picoseconds worse than the block alone. signoff-6 gives +12.3 ps at FF
   (from ``scan_in[5]``). Flat timing with a chip was not run.
 - Only one random start state of the SRAMs was run for the power windows.
+
+5. CI from a clean clone
+========================
+
+``.ci/run`` was run once in a new clone of commit 850ec5d, with ``HOME`` an
+empty folder and no ``build/`` link. It made its own empty build folder
+under ``/var/cache``, ran ``make ci`` and removed the folder at the end. It
+passed (exit code 0) in 9 minutes 16 seconds. The verdict lines were::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  coverage     3 of 3 items passed, 31 s
+   PASS  bench        16 of 16 items passed, 31 s
+   PASS  mutants      2 of 2 items passed, 212 s
+   TB SEARCH SELFTEST PASS
+   TB RESET SELFTEST PASS
+   EQUIV PREPARE SELFTEST PASS
+   RESET FOUR-STATE PASS: 80 runs, 0 failed, 0 errors
+   flow-checks: PASS
+   equiv-final: PASS (exit 0, EQUIVALENT) in 16 s
+   PASS  placement    2 of 2 items passed, 9 s
+   PASS  constrained  19 of 19 items passed, 111 s
+   PASS  exceptions   3 of 3 items passed, 111 s
+
+The four-state runs of every bench run passed as well. The last three
+lines are the early check on the placed design, which the sign-off command
+reports as partial, since it runs only the early groups. An earlier CI run
+at commit f05c644 failed at the equivalence proof of the routed netlist,
+which ended without an answer (``runs/equiv_1.rst``, section 5).
