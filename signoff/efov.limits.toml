@@ -1,5 +1,5 @@
 # Koblenz-EFOV: the specification's limits for the flat block efov.
-# The outline joins these limits at RTL freeze, as a goal on die_area_um2.
+# The outline frozen with the RTL at LANES = 16 is a goal on die_area_um2.
 
 kind = "block"
 kit = "asap7"
@@ -94,3 +94,9 @@ max = 56000
 [[goal]]
 figure = "bench_warp_latency_cycles"  # coordinate issue to tile-buffer write, worst pixel
 max = 17
+
+# ---------------------------------------------------------------- outline
+[[goal]]
+figure = "die_area_um2"             # frozen outline, 304.452 x 204.390 um = 62,226.9 um2 (3:2 core at 63% starting utilization)
+min = 62226
+max = 62228
