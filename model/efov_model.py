@@ -443,6 +443,7 @@ class Mosaic:
 
 class PassResult:
     def __init__(self, listed, clipped, descriptors, tlo_beats):
+        self.searched = False
         self.listed = listed
         self.clipped = clipped
         self.descriptors = descriptors
@@ -491,6 +492,8 @@ class Engine:
         self.frame_count = 0
         self.decay = [0] * 64
         self.previous = None
+        self.frame_previous = None
+        self.restart = False
         self.in_frame = False
         self.beat_index = 0
         self.frame_data = []
@@ -504,8 +507,11 @@ class Engine:
     def write_reg(self, address, data):
         data &= 0xFFFFFFFF
         if address == REG_CTRL:
+            # A rise in mid-frame leaves that frame's decision, and only keeps
+            # its pass from setting PREV_VALID.
             if data & 1 and not self.enable:
                 self.previous = None
+                self.restart = self.in_frame
             self.enable = data & 1
             return
         if address == REG_IRQ_STATUS:
@@ -580,6 +586,8 @@ class Engine:
             self.in_frame = True
             self.beat_index = 0
             self.frame_data = []
+            self.frame_previous = self.previous
+            self.restart = False
 
         self.frame_data.append(data)
         last_beat = self.beat_index == BEATS - 1
@@ -602,8 +610,9 @@ class Engine:
     # frame sequencing
 
     def complete_frame(self, frame):
-        if self.previous is not None:
-            records = register_frames(self.previous, frame, self.decay)
+        searched = self.frame_previous is not None
+        if searched:
+            records = register_frames(self.frame_previous, frame, self.decay)
             used = select_patches(records, self.min_coef)
             self.records.append(records)
             self.fit_count = len(used)
@@ -615,6 +624,7 @@ class Engine:
 
         warp = WarpParameters(self.pose_x, self.pose_y, self.pose_theta)
         result = mosaic_pass(warp, frame, self.mosaic, self.base, self.cols, self.rows)
+        result.searched = searched
         self.passes.append(result)
         self.descriptors.extend(result.descriptors)
         self.tlo_beats.extend(result.tlo_beats)
@@ -623,7 +633,9 @@ class Engine:
 
         self.irq_status |= IRQ_FRAME_DONE
         self.frame_count += 1
-        self.previous = frame
+        self.previous = None if self.restart else frame
+        self.frame_previous = None
+        self.restart = False
 
     def check_reads(self):
         return [(address, self.read_reg(address)) for address in CHECK_REGISTERS]

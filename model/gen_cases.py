@@ -20,7 +20,7 @@ COMMAND = 'python3 model/gen_cases.py'
 CASE_FILES = ['regs_init.hex', 'frames.hex', 'mosaic_init.hex', 'expect_dsc.hex',
               'expect_tlo.hex', 'expect_regs.hex', 'case.txt']
 ACCESS_CYCLES = 45
-CHECK_CYCLES = 8 * ACCESS_CYCLES
+CHECK_CYCLES = 9 * ACCESS_CYCLES
 MAX_CASE_BYTES = 1 << 20
 
 # Worst pose of check_rotation.py (51 tiles at -0.5 rad), moved by whole
@@ -120,7 +120,7 @@ def setup_writes(cols, rows, x, y, theta, min_coef=0x2000, base=0x12_0040_0000,
 
 class Case:
     def __init__(self, name, cols, rows, writes, beats, latency=40, back_to_back=0,
-                 idle=0, mosaic_tiles=None, pause=None, notes=''):
+                 idle=0, mosaic_tiles=None, pause=None, toggles=(), notes=''):
         self.name = name
         self.cols = cols
         self.rows = rows
@@ -131,6 +131,7 @@ class Case:
         self.idle = idle
         self.mosaic_tiles = mosaic_tiles
         self.pause = pause
+        self.toggles = list(toggles)
         self.notes = notes
         self.run()
 
@@ -145,13 +146,19 @@ class Case:
         self.checks = []
         self.check_reads = []
         self.events = []
+        self.prev_valid = []
         for count, (tlast, tuser, data) in enumerate(self.beats, start=1):
             events = self.engine.offer_beat(tlast, tuser, data)
+            if count in self.toggles:
+                assert self.engine.in_frame and not events
+                self.engine.write_reg(model.REG_CTRL, 0)
+                self.engine.write_reg(model.REG_CTRL, 1)
             if not events:
                 continue
             self.checks.append(count)
             self.events.append(events)
             self.check_reads.extend(self.engine.check_reads())
+            self.prev_valid.append(self.engine.read_reg(model.REG_STATUS) >> 5 & 1)
             self.engine.write_reg(model.REG_IRQ_STATUS, model.IRQ_ALL)
         assert not self.engine.irq_status & model.IRQ_WRITE_IGNORED
 
@@ -206,12 +213,16 @@ class Case:
             'back_to_back = %d' % self.back_to_back,
             'passes       = %s' % ' '.join(str(len(p.listed)) for p in self.passes),
             'clipped      = %s' % ' '.join(str(int(p.clipped)) for p in self.passes),
+            'searched     = %s' % ' '.join(str(int(p.searched)) for p in self.passes),
+            'prev_valid   = %s' % ' '.join(str(v) for v in self.prev_valid),
             'descriptors  = %d' % len(self.engine.descriptors),
             'tlo_beats    = %d' % len(self.engine.tlo_beats),
             'idle         = %d' % self.idle,
         ]
         if self.pause:
             text.append('pause        = %d %d' % self.pause)
+        if self.toggles:
+            text.append('toggles      = %s' % ' '.join(str(t) for t in self.toggles))
         text += [
             'cycles       = %d' % self.cycles(),
             'notes        = %s' % self.notes,
@@ -591,6 +602,45 @@ def ties_case():
     return case
 
 
+# ----------------------------------------------------------------------------
+# ENABLE set again with a frame in flight
+# ----------------------------------------------------------------------------
+
+# ENABLE goes 0 and back to 1 this many beats into a frame. The writes take
+# about 100 cycles, so they land well before the restart beat below.
+TOGGLE_BEAT  = 256
+RESTART_BEAT = 1200
+
+
+def enable_midframe_case():
+    scene = make_scene(91)
+    frames = [sample_frame(scene, q16(0.5 * k), q16(-0.75 * k), 164 * k, 901 + k)
+              for k in range(7)]
+    aborted = beats_of(frames[4])[:RESTART_BEAT]
+    beats = [beat for frame in frames[:4] for beat in beats_of(frame)] + aborted + \
+        beats_of(frames[5]) + beats_of(frames[6])
+    x, y, theta = q16(7.5), q16(5.25), -1638
+    writes = setup_writes(2, 2, x, y, theta, decay_entries=range(56, 64))
+    case = Case('enable_midframe', 2, 2, writes, beats,
+                toggles=[model.BEATS + TOGGLE_BEAT, 4 * model.BEATS + TOGGLE_BEAT],
+                notes='ENABLE set from 0 to 1 during the second frame, which is still '
+                      'searched, so the third frame is a first frame and the fourth '
+                      'is searched against the third; set again during the fifth '
+                      'frame, which a tuser restart then aborts, so the restarted '
+                      'frame is a first frame and its pass makes the next frame a '
+                      'searched one')
+    assert [e for e in case.events] == \
+        [['done'], ['done'], ['done'], ['done'], ['error'], ['done'], ['done']]
+    assert [p.searched for p in case.passes] == [False, True, False, True, False, True]
+    assert case.prev_valid == [1, 0, 1, 1, 0, 1, 1]
+
+    # the first frame after the rise keeps the pose and fit results
+    second, third = case.check_reads[7:14], case.check_reads[14:21]
+    assert [v for a, v in second if a != model.REG_IRQ_STATUS and a != model.REG_FRAME_COUNT] == \
+        [v for a, v in third if a != model.REG_IRQ_STATUS and a != model.REG_FRAME_COUNT]
+    return case
+
+
 CASES = {
     'workload':  workload_case,
     'malformed': malformed_case,
@@ -598,6 +648,7 @@ CASES = {
     'bounds':    bounds_case,
     'small':     small_case,
     'ties':      ties_case,
+    'enable_midframe': enable_midframe_case,
 }
 
 

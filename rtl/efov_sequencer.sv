@@ -223,12 +223,16 @@ module efov_sequencer (
       end
 
       // ENABLE rising makes the next frame a first frame, even when a frame
-      // is still in flight and completes later.
+      // is still in flight and completes later. A frame in flight that is
+      // aborted instead takes the hold with it, so the next pass sets
+      // PREV_VALID again.
       if (enable_rise) begin
         prev_valid      <= 1'b0;
         restart_pending <= (state != STATE_IDLE) || frame_begin;
       end else if (finish_frame) begin
         prev_valid      <= !restart_pending;
+        restart_pending <= 1'b0;
+      end else if ((state == STATE_RECEIVING) && (frame_abort || frame_start)) begin
         restart_pending <= 1'b0;
       end
 

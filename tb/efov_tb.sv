@@ -178,6 +178,12 @@ module efov_tb;
   endtask
 
   task automatic finish_run();
+    $display("NOTE R21 %0d first requests after rrst_n timed, least slack %0d rclk edges, reg_ack at most %0d edges after a request",
+             u_reg.take_timed, u_reg.take_slack_min, u_reg.ack_edges_max);
+    if (u_reg.take_timed == 0) begin
+      $display("[%0t] FAIL R21 no request after a rise of rrst_n was timed", $time);
+      errors = errors + 1;
+    end
     $display("RUN  test=%s case=%s seed=%0d cycles=%0d errors=%0d",
              test_name, case_name, seed, cycle_count, total_errors());
     if (total_errors() == 0) begin
@@ -208,6 +214,9 @@ module efov_tb;
   longint      case_base;
   int          check_beats [$];
   int          pass_tiles [$];
+  int          frame_searched [$];
+  int          check_prev_valid [$];
+  int          toggle_beats [$];
 
   logic [40:0] regs_init   [0:255];
   logic [40:0] expect_regs [0:MAX_REG_LINES-1];
@@ -311,6 +320,21 @@ module efov_tb;
             pass_tiles.push_back(int'(parse_number(tokens[index])));
           end
         end
+        "searched": begin
+          for (int index = 1; index < tokens.size(); index++) begin
+            frame_searched.push_back(int'(parse_number(tokens[index])));
+          end
+        end
+        "prev_valid": begin
+          for (int index = 1; index < tokens.size(); index++) begin
+            check_prev_valid.push_back(int'(parse_number(tokens[index])));
+          end
+        end
+        "toggles": begin
+          for (int index = 1; index < tokens.size(); index++) begin
+            toggle_beats.push_back(int'(parse_number(tokens[index])));
+          end
+        end
         default: ;
       endcase
     end
@@ -376,6 +400,13 @@ module efov_tb;
     end
     if (u_adapter.tlo_total != case_tlo_beats) begin
       report($sformatf("expect_tlo.hex has %0d lines, case.txt says %0d", u_adapter.tlo_total, case_tlo_beats));
+    end
+    if (frame_searched.size() != case_frames) begin
+      report($sformatf("case.txt lists %0d searched flags for %0d frames", frame_searched.size(), case_frames));
+    end
+    if (check_prev_valid.size() != check_beats.size()) begin
+      report($sformatf("case.txt lists %0d PREV_VALID values for %0d check points",
+                       check_prev_valid.size(), check_beats.size()));
     end
     if (expect_regs_count != CHECK_READS * check_beats.size() || check_beats.size() == 0) begin
       report($sformatf("expect_regs.hex has %0d lines for %0d check points", expect_regs_count, check_beats.size()));
@@ -751,7 +782,7 @@ module efov_tb;
   task automatic check_search_cycles(input int index, input logic [31:0] value);
     longint tail;
     longint earliest;
-    if (frames_done == 0) begin
+    if (frames_done >= frame_searched.size() || frame_searched[frames_done] == 0) begin
       if (value != 0) begin
         report($sformatf("check point %0d: SEARCH_CYCLES %0d after a first frame", index, value));
       end
@@ -825,6 +856,13 @@ module efov_tb;
       if (entry[39:32] == IRQ_STATUS && (entry[31:0] & IRQ_FRAME_DONE) != 0) begin
         frame_done = 1'b1;
       end
+    end
+
+    // PREV_VALID after the event, cleared by ENABLE rising in the frame
+    reg_read(STATUS, rdata);
+    if (rdata[5] !== check_prev_valid[index][0]) begin
+      report($sformatf("R18 check point %0d: STATUS 0x%08h, PREV_VALID expected %0d",
+                       index, rdata, check_prev_valid[index]));
     end
 
     // pass measured at the ports against the block's own counters
@@ -978,6 +1016,8 @@ module efov_tb;
       regs_in_operation(index);
     end else if (test_name == "reset_register") begin
       register_reset_in_operation(index);
+    end else if (test_name == "enable_midframe") begin
+      enable_in_frame(index);
     end
   endtask
 
@@ -1236,6 +1276,45 @@ module efov_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Test enable_midframe
+  // --------------------------------------------------------------------------
+
+  // ENABLE goes 0 and back to 1 at each beat of the case's toggle list, and
+  // both writes must land while that frame is still being received. Once
+  // a frame's last beat is in, its search must be running exactly when the
+  // model searched it. A search takes at least 8,192 cycles, and the read
+  // comes within about 100.
+  task automatic enable_in_frame(input int index);
+    int    first_beat;
+    int    searched;
+    string kind;
+    first_beat = index == 0 ? 0 : check_beats[index - 1];
+
+    foreach (toggle_beats[toggle]) begin
+      if (toggle_beats[toggle] > first_beat && toggle_beats[toggle] < check_beats[index]) begin
+        wait_beats(toggle_beats[toggle], "enable_midframe");
+        reg_write(CTRL, 32'h0);
+        reg_write(CTRL, 32'h1);
+        reg_expect(STATUS, STATUS_BUSY | STATUS_RECEIVING | STATUS_PREV_VALID, STATUS_BUSY | STATUS_RECEIVING,
+                   $sformatf("R18 ENABLE set from 0 to 1 after beat %0d", toggle_beats[toggle]));
+      end
+    end
+
+    if (!check_is_frame_done(index)) begin
+      return;
+    end
+    searched = frames_done < frame_searched.size() ? frame_searched[frames_done] : 1;
+    if (searched != 0) begin
+      kind = "searched";
+    end else begin
+      kind = "a first frame";
+    end
+    wait_beats(check_beats[index], "enable_midframe");
+    reg_expect(STATUS, STATUS_SEARCHING, searched != 0 ? STATUS_SEARCHING : 32'h0,
+               $sformatf("R18 frame %0d after its last beat, %s", frames_done, kind));
+  endtask
+
+  // --------------------------------------------------------------------------
   // Test reset_register
   // --------------------------------------------------------------------------
 
@@ -1487,6 +1566,7 @@ module efov_tb;
       "bounds":      return "bounds";
       "ties":        return "ties";
       "reads_ahead": return "bounds";
+      "enable_midframe": return "enable_midframe";
       default:       return "small";
     endcase
   endfunction
@@ -1540,7 +1620,7 @@ module efov_tb;
     power_up_reset(test_name == "reset_both");
 
     case (test_name)
-      "workload", "malformed", "flat", "bounds", "ties", "reset_register": ;
+      "workload", "malformed", "flat", "bounds", "ties", "reset_register", "enable_midframe": ;
 
       "backpressure": begin
         u_source.gap_permille        = 250;

@@ -76,6 +76,8 @@
   );
 
   efov_tb_reg_master u_reg (
+    .clk            (clk),
+    .rst_n          (rst_n),
     .rclk           (rclk),
     .rrst_n         (rrst_n),
     .armed          (armed),

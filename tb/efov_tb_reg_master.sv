@@ -4,6 +4,8 @@
 // ============================================================================
 
 module efov_tb_reg_master (
+  input  logic        clk,
+  input  logic        rst_n,
   input  logic        rclk,
   input  logic        rrst_n,
   input  logic        armed,
@@ -16,7 +18,9 @@ module efov_tb_reg_master (
   input  logic        irq_frame_done
 );
 
-  localparam real DRIVE_SKEW_NS = 0.5;
+  localparam real DRIVE_SKEW_NS  = 0.5;
+  localparam int  TAKE_EDGE_MAX  = 5;
+  localparam int  ACK_RISE_EDGES = 5;
 
   int unsigned errors;
   int unsigned accesses;
@@ -171,8 +175,117 @@ module efov_tb_reg_master (
       reset_low_cycles = 0;
     end
 
+    take_bound();
+
     ack_seen   = reg_ack;
     rdata_seen = reg_rdata;
   end
+
+  // --------------------------------------------------------------------------
+  // First request after rrst_n
+  // --------------------------------------------------------------------------
+
+  // The take of a request is not visible at the ports, so it is judged by
+  // reg_ack. Edges are counted from the rise of rrst_n, the first edge that
+  // samples rrst_n high being edge 1. A request first sampled high at edge
+  // R is taken at edge max(R, 5) at the latest, and reg_ack rises within 5
+  // cycles of the take, so it must be sampled high by edge max(R, 5) + 6.
+  // Every edge at which the compute side may be in reset moves that bound
+  // out to 7 edges after it, since the access waits for rst.
+  logic        compute_in_reset;
+  int unsigned compute_high_edges;
+
+  initial begin
+    compute_in_reset   = 1'b1;
+    compute_high_edges = 0;
+  end
+
+  // rst follows rst_n through a two-stage synchronizer and a register, so
+  // it is taken as high from the fall of rst_n to the fourth clk edge after
+  // the rise.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      compute_high_edges = 0;
+      compute_in_reset   = 1'b1;
+    end else begin
+      if (compute_high_edges < 4) begin
+        compute_high_edges = compute_high_edges + 1;
+      end
+      compute_in_reset = compute_high_edges < 4;
+    end
+  end
+
+  logic        take_watch;
+  logic        take_timing;
+  int unsigned take_raised;
+  int unsigned take_deadline;
+  int unsigned take_timed;
+  int unsigned take_slack_min;
+  int unsigned ack_edges_max;
+  int unsigned request_edges;
+
+  initial begin
+    take_watch     = 1'b0;
+    take_timing    = 1'b0;
+    take_raised    = 0;
+    take_deadline  = 0;
+    take_timed     = 0;
+    take_slack_min = 1000;
+    ack_edges_max  = 0;
+    request_edges  = 0;
+  end
+
+  task automatic take_bound();
+    if (!rrst_n) begin
+      if (armed && reg_req) begin
+        $display("[%0t] R21  reg_req high while rrst_n is low", $time);
+        errors = errors + 1;
+      end
+      take_watch  = 1'b1;
+      take_timing = 1'b0;
+      return;
+    end
+
+    // any request: edges from the first that samples it high to reg_ack
+    if (reg_req && !reg_ack) begin
+      request_edges = request_edges + 1;
+    end else if (reg_ack && !ack_seen && reg_req) begin
+      if (request_edges > ack_edges_max) begin
+        ack_edges_max = request_edges;
+      end
+      request_edges = 0;
+    end else begin
+      request_edges = 0;
+    end
+
+    if (take_watch && !take_timing && reg_req) begin
+      take_timing   = 1'b1;
+      take_raised   = since_release;
+      take_deadline = (since_release > TAKE_EDGE_MAX ? since_release : TAKE_EDGE_MAX) + ACK_RISE_EDGES + 1;
+    end
+    if (!take_timing) begin
+      return;
+    end
+
+    if (compute_in_reset && since_release + ACK_RISE_EDGES + 2 > take_deadline) begin
+      take_deadline = since_release + ACK_RISE_EDGES + 2;
+    end
+    if (reg_ack) begin
+      take_watch  = 1'b0;
+      take_timing = 1'b0;
+      take_timed  = take_timed + 1;
+      if (take_deadline - since_release < take_slack_min) begin
+        take_slack_min = take_deadline - since_release;
+      end
+    end else if (since_release >= take_deadline) begin
+      if (armed) begin
+        $display("[%0t] R21  request first sampled at rclk edge %0d after rrst_n rose, reg_ack not seen by edge %0d",
+                 $time, take_raised, take_deadline);
+        errors = errors + 1;
+      end
+      take_watch  = 1'b0;
+      take_timing = 1'b0;
+    end
+  endtask
 
 endmodule

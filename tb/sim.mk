@@ -46,6 +46,7 @@ TB_RUNS        := test=workload \
                   test=bounds \
                   test=ties \
                   test=reads_ahead \
+                  test=enable_midframe \
                   test=reset_compute \
                   test=reset_register \
                   test=reset_both$(comma)seed=1 \
@@ -209,3 +210,51 @@ tb-reset-selftest:
 	done; \
 	if [ $$missed -eq 0 ]; then echo "TB RESET SELFTEST PASS" | tee -a $(TB_RESET_SELFTEST_SUMMARY); \
 	else echo "TB RESET SELFTEST FAIL: $$missed runs did not catch the late handshake reset" | tee -a $(TB_RESET_SELFTEST_SUMMARY); exit 1; fi
+
+# ---------------------------------------------------------------- ENABLE and register take self-test
+
+# Bad inputs of the bench's PREV_VALID check and of its bound on the first
+# register request after rrst_n, each an RTL copy with one patch and one run:
+#   enable_kept  tests/cases/enable_restart_kept.patch, whose pass sets
+#                PREV_VALID after ENABLE rose in its frame
+#   abort_kept   tests/cases/enable_abort_kept.patch, which keeps the hold
+#                on PREV_VALID after the frame in flight is aborted
+#   take_late    tests/cases/register_take_late.patch, which takes a request
+#                only at the eighth rclk edge after rrst_n rises
+# An input counts as caught only when its run ended with BENCH FAIL and
+# printed the message of its check.
+TB_ENABLE_SELFTEST_DIR      := $(TB_BUILD)/enable-take-selftest
+TB_ENABLE_SELFTEST_SUMMARY  := $(TB_BUILD)/enable_take_selftest.txt
+TB_ENABLE_SELFTEST_INPUTS   := enable_kept abort_kept take_late
+
+.PHONY: tb-enable-take-selftest
+
+tb-enable-take-selftest:
+	@rm -rf $(TB_ENABLE_SELFTEST_DIR) $(TB_ENABLE_SELFTEST_SUMMARY)
+	@missed=0; \
+	for input in $(TB_ENABLE_SELFTEST_INPUTS); do \
+	  case $$input in \
+	    enable_kept) patch=tests/cases/enable_restart_kept.patch; run=test=enable_midframe; \
+	                 failure='FAIL R18 ' ;; \
+	    abort_kept)  patch=tests/cases/enable_abort_kept.patch; run=test=enable_midframe; \
+	                 failure='FAIL R18 ' ;; \
+	    take_late)   patch=tests/cases/register_take_late.patch; run=test=reset_register; \
+	                 failure='R21  request first sampled' ;; \
+	  esac; \
+	  folder=$(TB_ENABLE_SELFTEST_DIR)/$$input; mkdir -p $$folder; \
+	  cp -r $(TB_RTL_DIR) $$folder/rtl; \
+	  if ! patch --quiet -p1 -d $$folder < $$patch; then \
+	    echo "$$patch does not apply" | tee -a $(TB_ENABLE_SELFTEST_SUMMARY); exit 1; \
+	  fi; \
+	  status=0; \
+	  $(TB_SELFTEST_MAKE) tb-run TB_BUILD=$$folder TB_RUNS=$$run TB_THREADS=$(TB_THREADS) \
+	    TB_RTL_DIR=$$folder/rtl TB_LANES=$(TB_LANES) > $$folder/check.log 2>&1 || status=$$?; \
+	  log=$$folder/logs/$$run.log; \
+	  line=$$( { grep -m 1 -e "$$failure" $$log 2>/dev/null || true; } | sed 's/^\[[0-9]*\] //'); \
+	  if [ $$status -ne 0 ] && [ -n "$$line" ] && grep -q '^BENCH FAIL$$' $$log; then verdict=caught; \
+	  else verdict=MISSED; missed=$$((missed + 1)); fi; \
+	  printf '%-12s %-7s %s\n' $$input $$verdict "$${line:-no failure of the check, see $$folder/check.log}" \
+	    | tee -a $(TB_ENABLE_SELFTEST_SUMMARY); \
+	done; \
+	if [ $$missed -eq 0 ]; then echo "TB ENABLE TAKE SELFTEST PASS" | tee -a $(TB_ENABLE_SELFTEST_SUMMARY); \
+	else echo "TB ENABLE TAKE SELFTEST FAIL: $$missed bad inputs not caught" | tee -a $(TB_ENABLE_SELFTEST_SUMMARY); exit 1; fi
