@@ -22,8 +22,8 @@ ORFS_REPORTS    := $(WORK_HOME)/reports/asap7/efov/base
 ORFS_LOGS       := $(WORK_HOME)/logs/asap7/efov/base
 LIBRARY_DIR     := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-.PHONY: all synth floorplan place check-floorplan cts grt route finish views signoff clean FORCE
-all: synth floorplan place cts grt route finish
+.PHONY: all synth floorplan place check-floorplan cts grt route eco finish views signoff clean FORCE
+all: synth floorplan place cts grt route eco finish
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -163,21 +163,45 @@ route: $(BUILD)/efov_route.def
 $(BUILD)/efov_route.def: $(STAMPS)/route.sha256 $(BUILD)/efov_grt.def
 	$(FLOW_RUN) DONT_USE_CELLS="$(EFOV_DONT_USE)" \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(ORFS_RESULTS)/5_route.odb $(BUILD)/efov_route.odb
 	cp $(ORFS_RESULTS)/5_route.def $@
+
+# ----------------------------------------------------------------------------
+# Functional setup ECO on the routed layout
+# ----------------------------------------------------------------------------
+
+# The stage starts from the routed database that the route stage kept, and
+# hands its result to the final stage in place of the router's own.
+ECO_INPUTS      := $(STAMPS)/route.sha256 flow/eco.tcl $(CONSTRAINTS)
+ECO_SETUP_TARGET := 10
+
+$(eval $(call content_stamp,eco,$(ECO_INPUTS),$(PNR_VERSION) $(ECO_SETUP_TARGET) $(SYNTH_LIBS) $(MACRO_LIBS)))
+
+eco: $(BUILD)/efov_eco.txt
+
+$(BUILD)/efov_eco.txt: $(STAMPS)/eco.sha256 $(BUILD)/efov_route.def
+	LIBS="$(strip $(SYNTH_LIBS) $(MACRO_LIBS))" ODB_IN=$(BUILD)/efov_route.odb \
+	  ODB_OUT=$(ORFS_RESULTS)/5_route.odb SPEF_OUT=$(BUILD)/efov_eco.spef \
+	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules SDC=constraints/efov_func.sdc \
+	  SETUP_TARGET=$(ECO_SETUP_TARGET) REPORT=$@.part \
+	  $(PNR_TOOL) -no_splash -threads $(THREADS) -exit flow/eco.tcl > $(BUILD)/efov_eco.log 2>&1 \
+	  || { tail -5 $(BUILD)/efov_eco.log; cat $@.part; exit 1; }
+	rm $(BUILD)/efov_eco.spef
+	mv $@.part $@
 
 # ----------------------------------------------------------------------------
 # Final layout, GDS and netlist
 # ----------------------------------------------------------------------------
 
 FINAL           := $(BUILD)/final
-FINISH_INPUTS   := $(STAMPS)/route.sha256 flow/config.mk flow/pre_final.tcl flow/post_final.tcl \
+FINISH_INPUTS   := $(STAMPS)/eco.sha256 flow/config.mk flow/pre_final.tcl flow/post_final.tcl \
                    flow/clock_slew.tcl flow/picture.tcl flow/check_scan_chains.py
 
 $(eval $(call content_stamp,finish,$(FINISH_INPUTS),$(PNR_VERSION) $(EFOV_DONT_USE)))
 
 finish: $(FINAL)/efov.def
 
-$(FINAL)/efov.def: $(STAMPS)/finish.sha256 $(BUILD)/efov_route.def
+$(FINAL)/efov.def: $(STAMPS)/finish.sha256 $(BUILD)/efov_eco.txt
 	@mkdir -p $(@D)
 	$(FLOW_RUN) DONT_USE_CELLS="$(EFOV_DONT_USE)" do-finish do-gds
 	cp $(ORFS_RESULTS)/6_final.gds $(FINAL)/efov.gds
