@@ -55,8 +55,10 @@ $(VIEWS_DIR)/$(1).sha256: $(2) views-force
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-VIEWS_SCRIPTS   := flow/views.mk tools/views.mk flow/views_abstract.tcl flow/views_model.tcl \
-                   flow/views_sdc.tcl $(CONSTRAINTS)
+VIEWS_TECH_LEF  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+VIEWS_SCRIPTS   := flow/views.mk tools/views.mk flow/views_abstract.tcl flow/views_obs.py \
+                   flow/views_model.tcl flow/views_outputs.tcl flow/views_liberty.py \
+                   flow/views_sdc.tcl flow/views_arcs.tcl $(VIEWS_TECH_LEF) $(CONSTRAINTS)
 STAGE_SCRIPTS   := flow/views.mk tools/views.mk flow/stage_slack.tcl flow/stage_slack.py \
                    $(CONSTRAINTS)
 
@@ -69,28 +71,43 @@ $(eval $(call views_stamp,stage,$(VIEWS_ODB) $(VIEWS_SPEF) $(STAGE_SCRIPTS), \
 # Abstract
 # ----------------------------------------------------------------------------
 
+# The writer blocks every layer over the whole outline, pins included. The
+# OBS is then cut back from each pin shape, or a chip router that takes an
+# OBS over a pin as a blockage cannot reach the block.
 $(VIEWS_DIR)/efov.lef: $(VIEWS_DIR)/views.sha256
 	@mkdir -p $(VIEWS_LOGS)
 	@echo "views: $@"
 	@ODB=$(VIEWS_ODB) LEF=$@.part $(VIEWS_ROUTER) flow/views_abstract.tcl \
 	  > $(VIEWS_LOGS)/abstract.log 2>&1 || { tail -20 $(VIEWS_LOGS)/abstract.log; exit 1; }
 	sed -i '1s|$(VIEWS_STAMP_LINE)|$(VIEWS_GENERATED)|' $@.part
-	mv $@.part $@
+	python3 flow/views_obs.py --tech-lef $(VIEWS_TECH_LEF) $@.part $@.cut > $(VIEWS_LOGS)/obs.log
+	rm $@.part
+	mv $@.cut $@
 
 # ----------------------------------------------------------------------------
 # Timing models
 # ----------------------------------------------------------------------------
 
 # One session for each corner, with that corner's libraries alone, and
-# constraints without port drivers. $(1) is the corner's file name and $(2)
-# its name in the libraries.
+# constraints without port drivers. The writer leaves the derates out of
+# the clock-to-output arcs, so a second session times every output at the
+# index points of its tables, and the derated times replace the written
+# ones. $(1) is the corner's file name and $(2) its name in the libraries.
 define views_model
 $(VIEWS_DIR)/efov_$(1).lib: $(VIEWS_DIR)/views.sha256
 	@mkdir -p $(VIEWS_LOGS)
 	@echo "views: $$@"
 	@LIBS="$(strip $(call views_libs,$(2)))" $(VIEWS_LAYOUT) SDC=constraints/efov_views.sdc \
-	  CORNER=$(1) LIB=$$@.part $(VIEWS_ROUTER) flow/views_model.tcl \
+	  CORNER=$(1) LIB=$$@.written $(VIEWS_ROUTER) flow/views_model.tcl \
 	  > $(VIEWS_LOGS)/model_$(1).log 2>&1 || { tail -20 $(VIEWS_LOGS)/model_$(1).log; exit 1; }
+	python3 flow/views_liberty.py request --lib $$@.written --out $(VIEWS_LOGS)/outputs_$(1).request
+	@LIBS="$(strip $(call views_libs,$(2)))" $(VIEWS_LAYOUT) SDC=constraints/efov_views.sdc \
+	  REQUEST=$(VIEWS_LOGS)/outputs_$(1).request OUT=$(VIEWS_LOGS)/outputs_$(1).txt \
+	  $(VIEWS_ROUTER) flow/views_outputs.tcl > $(VIEWS_LOGS)/outputs_$(1).log 2>&1 \
+	  || { tail -20 $(VIEWS_LOGS)/outputs_$(1).log; exit 1; }
+	python3 flow/views_liberty.py patch --lib $$@.written --times $(VIEWS_LOGS)/outputs_$(1).txt \
+	  --out $$@.part
+	rm $$@.written
 	sed -i '1s|$(VIEWS_STAMP_LINE)|$(VIEWS_GENERATED)|' $$@.part
 	mv $$@.part $$@
 endef
@@ -135,13 +152,49 @@ views: $(VIEWS_DIR)/manifest.txt
 $(VIEWS_DIR)/manifest.txt: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES))
 	cd $(VIEWS_DIR) && sha256sum $(VIEWS_FILES) > manifest.txt
 
-VIEWS_CHECK      = python3 scripts/check_views.py --rtl rtl/efov.sv
+VIEWS_CHECK      = python3 scripts/check_views.py --rtl rtl/efov.sv --tech-lef $(VIEWS_TECH_LEF)
 
-views-check: views
+views-check: views $(VIEWS_DIR)/arcs_ss.txt $(VIEWS_DIR)/arcs_tt.txt $(VIEWS_DIR)/arcs_ff.txt
 	$(VIEWS_CHECK) --lef $(VIEWS_DIR)/efov.lef --netlist $(VIEWS_DIR)/efov.v \
 	  --spef $(VIEWS_DIR)/efov.spef --manifest $(VIEWS_DIR)/manifest.txt \
 	  --lib ss=$(VIEWS_DIR)/efov_ss.lib --lib tt=$(VIEWS_DIR)/efov_tt.lib \
 	  --lib ff=$(VIEWS_DIR)/efov_ff.lib
+	$(VIEWS_ARCS_CHECK) --report $(VIEWS_DIR)/arcs.rpt \
+	  $(foreach corner,ss tt ff,--lib $(corner)=$(VIEWS_DIR)/efov_$(corner).lib \
+	  --measured $(corner)=$(VIEWS_DIR)/arcs_$(corner).txt)
+
+# ----------------------------------------------------------------------------
+# Port arcs against routed timing
+# ----------------------------------------------------------------------------
+
+# Sample ports of every group are timed on the hand-off netlist and SPEF
+# under the models' constraints, at clock and data transitions and output
+# loads on and between the tables' index points. The models must agree
+# within the tolerance that the integration notes give.
+VIEWS_ARCS_TOLERANCE := 3
+VIEWS_ARCS_CHECK      = python3 scripts/check_arcs.py --tolerance $(VIEWS_ARCS_TOLERANCE)
+VIEWS_ARCS_POINTS    := CLOCK_SLEWS="0 30" DATA_SLEWS="0 30" LOADS="0 5"
+VIEWS_ARCS_PORTS     := CLK_INPUTS="frm_tvalid frm_tdata[0] frm_tuser frm_tlast tli_tvalid \
+                          tli_tdata[64] tlo_tready dsc_tready" \
+                        RCLK_INPUTS="reg_req reg_wr reg_addr[0] reg_wdata[0]" \
+                        CLK_OUTPUTS="frm_tready tli_tready tlo_tvalid tlo_tlast tlo_tdata[0] \
+                          dsc_tvalid dsc_tdata[0]" \
+                        RCLK_OUTPUTS="reg_ack reg_rdata[0] irq_frame_done"
+
+define views_arcs
+$(VIEWS_DIR)/arcs_$(1).txt: $(VIEWS_DIR)/views.sha256 | $(VIEWS_DIR)/efov.v $(VIEWS_DIR)/efov.spef
+	@mkdir -p $(VIEWS_LOGS)
+	@echo "views: $$@"
+	@LIBS="$(strip $(call views_libs,$(2)))" NETLIST=$(VIEWS_DIR)/efov.v SPEF=$(VIEWS_DIR)/efov.spef \
+	  SDC=constraints/efov_views.sdc CORNER=$(1) $(VIEWS_ARCS_POINTS) $(VIEWS_ARCS_PORTS) \
+	  OUT=$$@.part $(VIEWS_ROUTER) flow/views_arcs.tcl > $(VIEWS_LOGS)/arcs_$(1).log 2>&1 \
+	  || { tail -20 $(VIEWS_LOGS)/arcs_$(1).log; exit 1; }
+	mv $$@.part $$@
+endef
+
+$(eval $(call views_arcs,ss,SS))
+$(eval $(call views_arcs,tt,TT))
+$(eval $(call views_arcs,ff,FF))
 
 # ----------------------------------------------------------------------------
 # Worst slack by pipeline stage
@@ -194,6 +247,16 @@ views-selftest: views-check
 	  supply && /LAYER/ { skip = ($$2 == "M8") } supply && skip && /LAYER|RECT/ { next } { print }' \
 	  $(VIEWS_DIR)/efov.lef > $(SELFTEST_DIR)/no_m8_supply.lef
 	$(call views_refuses,$(VIEWS_CHECK) --lef $(SELFTEST_DIR)/no_m8_supply.lef,$(SELFTEST_DIR)/check_no_m8.log,VDD has no shape on M8)
+	@echo "views-selftest: SS model with the period of the layout before the functional ECO"
+	sed '/timing_type : minimum_period/,+2 s/values("[0-9.]*")/values("728.29224")/' \
+	  $(VIEWS_DIR)/efov_ss.lib > $(SELFTEST_DIR)/slow_period.lib
+	$(call views_refuses,$(VIEWS_CHECK) --lib ss=$(SELFTEST_DIR)/slow_period.lib,$(SELFTEST_DIR)/check_slow_period.log,needs a minimum period)
+	$(call views_refuses,$(VIEWS_ARCS_CHECK) --report $(SELFTEST_DIR)/arcs_underated.rpt \
+	  --lib ss=tests/cases/views_arcs_underated.lib --measured ss=$(VIEWS_DIR)/arcs_ss.txt,$(SELFTEST_DIR)/check_arcs_underated.log,clock_to_output_late)
+	$(call views_refuses,$(VIEWS_CHECK) \
+	  --lef tests/cases/views_lef_pin_overlap.lef,$(SELFTEST_DIR)/check_pin_overlap.log,overlaps pin shapes)
+	$(call views_refuses,$(VIEWS_CHECK) \
+	  --lef tests/cases/views_lef_obs_gap.lef,$(SELFTEST_DIR)/check_obs_gap.log,open beyond the pin cut-outs)
 	sed 's/wb_s\$${n}_/wb_q$${n}_/' flow/stage_slack.tcl > $(SELFTEST_DIR)/stage_slack_bad.tcl
 	$(call views_refuses,LIBS="$(strip $(call views_libs,SS))" $(VIEWS_LAYOUT) \
 	  SDC=constraints/efov_func.sdc REPORT=$(SELFTEST_DIR)/stage_slack_bad.txt \
@@ -223,3 +286,37 @@ views-read: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES))
 	    || { echo "views-read: $$run incomplete"; exit 1; }; \
 	  grep -E '^(corner|setup|hold|input|output|reference)' $(VIEWS_LOGS)/read_$$run.log; \
 	done | tee $(VIEWS_DIR)/views_read.txt
+
+# ----------------------------------------------------------------------------
+# Session settings against setup slack
+# ----------------------------------------------------------------------------
+
+# Each row times the routed layout with one setting changed against the
+# flow's final check: source, constraints, corners loaded, clock port
+# driver, and whether gate inputs that carry one signal switch together.
+# Nothing is judged here.
+VIEWS_COMPARE_ROWS := flow_check:odb:efov_flow:SS+FF:driver:1 \
+                      func_two_corners:odb:efov_func:SS+FF:driver:1 \
+                      func:odb:efov_func:SS:driver:1 \
+                      func_written_sdc:odb:written:SS:driver:1 \
+                      views_read:netlist:written:SS:driver:1 \
+                      func_netlist:netlist:efov_func:SS:driver:1 \
+                      func_ideal_clock:odb:efov_func:SS:ideal:1 \
+                      views_model:odb:efov_views:SS:driver:1 \
+                      func_one_by_one:odb:efov_func:SS:driver:0 \
+                      flow_one_by_one:odb:efov_flow:SS:driver:0
+VIEWS_COMPARE_PAIR := u_mosaic.u_warp.row_u[1]$$_DFFE_PP_/CLK u_mosaic.u_warp.pos_u[34]$$_DFFE_PP_/D
+
+.PHONY: views-compare
+views-compare: $(VIEWS_DIR)/efov_func.sdc
+	@mkdir -p $(VIEWS_LOGS)
+	@for row in $(VIEWS_COMPARE_ROWS); do \
+	  IFS=: read name source sdc corners clock joint <<< "$$row"; \
+	  if [ $$sdc = written ]; then sdc=$(VIEWS_DIR)/efov_func.sdc; else sdc=constraints/$$sdc.sdc; fi; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) ODB=$(VIEWS_ODB) SPEF=$(VIEWS_SPEF) NETLIST=$(VIEWS_NETLIST) \
+	    SOURCE=$$source SDC=$$sdc CORNERS="$${corners/+/ }" CLOCK=$$clock JOINT=$$joint \
+	    PAIR='$(VIEWS_COMPARE_PAIR)' $(VIEWS_ROUTER) tools/views_compare.tcl \
+	    > $(VIEWS_LOGS)/compare_$$name.log 2>&1 || { tail -5 $(VIEWS_LOGS)/compare_$$name.log; exit 1; }; \
+	  grep -q '^compare complete' $(VIEWS_LOGS)/compare_$$name.log || { echo "views-compare: $$name incomplete"; exit 1; }; \
+	  printf '%-18s %s\n' $$name "$$(grep -E '^compare (setup|hold|path)' $(VIEWS_LOGS)/compare_$$name.log | tr '\n' ' ')"; \
+	done | tee $(VIEWS_DIR)/views_compare.txt

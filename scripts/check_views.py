@@ -21,6 +21,9 @@ REGISTER_INPUTS = ["reg_req", "reg_wr", "reg_addr", "reg_wdata"]
 REGISTER_OUTPUTS = ["reg_ack", "reg_rdata", "irq_frame_done"]
 CLOCKS = ["clk", "rclk"]
 
+# Clock periods of the specification, in ps
+CLOCK_PERIODS = {"clk": 727.0, "rclk": 5000.0}
+
 # tli_tlast is read by no logic, so it has no arc in any view.
 UNREAD_INPUTS = ["tli_tlast"]
 
@@ -242,8 +245,11 @@ def check_liberty(checks, corner, path, ports):
     for clock in CLOCKS:
         if clock in pins:
             checks.expect(pins[clock]["clock"], f"{corner}: {clock} is not marked as a clock")
-            checks.expect(bool(pins[clock]["period"].get(clock)),
-                          f"{corner}: {clock} has no minimum period")
+            periods = pins[clock]["period"].get(clock)
+            if checks.expect(bool(periods), f"{corner}: {clock} has no minimum period"):
+                checks.expect(max(periods) <= CLOCK_PERIODS[clock],
+                              f"{corner}: {clock} needs a minimum period of {max(periods):.1f} ps, "
+                              f"over its period of {CLOCK_PERIODS[clock]:.0f} ps")
 
     def inputs_checked(bases, clock):
         for base in bases:
@@ -314,30 +320,94 @@ def check_corner_order(checks, models):
 # LEF
 # ----------------------------------------------------------------------------
 
+ROUTING_LAYERS = [f"M{number}" for number in range(1, 10)]
+TECH_LEF_NAME = "asap7_tech_1x_201209.lef"
+LEF_STATEMENT = re.compile(r'"[^"]*"|#[^\n]*|;|[^\s;"]+')
+
+
+def default_tech_lef():
+    if os.environ.get("PLATFORM_DIR"):
+        return os.path.join(os.environ["PLATFORM_DIR"], "lef", TECH_LEF_NAME)
+    if os.environ.get("FLOW_HOME"):
+        return os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef", TECH_LEF_NAME)
+    return None
+
+
+def tech_spacing(path):
+    """Returns {routing layer: minimum spacing in microns} of the technology LEF."""
+    with open(path) as source:
+        text = source.read()
+    spacing = {}
+    for found in re.finditer(r"^LAYER\s+(\S+)\s*\n(.*?)^END\s+\1\b", text, re.S | re.M):
+        layer, body = found.groups()
+        statements = " ".join(token for token in LEF_STATEMENT.findall(body)
+                              if token[0] not in '"#').split(";")
+        values = []
+        for statement in statements:
+            words = statement.split()
+            if len(words) == 2 and words[0] == "SPACING":
+                values.append(float(words[1]))
+            elif words[:2] == ["SPACINGTABLE", "PARALLELRUNLENGTH"]:
+                values.append(float(words[words.index("WIDTH") + 2]))
+        if values:
+            spacing[layer] = min(values)
+    return spacing
+
+
 def parse_lef(path):
     macro = None
     size = None
+    scale = None
     block = False
     pins = {}
     pin = None
+    obs = None
     layer = None
+
+    def rect(words, number):
+        if scale is None or len(words) != 6 or words[5] != ";":
+            raise ValueError(f"{path}:{number}: cannot read '{' '.join(words)}'")
+        units = []
+        for word in words[1:5]:
+            value = float(word) * scale
+            if abs(value - round(value)) > 1e-6:
+                raise ValueError(f"{path}:{number}: {word} is off the database grid")
+            units.append(round(value))
+        return tuple(units)
+
     with open(path) as source:
         for number, line in enumerate(source, 1):
             words = line.split()
             if not words or words[0].startswith("#"):
                 continue
-            if words[0] == "MACRO":
+            if words[:2] == ["DATABASE", "MICRONS"]:
+                scale = int(words[2])
+            elif words[0] == "MACRO":
                 if macro is not None:
                     raise ValueError(f"{path}:{number}: a second MACRO")
                 macro = words[1]
             elif macro is None:
                 continue
+            elif obs is not None and "done" not in obs:
+                if words[0] == "LAYER" and len(words) == 3:
+                    layer = words[1]
+                elif words[0] == "RECT" and layer is not None:
+                    obs.setdefault(layer, []).append(rect(words, number))
+                elif words == ["END"]:
+                    obs["done"] = True
+                else:
+                    raise ValueError(f"{path}:{number}: cannot read '{line.strip()}' in OBS")
             elif words[:2] == ["CLASS", "BLOCK"]:
                 block = True
             elif words[0] == "SIZE" and pin is None:
                 size = (float(words[1]), float(words[3]))
+            elif words[0] == "OBS" and pin is None:
+                if obs is not None:
+                    raise ValueError(f"{path}:{number}: a second OBS")
+                obs = {}
+                layer = None
             elif words[0] == "PIN":
-                pin = {"direction": None, "use": None, "shapes": []}
+                pin = {"direction": None, "use": None, "shapes": [], "units": []}
                 pins[words[1]] = pin
             elif pin is not None and words[0] == "DIRECTION":
                 pin["direction"] = words[1]
@@ -346,19 +416,89 @@ def parse_lef(path):
             elif pin is not None and words[0] == "LAYER":
                 layer = words[1]
             elif pin is not None and words[0] == "RECT":
-                corners = [float(word) for word in words[1:5]]
-                pin["shapes"].append((layer, corners))
+                shape = rect(words, number)
+                pin["shapes"].append((layer, [float(word) for word in words[1:5]]))
+                pin["units"].append((layer, shape))
             elif words[0] == "END" and pin is not None and len(words) == 2 and \
                     words[1] in pins and pins[words[1]] is pin:
                 pin = None
+            elif pin is not None and words[0] not in ("PORT", "END", "SHAPE") and \
+                    not words[0].startswith("ANTENNA"):
+                raise ValueError(f"{path}:{number}: cannot read '{line.strip()}' in a pin")
     if macro is None:
         raise ValueError(f"{path}: no MACRO")
-    return macro, block, size, pins
+    if obs is not None and "done" not in obs:
+        raise ValueError(f"{path}: OBS has no END")
+    if obs is not None:
+        del obs["done"]
+    return macro, block, size, scale, pins, obs
 
 
-def check_lef(checks, path, ports):
+def grown(rect, margin):
+    x1, y1, x2, y2 = rect
+    return (x1 - margin, y1 - margin, x2 + margin, y2 + margin)
+
+
+def overlap(first, second):
+    return min(first[2], second[2]) > max(first[0], second[0]) and \
+        min(first[3], second[3]) > max(first[1], second[1])
+
+
+def union_area(rects):
+    """Area covered by the rectangles, by slabs between their x edges."""
+    edges = sorted({x for x1, _, x2, _ in rects for x in (x1, x2)})
+    area = 0
+    for left, right in zip(edges, edges[1:]):
+        spans = sorted((y1, y2) for x1, y1, x2, y2 in rects if x1 <= left and x2 >= right)
+        covered = 0
+        top = None
+        for y1, y2 in spans:
+            if top is None or y1 > top:
+                covered += y2 - y1
+                top = y2
+            elif y2 > top:
+                covered += y2 - top
+                top = y2
+        area += covered * (right - left)
+    return area
+
+
+def check_obs(checks, scale, size, pins, obs, spacing):
+    """OBS keeps clear of every pin shape and blocks the rest of the outline."""
+    outline = (0, 0, round(size[0] * scale), round(size[1] * scale))
+    for layer in ROUTING_LAYERS:
+        if not checks.expect(layer in spacing, f"LEF: technology LEF has no spacing on {layer}"):
+            continue
+        margin = round(spacing[layer] * scale)
+        shapes = [(name, shape) for name in sorted(pins) for shape_layer, shape in
+                  pins[name]["units"] if shape_layer == layer]
+        blocked = obs.get(layer, [])
+
+        overlaps = sorted({name for name, shape in shapes for rect in blocked
+                           if overlap(shape, rect)})
+        checks.expect(not overlaps, f"LEF: OBS on {layer} overlaps pin shapes of "
+                                    f"{len(overlaps)} pins ({', '.join(overlaps[:3])})")
+        close = sorted({name for name, shape in shapes for rect in blocked
+                        if name not in overlaps and overlap(grown(shape, margin), rect)})
+        checks.expect(not close, f"LEF: OBS on {layer} is closer than {spacing[layer]} um to "
+                                 f"{len(close)} pins ({', '.join(close[:3])})")
+
+        clipped = []
+        for rect in blocked + [grown(shape, margin) for _, shape in shapes]:
+            piece = (max(rect[0], outline[0]), max(rect[1], outline[1]),
+                     min(rect[2], outline[2]), min(rect[3], outline[3]))
+            if piece[2] > piece[0] and piece[3] > piece[1]:
+                clipped.append(piece)
+        open_area = (outline[2] * outline[3] - union_area(clipped)) / scale ** 2
+        checks.expect(open_area == 0, f"LEF: {layer} leaves {open_area:.6f} um2 open beyond "
+                                      f"the pin cut-outs")
+    checks.note("LEF: OBS rectangles by layer, " + ", ".join(
+        f"{layer} {len(obs.get(layer, []))}" for layer in ROUTING_LAYERS))
+
+
+def check_lef(checks, path, ports, tech_lef):
     try:
-        macro, block, size, pins = parse_lef(path)
+        macro, block, size, scale, pins, obs = parse_lef(path)
     except (OSError, ValueError, IndexError) as error:
         checks.expect(False, f"LEF: {error}")
         return
@@ -387,6 +527,18 @@ def check_lef(checks, path, ports):
             checks.expect(layer in layers, f"LEF: {name} has no shape on {layer}")
     for name in pins:
         checks.expect(name in ports or name in SUPPLY_PINS, f"LEF: pin {name} is no port")
+
+    if not checks.expect(obs, "LEF: no OBS") or \
+            not checks.expect(scale, "LEF: no DATABASE MICRONS in UNITS") or \
+            not checks.expect(tech_lef, "LEF: no technology LEF, give --tech-lef or set "
+                                        "PLATFORM_DIR"):
+        return
+    try:
+        spacing = tech_spacing(tech_lef)
+    except (OSError, ValueError, IndexError) as error:
+        checks.expect(False, f"LEF: {error}")
+        return
+    check_obs(checks, scale, size, pins, obs, spacing)
 
 
 # ----------------------------------------------------------------------------
@@ -475,6 +627,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", required=True)
     parser.add_argument("--lef")
+    parser.add_argument("--tech-lef", default=default_tech_lef())
     parser.add_argument("--lib", action="append", default=[], metavar="CORNER=FILE")
     parser.add_argument("--netlist")
     parser.add_argument("--spef")
@@ -492,7 +645,7 @@ def main():
         print("FAIL no view to check")
         return 1
     if args.lef:
-        check_lef(checks, args.lef, ports)
+        check_lef(checks, args.lef, ports, args.tech_lef)
     models = {}
     for item in args.lib:
         corner, _, path = item.partition("=")
