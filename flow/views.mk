@@ -169,10 +169,10 @@ views-check: views $(VIEWS_DIR)/arcs_ss.txt $(VIEWS_DIR)/arcs_tt.txt $(VIEWS_DIR
 
 # Sample ports of every group are timed on the hand-off netlist and SPEF
 # under the models' constraints, at clock and data transitions and output
-# loads on and between the tables' index points. The models must agree
-# within the tolerance that the integration notes give.
-VIEWS_ARCS_TOLERANCE := 3
-VIEWS_ARCS_CHECK      = python3 scripts/check_arcs.py --tolerance $(VIEWS_ARCS_TOLERANCE)
+# loads on and between the tables' index points. An arc may read at most
+# 3 ps better and 5 ps worse than the routed timing, as the integration
+# notes give.
+VIEWS_ARCS_CHECK      = python3 scripts/check_arcs.py --optimistic 3 --pessimistic 5
 VIEWS_ARCS_POINTS    := CLOCK_SLEWS="0 30" DATA_SLEWS="0 30" LOADS="0 5"
 VIEWS_ARCS_PORTS     := CLK_INPUTS="frm_tvalid frm_tdata[0] frm_tuser frm_tlast tli_tvalid \
                           tli_tdata[64] tlo_tready dsc_tready" \

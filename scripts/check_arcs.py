@@ -113,7 +113,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lib", action="append", required=True, metavar="CORNER=FILE")
     parser.add_argument("--measured", action="append", required=True, metavar="CORNER=FILE")
-    parser.add_argument("--tolerance", type=float, required=True, help="ps")
+    parser.add_argument("--optimistic", type=float, required=True,
+                        help="ps that an arc may read better than the routed timing")
+    parser.add_argument("--pessimistic", type=float, required=True,
+                        help="ps that an arc may read worse than the routed timing")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
@@ -149,16 +152,22 @@ def main():
             compared += 1
             if abs(difference) > abs(worst[kind]):
                 worst[kind] = difference
-            if abs(difference) > arguments.tolerance:
+
+            # An early arc is optimistic when it reads later than the routed
+            # timing, every other arc when it reads earlier or shorter.
+            optimism = difference if kind == "clock_to_output_early" else -difference
+            if optimism > arguments.optimistic or -optimism > arguments.pessimistic:
                 failures += 1
+                side = "optimistic" if optimism > 0 else "pessimistic"
                 lines.append(f"FAIL {corner} {port} {kind} {edge} at {clock_slew:g} ps and "
                              f"{second:g}: model {model:.2f} ps, routed {routed:.2f} ps, "
-                             f"difference {difference:+.2f} ps")
+                             f"{side} by {abs(difference):.2f} ps")
         for kind in KINDS:
             lines.append(f"NOTE {corner} {kind}: largest difference {worst[kind]:+.2f} ps")
 
     verdict = "PASS" if failures == 0 else "FAIL"
-    lines.append(f"{verdict} arcs: {compared} compared, {failures} over {arguments.tolerance:g} ps")
+    lines.append(f"{verdict} arcs: {compared} compared, {failures} optimistic by over "
+                 f"{arguments.optimistic:g} ps or pessimistic by over {arguments.pessimistic:g} ps")
     with open(arguments.report, "w") as report:
         report.write("\n".join(lines) + "\n")
     print("\n".join(line for line in lines if not line.startswith("FAIL ") or failures < 40))
