@@ -1,22 +1,22 @@
 name,figure,value
 efov,bench_full_end_ns,96037.8
 efov,bench_full_start_ns,2967.98
-efov,bench_idle_end_ns,111056
-efov,bench_idle_start_ns,96516.2
+efov,bench_idle_end_ns,111096
+efov,bench_idle_start_ns,96556.1
 efov,bench_ingest_cycles,2048
 efov,bench_mosaic_cycles,52848
 efov,bench_search_cycles,16367
 efov,bench_warp_latency_cycles,17
-efov,cell_area_um2,15358.1
+efov,cell_area_um2,15338.3
 efov,core_area_um2,60047.4
 efov,die_area_um2,62226.9
 efov,excepted_endpoints,316
 efov,exceptions,8
-efov,hold_slack_ns,0.012287
+efov,hold_slack_ns,0.012973
 efov,max_delays_ns,10.727
 efov,period_ns,0.727
-efov,power_mw,89.5231
-efov,setup_slack_ns,0.016789
-efov,synth_cells,80937
+efov,power_mw,89.7205
+efov,setup_slack_ns,0.014537
+efov,synth_cells,81090
 efov,timed_endpoints,85662
-efov,wire_length_um,873039
+efov,wire_length_um,871622
