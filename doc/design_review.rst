@@ -237,14 +237,16 @@ table.
 |      | would change before the frame  |          |                                |                      |
 |      | is known to be valid.          |          |                                |                      |
 +------+--------------------------------+----------+--------------------------------+----------------------+
-| R18  | ``ENABLE`` set from 0 to 1     | medium   | None in the RTL. A frame       | none. No run makes   |
-|      | with a frame in flight had two |          | decides at its first beat      | this write with a    |
-|      | outcomes in the documents, one |          | whether it has a previous      | frame in flight, and |
-|      | making the next frame a first  |          | frame, and the next frame is a | the bench's model    |
-|      | frame and one searching it     |          | first frame. The               | takes the decision   |
-|      | against the frame in flight.   |          | Specification, section 2, and  | at the last beat.    |
-|      |                                |          | the Interface, section 7.1,    | Listed as open.      |
-|      |                                |          | now say so.                    |                      |
+| R18  | ``ENABLE`` set from 0 to 1     | medium   | A frame decides at its first   | ``enable_midframe``  |
+|      | with a frame in flight had two |          | beat whether it has a previous | run (extra bench),   |
+|      | outcomes in the documents, one |          | frame, and the next frame is a | with a completed and |
+|      | making the next frame a first  |          | first frame. The               | an aborted frame in  |
+|      | frame and one searching it     |          | Specification, section 2, and  | flight, and the      |
+|      | against the frame in flight.   |          | the Interface, section 7.1,    | model deciding at    |
+|      |                                |          | now say so. The run found that | the first beat.      |
+|      |                                |          | an aborted frame kept the hold | ``make               |
+|      |                                |          | on ``PREV_VALID``, and the RTL | tb-enable-take-      |
+|      |                                |          | was changed (fourth freeze).   | selftest``           |
 +------+--------------------------------+----------+--------------------------------+----------------------+
 | R19  | Figures left from 32 lanes:    | low      | The 0.63 mW is marked as a     | workload run at      |
 |      | the idle share of the bank     |          | 32-lane figure. The bench runs | ``LANES`` = 16,      |
@@ -260,14 +262,17 @@ table.
 |      | the 3:2 rule at 63%.           |          | that the rows fill, as the     | utilization of the   |
 |      |                                |          | placer counts utilization.     | core)                |
 +------+--------------------------------+----------+--------------------------------+----------------------+
-| R21  | The Interface promised that a  | low      | The Interface, section 7.2,    | none. The bench      |
-|      | register request is taken at   |          | now gives the fifth ``rclk``   | checks no bound on   |
-|      | most 4 ``rclk`` cycles after   |          | edge after the rise.           | this.                |
-|      | ``rrst_n`` rises. With the     |          |                                |                      |
-|      | first edge lost to             |          |                                |                      |
-|      | metastability it takes         |          |                                |                      |
-|      | slightly more.                 |          |                                |                      |
+| R21  | The Interface promised that a  | low      | The Interface, section 7.2,    | every run bounds the |
+|      | register request is taken at   |          | now gives the fifth ``rclk``   | first request after  |
+|      | most 4 ``rclk`` cycles after   |          | edge after the rise.           | each rise of         |
+|      | ``rrst_n`` rises. With the     |          |                                | ``rrst_n`` by        |
+|      | first edge lost to             |          |                                | ``reg_ack``. ``make  |
+|      | metastability it takes         |          |                                | tb-enable-take-      |
+|      | slightly more.                 |          |                                | selftest``           |
 +------+--------------------------------+----------+--------------------------------+----------------------+
 
-R16 changed the RTL (runs/rtl_freeze.rst). The other rows changed the
-documents only, because the RTL already behaved as the corrected text says.
+R16 and R18 changed the RTL (runs/rtl_freeze.rst, third and fourth
+freeze). The other rows changed the documents only, because the RTL already
+behaved as the corrected text says. The bound of R21 is judged by
+``reg_ack``, which the Interface lets rise up to 5 cycles after the take,
+so a take one or two edges past the bound is not seen.

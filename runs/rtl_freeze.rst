@@ -71,3 +71,26 @@ check and equivalence at this freeze come from runs signoff-5 and
 signoff-6 (``runs/signoff_4.rst``), which pass them with the same figures.
 A later change of the design's function is made
 as an ECO, as stated above.
+
+
+Fourth freeze after the ENABLE run
+==================================
+
+The Koblenz-EFOV Design Review, row R18, had no run that writes ``ENABLE``
+from 0 to 1 with a frame in flight. The new ``enable_midframe`` run makes
+this write inside a frame that completes and inside one that a ``tuser``
+restart aborts. The second failed on the RTL: the hold that the rise of
+``ENABLE`` puts on ``PREV_VALID`` was cleared only by a pass, so after an
+aborted frame it outlived the frame and kept the restarted frame's pass
+from setting ``PREV_VALID``, and the frame after it was taken as a first
+frame too, against the Koblenz-EFOV Specification, section 2 ("every
+completed pass sets ``PREV_VALID``"). ``efov_sequencer`` now drops the hold
+when the frame in flight is aborted or restarted. The run fails on the old
+RTL (``tests/cases/enable_abort_kept.patch``, ``make
+tb-enable-take-selftest``). The RTL is frozen again at commit db6adfe.
+
+The netlist has 81,100 cells and 20,169 registers (``make synth``), 153
+cells more than at the third freeze. The outline rule gives the same core,
+so the die and its goal on the die area stay as they were. The figures of
+the bench, coverage, mutants, the reset check and equivalence at this
+freeze come from the runs of ``runs/release_1_0.rst``.
