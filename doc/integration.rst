@@ -32,26 +32,26 @@ against the block's registers.
 
 The insertion delay from each clock pin to the block's register clock pins,
 for the SoC's clock balancing, is given in the following table. It was
-measured by ``make clock-tree`` on the final layout of run signoff-6, with
+measured by ``make clock-tree`` on the final layout of run release-1, with
 extracted parasitics and without derates.
 
 ======  ========  =============  ===========  ===========
 Corner  Clock     Earliest (ps)  Latest (ps)  Spread (ps)
 ======  ========  =============  ===========  ===========
-SS      ``clk``   226.2          251.4        25.1
-SS      ``rclk``  86.2           90.5         4.3
-TT      ``clk``   174.6          192.8        18.2
-TT      ``rclk``  64.5           67.0         2.5
-FF      ``clk``   143.1          162.4        19.2
-FF      ``rclk``  52.2           53.9         1.7
+SS      ``clk``   215.5          245.9        30.4
+SS      ``rclk``  85.3           86.2         1.0
+TT      ``clk``   162.4          185.0        22.6
+TT      ``rclk``  62.6           65.0         2.4
+FF      ``clk``   133.6          154.6        21.1
+FF      ``rclk``  49.4           53.3         3.9
 ======  ========  =============  ===========  ===========
 
 The port budgets count from the mean arrival at the registers as the
-sign-off command computes it, 232.6, 178.7, 149.8 ps for ``clk`` and 87.0, 64.6, 51.8 ps
-for ``rclk`` at SS, TT and FF.
+sign-off command computes it, 223.7, 169.7 and 141.0 ps for ``clk`` and
+82.5, 61.1 and 48.8 ps for ``rclk`` at SS, TT and FF.
 
 The ten SRAM clock pins hang on the ``clk`` tree and arrive at
-167.09 to 243.12 ps at SS. They are not balanced with the registers, and the
+155.9 to 247.6 ps at SS. They are not balanced with the registers, and the
 paths to and from them are timed with these arrivals.
 
 2. Resets
@@ -165,33 +165,41 @@ budget. A longer wire between the block and its neighbour must be counted
 inside the neighbour's share of the period.
 
 The Liberty models give the port timing at each corner, as summarized in the
-following table (``make views-check`` in run signoff-6). The clock-to-output
+following table (``make views-check`` in run release-1). The clock-to-output
 arcs count from the clock pin, so they include the insertion delay of
-section 1.
+section 1, and each output has an early and a late arc.
 
-======  =============================
-Corner  Clock-to-output, outputs (ps)
-======  =============================
-SS      201.2 to 816.6
-TT      141.9 to 560.1
-FF      107.9 to 419.4
-======  =============================
+======  =============================  ==========================
+Corner  Clock-to-output, outputs (ps)  Minimum period, ``clk``
+======  =============================  ==========================
+SS      185.1 to 824.9                 716.7 ps
+TT      129.3 to 565.0                 516.3 ps
+FF      97.5 to 426.7                  413.3 ps
+======  =============================  ==========================
 
-Within the block, the registers at the ports are clocked within 8.3 ps of
-the mean arrival at SS, TT and FF (port skew, run signoff-6). At the second
-freeze the models' clock-to-output arcs read 51 to 60 ps below the routed
-timing of the same ports at SS, and their setup arcs within 40 ps
-(``runs/views_1.rst``, section 3), so they are estimates. A chip-level
-check of hold at the block's ports should use flat timing with the block's
-netlist and SPEF.
+The views are written from constraints without a driving cell on any
+port, so their arcs hold for the transition that the chip's own clock tree
+delivers at ``clk`` and ``rclk``, from an ideal edge up to the tables'
+319 ps. The block meets 727 ps both with an ideal clock edge (the views
+and the models) and with the specification's driver on every port (the
+sign-off command). The hand-off netlist and SPEF, timed with the ``func``
+and ``shift`` SDC at SS, TT and FF (``make views-read``), show no negative
+setup or hold slack.
 
-The views are written without a driving cell on the clock ports. Timed so,
-at SS, one path inside the block (``u_mosaic.u_warp.row_u[1]`` to
-``u_mosaic.u_warp.pos_u[34]``) is 1.29 ps short, and the SS model gives a
-minimum period of 728.3 ps for ``clk``. With the specification's driver on
-every port, as the sign-off command times the block, the worst setup slack
-at SS is +16.8 ps (``runs/views_1.rst``, section 7). A chip that delivers
-``clk`` with a nearly ideal edge must allow for this path.
+The models' setup, hold and clock-to-output arcs read at most 3 ps better
+and at most 5 ps worse than the routed timing of the same ports, which
+``make views-check`` checks on sample ports of every group at SS, TT and
+FF, at clock and data transitions of 0 and 30 ps and loads of 0 and 5 fF.
+In run release-1 the largest differences were 2.72 ps better (setup) and
+3.19 ps worse (a late clock-to-output arc at SS). At the tables' index
+points the clock-to-output arcs agree within 0.01 ps, and the rest is the
+linear interpolation of the tables. The clock-to-output arcs carry the
+derates of the constraints (``runs/views_2.rst``, section 3). Within the
+block, the registers at the ports are clocked within 17.4 ps of the
+mean arrival at SS, TT and FF (port skew, run release-1). Hold inside a
+block read 4 to 6 ps worse in flat timing than alone on other ASAP7
+designs, so a chip-level check of hold at the block's ports should use
+flat timing with the block's netlist and SPEF.
 
 5. Pins
 =======
@@ -233,7 +241,7 @@ Net        First bump (um)       x pitch    y pitch   Bumps over the block
 ========== ===================== ========== ========= ====================
 
 The power and the static IR drop of the final layout are given in the
-following table (run signoff-6 and its ``make power-windows``). The
+following table (run release-1 and its ``make power-windows``). The
 workload is the testbench's sustained run at TT. The drop rests on the
 sign-off command's power of that workload, whose macro share comes from the
 macros' Liberty views, well above the 4 mW a frame bank and 1.5 mW a tile
@@ -242,14 +250,14 @@ buffer that the specification assumes.
 ============================================  ===============================================
 Figure                                        Value
 ============================================  ===============================================
-power over the whole workload                 89.5 mW, 71.2 mW of it the macros' estimate
+power over the whole workload                 89.7 mW, 71.3 mW of it the macros' estimate
 current of each rail, mean over the workload  128 mA at 0.7 V
 mean current a bump                           8.5 mA (VDD, 15 bumps), 10.7 mA (VSS, 12 bumps)
-full-load standard-cell power                 20.61 mW
-idle standard-cell power                      2.73 mW (13.24% of full load)
+full-load standard-cell power                 20.74 mW
+idle standard-cell power                      2.79 mW (13.47% of full load)
 unknown activity, full and idle window        0.00% and 0.00%
-static IR drop, VDD                           1.98% (13.8 mV)
-static IR drop, VSS                           2.78% (19.5 mV)
+static IR drop, VDD                           1.92% (13.4 mV)
+static IR drop, VSS                           2.79% (19.6 mV)
 ============================================  ===============================================
 
 The 3% limit of the specification is the block's share of the chip's drop
@@ -278,7 +286,7 @@ Chains   Clock        Flops a chain                   Ports
 ======== ============ =============================== ========================
 
 ``make scan-flush`` shifts a pattern through every chain of the final
-netlist (0 failures, 24 chains, 20,169 registers, run signoff-6).
+netlist (0 failures, 24 chains, 20,169 registers, run release-1).
 
 8. Hand-off views
 =================
@@ -293,8 +301,9 @@ View                           Contents                                    Targe
 ============================== =========================================== ==========================
 GDS                            the routed block, macros merged as empty    ``make views``
                                cells
-LEF                            abstract with pins, obstructions and the    ``make views``
-                               M8 and M9 supply straps
+LEF                            abstract with pins, the M8 and M9 supply    ``make views``
+                               straps, and obstructions over M1 to M9
+                               that leave every pin shape clear
 Liberty                        timing models at SS, TT and FF, one         ``make views``
                                corner per file, each written in a session
                                of its own
@@ -314,27 +323,34 @@ per-stage slack                worst slack of each normalizer and          ``mak
 corner, a corner and a mode per session, as a chip-level timer would
 (``runs/views_1.rst``).
 
+The LEF's obstructions cover M1 to M9 over the whole outline except each
+pin shape, grown on its layer by that layer's minimum spacing (0.024 um on
+M4 and M5, 0.04 um on M8 and M9), so a wire that lands on a pin keeps its
+spacing to the obstruction. The wide-metal spacings are not cut out. The
+signal pins lie on M4 and M5 at the outline, and the supply straps on M8
+and M9 cross the block.
+
 9. Measured figures
 ===================
 
 The figures that depend on the implementation are listed in the following
-table, from the final layout of run signoff-6 (commit 9f75efe), made by
-``make signoff`` from a clean checkout (``runs/signoff_4.rst``).
+table, from the final layout of run release-1 (commit 169de7c), made by
+``make signoff`` from a clean checkout (``runs/release_1_0.rst``).
 
 ==========================================  ===================================
 Figure                                      Value
 ==========================================  ===================================
 core outline                                300.13 x 200.07 um
 die outline and area                        304.452 x 204.390 um, 62,226.9 um^2
-synthesized cells, registers                80,937 and 20,169
-placed standard cells                       96,375
-setup slack at SS, func and shift           +16.8 ps and +5,440 ps
-hold slack, worst corner                    +12.3 ps (FF)
-clock insertion delay, clk at SS            251.37 ps, spread 25.12 ps
-port skew, clock pin slew at TT             8.3 ps and 29.1 ps
-idle and full-load standard-cell power, TT  2.73 and 20.61 mW (13.24%)
-static IR drop, VDD and VSS                 1.98% (13.8 mV) and 2.78% (19.5 mV)
-SLVT share of cells                         10.41%
+synthesized cells, registers                81,090 and 20,169
+placed standard cells                       95,760
+setup slack at SS, func and shift           +14.5 ps and +5,487 ps
+hold slack, worst corner                    +13.0 ps (FF)
+clock insertion delay, clk at SS            245.94 ps, spread 30.44 ps
+port skew at SS, clock pin slew at TT       17.4 ps and 31.3 ps
+idle and full-load standard-cell power, TT  2.79 and 20.74 mW (13.47%)
+static IR drop, VDD and VSS                 1.92% (13.4 mV) and 2.79% (19.6 mV)
+SLVT share of cells                         11.14%
 warp-blend latency, RTL and final netlist   17 and 17 cycles
 search and longest pass, in cycles          16,367 and 52,848 (51 tiles)
 ==========================================  ===================================
@@ -345,8 +361,27 @@ search and longest pass, in cycles          16,367 and 52,848 (51 tiles)
 The macros inside the block have a typical-only Liberty view and no layout.
 Every figure that depends on them is therefore an estimate: the timing of
 paths to and from the frame banks and tile buffers at SS and FF, the
-block's SS and FF timing models, the macros' power (71.2 mW of the
-workload's 89.5 mW), the rail currents and the static IR drop. The
+block's SS and FF timing models, the macros' power (71.3 mW of the
+workload's 89.7 mW), the rail currents and the static IR drop. The
 standard-cell power comes from a simulation without cell delays, so it
 leaves glitch power out. The merged GDS holds the macros as empty cells,
 which chip integration must replace with the macros' layout.
+
+11. Open points
+===============
+
+The following points stay open at release 1.0, each recorded in the runs
+named.
+
+- The clock tree arcs of the models' clock pins are left as the model
+  writer gives them, without the derates, and were not compared with the
+  routed tree (``runs/views_2.rst``, section 3).
+- The LEF's obstructions are cut back from the pins by the layers' minimum
+  spacing, not by their wide-metal spacing, and no chip-level router was
+  run on the LEF (``runs/views_2.rst``, section 4).
+- The bench bounds the first register request after ``rrst_n`` through
+  ``reg_ack``, so a take one or two ``rclk`` edges past the fifth edge is
+  not seen (Koblenz-EFOV Design Review, row R21).
+- The flow repairs hold to a margin of 20 ps, which leaves 4,914 hold
+  buffers, and the frame banks' clocks are not gated.
+

@@ -32,3 +32,6 @@ cts-9,final (flow stopped at its clock slew check),,,,,,,,,cts_2.rst
 cts-10,final (flow stopped at its scan check),,,,,,,,,cts_2.rst
 cts-11,final (GDS),96375,10.74,0.00,9.01,0 (seed 1),0,,,cts_2.rst
 signoff-6,whole sign-off (every group and mode; every own check passed),96375,16.79,0.00,12.29,0 (seed 1),0,15358.1,65.4,signoff_4.rst
+eco-1,functional setup ECO on the signoff-6 layout (5 SLVT swaps),96375,10.74,0.00,,0 (seed 1),,,,views_2.rst
+signoff-7,whole sign-off after the fourth RTL freeze (rebuilt failed on the old committed views; views-check failed at 3 ps both ways),95760,14.54,0.00,12.97,0 (seed 1),0,15338.3,65.4,release_1_0.rst
+release-1,whole sign-off from a clean checkout of 169de7c,95760,14.54,0.00,12.97,0 (seed 1),0,15338.3,65.4,release_1_0.rst
