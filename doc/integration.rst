@@ -385,3 +385,6 @@ named.
 - The flow repairs hold to a margin of 20 ps, which leaves 4,914 hold
   buffers, and the frame banks' clocks are not gated.
 
+- At a release, where the design's own bench counts alone, two mutants
+  survive: the frame store's read-enable OR and the tile port's
+  ``fill_blocked`` comparison (``runs/release_1_0.rst``, section 3).
