@@ -154,4 +154,12 @@ this table.
   the working build of signoff-7 (views-selftest, every bad input
   refused).
 - The LEF was not read by a chip-level router.
-- CI (``make ci``) was not run again from a clean clone at 169de7c.
+- CI was run once more after the records, through ``.ci/run`` from a
+  clean clone of commit b5979df with an empty ``HOME``, and passed in
+  12 min 26 s. Its verdict lines include::
+
+     TB ENABLE TAKE SELFTEST PASS
+     flow-checks: PASS
+     equiv-final: PASS (exit 0, EQUIVALENT) in 21 s
+     PASS  mutants      2 of 2 items passed, 235 s
+     PASS  constrained  19 of 19 items passed, 128 s
