@@ -1,5 +1,6 @@
 // Hand-written layout netlist with one clock gate copy whose enable comes
-// from the gate's enable through an inverter pair. prepare_netlist must
+// from the gate's enable through an inverter pair, and whose clock comes
+// from the gate's clock through two clock buffers. prepare_netlist must
 // merge the copy into its gate.
 module top (clk, enable, scan_en, d, q);
   input clk;
@@ -11,7 +12,13 @@ module top (clk, enable, scan_en, d, q);
   wire enable_copy;
   wire gclk;
   wire gclk_region1;
+  wire clk_trunk;
+  wire clk_branch;
   wire q_n;
+  BUFx12f_ASAP7_75t_R clock_trunk (.A(clk),
+    .Y(clk_trunk));
+  BUFx12f_ASAP7_75t_R clock_branch (.A(clk_trunk),
+    .Y(clk_branch));
   INVx1_ASAP7_75t_R first (.A(enable),
     .Y(enable_n));
   INVx1_ASAP7_75t_R second (.A(enable_n),
@@ -23,7 +30,7 @@ module top (clk, enable, scan_en, d, q);
   ICGx2_ASAP7_75t_R \u_gate_region1  (.ENA(enable_copy),
     .GCLK(gclk_region1),
     .SE(scan_en),
-    .CLK(clk));
+    .CLK(clk_branch));
   SDFHx1_ASAP7_75t_R \register  (.CLK(gclk_region1),
     .D(d),
     .QN(q_n),
