@@ -100,8 +100,9 @@ equiv-final: $(EQUIV_FINAL)/in/ref.v $(EQUIV_SYNTH)/in/stages/ladder.txt $(EQUIV
 	  $(EQUIV_THREADS) $(EQUIV_WALL_S)
 
 # Bad input of the merge of clock gate copies: a copy whose enable is the
-# gate's enable inverted must stop the preparation, and a copy behind an
-# inverter pair must be merged.
+# gate's enable inverted, or whose clock comes from another input, must
+# stop the preparation, and a copy behind an inverter pair and two clock
+# buffers must be merged.
 EQUIV_SELFTEST := $(EQUIV_DIR)/selftest
 
 equiv-prepare-selftest:
@@ -115,4 +116,10 @@ equiv-prepare-selftest:
 	@grep -q 'takes ENA from enable inverted' $(EQUIV_SELFTEST)/bad.log \
 	  || { cat $(EQUIV_SELFTEST)/bad.log; echo "EQUIV PREPARE SELFTEST FAIL: no enable message"; exit 1; }
 	@cat $(EQUIV_SELFTEST)/bad.log
+	@if python3 tools/equiv/prepare_netlist.py tests/cases/equiv_gate_copy_other_clock.v $(EQUIV_SELFTEST)/clock.v \
+	  > $(EQUIV_SELFTEST)/clock.log 2>&1; then \
+	  echo "EQUIV PREPARE SELFTEST FAIL: the copy on another clock was merged"; exit 1; fi
+	@grep -q 'takes CLK from clk_other' $(EQUIV_SELFTEST)/clock.log \
+	  || { cat $(EQUIV_SELFTEST)/clock.log; echo "EQUIV PREPARE SELFTEST FAIL: no clock message"; exit 1; }
+	@cat $(EQUIV_SELFTEST)/clock.log
 	@echo "EQUIV PREPARE SELFTEST PASS"

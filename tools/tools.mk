@@ -12,6 +12,8 @@ THREADS          ?= 8
 SYNTH_TOOL        = gatesyn
 SYNTH_SCRIPT      = tools/synth.tcl
 SYNTH_VERSION     = $(shell $(SYNTH_TOOL) --version 2>/dev/null | head -1)
+# The thread count that the synthesis script pins, for the run records
+SYNTH_THREADS     = $(shell sed -n 's/^set_thread_count \([0-9]*\).*/\1/p' $(SYNTH_SCRIPT))
 
 # ----------------------------------------------------------------------------
 # Place and route

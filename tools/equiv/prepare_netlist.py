@@ -74,9 +74,12 @@ text = "".join(kept)
 # The layout gives a unit's clock gate a copy for each further register
 # region (NAME_region1, ...). The prover finds no partner for the registers
 # behind a copy, so each copy is merged back into its gate here, once its
-# enable and test enable are shown to come from the same nets as the gate's,
-# through buffers and inverters of the same parity. A copy with other inputs
-# stops the check.
+# clock, enable and test enable are shown to come from the same nets as the
+# gate's, through buffers and inverters of the same parity (for the clock,
+# through the tree's buffers to the clock port). Both are ICG cells, which
+# differ only in drive, so a copy then gives its gate's clock in every
+# cycle, the latches' state included once the clock has been low. A copy
+# with other inputs stops the check.
 cell_pattern = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
 pin_pattern = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^)\s]+)\s*\)")
 
@@ -112,12 +115,17 @@ for name, pins in gates.items():
     base = copy.group(1)
     if base not in gates:
         sys.exit(f"prepare_netlist: clock gate copy {name} has no gate {base}")
-    for pin in ("ENA", "SE"):
+    roots = []
+    for pin in ("CLK", "ENA", "SE"):
+        if pins.get(pin) is None or gates[base].get(pin) is None:
+            sys.exit(f"prepare_netlist: clock gate copy {name} or its gate {base} has no {pin} net")
         ours, theirs = root_net(pins.get(pin)), root_net(gates[base].get(pin))
         if ours != theirs:
             described = ["%s%s" % (net, " inverted" if inverted else "") for net, inverted in (ours, theirs)]
             sys.exit(f"prepare_netlist: clock gate copy {name} takes {pin} from {described[0]}, "
                      f"its gate {base} from {described[1]}")
+        roots.append("%s from %s%s" % (pin, ours[0], " inverted" if ours[1] else ""))
+    print(f"prepare_netlist: {name} merged into {base}: " + ", ".join(roots))
     renames[pins["GCLK"]] = gates[base]["GCLK"]
     removed.append(name)
 
