@@ -706,6 +706,8 @@ their pins.
 ``clk`` feeds one integrated clock gate per unit, placed at the centre of the
 unit's registers. A unit whose registers lie in two regions more than 80 um
 apart gets a copy of its gate, with the same inputs, for the second region.
+Only registers move to a copy. A macro's clock pin stays on the gate
+itself, so that every macro input is the RTL's own gated clock.
 Each gate is an ``efov_clock_gate`` (an
 ``ICGx2_ASAP7_75t_R``), and the unit's synchronous reset is ORed into its
 enable, because a synchronous reset needs a clock edge. The test enable of

@@ -35,6 +35,12 @@ set_wire_rc -clock -layer M5
 # same inputs clocks the second region, and every gate then stands at the
 # centre of its own registers. A second split, to four gates a unit, made
 # the tree above the gates one level deeper and was not kept.
+#
+# A macro's clock pin never moves to a copy: the copy's latch is a second
+# register of the same enable, and a macro input behind it can only be
+# paired with the RTL through that copy. Only registers are split; the
+# macros stay on the gate itself, which keeps the region nearer to them,
+# and their clock chains are built from its tree in post_cts.tcl.
 set ::region_distance 80.0
 set ::region_sinks    64
 set ::region_depth    1
@@ -100,9 +106,31 @@ proc split_regions {points} {
 }
 
 # One gate and its registers, split when the two halves lie far apart
+proc is_macro_pin {point} {
+  [[[lindex $point 0] getInst] getMaster] isBlock
+}
+
 proc place_gate {inst points depth} {
   set block [ord::get_db_block]
-  lassign [split_regions $points] group_a group_b
+  set registers {}
+  set macros {}
+  foreach point $points {
+    if {[is_macro_pin $point]} {
+      lappend macros $point
+    } else {
+      lappend registers $point
+    }
+  }
+  lassign [split_regions $registers] group_a group_b
+  # The gate keeps the region whose centre lies nearer to its macros
+  if {[llength $macros] > 0 && [llength $group_a] > 0 && [llength $group_b] > 0} {
+    lassign [centre_of $macros] mx my
+    lassign [centre_of $group_a] ax ay
+    lassign [centre_of $group_b] bx by
+    if {abs($bx - $mx) + abs($by - $my) < abs($ax - $mx) + abs($ay - $my)} {
+      lassign [list $group_b $group_a] group_a group_b
+    }
+  }
   if {$depth < $::region_depth && [llength $group_a] >= $::region_sinks && [llength $group_b] >= $::region_sinks} {
     lassign [centre_of $group_a] ax ay
     lassign [centre_of $group_b] bx by
@@ -121,12 +149,15 @@ proc place_gate {inst points depth} {
       set region_net [odb::dbNet_create $block [[[$inst findITerm GCLK] getNet] getName]_region$number]
       [$copy findITerm GCLK] connect $region_net
       foreach point $group_b {
+        if {[is_macro_pin $point]} {
+          utl::error FLW 943 "Macro clock pin of [[[lindex $point 0] getInst] getName] given to gate copy [$copy getName]."
+        }
         [lindex $point 0] connect $region_net
       }
       $copy setPlacementStatus PLACED
       puts [format "Pre-CTS: %s split, %d and %d registers, centres %.0f um apart." \
         [$inst getName] [llength $group_a] [llength $group_b] $distance]
-      place_gate $inst $group_a [expr {$depth + 1}]
+      place_gate $inst [concat $group_a $macros] [expr {$depth + 1}]
       place_gate $copy $group_b [expr {$depth + 1}]
       return
     }
