@@ -226,25 +226,51 @@ $(FINAL)/efov.def: $(STAMPS)/finish.sha256 $(BUILD)/efov_eco.txt
 
 # The sign-off command runs first, then every check of the project's own,
 # each one even when an earlier one failed. build/signoff/own/checks.txt
-# lists them with their verdicts. A run is recorded only when the caller
-# gives SIGNOFF_ARGS=--record.
-SIGNOFF_THREADS ?= 4
+# lists them with their verdicts and durations, and
+# build/signoff/own/threads.txt the thread count of every step. A run is
+# recorded only when the caller gives SIGNOFF_ARGS=--record.
+#
+# Thread counts are pinned here and in the tool settings, so that a run
+# repeats: the layout steps and views take THREADS and VIEWS_THREADS, the
+# sign-off command SIGNOFF_THREADS, the simulations TB_THREADS and
+# CHECKS_THREADS, the power windows two runs of two threads, synthesis the
+# count its script sets. A run with other counts is a different run and
+# its record must say so.
+SIGNOFF_THREADS ?= 8
 SIGNOFF_ARGS    ?=
 OWN_CHECKS      := flow-checks vt-share utilization clock-tree stage-slack views-check \
                    scan-flush reset-four-state power-windows warp-latency-final
 
+.PHONY: thread-counts
+thread-counts:
+	@printf '%-28s %s\n' \
+	  'layout steps (THREADS)' '$(THREADS)' \
+	  'synthesis (SYNTH_THREADS)' '$(SYNTH_THREADS)' \
+	  'views (VIEWS_THREADS)' '$(VIEWS_THREADS)' \
+	  'sign-off (SIGNOFF_THREADS)' '$(SIGNOFF_THREADS)' \
+	  'testbench (TB_THREADS)' '$(TB_THREADS)' \
+	  'own checks (CHECKS_THREADS)' '$(CHECKS_THREADS)' \
+	  'power windows' '$(POWER_SIM_THREADS) and $(POWER_PNR_THREADS), two at once' \
+	  'equivalence (EQUIV_THREADS)' '$(EQUIV_THREADS)'
+
 signoff: finish views
 	@mkdir -p build/signoff/own
 	@rm -f build/signoff/own/checks.txt
+	@$(MAKE) --no-print-directory thread-counts | tee build/signoff/own/threads.txt
 	@status=0; \
+	start=$$(date +%s); \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	printf '%-24s %s %6d s\n' sign-off-command $$([ $$status = 0 ] && echo PASS || echo FAIL) \
+	  $$(( $$(date +%s) - start )) | tee -a build/signoff/own/checks.txt; \
 	for check in $(OWN_CHECKS); do \
+	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$check > build/signoff/own/$$check.log 2>&1; then \
 	    verdict=PASS; \
 	  else \
 	    verdict=FAIL; status=1; \
 	  fi; \
-	  printf '%-24s %s\n' $$check $$verdict | tee -a build/signoff/own/checks.txt; \
+	  printf '%-24s %s %6d s\n' $$check $$verdict $$(( $$(date +%s) - start )) \
+	    | tee -a build/signoff/own/checks.txt; \
 	done; \
 	exit $$status
 
