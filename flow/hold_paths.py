@@ -76,16 +76,22 @@ def ends(name):
                 found.add("shift")
             elif master.startswith("SDF") and pin == "D":
                 found.add("functional")
+            elif master.startswith("SDF") and pin == "SE":
+                found.add("scan enable")
+            elif master.startswith("ICG"):
+                found.add("clock gate")
             elif master.startswith("fakeram"):
                 found.add("macro input")
             else:
-                found.add("other")
+                found.add("through logic")
     return found
 
 
 # Each buffer is counted once, under the first kind of end it reaches in
-# the order below, and the mixed ones are listed apart.
-order = ["macro input", "functional", "shift", "other", "port"]
+# the order below, and the mixed ones are listed apart. A chain that ends
+# at a logic gate's input is counted as through logic, without following
+# the logic to its registers.
+order = ["macro input", "clock gate", "functional", "shift", "scan enable", "through logic", "port"]
 kinds = collections.Counter()
 mixed = 0
 for name in hold:
