@@ -727,20 +727,42 @@ mosaic controller, tile port   a pass is active
 warp                           a pass is active or the pipeline holds a pixel
 configuration and decay table  a register write
 sequencer and status           an event arrives or the sequencer is busy
+frame bank (one per bank)      the bank is written or read in this cycle
+stream entry (two per skid     a beat is accepted into the entry, or the
+buffer of ``dsc_``, ``tli_``   skid buffer is in reset (entry 0)
+and ``tlo_``)
 ============================== ===============================================
 
-Only the stream handshake registers (the skid buffers' valid and ready), the
-bridge's handshake registers on both clocks, the synchronizers and the reset
-registers stay ungated. An idle block thus toggles little more than the tree
-down to the gates. ``rclk`` feeds only the register side of the bridge.
+Only the stream handshake registers (the skid buffers' valid and ready and
+their load flags), the bridge's handshake registers on both clocks, the
+synchronizers and the reset registers stay ungated. The data entries of the
+``dsc_``, ``tli_`` and ``tlo_`` skid buffers each have a gate of their own,
+opened by the entry's load flag (the entry has room) together with the
+incoming valid, so an entry is clocked exactly in the cycles that accept a
+beat into it; the frame stream's skid buffer lies behind the frame writer's
+data gate, which opens only with ``frm_tvalid``. An idle block thus toggles
+little more than the tree down to the gates. ``rclk`` feeds only the
+register side of the bridge.
 
 The macros' clock pins are sinks of the register tree, not of a separate
 macro tree. The tile buffers are clocked from the mosaic's gated branch, as
-their capture registers are. Each frame bank is clocked from ``clk`` itself,
-and only its capture register from the frame store's gated clock, so the
-eight bank clock pins and their buffers run in idle. At 32 lanes their
-buffers took 0.63 mW of the idle cell power (run record of the power check).
-At 16 lanes this share was not split out.
+their capture registers are, and from the mosaic's gate itself, never from
+a region copy of it. Each frame bank has a gate of its own, enabled by the
+bank's chip enable (a write, a search read or a warp read of that bank), so
+a bank's clock pin toggles only in cycles that access it. Its capture
+register stays on the frame store's gated clock. A macro does nothing in a
+cycle without its chip enable, so between accesses a bank's read port holds
+the word of its last access (read or write) instead of going unknown; no
+reader takes a bank's word other than two cycles after a read of that bank,
+so the read data of section 3.3 are unchanged. Release 1.0 clocked the banks
+from ``clk`` itself, and at 32 lanes their buffers took 0.63 mW of the idle
+cell power (run record of the power check).
+
+Every gate's test enable is ``scan_en``, so in shift every gate is open and
+every chain shifts as before. A bank's gate opens in shift too, and a bank
+may then be written with whatever the shift leaves on its inputs, as it was
+with the ungated clock; the frame store's contents are not kept across a
+scan test.
 
 The tree of ``clk`` is built from SLVT buffers for at most 30 ps of skew.
 Its depth is the tree builder's choice, and with LVT buffers one extra

@@ -37,6 +37,7 @@ module efov_frame_store (
   logic             read_pending;
 
   logic [7:0]       bank_ce;
+  logic [7:0]       bank_clk;
   logic [7:0]       bank_we;
   logic [7:0][7:0]  bank_addr;
   logic [7:0][255:0] bank_rdata;
@@ -98,9 +99,22 @@ module efov_frame_store (
   // Banks, physical index 4 * set + position
   // ==========================================================================
 
+  // Each bank's macro is clocked only in cycles with an access of its own,
+  // a write or a read, so an idle bank's clock pin stands still. A macro
+  // does nothing in a cycle without ce, so the gate changes only its read
+  // port between accesses, which now holds the word of the bank's last
+  // access instead of going unknown. No reader takes a bank's word other
+  // than two cycles after a read of that bank.
   for (genvar b = 0; b < 8; b++) begin : g_bank
+    efov_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (bank_ce[b]),
+      .test_en (test_en),
+      .gclk    (bank_clk[b])
+    );
+
     efov_frame_bank u_bank (
-      .clk         (clk),
+      .clk         (bank_clk[b]),
       .capture_clk (gclk),
       .ce          (bank_ce[b]),
       .we          (bank_we[b]),

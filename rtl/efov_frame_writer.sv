@@ -220,6 +220,7 @@ module efov_frame_writer (
   ) u_skid (
     .clk       (gclk),
     .rst       (rst),
+    .test_en   (test_en),
     .in_valid  (beat_fire),
     .in_ready  (skid_in_ready),
     .in_data   (beat_in),

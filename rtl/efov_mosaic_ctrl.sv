@@ -79,10 +79,12 @@ module efov_mosaic_ctrl (
   logic         drain_last;
 
   efov_skid #(
-    .WIDTH (64)
+    .WIDTH (64),
+    .GATED (1'b1)
   ) u_dsc_skid (
     .clk       (clk),
     .rst       (rst_handshake),
+    .test_en   (test_en),
     .in_valid  (desc_valid),
     .in_ready  (desc_ready),
     .in_data   (desc_data),
@@ -92,10 +94,12 @@ module efov_mosaic_ctrl (
   );
 
   efov_skid #(
-    .WIDTH (129)
+    .WIDTH (129),
+    .GATED (1'b1)
   ) u_tli_skid (
     .clk       (clk),
     .rst       (rst_handshake),
+    .test_en   (test_en),
     .in_valid  (tli_tvalid),
     .in_ready  (tli_tready),
     .in_data   ({tli_tlast, tli_tdata}),
@@ -105,10 +109,12 @@ module efov_mosaic_ctrl (
   );
 
   efov_skid #(
-    .WIDTH (129)
+    .WIDTH (129),
+    .GATED (1'b1)
   ) u_tlo_skid (
     .clk       (clk),
     .rst       (rst_handshake),
+    .test_en   (test_en),
     .in_valid  (drain_valid),
     .in_ready  (drain_ready),
     .in_data   ({drain_last, drain_data}),

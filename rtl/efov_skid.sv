@@ -4,10 +4,15 @@
 // ============================================================================
 
 module efov_skid #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  // With GATED set, each entry is clocked through a clock gate of its own
+  // that opens only for a beat accepted into it (and for reset), so an
+  // idle stream leaves the data registers still.
+  parameter bit GATED = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             test_en,
 
   input  logic             in_valid,
   output logic             in_ready,
@@ -98,22 +103,58 @@ module efov_skid #(
   // ==========================================================================
 
   // The output word is entry1 while head is set, else entry0. The other
-  // entry takes in_data in every cycle with room, valid or not. It is shown
-  // only once a beat is accepted into it, so the output word still holds
-  // the last beat while out_valid is low.
-  always_ff @(posedge clk) begin
-    if (entry1_load) begin
+  // entry is shown only once a beat is accepted into it, so the output word
+  // still holds the last beat while out_valid is low. Ungated, the other
+  // entry takes in_data in every cycle with room, valid or not; gated, it
+  // takes only the beat accepted into it.
+  if (GATED) begin : g_gated
+    logic entry0_clk;
+    logic entry1_clk;
+
+    // entryN_load says that entry N has room in this cycle, so with
+    // in_valid it is a transfer into entry N
+    efov_clock_gate u_entry0_gate (
+      .clk     (clk),
+      .enable  (rst || (in_valid && entry0_load)),
+      .test_en (test_en),
+      .gclk    (entry0_clk)
+    );
+
+    efov_clock_gate u_entry1_gate (
+      .clk     (clk),
+      .enable  (in_valid && entry1_load),
+      .test_en (test_en),
+      .gclk    (entry1_clk)
+    );
+
+    always_ff @(posedge entry1_clk) begin
       entry1 <= in_data;
     end
-  end
 
-  // Reset so that a tlast or other control bit carried in the output word
-  // is never unknown after reset
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      entry0 <= '0;
-    end else if (entry0_load) begin
-      entry0 <= in_data;
+    // Reset so that a tlast or other control bit carried in the output
+    // word is never unknown after reset
+    always_ff @(posedge entry0_clk) begin
+      if (rst) begin
+        entry0 <= '0;
+      end else begin
+        entry0 <= in_data;
+      end
+    end
+  end else begin : g_free
+    always_ff @(posedge clk) begin
+      if (entry1_load) begin
+        entry1 <= in_data;
+      end
+    end
+
+    // Reset so that a tlast or other control bit carried in the output
+    // word is never unknown after reset
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        entry0 <= '0;
+      end else if (entry0_load) begin
+        entry0 <= in_data;
+      end
     end
   end
 
