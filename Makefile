@@ -284,6 +284,7 @@ cases:
 
 include tb/sim.mk
 include tb/checks.mk
+include tests/units/units.mk
 include scripts/metrics.mk
 include flow/views.mk
 include scripts/power.mk

@@ -1,0 +1,147 @@
+# ============================================================================
+# tests/units/units.mk
+# Unit checks of the gated skid buffer and frame store
+# ============================================================================
+
+# Included from the top Makefile, and run from the project root. Each check
+# writes a one-line summary and exits non-zero on a failure, a time-out, a
+# crash or a missing input.
+
+include tools/checks_sim.mk
+
+UNITS_BUILD         ?= build/units
+UNITS_RTL_DIR       ?= rtl
+UNITS_TIMEOUT       ?= 120
+UNITS_GATE_MODEL    ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CHECKS_THREADS      ?= 3
+UNITS_MAKE           = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+.PHONY: unit-skid unit-skid-selftest unit-frame-store unit-frame-store-selftest
+
+# ----------------------------------------------------------------------------
+# Runs of one bench
+# ----------------------------------------------------------------------------
+
+# $(1) check, $(2) file list, $(3) top, $(4) verdict word of the bench,
+# $(5) runs, $(6) folder, $(7) summary. A run is its plusargs joined by
+# commas. It passes when the simulator exits with 0 and the bench printed
+# its RUN line and CHECK PASS. It fails when the bench printed its verdict
+# and a check or an assertion failed. Anything else is an error.
+define unit_check
+	@mkdir -p $(6)/logs
+	@rm -f $(7) $(6)/logs/*.log
+	@for input in $(2); do \
+	  test -s $$input || { echo "$(1) ERROR: missing input $$input" | tee $(7); exit 1; }; \
+	done
+	@printf '%s\n' $(2) > $(6)/files.f
+	@failed=0; errors=0; total_start=$$(date +%s%N); \
+	for run in $(5); do \
+	  log=$(6)/logs/$$(echo $$run | tr ',=' '_-').log; \
+	  plusargs="+$${run//,/ +}"; \
+	  start=$$(date +%s%N); status=0; \
+	  timeout $(UNITS_TIMEOUT) $(call checks_sim_rtl,$(6)/files.f,$(3),$(6)/cache) $$plusargs \
+	    > $$log 2>&1 || status=$$?; \
+	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  if [ $$status -eq 0 ] && grep -q '^$(4) CHECK PASS$$' $$log && grep -q '^$(4) RUN ' $$log; then \
+	    result=PASS; \
+	  elif [ $$status -ne 124 ] && grep -q '^$(4) RUN ' $$log && grep -q '^$(4) CHECK \(PASS\|FAIL\)$$' $$log; then \
+	    result=FAIL; failed=$$((failed + 1)); \
+	  else \
+	    result=ERROR; errors=$$((errors + 1)); \
+	  fi; \
+	  printf '%s: %-44s %-5s %6d ms  %s\n' $(1) $$run $$result $$milliseconds $$log; \
+	  if [ $$result != PASS ]; then \
+	    grep -m 4 -e '^ERROR' -e 'rror' -e 'ssert' $$log | sed 's/^/    /' || true; \
+	  fi; \
+	done; \
+	elapsed=$$(( ($$(date +%s%N) - total_start) / 1000000 )); \
+	total=$$(echo $(5) | wc -w); \
+	if [ $$failed -eq 0 ] && [ $$errors -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "$(1) $$verdict: $$total runs, $$failed failed, $$errors errors, $$elapsed ms" | tee $(7); \
+	[ $$verdict = PASS ]
+endef
+
+# $(1) check, $(2) patches, each written PATCH:CLASS, $(3) folder variable
+# of the check, $(4) summary variable, $(5) self-test summary. Every patch
+# is applied to its own copy of rtl/. It is caught when the check fails
+# with no run in error and some run reports an error of CLASS, the check
+# that the patch was written against.
+define unit_selftest
+	@mkdir -p $(UNITS_BUILD)/selftest
+	@rm -f $(5) $(5:.txt=.log)
+	@missed=0; \
+	for entry in $(2); do \
+	  patch_file=$${entry%:*}; kind=$${entry##*:}; \
+	  name=$$(basename $$patch_file .patch); folder=$(UNITS_BUILD)/selftest/$$name; \
+	  rm -rf $$folder; mkdir -p $$folder; cp -r rtl $$folder/rtl; \
+	  patch --quiet -p1 -d $$folder < $$patch_file \
+	    || { echo "$(1)-selftest ERROR: $$patch_file does not apply" | tee $(5); exit 1; }; \
+	  status=0; \
+	  $(UNITS_MAKE) $(1) UNITS_RTL_DIR=$$folder/rtl $(3)=$$folder $(4)=$$folder/summary.txt \
+	    > $$folder/check.log 2>&1 || status=$$?; \
+	  line=$$(cat $$folder/logs/*.log 2>/dev/null | grep -m 1 "^ERROR $$kind " || true); \
+	  if [ $$status -ne 0 ] && grep -q '^$(1) FAIL: .*, 0 errors' $$folder/summary.txt && [ -n "$$line" ]; then \
+	    verdict=caught; \
+	  else \
+	    verdict=MISSED; missed=$$((missed + 1)); line="$$(cat $$folder/summary.txt 2>/dev/null)"; \
+	  fi; \
+	  printf '%-24s %-7s %s\n' $$name $$verdict "$$line" | tee -a $(5:.txt=.log); \
+	done; \
+	total=$$(echo $(2) | wc -w); \
+	if [ $$missed -eq 0 ]; then \
+	  echo "$(1)-selftest PASS: $$total of $$total bad RTL copies caught" | tee $(5); \
+	else \
+	  echo "$(1)-selftest FAIL: $$missed of $$total bad RTL copies not caught" | tee $(5); exit 1; \
+	fi
+endef
+
+# ----------------------------------------------------------------------------
+# Skid buffer
+# ----------------------------------------------------------------------------
+
+UNIT_SKID_DIR       ?= $(UNITS_BUILD)/skid
+UNIT_SKID_SUMMARY   ?= $(UNITS_BUILD)/unit_skid.txt
+UNIT_SKID_FILES     := $(UNITS_GATE_MODEL) \
+                       $(UNITS_RTL_DIR)/efov_clock_gate.sv \
+                       $(UNITS_RTL_DIR)/efov_skid.sv \
+                       tests/units/efov_skid_gated_tb.sv
+UNIT_SKID_RUNS      := $(foreach seed,1 2 3 4 5 6 7 8,seed=$(seed))
+
+unit-skid:
+	$(call unit_check,unit-skid,$(UNIT_SKID_FILES),efov_skid_gated_tb,SKID,$(UNIT_SKID_RUNS),$(UNIT_SKID_DIR),$(UNIT_SKID_SUMMARY))
+
+UNIT_SKID_PATCHES   := tests/cases/skid_entry_gate_late.patch:idle \
+                       tests/cases/skid_entry_gate_reset.patch:reset \
+                       tests/cases/skid_entry_gate_idle.patch:gate \
+                       tests/cases/skid_entry_gate_scan.patch:test
+
+unit-skid-selftest:
+	$(call unit_selftest,unit-skid,$(UNIT_SKID_PATCHES),UNIT_SKID_DIR,UNIT_SKID_SUMMARY,$(UNITS_BUILD)/unit_skid_selftest.txt)
+
+# ----------------------------------------------------------------------------
+# Frame store
+# ----------------------------------------------------------------------------
+
+# The last run gives the macro its own read port, which holds its word
+# between accesses, and arbitrary contents at power-up. The others leave
+# the read port unknown after an edge without chip enable.
+UNIT_STORE_DIR      ?= $(UNITS_BUILD)/frame_store
+UNIT_STORE_SUMMARY  ?= $(UNITS_BUILD)/unit_frame_store.txt
+UNIT_STORE_FILES    := $(UNITS_GATE_MODEL) \
+                       tb/models/fakeram7_256x256.sv \
+                       $(UNITS_RTL_DIR)/efov_clock_gate.sv \
+                       $(UNITS_RTL_DIR)/efov_frame_bank.sv \
+                       $(UNITS_RTL_DIR)/efov_frame_store.sv \
+                       tests/units/efov_frame_store_gated_tb.sv
+UNIT_STORE_RUNS     := $(foreach seed,1 2 3 4,seed=$(seed)) \
+                       $(foreach seed,5 6,seed=$(seed),sram_read_hold,sram_random_start)
+
+unit-frame-store:
+	$(call unit_check,unit-frame-store,$(UNIT_STORE_FILES),efov_frame_store_gated_tb,FRAME STORE,$(UNIT_STORE_RUNS),$(UNIT_STORE_DIR),$(UNIT_STORE_SUMMARY))
+
+UNIT_STORE_PATCHES  := tests/cases/bank_gate_late.patch:data \
+                       tests/cases/bank_gate_open.patch:clock \
+                       tests/cases/bank_gate_scan.patch:test
+
+unit-frame-store-selftest:
+	$(call unit_selftest,unit-frame-store,$(UNIT_STORE_PATCHES),UNIT_STORE_DIR,UNIT_STORE_SUMMARY,$(UNITS_BUILD)/unit_frame_store_selftest.txt)
