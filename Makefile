@@ -239,7 +239,8 @@ $(FINAL)/efov.def: $(STAMPS)/finish.sha256 $(BUILD)/efov_eco.txt
 SIGNOFF_THREADS ?= 8
 SIGNOFF_ARGS    ?=
 OWN_CHECKS      := flow-checks vt-share utilization clock-tree stage-slack views-check \
-                   scan-flush reset-four-state power-windows warp-latency-final
+                   scan-flush reset-four-state power-windows warp-latency-final \
+                   unit-skid unit-frame-store
 
 .PHONY: thread-counts
 thread-counts:
