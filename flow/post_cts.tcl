@@ -79,8 +79,10 @@ proc arrival {iterm} {
 # the mean arrival of the registers that capture its read data, less
 # 40 ps, since the fakeram inputs need 50 ps of hold and its outputs have
 # setup to spare. A buffer stands every 40 um from the feeding driver to
-# the pin, which keeps the pin's slew within the clock limit.
-proc repeater_chain {index net x y pin_x pin_y last_net} {
+# the pin, which keeps the pin's slew within the clock limit. A macro's
+# own clock gate stands first, beside the feeding driver, since beside the
+# pin it drove the macro's clock pin too slowly.
+proc repeater_chain {index net x y pin_x pin_y last_net {gate NULL}} {
   set block    [ord::get_db_block]
   set dbu      [[ord::get_db_tech] getDbUnitsPerMicron]
   set distance [expr {(abs($pin_x - $x) + abs($pin_y - $y)) / $dbu}]
@@ -88,6 +90,12 @@ proc repeater_chain {index net x y pin_x pin_y last_net} {
   set buffers  {}
   set nets     {}
   set input    $net
+  if {$gate ne "NULL"} {
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect $net
+    set input [[$gate findITerm GCLK] getNet]
+  }
   for {set stage 0} {$stage < $stages} {incr stage} {
     set buffer [odb::dbInst_create $block $::macro_buffer macro_clock_buffer_${index}_$stage]
     $buffer setLocation \
@@ -105,7 +113,7 @@ proc repeater_chain {index net x y pin_x pin_y last_net} {
     lappend buffers $buffer
     set input $output
   }
-  return [list $buffers $nets]
+  return [list $buffers $nets $gate]
 }
 
 # A chain is laid on the straight line from its driver to the pin, so a
@@ -133,12 +141,15 @@ proc crosses_macro {x y pin_x pin_y} {
 }
 
 proc remove_chain {chain} {
-  lassign $chain buffers nets
+  lassign $chain buffers nets gate
   foreach buffer $buffers {
     odb::dbInst_destroy $buffer
   }
   foreach net $nets {
     odb::dbNet_destroy $net
+  }
+  if {$gate ne "NULL"} {
+    [$gate findITerm CLK] disconnect
   }
 }
 
@@ -204,19 +215,38 @@ dict for {name net_name} $::macro_clock_nets {
   set aim [expr {$sum / $count - $macro_lead}]
 
   # Each net is first judged by its driver's arrival, 20 ps for the
-  # buffer and a wire delay per um that every round of trials corrects.
+  # buffer (40 with the macro's own gate) and a wire delay per um that
+  # every round of trials corrects.
   set candidates {}
   foreach net [dict get $tree_candidates $name] {
     set driver [net_driver $net]
-    if {$driver eq "NULL"} {
+    if {$driver ne "NULL"} {
+      lassign [centre $driver] x y
+      set start [arrival $driver]
+    } elseif {[llength [$net getBTerms]] > 0} {
+      # The clock port itself, whose net reaches the banks along the
+      # block's edge ahead of any tree buffer
+      set box [[lindex [$net getBTerms] 0] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set start {}
+      foreach load [$net getITerms] {
+        if {[$load getIoType] eq "INPUT"} {
+          lappend start [arrival $load]
+        }
+      }
+      if {[llength $start] == 0} {
+        continue
+      }
+      set start [tcl::mathfunc::min {*}$start]
+    } else {
       continue
     }
-    lassign [centre $driver] x y
     if {[crosses_macro $x $y $pin_x $pin_y]} {
       continue
     }
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
-    lappend candidates [list $net $x $y [arrival $driver] $distance]
+    lappend candidates [list $net $x $y $start $distance]
   }
   if {[llength $candidates] == 0} {
     utl::error FLW 942 "No clock net reaches $name without crossing a macro."
@@ -224,16 +254,21 @@ dict for {name net_name} $::macro_clock_nets {
 
   set buffered [odb::dbNet_create $block macro_clock_$index]
   $clock_pin connect $buffered
+  set gate NULL
+  if {[dict exists $::macro_gates $name]} {
+    set gate [$block findInst [dict get $::macro_gates $name]]
+  }
 
   set best {}
   set per_um 0.25
+  set fixed  [expr {$gate eq "NULL" ? 20.0 : 40.0}]
   set tried {}
   for {set round 0} {$round < $rounds} {incr round} {
     set ranked {}
     foreach candidate $candidates {
       lassign $candidate net x y start distance
       if {[lsearch -exact $tried $net] < 0} {
-        lappend ranked [list $candidate [expr {abs($start + 20.0 + $per_um * $distance - $aim)}]]
+        lappend ranked [list $candidate [expr {abs($start + $fixed + $per_um * $distance - $aim)}]]
       }
     }
     set ranked [lsort -real -index 1 $ranked]
@@ -241,7 +276,7 @@ dict for {name net_name} $::macro_clock_nets {
       set candidate [lindex $entry 0]
       lassign $candidate net x y start distance
       lappend tried $net
-      set chain [repeater_chain $index $net $x $y $pin_x $pin_y $buffered]
+      set chain [repeater_chain $index $net $x $y $pin_x $pin_y $buffered $gate]
       estimate_parasitics -placement
       set reached [arrival $clock_pin]
       remove_chain $chain
@@ -251,11 +286,11 @@ dict for {name net_name} $::macro_clock_nets {
     }
     lassign [lindex $best 0] net x y start distance
     if {$distance > 1.0} {
-      set per_um [expr {max(0.05, ([lindex $best 1] - $start - 20.0) / $distance)}]
+      set per_um [expr {max(0.05, ([lindex $best 1] - $start - $fixed) / $distance)}]
     }
   }
   lassign [lindex $best 0] net x y
-  repeater_chain $index $net $x $y $pin_x $pin_y $buffered
+  repeater_chain $index $net $x $y $pin_x $pin_y $buffered $gate
   lappend report_lines [format "%-48s %-28s aim %6.1f ps reached %6.1f ps" \
     $name [$net getName] $aim [lindex $best 1]]
   incr index
@@ -269,8 +304,24 @@ foreach line $report_lines {
 # Repair
 # ----------------------------------------------------------------------------
 
+# Setup is repaired first with scan_en held low, as the functional
+# constraints hold it. Only then does the timer see the gate inputs that
+# carry one signal through the scan muxes and time them as switching
+# together, which costs up to 6 ps an arc on the warp accumulators. Setup
+# and hold are then repaired with scan_en free, which adds the scan enable
+# tree and the shift paths.
+#
+# Hold alone may use the kit's delay cells (HB*xp67), which the dont_use
+# list bars from every other repair because they are slow buffers. One of
+# them replaces two to four BUFx2 on a shift path.
 estimate_parasitics -placement
-repair_timing_helper
+set_case_analysis 0 [get_ports scan_en]
+repair_timing_helper -setup
+unset_case_analysis [get_ports scan_en]
+repair_timing_helper -setup
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+repair_timing_helper -hold
+set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 detailed_placement
 estimate_parasitics -placement
 

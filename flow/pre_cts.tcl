@@ -184,13 +184,45 @@ detailed_placement
 # The tree builder would give the SRAMs a tree of their own, clocked well
 # ahead of the registers around them. Their clock pins are taken off the
 # clock here and hung on the register tree in post_cts.tcl.
+#
+# A macro with a clock gate of its own (a frame bank) would have the gate
+# as a leaf of the tree and its chain behind it, a gate and a chain late.
+# Such a gate is taken off the clock with the macro, and post_cts.tcl
+# makes it the last stage of the macro's chain, beside the pin.
+proc own_gate {net} {
+  set driver NULL
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$driver eq "NULL" || $loads != 1 || ![string match ICG* [[$driver getMaster] getName]]} {
+    return NULL
+  }
+  return $driver
+}
+
 set ::macro_clock_nets [dict create]
+set ::macro_gates      [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set clock_pin [$inst findITerm clk]
-  dict set ::macro_clock_nets [$inst getName] [[$clock_pin getNet] getName]
+  set net       [$clock_pin getNet]
+  set gate      [own_gate $net]
+  if {$gate ne "NULL"} {
+    set gate_clock [$gate findITerm CLK]
+    dict set ::macro_gates [$inst getName] [$gate getName]
+    dict set ::macro_clock_nets [$inst getName] [[$gate_clock getNet] getName]
+    $gate_clock disconnect
+  } else {
+    dict set ::macro_clock_nets [$inst getName] [$net getName]
+  }
   $clock_pin disconnect
 }
-puts "Pre-CTS: [dict size $::macro_clock_nets] macro clock pins taken off the clock."
+puts "Pre-CTS: [dict size $::macro_clock_nets] macro clock pins taken off the clock,\
+  [dict size $::macro_gates] with their own clock gates."
