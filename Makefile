@@ -22,8 +22,8 @@ ORFS_REPORTS    := $(WORK_HOME)/reports/asap7/efov/base
 ORFS_LOGS       := $(WORK_HOME)/logs/asap7/efov/base
 LIBRARY_DIR     := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-.PHONY: all synth floorplan place check-floorplan cts grt route eco finish views signoff clean FORCE
-all: synth floorplan place cts grt route eco finish
+.PHONY: all synth floorplan place check-floorplan cts grt route eco-hold eco finish views signoff clean FORCE
+all: synth floorplan place cts grt route eco-hold eco finish
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -167,20 +167,47 @@ $(BUILD)/efov_route.def: $(STAMPS)/route.sha256 $(BUILD)/efov_grt.def
 	cp $(ORFS_RESULTS)/5_route.def $@
 
 # ----------------------------------------------------------------------------
+# Hold repair on the routed layout
+# ----------------------------------------------------------------------------
+
+# The stage starts from the routed database that the route stage kept and
+# repairs hold at both corners with the flow's constraints, to the target
+# beyond the constraints' own hold uncertainty.
+ECO_HOLD_INPUTS := $(STAMPS)/route.sha256 flow/eco_hold.tcl flow/pre_grt.tcl $(CONSTRAINTS)
+ECO_HOLD_TARGET := 0
+ECO_CLOCK_LAYER := M4
+
+$(eval $(call content_stamp,eco_hold,$(ECO_HOLD_INPUTS),$(PNR_VERSION) $(ECO_HOLD_TARGET) \
+  $(ECO_CLOCK_LAYER) $(EFOV_DONT_USE) $(call views_libs,SS) $(call views_libs,FF)))
+
+eco-hold: $(BUILD)/efov_hold.txt
+
+$(BUILD)/efov_hold.txt: $(STAMPS)/eco_hold.sha256 $(BUILD)/efov_route.def
+	SLOW_LIBS="$(strip $(call views_libs,SS))" FAST_LIBS="$(strip $(call views_libs,FF))" \
+	  ODB_IN=$(BUILD)/efov_route.odb ODB_OUT=$(BUILD)/efov_hold.odb DEF_OUT=$(BUILD)/efov_hold.def \
+	  SPEF_OUT=$(BUILD)/efov_hold.spef RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  SDC=$(SYNTH_SDC) HOLD_TARGET=$(ECO_HOLD_TARGET) DONT_USE_CELLS="$(EFOV_DONT_USE)" \
+	  MIN_CLK_ROUTING_LAYER=$(ECO_CLOCK_LAYER) REPORT=$@.part \
+	  $(PNR_TOOL) -no_splash -threads $(THREADS) -exit flow/eco_hold.tcl > $(BUILD)/efov_hold.log 2>&1 \
+	  || { tail -5 $(BUILD)/efov_hold.log; cat $@.part; exit 1; }
+	rm $(BUILD)/efov_hold.spef
+	mv $@.part $@
+
+# ----------------------------------------------------------------------------
 # Functional setup ECO on the routed layout
 # ----------------------------------------------------------------------------
 
-# The stage starts from the routed database that the route stage kept, and
-# hands its result to the final stage in place of the router's own.
-ECO_INPUTS      := $(STAMPS)/route.sha256 flow/eco.tcl $(CONSTRAINTS)
+# The stage starts from the database that the hold repair wrote, and hands
+# its result to the final stage in place of the router's own.
+ECO_INPUTS      := $(STAMPS)/eco_hold.sha256 flow/eco.tcl $(CONSTRAINTS)
 ECO_SETUP_TARGET := 10
 
 $(eval $(call content_stamp,eco,$(ECO_INPUTS),$(PNR_VERSION) $(ECO_SETUP_TARGET) $(SYNTH_LIBS) $(MACRO_LIBS)))
 
 eco: $(BUILD)/efov_eco.txt
 
-$(BUILD)/efov_eco.txt: $(STAMPS)/eco.sha256 $(BUILD)/efov_route.def
-	LIBS="$(strip $(SYNTH_LIBS) $(MACRO_LIBS))" ODB_IN=$(BUILD)/efov_route.odb \
+$(BUILD)/efov_eco.txt: $(STAMPS)/eco.sha256 $(BUILD)/efov_hold.txt
+	LIBS="$(strip $(SYNTH_LIBS) $(MACRO_LIBS))" ODB_IN=$(BUILD)/efov_hold.odb \
 	  ODB_OUT=$(ORFS_RESULTS)/5_route.odb SPEF_OUT=$(BUILD)/efov_eco.spef \
 	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules SDC=constraints/efov_func.sdc \
 	  SETUP_TARGET=$(ECO_SETUP_TARGET) REPORT=$@.part \

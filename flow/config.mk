@@ -73,10 +73,12 @@ export GPL_ROUTABILITY_DRIVEN   = 1
 export TNS_END_PERCENT          = 100
 export SETUP_SLACK_MARGIN       = 0
 
-# Hold is repaired to 20 ps at the tree and at global route, because a
-# scan-in path lost 11.3 ps of hold from the global-route estimate to the
-# routed extraction and ended 1.45 ps short at the slow corner.
-export HOLD_SLACK_MARGIN        = 20
+# Hold is repaired to 5 ps at the tree and at global route. Over all hold
+# endpoints of a routed layout, 99% of the D and SI pins lost at most
+# 7.6 and 4.9 ps from the global-route estimate to the routed extraction
+# (runs/hold_1.rst). The few that end short are repaired on the routed
+# database (flow/eco_hold.tcl).
+export HOLD_SLACK_MARGIN        = 5
 export POST_GLOBAL_PLACE_TCL    = flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL     = flow/place.tcl
 export POST_DETAIL_PLACE_TCL    = flow/report_place.tcl

@@ -24,3 +24,8 @@ report_checks -corner slow -path_delay max -digits 1           >> $report
 report_checks -corner fast -path_delay min -digits 1           >> $report
 report_clock_latency                                            >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+# Hold slack of every endpoint at the fast corner, for the margin study
+# against the global-route estimate (flow/hold_drift.py)
+report_checks -corner fast -path_delay min -format end -endpoint_path_count 1 \
+  -group_path_count 200000 > $::env(REPORTS_DIR)/6_final_hold_endpoints.rpt

@@ -28,6 +28,16 @@ proc overflow_count {} {
   return [$category getMarkerCount]
 }
 
+# The stage's own repair ran with scan_en held low (pre_grt.tcl). Setup of
+# the scan enable tree and hold of the shift paths are repaired here.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -global_routing
+repair_timing_helper -setup
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+repair_timing_helper -hold
+set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+detailed_placement
+
 set congestion $::env(REPORTS_DIR)/5_grt_congestion.rpt
 set seeds {1 2 3 4 5 6}
 if {[info exists ::env(EFOV_GRT_SEEDS)]} {
@@ -50,6 +60,11 @@ if {$overflow > 0} {
 
 estimate_parasitics -global_routing
 write_guides $::env(RESULTS_DIR)/route.guide
+
+# Hold slack of every endpoint at the fast corner, for the margin study
+# against the routed extraction (flow/hold_drift.py)
+report_checks -corner fast -path_delay min -format end -endpoint_path_count 1 \
+  -group_path_count 200000 > $::env(REPORTS_DIR)/5_grt_hold_endpoints.rpt
 write_def $::env(RESULTS_DIR)/5_1_grt.def
 
 # ----------------------------------------------------------------------------

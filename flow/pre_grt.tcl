@@ -13,3 +13,9 @@
 set_global_routing_layer_adjustment M2 0.20
 set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M6 0.00
+
+# The repair after the first global route times setup and hold with
+# scan_en held low, as post_cts.tcl first does. post_grt.tcl frees it
+# again and repairs the scan enable tree and the shift paths before the
+# last route.
+set_case_analysis 0 [get_ports scan_en]
