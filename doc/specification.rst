@@ -976,4 +976,19 @@ by the project's power script. The script takes a window as a measurement
 only when at most 1% of its pin time is unknown in the gate-level run. That
 figure is a limit of the script, not a target of the block.
 
+From release 1.1 the same windows must also meet the limits in the
+following table.
+
+===================================================== ==========
+Figure                                                Limit
+===================================================== ==========
+idle standard-cell power                              1.40 mW
+idle power of the ten macros (estimate)               2.0 mW
+clock pin toggles of any macro in the idle window     0
+full-load standard-cell power                         20.74 mW
+===================================================== ==========
+
+The power over the whole workload, macros' estimate included, as the
+sign-off power check gives it, must be at most 85 mW.
+
 At most 28% of the standard cells may use the SLVT flavour.

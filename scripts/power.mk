@@ -28,6 +28,10 @@ POWER_SCOPE          := efov_tb/dut
 # Limits of the specification, sections 17 (Power and threshold voltage)
 # and 12.4 (Warp latency)
 POWER_RATIO_LIMIT    := 0.15
+# Limits of release 1.1, section 17, in mW
+POWER_IDLE_CELLS_MAX  := 1.40
+POWER_IDLE_MACROS_MAX := 2.0
+POWER_FULL_CELLS_MAX  := 20.74
 WARP_LATENCY_LIMIT   := 17
 
 # Nearly every pin must take its activity from the run, or the power of
@@ -165,7 +169,9 @@ $(eval $(call power_check,$(POWER_SELFTEST),tests/cases/power_idle_busy.log))
 # ---------------------------------------------------------------- judges
 
 POWER_JUDGE = python3 scripts/power_windows.py power --limit $(POWER_RATIO_LIMIT) \
-              --annotation-min $(POWER_ANNOTATION_MIN) --unknown-max $(POWER_UNKNOWN_MAX)
+              --annotation-min $(POWER_ANNOTATION_MIN) --unknown-max $(POWER_UNKNOWN_MAX) \
+              --idle-cells-max $(POWER_IDLE_CELLS_MAX) --idle-macros-max $(POWER_IDLE_MACROS_MAX) \
+              --full-cells-max $(POWER_FULL_CELLS_MAX) --idle-macro-clocks
 
 power-windows: $(POWER_BUILD)/full/power.rpt $(POWER_BUILD)/idle/power.rpt
 	$(POWER_JUDGE) --log $(POWER_BUILD)/bench.log --work $(POWER_BUILD) \
@@ -196,6 +202,10 @@ POWER_WINDOW_FILES   := run.log activity.saif power.rpt macros.rpt annotation.rp
 power-windows-selftest: $(POWER_SELFTEST)/full/power.rpt $(POWER_SELFTEST)/idle/power.rpt
 	$(call power_refuses,$(POWER_JUDGE) --log tests/cases/power_idle_busy.log --work $(POWER_SELFTEST) \
 	  --summary $(POWER_BUILD)/power_windows_selftest.txt,$(POWER_BUILD)/power_windows_selftest.txt,ratio)
+	@grep -q "^FAIL idle macro clocks:" $(POWER_BUILD)/power_windows_selftest.txt \
+	  || { echo "power selftest: the busy idle window lacks FAIL idle macro clocks"; exit 1; }
+	@grep -q "^FAIL idle cells:" $(POWER_BUILD)/power_windows_selftest.txt \
+	  || { echo "power selftest: the busy idle window lacks FAIL idle cells"; exit 1; }
 	$(call power_refuses,$(POWER_JUDGE) --log tests/cases/power_windows_overlap.log --work $(POWER_SELFTEST) \
 	  --summary $(POWER_SELFTEST)/power_windows_overlap.txt,$(POWER_SELFTEST)/power_windows_overlap.txt,error)
 	@rm -rf $(POWER_UNKNOWN_WORK)

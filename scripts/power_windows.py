@@ -186,6 +186,28 @@ def breakdown(folder, cells):
     return rows
 
 
+def macro_clocks(path):
+    """Toggle density of each macro's clock pin, by macro, from the run's activity."""
+    clocks = {}
+    for number, line in enumerate(read(path).splitlines(), 1):
+        fields = line.split()
+        if fields[:2] != ["POWER", "macro_clock"]:
+            continue
+        if len(fields) != 5:
+            raise Failure(f"{path}:{number}: cannot read the macro clock line: {line.strip()}")
+        try:
+            density = float(fields[3])
+        except ValueError:
+            raise Failure(f"{path}:{number}: cannot read the density: {line.strip()}")
+        if fields[4] not in ("saif", "vcd"):
+            raise Failure(f"{path}:{number}: the clock pin of {fields[2]} takes no activity from the run "
+                          f"({fields[4]})")
+        clocks[fields[2]] = density
+    if not clocks:
+        raise Failure(f"{path}: no macro clock pin listed")
+    return clocks
+
+
 def missing_liberty(path):
     """Cells without a Liberty view, other than physical-only cells."""
     missing = []
@@ -253,8 +275,12 @@ def command_power(args):
             raise Failure(f"{folder}: cells without a Liberty view: {' '.join(sorted(set(missing))[:10])}")
 
         rows = breakdown(folder, cells)
+        clocks = macro_clocks(f"{folder}/run_power.log")
+        toggling = sorted(macro for macro, density in clocks.items() if density > 0.0)
 
         result[name] = cells
+        result[name + " macros"] = groups["Macro"]
+        result[name + " toggling"] = toggling
         lines.append(f"{name + ' window':<22} {start / 1000.0:>11.3f} to {end / 1000.0:.3f} ns")
         lines.append(f"{name + ' cells':<22} {cells * 1000.0:>11.4f} mW   "
                      f"(total {groups['Total'] * 1000.0:.4f} mW less {macro_count} macros "
@@ -267,6 +293,7 @@ def command_power(args):
                          f"{switching:.4f} mW switching, {leakage:.4f} mW leakage")
         for row in BREAKDOWN_ROWS:
             lines.append(f"{name + ' ' + row:<36} {rows[row] * 1000.0:>9.4f} mW {rows[row] / cells * 100.0:>6.2f} %")
+        lines.append(f"{name + ' macro clocks':<22} {len(toggling):>11d} of {len(clocks)} toggling")
         if share < args.annotation_min:
             failures.append(f"annotation: {share * 100.0:.2f}% of pins annotated in the {name} window, at least "
                             f"{args.annotation_min * 100.0:.2f}% needed")
@@ -282,6 +309,20 @@ def command_power(args):
     if ratio > args.limit:
         failures.append(f"ratio: idle power is {ratio * 100.0:.2f}% of full-load power, "
                         f"at most {args.limit * 100.0:.2f}% allowed")
+
+    # Limits in mW, each taken only when given
+    bounds = (("idle cells", result["idle"], args.idle_cells_max),
+              ("idle macros", result["idle macros"], args.idle_macros_max),
+              ("full cells", result["full"], args.full_cells_max))
+    for label, value, bound in bounds:
+        if bound is None:
+            continue
+        lines.append(f"{label + ' limit':<22} {bound:>11.4f} mW")
+        if value * 1000.0 > bound:
+            failures.append(f"{label}: {value * 1000.0:.4f} mW, at most {bound:.4f} mW allowed")
+    if args.idle_macro_clocks and result["idle toggling"]:
+        failures.append(f"idle macro clocks: {len(result['idle toggling'])} macro clock pins toggle in the "
+                        f"idle window: {' '.join(result['idle toggling'])}")
     return lines, failures
 
 
@@ -315,6 +356,11 @@ def main():
     power.add_argument("--annotation-min", type=float, required=True)
     power.add_argument("--unknown-max", type=float, required=True)
     power.add_argument("--summary", required=True)
+    power.add_argument("--idle-cells-max", type=float, help="mW")
+    power.add_argument("--idle-macros-max", type=float, help="mW")
+    power.add_argument("--full-cells-max", type=float, help="mW")
+    power.add_argument("--idle-macro-clocks", action="store_true",
+                       help="fail when a macro clock pin toggles in the idle window")
 
     latency = commands.add_parser("latency", help="judge the warp-blend latency of a bench log")
     latency.add_argument("--log", required=True)

@@ -129,3 +129,19 @@ report_power -digits 6 -instances [get_cells -filter "is_memory == false"] -form
 # the total and check the result against the total less the macro group.
 report_power -digits 6 -instances [get_cells -filter "is_memory == true"] \
   > $::env(POWER_OUT)/macros.rpt
+
+# Toggle density of each macro's clock pin, from the run's activity
+foreach cell [get_cells -filter "is_memory == true"] {
+  set pin {}
+  foreach candidate [get_pins -of_objects $cell] {
+    if {[get_property $candidate lib_pin_name] eq "clk"} {
+      lappend pin $candidate
+    }
+  }
+  if {[llength $pin] != 1} {
+    puts "POWER macro_clock [get_full_name $cell] missing"
+    continue
+  }
+  lassign [get_property $pin activity] density duty origin
+  puts "POWER macro_clock [get_full_name $cell] $density $origin"
+}
