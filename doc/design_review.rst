@@ -270,6 +270,36 @@ table.
 |      | metastability it takes         |          |                                | tb-enable-take-      |
 |      | slightly more.                 |          |                                | selftest``           |
 +------+--------------------------------+----------+--------------------------------+----------------------+
+| R22  | A frame bank's read is taken   | medium   | Each bank's gate is enabled by | make unit-frame-     |
+|      | across a change of role (the   |          | the bank's own chip enable in  | store (set swaps     |
+|      | set swap at a new frame, a     |          | the cycle of the access        | between a write and  |
+|      | search read followed by a warp |          | (Specification, section 13),   | its reads, idle and  |
+|      | read) while its clock is       |          | and a bank's read port holds   | test enable          |
+|      | gated, so a late gate enable   |          | its last word between          | stretches); make     |
+|      | would lose the first read      |          | accesses.                      | unit-frame-store-    |
+|      | after an idle stretch.         |          |                                | selftest; every      |
+|      |                                |          |                                | bench run            |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| R23  | A scan shift through the new   | medium   | Every new gate takes scan_en   | make scan-flush on   |
+|      | gates of the banks and stream  |          | as its test enable, so every   | the final netlist    |
+|      | entries clocks nothing if a    |          | gate is open in shift.         | (every chain); unit  |
+|      | gate ignores the test enable.  |          |                                | checks with the test |
+|      |                                |          |                                | enable high          |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| R24  | A beat accepted into a stream  | high     | The entry's gate is enabled by | make unit-skid       |
+|      | entry in the first cycle after |          | its load flag and the incoming | (first beat after    |
+|      | its gate has been closed is    |          | valid of the same cycle.       | long idle, with      |
+|      | lost if the gate opens a cycle |          |                                | back-pressure); make |
+|      | late.                          |          |                                | unit-skid-selftest   |
++------+--------------------------------+----------+--------------------------------+----------------------+
+
+Rows R22 to R24 come from the clock gates that release 1.1 adds to the
+frame banks and to the data entries of the stream skid buffers. Their
+tests are unit checks of the gated units, written from the Specification,
+since the testbench is held as it was at release 1.0. Nothing in the
+units' checks follows a set swap within two cycles of a read, a write
+meeting a read of the same bank, or the skid buffers' stream with the
+test enable high, which overwrites the output word.
 
 R16 and R18 changed the RTL (runs/rtl_freeze.rst, third and fourth
 freeze). The other rows changed the documents only, because the RTL already

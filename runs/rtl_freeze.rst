@@ -94,3 +94,31 @@ cells more than at the third freeze. The outline rule gives the same core,
 so the die and its goal on the die area stay as they were. The figures of
 the bench, coverage, mutants, the reset check and equivalence at this
 freeze come from the runs of ``runs/release_1_0.rst``.
+
+
+Fifth freeze for the clock gates of release 1.1
+===============================================
+
+The power record of the block (``runs/power_1.rst``, sections 4 to 6) gave
+two loads that run in idle although nothing is accessed: the eight frame
+banks, clocked from ``clk`` itself, whose macros take their internal power
+on every edge, and the data entries of the ``dsc_``, ``tli_`` and ``tlo_``
+skid buffers, which loaded on every cycle with room. The Koblenz-EFOV
+Specification, section 13, now gives each bank a clock gate enabled by its
+own chip enable, and each data entry of those skid buffers a gate enabled
+by a beat accepted into it. The frame writer's skid buffer already sits
+behind the writer's data gate and is unchanged. Every new gate takes
+``scan_en`` as its test enable, so scan stays full.
+
+No function changes. A bank's read port now holds the word of its last
+access between accesses where the macro model made it unknown, and no
+reader uses it then. The unit checks of the gated skid buffer and frame
+store (``make unit-skid``, ``make unit-frame-store``) and the bench's 14 runs
+pass on the new RTL, and each unit check fails on bad copies of the
+gating (``make unit-skid-selftest``, ``make unit-frame-store-selftest``).
+
+The netlist has 80,812 cells and 20,169 registers (``make synth``), 288
+cells fewer than at the fourth freeze, since the entries lose their
+enable multiplexers. The outline rule gives the same core, so the die and
+its goal on the die area stay as they were. The RTL is frozen again at the
+commit that adds this record.
