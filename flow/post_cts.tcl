@@ -312,8 +312,8 @@ foreach line $report_lines {
 # tree and the shift paths.
 #
 # Hold alone may use the kit's delay cells (HB*xp67), which the dont_use
-# list bars from every other repair because they are slow buffers. One of
-# them replaces two to four BUFx2 on a shift path.
+# list bars from every other repair because they are slow buffers. They
+# give more delay for their area than BUFx2 where a path lacks much.
 estimate_parasitics -placement
 set_case_analysis 0 [get_ports scan_en]
 repair_timing_helper -setup
