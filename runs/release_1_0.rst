@@ -19,11 +19,19 @@ Run          Commit    Command                                     Verdict      
 ===========  ========  ==========================================  ===============================  ==========
 signoff-7    f31c34e   ``make signoff`` with ``--record``, in the  SIGNOFF FAIL (rebuilt), and      56 min
                        working build                               views-check FAIL
-release-1    169de7c   ``make signoff``, clean clone, empty build  SIGNOFF PASS, 10 of 10 own       45 min
-                                                                   checks pass
+release-1    169de7c   ``make signoff SIGNOFF_THREADS=8            SIGNOFF PASS, 10 of 10 own       45 min
+                       THREADS=8``, clean clone, empty build       checks pass
 release-1    169de7c   ``signoff run signoff/efov.toml             SIGNOFF PASS, release bars       31 min
                        --release``
 ===========  ========  ==========================================  ===============================  ==========
+
+Run release-1 set the sign-off command to 8 threads on the command line,
+where the Makefile of this commit defaulted to 4. A later run of this
+commit with the Makefile's defaults, from a clean checkout on another
+machine, failed the ``rtl`` check on the region copy of the mosaic's clock
+gate that clocked tile buffer 1, so the sign-off of release 1.0 did not
+repeat from every clean checkout (``runs/repeat_1.rst``). Release 1.0.1
+keeps the macros off the copies (``runs/release_1_0_1.rst``).
 
 Signoff-7 failed two items, both fixed before release-1. The check
 ``rebuilt`` found the committed views older than the new layout's, as
