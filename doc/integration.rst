@@ -32,27 +32,29 @@ against the block's registers.
 
 The insertion delay from each clock pin to the block's register clock pins,
 for the SoC's clock balancing, is given in the following table. It was
-measured by ``make clock-tree`` on the final layout of run release-1, with
-extracted parasitics and without derates.
+measured by ``make clock-tree`` on the final layout of run release-101a
+(release 1.0.1), with extracted parasitics and without derates.
 
 ======  ========  =============  ===========  ===========
 Corner  Clock     Earliest (ps)  Latest (ps)  Spread (ps)
 ======  ========  =============  ===========  ===========
-SS      ``clk``   215.5          245.9        30.4
-SS      ``rclk``  85.3           86.2         1.0
-TT      ``clk``   162.4          185.0        22.6
-TT      ``rclk``  62.6           65.0         2.4
-FF      ``clk``   133.6          154.6        21.1
-FF      ``rclk``  49.4           53.3         3.9
+SS      ``clk``   215.7          245.2        29.5
+SS      ``rclk``  84.9           85.9         1.0
+TT      ``clk``   162.5          184.5        22.0
+TT      ``rclk``  62.4           64.9         2.5
+FF      ``clk``   133.6          155.0        21.4
+FF      ``rclk``  49.2           53.1         3.9
 ======  ========  =============  ===========  ===========
 
 The port budgets count from the mean arrival at the registers as the
-sign-off command computes it, 223.7, 169.7 and 141.0 ps for ``clk`` and
-82.5, 61.1 and 48.8 ps for ``rclk`` at SS, TT and FF.
+sign-off command computes it, 223.5, 169.5 and 140.7 ps for ``clk`` and
+81.4, 60.4 and 48.3 ps for ``rclk`` at SS, TT and FF.
 
 The ten SRAM clock pins hang on the ``clk`` tree and arrive at
-155.9 to 247.6 ps at SS. They are not balanced with the registers, and the
-paths to and from them are timed with these arrivals.
+156.2 to 251.5 ps at SS. They are not balanced with the registers, and the
+paths to and from them are timed with these arrivals. Each tile buffer is
+clocked from the mosaic's clock gate itself, never from a region copy of
+it.
 
 2. Resets
 =========
@@ -165,16 +167,16 @@ budget. A longer wire between the block and its neighbour must be counted
 inside the neighbour's share of the period.
 
 The Liberty models give the port timing at each corner, as summarized in the
-following table (``make views-check`` in run release-1). The clock-to-output
+following table (``make views-check`` in run release-101a). The clock-to-output
 arcs count from the clock pin, so they include the insertion delay of
 section 1, and each output has an early and a late arc.
 
 ======  =============================  ==========================
 Corner  Clock-to-output, outputs (ps)  Minimum period, ``clk``
 ======  =============================  ==========================
-SS      185.1 to 824.9                 716.7 ps
-TT      129.3 to 565.0                 516.3 ps
-FF      97.5 to 426.7                  413.3 ps
+SS      184.3 to 811.4                 716.8 ps
+TT      128.8 to 558.4                 518.6 ps
+FF      97.0 to 420.4                  414.5 ps
 ======  =============================  ==========================
 
 The views are written from constraints without a driving cell on any
@@ -190,13 +192,13 @@ The models' setup, hold and clock-to-output arcs read at most 3 ps better
 and at most 5 ps worse than the routed timing of the same ports, which
 ``make views-check`` checks on sample ports of every group at SS, TT and
 FF, at clock and data transitions of 0 and 30 ps and loads of 0 and 5 fF.
-In run release-1 the largest differences were 2.72 ps better (setup) and
-3.19 ps worse (a late clock-to-output arc at SS). At the tables' index
+In run release-101a the largest differences were 2.57 ps better (setup)
+and 3.19 ps worse (a late clock-to-output arc at SS). At the tables' index
 points the clock-to-output arcs agree within 0.01 ps, and the rest is the
 linear interpolation of the tables. The clock-to-output arcs carry the
 derates of the constraints (``runs/views_2.rst``, section 3). Within the
-block, the registers at the ports are clocked within 17.4 ps of the
-mean arrival at SS, TT and FF (port skew, run release-1). Hold inside a
+block, the registers at the ports are clocked within 17.3 ps of the
+mean arrival at SS, TT and FF (port skew, run release-101a). Hold inside a
 block read 4 to 6 ps worse in flat timing than alone on other ASAP7
 designs, so a chip-level check of hold at the block's ports should use
 flat timing with the block's netlist and SPEF.
@@ -241,7 +243,7 @@ Net        First bump (um)       x pitch    y pitch   Bumps over the block
 ========== ===================== ========== ========= ====================
 
 The power and the static IR drop of the final layout are given in the
-following table (run release-1 and its ``make power-windows``). The
+following table (run release-101a and its ``make power-windows``). The
 workload is the testbench's sustained run at TT. The drop rests on the
 sign-off command's power of that workload, whose macro share comes from the
 macros' Liberty views, well above the 4 mW a frame bank and 1.5 mW a tile
@@ -250,14 +252,14 @@ buffer that the specification assumes.
 ============================================  ===============================================
 Figure                                        Value
 ============================================  ===============================================
-power over the whole workload                 89.7 mW, 71.3 mW of it the macros' estimate
+power over the whole workload                 89.8 mW, 71.3 mW of it the macros' estimate
 current of each rail, mean over the workload  128 mA at 0.7 V
 mean current a bump                           8.5 mA (VDD, 15 bumps), 10.7 mA (VSS, 12 bumps)
-full-load standard-cell power                 20.74 mW
-idle standard-cell power                      2.79 mW (13.47% of full load)
+full-load standard-cell power                 20.78 mW
+idle standard-cell power                      2.80 mW (13.48% of full load)
 unknown activity, full and idle window        0.00% and 0.00%
-static IR drop, VDD                           1.92% (13.4 mV)
-static IR drop, VSS                           2.79% (19.6 mV)
+static IR drop, VDD                           1.92% (13.5 mV)
+static IR drop, VSS                           2.80% (19.6 mV)
 ============================================  ===============================================
 
 The 3% limit of the specification is the block's share of the chip's drop
@@ -286,7 +288,7 @@ Chains   Clock        Flops a chain                   Ports
 ======== ============ =============================== ========================
 
 ``make scan-flush`` shifts a pattern through every chain of the final
-netlist (0 failures, 24 chains, 20,169 registers, run release-1).
+netlist (0 failures, 24 chains, 20,169 registers, run release-101a).
 
 8. Hand-off views
 =================
@@ -334,8 +336,9 @@ and M9 cross the block.
 ===================
 
 The figures that depend on the implementation are listed in the following
-table, from the final layout of run release-1 (commit 169de7c), made by
-``make signoff`` from a clean checkout (``runs/release_1_0.rst``).
+table, from the final layout of run release-101a (release 1.0.1, commit
+cd07fad), made by ``make signoff`` from a clean checkout
+(``runs/release_1_0_1.rst``).
 
 ==========================================  ===================================
 Figure                                      Value
@@ -343,14 +346,14 @@ Figure                                      Value
 core outline                                300.13 x 200.07 um
 die outline and area                        304.452 x 204.390 um, 62,226.9 um^2
 synthesized cells, registers                81,090 and 20,169
-placed standard cells                       95,760
-setup slack at SS, func and shift           +14.5 ps and +5,487 ps
-hold slack, worst corner                    +13.0 ps (FF)
-clock insertion delay, clk at SS            245.94 ps, spread 30.44 ps
-port skew at SS, clock pin slew at TT       17.4 ps and 31.3 ps
-idle and full-load standard-cell power, TT  2.79 and 20.74 mW (13.47%)
-static IR drop, VDD and VSS                 1.92% (13.4 mV) and 2.79% (19.6 mV)
-SLVT share of cells                         11.14%
+placed standard cells                       95,752
+setup slack at SS, func and shift           +15.1 ps and +5,499 ps
+hold slack, worst corner                    +13.1 ps (FF)
+clock insertion delay, clk at SS            245.22 ps, spread 29.49 ps
+port skew at SS, clock pin slew at TT       17.3 ps and 31.3 ps
+idle and full-load standard-cell power, TT  2.80 and 20.78 mW (13.48%)
+static IR drop, VDD and VSS                 1.92% (13.5 mV) and 2.80% (19.6 mV)
+SLVT share of cells                         12.10%
 warp-blend latency, RTL and final netlist   17 and 17 cycles
 search and longest pass, in cycles          16,367 and 52,848 (51 tiles)
 ==========================================  ===================================
@@ -362,7 +365,7 @@ The macros inside the block have a typical-only Liberty view and no layout.
 Every figure that depends on them is therefore an estimate: the timing of
 paths to and from the frame banks and tile buffers at SS and FF, the
 block's SS and FF timing models, the macros' power (71.3 mW of the
-workload's 89.7 mW), the rail currents and the static IR drop. The
+workload's 89.8 mW), the rail currents and the static IR drop. The
 standard-cell power comes from a simulation without cell delays, so it
 leaves glitch power out. The merged GDS holds the macros as empty cells,
 which chip integration must replace with the macros' layout.
@@ -370,8 +373,8 @@ which chip integration must replace with the macros' layout.
 11. Open points
 ===============
 
-The following points stay open at release 1.0, each recorded in the runs
-named.
+The following points stay open at release 1.0.1, each recorded in the
+runs named.
 
 - The clock tree arcs of the models' clock pins are left as the model
   writer gives them, without the derates, and were not compared with the
@@ -382,7 +385,7 @@ named.
 - The bench bounds the first register request after ``rrst_n`` through
   ``reg_ack``, so a take one or two ``rclk`` edges past the fifth edge is
   not seen (Koblenz-EFOV Design Review, row R21).
-- The flow repairs hold to a margin of 20 ps, which leaves 4,914 hold
+- The flow repairs hold to a margin of 20 ps, which leaves 5,186 hold
   buffers, and the frame banks' clocks are not gated.
 
 - At a release, where the design's own bench counts alone, two mutants
