@@ -56,6 +56,15 @@ paths to and from them are timed with these arrivals. Each tile buffer is
 clocked from the mosaic's clock gate itself, never from a region copy of
 it.
 
+From release 1.1 each frame bank's clock pin is driven through a clock
+gate of its own, enabled by the bank's chip enable, so a bank's clock pin
+toggles only in cycles that write or read it, and none toggles while the
+block is idle. The gate heads the bank's buffer chain, taken from the
+free ``clk`` tree. Four banks' clock pins then arrive 60 to 80 ps later
+than the registers that capture their read data (up to 294.7 ps at SS at
+the tree stage), and the other four within 16 ps of their aim. Scan shift
+opens every gate through ``scan_en``.
+
 2. Resets
 =========
 
@@ -262,6 +271,19 @@ static IR drop, VDD                           1.92% (13.5 mV)
 static IR drop, VSS                           2.80% (19.6 mV)
 ============================================  ===============================================
 
+Release 1.1 gates the frame banks and the stream entries. Its figures from
+run release-11b (``runs/power_2.rst``) are given in the following table.
+
+============================================  ===============================================
+Figure, release 1.1                           Value
+============================================  ===============================================
+power over the whole workload                 not measured: run release-11b had not ended
+full-load standard-cell power                 19.32 mW
+idle standard-cell power                      1.06 mW (5.48% of full load)
+macros in the idle window                     1.29 mW (leakage), no clock pin toggling
+static IR drop, VDD and VSS                   not measured: run release-11b had not ended
+============================================  ===============================================
+
 The 3% limit of the specification is the block's share of the chip's drop
 budget, counted from the bumps above. The drop in the SoC's grid above the
 bumps, the bumps and the package adds to it and must be budgeted by chip
@@ -385,8 +407,10 @@ runs named.
 - The bench bounds the first register request after ``rrst_n`` through
   ``reg_ack``, so a take one or two ``rclk`` edges past the fifth edge is
   not seen (Koblenz-EFOV Design Review, row R21).
-- The flow repairs hold to a margin of 20 ps, which leaves 5,186 hold
-  buffers, and the frame banks' clocks are not gated.
+- Release 1.0.1 repairs hold to a margin of 20 ps, which leaves 5,186
+  hold buffers, and its frame banks' clocks are not gated. Release 1.1
+  gates them and keeps 4,609 hold buffers, above its target of 2,450
+  (``runs/hold_1.rst``, section 4).
 
 - At a release, where the design's own bench counts alone, two mutants
   survive: the frame store's read-enable OR and the tile port's
