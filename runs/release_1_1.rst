@@ -73,7 +73,7 @@ Lines of the sign-off command (excerpts)::
    PASS  ir           2 of 2 items passed, 4451 s
    PASS  gatesim      24 of 24 items passed, 6130 s
 
-The run had not ended when these records were written. Figures marked * in the README come from a run of the sign-off command's slack, electrical and clock groups on the same final layout (identical DEF) in the working build.
+The run had not ended when these records were written. Figures marked * here and in the README come from a run of the sign-off command's slack, electrical and clock groups on the same final layout (identical DEF) in the working build.
 
 3. Figures
 ==========
