@@ -44,37 +44,38 @@ if {[llength $requests] == 0} {
 # The times count from the clock edge at the clock pin, so the output
 # delays are zero and the uncertainty is left to the chip.
 set_clock_uncertainty 0 [all_clocks]
-set most_slews 0
+set slew_values {}
 set most_loads 0
 foreach request $requests {
   lassign $request port clock capacitance slews loads
   set_output_delay 0 -clock $clock [get_ports $port]
-  set most_slews [expr {max($most_slews, [llength $slews])}]
+  lappend slew_values {*}$slews
   set most_loads [expr {max($most_loads, [llength $loads])}]
 }
 
-# ----------------------------------------------------------------------------
-# Times
-# ----------------------------------------------------------------------------
-
+# Ports of one clock can have tables on different transitions, and the
+# clock port holds one transition at a time. Each transition is therefore
+# set on its own, and only the ports whose table has it are timed.
 set output [open $::env(OUT) w]
-for {set slew_index 0} {$slew_index < $most_slews} {incr slew_index} {
+foreach slew [lsort -real -unique $slew_values] {
+  set timed {}
   foreach request $requests {
     lassign $request port clock capacitance slews loads
-    if {$slew_index < [llength $slews]} {
-      set_input_transition [lindex $slews $slew_index] [get_ports $clock]
+    if {[lsearch -real -exact $slews $slew] >= 0} {
+      set_input_transition $slew [get_ports $clock]
+      lappend timed $request
     }
   }
   for {set load_index 0} {$load_index < $most_loads} {incr load_index} {
-    foreach request $requests {
+    foreach request $timed {
       lassign $request port clock capacitance slews loads
       if {$load_index < [llength $loads]} {
         set_load [expr {max(0.0, [lindex $loads $load_index] - $capacitance)}] [get_ports $port]
       }
     }
-    foreach request $requests {
+    foreach request $timed {
       lassign $request port clock capacitance slews loads
-      if {$slew_index >= [llength $slews] || $load_index >= [llength $loads]} {
+      if {$load_index >= [llength $loads]} {
         continue
       }
       set times {}
@@ -92,7 +93,7 @@ for {set slew_index 0} {$slew_index < $most_slews} {incr slew_index} {
           }
         }
       }
-      puts $output [format "%s %g %g %.3f %.3f %.3f %.3f" $port [lindex $slews $slew_index] \
+      puts $output [format "%s %g %g %.3f %.3f %.3f %.3f" $port $slew \
         [lindex $loads $load_index] {*}$times]
     }
   }
