@@ -74,9 +74,9 @@ module efov_frame_store_gated_tb;
   // Error classes
   // ==========================================================================
 
-  typedef enum int {DATA, CLOCK, TEST, BENCH, CLASSES} check_t;
+  typedef enum int {DATA, CLOCK, TEST, BENCH, SWAP, COLLIDE, CLASSES} check_t;
 
-  string       class_name [CLASSES] = '{"data", "clock", "test", "bench"};
+  string       class_name [CLASSES] = '{"data", "clock", "test", "bench", "swap", "collide"};
   int unsigned class_errors [CLASSES];
   int unsigned cycle = 0;
 
@@ -138,7 +138,10 @@ module efov_frame_store_gated_tb;
     word_t      prev_expect [4];
     logic [7:0] cur_address [4];
     logic [7:0] prev_address [4];
+    bit         prev_collide [4];
     bit         set;
+    int         swap_delay;
+    bit         swap_warp;
   } reads_t;
 
   reads_t      pipe [2];
@@ -156,6 +159,17 @@ module efov_frame_store_gated_tb;
   int unsigned test_cycles        = 0;
   int unsigned last_read_cycle    = 0;
   int unsigned swaps              = 0;
+  int unsigned collisions         = 0;
+  int unsigned swap_reads         = 0;
+
+  // Set by the swap and collision phases for the reads of the next step
+  int          swap_delay         = -1;
+  bit          swap_warp          = 1'b0;
+  bit          collide_allowed    = 1'b0;
+
+  // Swap reads by delay, reader (search, warp) and bank, and collisions by bank
+  int unsigned swap_checks [3][2][8];
+  int unsigned collide_banks [8];
 
   // Reads by set, position and reader (current-set search, warp, previous-set search)
   int unsigned position_reads [2][4][3];
@@ -207,7 +221,9 @@ module efov_frame_store_gated_tb;
     if (test_en) begin
       test_cycles++;
     end
-    reads.set = cur_set;
+    reads.set        = cur_set;
+    reads.swap_delay = swap_delay;
+    reads.swap_warp  = swap_warp;
 
     if (wr_valid) begin
       written_banks[4 * wr_set + 2 * wr_line_odd]     = 1'b1;
@@ -219,8 +235,9 @@ module efov_frame_store_gated_tb;
       logic [7:0] cur_addr  = wrp_re ? wrp_addr[position] : search_cur_addr[position];
       bit         prev_read = search_prev_re[position];
 
-      reads.cur_check[position]  = 1'b0;
-      reads.prev_check[position] = 1'b0;
+      reads.cur_check[position]    = 1'b0;
+      reads.prev_check[position]   = 1'b0;
+      reads.prev_collide[position] = 1'b0;
       if (cur_read) begin
         read_banks[4 * cur + position] = 1'b1;
         reads.cur_address[position]    = cur_addr;
@@ -231,7 +248,19 @@ module efov_frame_store_gated_tb;
           reads.cur_expect[position] = expected_word(cur, position, cur_addr);
         end
       end
-      if (prev_read) begin
+      // A read that meets a write of its bank returns the word at the
+      // writer's address from before the write
+      if (prev_read && written_banks[4 * prev + position]) begin
+        read_banks[4 * prev + position] = 1'b1;
+        reads.prev_address[position]    = wr_addr;
+        reads.prev_collide[position]    = 1'b1;
+        collisions++;
+        collide_banks[4 * prev + position]++;
+        if (known(prev, position, wr_addr)) begin
+          reads.prev_check[position]  = 1'b1;
+          reads.prev_expect[position] = expected_word(prev, position, wr_addr);
+        end
+      end else if (prev_read) begin
         read_banks[4 * prev + position] = 1'b1;
         reads.prev_address[position]    = search_prev_addr[position];
         position_reads[prev][position][2]++;
@@ -243,9 +272,10 @@ module efov_frame_store_gated_tb;
       end
     end
 
-    // Bench rules: a write shares no bank with a read, and the warp and
-    // the current-set search never read in the same cycle
-    if (|(written_banks & read_banks)) begin
+    // Bench rules: a write shares no bank with a read outside the collision
+    // phase, which meets only previous-set reads, and the warp and the
+    // current-set search never read in the same cycle
+    if (|(written_banks & read_banks & ~(collide_allowed ? 8'h0F << (4 * prev) : 8'h00))) begin
       fail(BENCH, $sformatf("write and read of one bank, banks %b and %b", written_banks, read_banks));
     end
     if (wrp_re && |search_cur_re) begin
@@ -279,22 +309,49 @@ module efov_frame_store_gated_tb;
     return reads;
   endfunction
 
+  // The selects follow cur_set of the cycle that delivers the word, so
+  // after a swap in flight a word comes out at the output of its set's new
+  // role.
   task automatic check_reads(input reads_t reads);
+    bit     moved = (cur_set != reads.set);
+    check_t kind  = reads.swap_delay >= 0 ? SWAP : DATA;
+
     for (int position = 0; position < 4; position++) begin
+      int bank;
+
       if (reads.cur_check[position]) begin
+        word_t seen = moved ? prev_word[position] : cur_word[position];
+        bank = 4 * reads.set + position;
         reads_checked++;
-        if (cur_word[position] !== reads.cur_expect[position]) begin
-          fail(DATA, $sformatf("cur_word[%0d] of bank %0d word %0d reads %h, expected %h", position,
-                               4 * reads.set + position, reads.cur_address[position],
-                               cur_word[position][63:0], reads.cur_expect[position][63:0]));
+        if (reads.swap_delay >= 0) begin
+          swap_checks[reads.swap_delay][reads.swap_warp][bank]++;
+          swap_reads++;
+        end
+        if (seen !== reads.cur_expect[position]) begin
+          fail(kind, $sformatf("%s[%0d] of bank %0d word %0d reads %h, expected %h%s",
+                               moved ? "prev_word" : "cur_word", position, bank, reads.cur_address[position],
+                               seen[63:0], reads.cur_expect[position][63:0],
+                               reads.swap_delay < 0 ? "" : $sformatf(" (%s read, swap delay %0d)",
+                                                                     reads.swap_warp ? "warp" : "search",
+                                                                     reads.swap_delay)));
         end
       end
+
       if (reads.prev_check[position]) begin
+        word_t seen = moved ? cur_word[position] : prev_word[position];
+        bank = 4 * !reads.set + position;
         reads_checked++;
-        if (prev_word[position] !== reads.prev_expect[position]) begin
-          fail(DATA, $sformatf("prev_word[%0d] of bank %0d word %0d reads %h, expected %h", position,
-                               4 * !reads.set + position, reads.prev_address[position],
-                               prev_word[position][63:0], reads.prev_expect[position][63:0]));
+        if (reads.swap_delay >= 0) begin
+          swap_checks[reads.swap_delay][0][bank]++;
+          swap_reads++;
+        end
+        if (seen !== reads.prev_expect[position]) begin
+          fail(reads.prev_collide[position] ? COLLIDE : kind,
+               $sformatf("%s[%0d] of bank %0d word %0d reads %h, expected %h%s",
+                         moved ? "cur_word" : "prev_word", position, bank, reads.prev_address[position],
+                         seen[63:0], reads.prev_expect[position][63:0],
+                         reads.prev_collide[position] ? " (read met a write)" :
+                         reads.swap_delay < 0 ? "" : $sformatf(" (swap delay %0d)", reads.swap_delay)));
         end
       end
     end
@@ -453,6 +510,79 @@ module efov_frame_store_gated_tb;
     end
   endtask
 
+  // Reads of all eight banks, then the set roles swap after delay idle
+  // cycles, with the read data still on its way for a delay of 0 or 1
+  task automatic swap_after_read(input bit warp, input int delay);
+    while (cycle - last_read_cycle < 3) begin
+      idle(1);
+    end
+
+    clear_inputs();
+    if (warp) begin
+      wrp_re = 1'b1;
+      for (int position = 0; position < 4; position++) wrp_addr[position] = pick_address(cur_set, position);
+    end else begin
+      search_cur_re = 4'b1111;
+      for (int position = 0; position < 4; position++) search_cur_addr[position] = pick_address(cur_set, position);
+    end
+    search_prev_re = 4'b1111;
+    for (int position = 0; position < 4; position++) search_prev_addr[position] = pick_address(!cur_set, position);
+    swap_delay = delay;
+    swap_warp  = warp;
+    step();
+    swap_delay = -1;
+    swap_warp  = 1'b0;
+
+    idle(delay);
+    cur_set = !cur_set;
+    swaps++;
+
+    // Reads under the new roles at once, in half of the cases
+    clear_inputs();
+    if ($urandom_range(1)) begin
+      put_search(500, 500);
+    end
+    step();
+  endtask
+
+  // Writes to the previous set, each met by previous-set reads of both its
+  // banks, at the written address in a quarter of the reads
+  task automatic collide(input int unsigned count);
+    collide_allowed = 1'b1;
+    repeat (count) begin
+      int line  = $urandom_range(127);
+      int chunk = $urandom_range(3);
+
+      clear_inputs();
+      put_write(!cur_set, line, chunk);
+      for (int position = 2 * line[0]; position < 2 * line[0] + 2; position++) begin
+        search_prev_re[position]   = 1'b1;
+        search_prev_addr[position] = $urandom_range(3) == 0 ? wr_addr : pick_address(!cur_set, position);
+      end
+      if ($urandom_range(1)) begin
+        search_cur_re = 4'b1111;
+        for (int position = 0; position < 4; position++) search_cur_addr[position] = pick_address(cur_set, position);
+      end
+      step();
+
+      // The written words read back, in half of the cases
+      clear_inputs();
+      if ($urandom_range(1)) begin
+        for (int position = 2 * line[0]; position < 2 * line[0] + 2; position++) begin
+          search_prev_re[position]   = 1'b1;
+          search_prev_addr[position] = {line[6:1], chunk[1:0]};
+        end
+      end
+      step();
+
+      idle($urandom_range(0, 3));
+      if ($urandom_range(99) < 10) begin
+        swap_sets();
+      end
+    end
+    collide_allowed = 1'b0;
+  endtask
+
   // Writes to either set, set swaps, reads of every kind and idle stretches
   task automatic mixed(input int unsigned cycles);
     repeat (cycles) begin
@@ -513,6 +643,26 @@ module efov_frame_store_gated_tb;
     swap_sets();
     read_back(1'b1);
 
+    // Set swaps 0, 1 and 2 cycles after a read, under both set roles, some
+    // after a closed gate
+    for (int role = 0; role < 2; role++) begin
+      for (int delay = 0; delay < 3; delay++) begin
+        for (int warp = 0; warp < 2; warp++) begin
+          repeat (4) begin
+            if (cur_set != role) begin
+              swap_sets();
+            end
+            idle($urandom_range(1) ? $urandom_range(CLOSED_GAP, 40) : 0);
+            swap_after_read(warp, delay);
+          end
+        end
+      end
+    end
+
+    // Writes that meet previous-set reads of the same bank
+    collide(300);
+    idle(4);
+
     mixed(2000);
     idle(4);
 
@@ -520,19 +670,27 @@ module efov_frame_store_gated_tb;
     foreach (position_reads[set, position, kind]) begin
       covered &= position_reads[set][position][kind] > 0;
     end
+    foreach (swap_checks[delay, reader, bank]) begin
+      covered &= swap_checks[delay][reader][bank] > 0;
+    end
+    foreach (collide_banks[bank]) begin
+      covered &= collide_banks[bank] > 0;
+    end
 
     errors = 0;
     foreach (class_errors[kind]) errors += class_errors[kind];
-    $display("FRAME STORE RUN seed=%0d cycles=%0d writes=%0d reads_checked=%0d reads_after_closed=%0d reads_across_swap=%0d banks_across_swap=%0d swaps=%0d test_cycles=%0d errors=%0d",
-             seed, cycle, writes, reads_checked, reads_after_closed, reads_across_swap, banks_across_swap, swaps, test_cycles, errors);
-    $display("FRAME STORE ERRORS data=%0d clock=%0d test=%0d bench=%0d",
-             class_errors[DATA], class_errors[CLOCK], class_errors[TEST], class_errors[BENCH]);
+    $display("FRAME STORE RUN seed=%0d cycles=%0d writes=%0d reads_checked=%0d reads_after_closed=%0d reads_across_swap=%0d banks_across_swap=%0d swaps=%0d swap_reads=%0d collisions=%0d test_cycles=%0d errors=%0d",
+             seed, cycle, writes, reads_checked, reads_after_closed, reads_across_swap, banks_across_swap, swaps, swap_reads,
+             collisions, test_cycles, errors);
+    $display("FRAME STORE ERRORS data=%0d clock=%0d test=%0d bench=%0d swap=%0d collide=%0d",
+             class_errors[DATA], class_errors[CLOCK], class_errors[TEST], class_errors[BENCH], class_errors[SWAP],
+             class_errors[COLLIDE]);
     if (errors == 0 && covered && reads_checked > 10000 && reads_after_closed > 50 && reads_across_swap > 1000
-        && banks_across_swap > 50 && test_cycles >= 40) begin
+        && banks_across_swap > 50 && test_cycles >= 40 && collisions > 400) begin
       $display("FRAME STORE CHECK PASS");
     end else begin
       if (!covered) begin
-        $display("some position of some set was never read as current, by the warp and as previous");
+        $display("some position of some set was never read as current, by the warp and as previous, or some bank missed a swap case or a collision");
       end
       $display("FRAME STORE CHECK FAIL");
       $error("frame store unit check failed");

@@ -59,9 +59,10 @@ module efov_skid_gated_tb;
   // Error classes
   // ==========================================================================
 
-  typedef enum int {STREAM, IDLE, HANDSHAKE, HOLD, RESET, ENTRY, GATE, TEST, CLASSES} check_t;
+  typedef enum int {STREAM, IDLE, HANDSHAKE, HOLD, RESET, ENTRY, GATE, TEST, SHIFT, CLASSES} check_t;
 
-  string       class_name [CLASSES] = '{"stream", "idle", "handshake", "hold", "reset", "entry", "gate", "test"};
+  string       class_name [CLASSES] = '{"stream", "idle", "handshake", "hold", "reset", "entry", "gate", "test",
+                                         "shift"};
   int unsigned class_errors [CLASSES];
   int unsigned cycle = 0;
 
@@ -92,6 +93,11 @@ module efov_skid_gated_tb;
   int unsigned first_after_idle = 0;
   int unsigned idle_run         = 0;
   int unsigned test_cycles      = 0;
+  int unsigned shift_edges      = 0;
+  int unsigned held_shifted     = 0;
+  int unsigned beats_after_scan = 0;
+  bit          shift_before     = 1'b0;
+  word_t       shift_data;
 
   logic        rst_seen, test_seen, valid_seen, accept_seen, out_valid_seen, out_ready_seen;
   word_t       data_seen, out_seen, entry0_before, entry1_before, entry0_after, entry1_after;
@@ -143,6 +149,21 @@ module efov_skid_gated_tb;
         fail(TEST, $sformatf("test_en high, entry gate edges %0d and %0d in one cycle", edges0, edges1));
       end
     end
+
+    // Shift: both entries take in_data at every edge, entry 0 zero in
+    // reset, and out_data shows the last word taken
+    if (shift_before && !rst_seen && out_seen !== shift_data) begin
+      fail(SHIFT, $sformatf("out_data %h after a shift edge, expected in_data %h of that edge", out_seen, shift_data));
+    end
+    if (test_seen) begin
+      shift_edges++;
+      if (entry0_after !== (rst_seen ? word_t'(0) : data_seen) || entry1_after !== data_seen) begin
+        fail(SHIFT, $sformatf("entries %h %h after a shift edge with in_data %h, rst %b", entry0_after,
+                              entry1_after, data_seen, rst_seen));
+      end
+    end
+    shift_before = test_seen && !rst_seen;
+    shift_data   = data_seen;
 
     // Entry gates with test_en low
     if (!test_seen) begin
@@ -416,6 +437,32 @@ module efov_skid_gated_tb;
     random_traffic(400, 600, 600);
     repeat (5) burst_into_skid($urandom_range(20, 100));
 
+    // Scan shift over two held words, traffic with the gates back on their
+    // enables but the stream left as the shift left it, then a reset
+    repeat (6) begin
+      int unsigned beats_before;
+
+      idle(4, 1'b1);
+      drive(1'b1, 1'b0);
+      step();
+      drive(1'b1, 1'b0);
+      step();
+      idle(2, 1'b0);
+      held_shifted += (out_valid === 1'b1 && in_ready === 1'b0);
+
+      after_test = 1'b1;
+      test_en    = 1'b1;
+      random_traffic($urandom_range(10, 40), 500, 500);
+      test_en = 1'b0;
+      random_traffic($urandom_range(3, 12), 500, 500);
+      reset_cycles(2, 1'b0);
+
+      beats_before = beats_out;
+      random_traffic(60, 600, 600);
+      idle(4, 1'b1);
+      beats_after_scan += beats_out - beats_before;
+    end
+
     // Drain
     idle(10, 1'b1);
     if (expected.size() != 0) begin
@@ -424,12 +471,14 @@ module efov_skid_gated_tb;
 
     errors = 0;
     foreach (class_errors[kind]) errors += class_errors[kind];
-    $display("SKID RUN seed=%0d cycles=%0d beats_in=%0d beats_out=%0d first_after_idle=%0d resets=%0d test_cycles=%0d errors=%0d",
-             seed, cycle, beats_in, beats_out, first_after_idle, resets, test_cycles, errors);
-    $display("SKID ERRORS stream=%0d idle=%0d handshake=%0d hold=%0d reset=%0d entry=%0d gate=%0d test=%0d",
+    $display("SKID RUN seed=%0d cycles=%0d beats_in=%0d beats_out=%0d first_after_idle=%0d resets=%0d test_cycles=%0d shift_edges=%0d held_shifted=%0d beats_after_scan=%0d errors=%0d",
+             seed, cycle, beats_in, beats_out, first_after_idle, resets, test_cycles, shift_edges, held_shifted,
+             beats_after_scan, errors);
+    $display("SKID ERRORS stream=%0d idle=%0d handshake=%0d hold=%0d reset=%0d entry=%0d gate=%0d test=%0d shift=%0d",
              class_errors[STREAM], class_errors[IDLE], class_errors[HANDSHAKE], class_errors[HOLD], class_errors[RESET],
-             class_errors[ENTRY], class_errors[GATE], class_errors[TEST]);
-    if (errors == 0 && beats_out > 1000 && first_after_idle > 40 && resets > 12 && test_cycles > 40) begin
+             class_errors[ENTRY], class_errors[GATE], class_errors[TEST], class_errors[SHIFT]);
+    if (errors == 0 && beats_out > 1000 && first_after_idle > 40 && resets > 12 && test_cycles > 40
+        && shift_edges > 100 && held_shifted >= 6 && beats_after_scan > 100) begin
       $display("SKID CHECK PASS");
     end else begin
       $display("SKID CHECK FAIL");

@@ -113,7 +113,9 @@ unit-skid:
 UNIT_SKID_PATCHES   := tests/cases/skid_entry_gate_late.patch:idle \
                        tests/cases/skid_entry_gate_reset.patch:reset \
                        tests/cases/skid_entry_gate_idle.patch:gate \
-                       tests/cases/skid_entry_gate_scan.patch:test
+                       tests/cases/skid_entry_gate_scan.patch:test \
+                       tests/cases/skid_entry_shift_hold.patch:shift \
+                       tests/cases/skid_entry_scan_late.patch:gate
 
 unit-skid-selftest:
 	$(call unit_selftest,unit-skid,$(UNIT_SKID_PATCHES),UNIT_SKID_DIR,UNIT_SKID_SUMMARY,$(UNITS_BUILD)/unit_skid_selftest.txt)
@@ -141,7 +143,10 @@ unit-frame-store:
 
 UNIT_STORE_PATCHES  := tests/cases/bank_gate_late.patch:data \
                        tests/cases/bank_gate_open.patch:clock \
-                       tests/cases/bank_gate_scan.patch:test
+                       tests/cases/bank_gate_scan.patch:test \
+                       tests/cases/bank_select_late.patch:swap \
+                       tests/cases/bank_select_read.patch:swap \
+                       tests/cases/bank_collide_read_first.patch:collide
 
 unit-frame-store-selftest:
 	$(call unit_selftest,unit-frame-store,$(UNIT_STORE_PATCHES),UNIT_STORE_DIR,UNIT_STORE_SUMMARY,$(UNITS_BUILD)/unit_frame_store_selftest.txt)
