@@ -273,18 +273,31 @@ table.
 | R22  | A frame bank's read is taken   | medium   | Each bank's gate is enabled by | make unit-frame-     |
 |      | across a change of role (the   |          | the bank's own chip enable in  | store (set swaps     |
 |      | set swap at a new frame, a     |          | the cycle of the access        | between a write and  |
-|      | search read followed by a warp |          | (Specification, section 13),   | its reads, idle and  |
-|      | read) while its clock is       |          | and a bank's read port holds   | test enable          |
-|      | gated, so a late gate enable   |          | its last word between          | stretches); make     |
-|      | would lose the first read      |          | accesses.                      | unit-frame-store-    |
-|      | after an idle stretch.         |          |                                | selftest; every      |
+|      | search read followed by a warp |          | (Specification, section 13),   | its reads, swaps at  |
+|      | read) while its clock is       |          | and a bank's read port holds   | the edge of a search |
+|      | gated, so a late gate enable   |          | its last word between          | or warp read of all  |
+|      | would lose the first read      |          | accesses.                      | eight banks and one  |
+|      | after an idle stretch.         |          |                                | and two edges later, |
+|      |                                |          |                                | idle and test enable |
+|      |                                |          |                                | stretches); make     |
+|      |                                |          |                                | unit-frame-store-    |
+|      |                                |          |                                | selftest; every      |
 |      |                                |          |                                | bench run            |
 +------+--------------------------------+----------+--------------------------------+----------------------+
 | R23  | A scan shift through the new   | medium   | Every new gate takes scan_en   | make scan-flush on   |
 |      | gates of the banks and stream  |          | as its test enable, so every   | the final netlist    |
-|      | entries clocks nothing if a    |          | gate is open in shift.         | (every chain); unit  |
-|      | gate ignores the test enable.  |          |                                | checks with the test |
-|      |                                |          |                                | enable high          |
+|      | entries clocks nothing if a    |          | gate is open in shift.         | (every chain); make  |
+|      | gate ignores the test enable.  |          |                                | unit-skid and make   |
+|      |                                |          |                                | unit-frame-store     |
+|      |                                |          |                                | with the test enable |
+|      |                                |          |                                | high (every gate     |
+|      |                                |          |                                | edge, skid entries   |
+|      |                                |          |                                | taking in_data at    |
+|      |                                |          |                                | every shift edge,    |
+|      |                                |          |                                | entry gates closed   |
+|      |                                |          |                                | again as it falls);  |
+|      |                                |          |                                | make unit-skid-      |
+|      |                                |          |                                | selftest             |
 +------+--------------------------------+----------+--------------------------------+----------------------+
 | R24  | A beat accepted into a stream  | high     | The entry's gate is enabled by | make unit-skid       |
 |      | entry in the first cycle after |          | its load flag and the incoming | (first beat after    |
@@ -296,10 +309,22 @@ table.
 Rows R22 to R24 come from the clock gates that release 1.1 adds to the
 frame banks and to the data entries of the stream skid buffers. Their
 tests are unit checks of the gated units, written from the Specification,
-since the testbench is held as it was at release 1.0. Nothing in the
-units' checks follows a set swap within two cycles of a read, a write
-meeting a read of the same bank, or the skid buffers' stream with the
-test enable high, which overwrites the output word.
+since the testbench is held as it was at release 1.0. The unit checks
+also cover three cases that the rows leave open, each caught on bad RTL
+copies by the self-tests. ``make unit-frame-store`` swaps the set roles at
+the edge of a search or warp read of all eight banks and one and two edges
+later, and checks each word at the output that the Specification, section
+3.3, gives for it (class ``swap``). It also writes the previous set while
+the previous-set search reads the same banks, and checks that the reader
+gets the word stored at the writer's address before the write
+(Specification, section 3.2, class ``collide``). ``make unit-skid`` checks
+that both skid entries take ``in_data`` at every shift edge, that the gates
+close again as the test enable falls, and the reset and stream that follow
+(Specification, section 13, classes ``shift`` and ``gate``). The write
+that meets a current-set read is checked only by the frame store's
+assertion ``a_write_alone``, and no assertion checks that ``cur_set``
+changes with no read in flight, or that the writer writes only the current
+set. Both rest on the sequencer's and the frame writer's RTL as read.
 
 R16 and R18 changed the RTL (runs/rtl_freeze.rst, third and fourth
 freeze). The other rows changed the documents only, because the RTL already

@@ -54,7 +54,11 @@ Name               Dir Width Clock  Budget  Description
 ================== === ===== ====== ======= ====================================
 
 The scan budget is 40% of the clock period. ``scan_en`` must be low in
-functional operation.
+functional operation. After a scan test every stream output (``frm_tready``,
+``tli_tready`` and the ``tlo_`` and ``dsc_`` outputs) holds what the last shift
+left, and a ``tvalid`` output can be high with a word that was never accepted.
+The streams must therefore be ignored from the start of shift until a compute
+reset after ``scan_en`` has fallen has taken effect (section 7.2).
 
 2. Frame stream
 ===============

@@ -119,6 +119,18 @@ have no write mask. A frame takes 512 bank writes, one in every fourth cycle of
 an unbroken stream. The writer has priority over every reader of the banks, and
 a reader that loses a cycle to it stalls for that cycle.
 
+When a write and a read address the same bank in one cycle, the bank is written
+at the writer's address and the read is not performed. The reader's output two
+cycles later then carries the word that the writer's address held before the
+write (section 11), not the word requested. The design never produces this
+case. The writer writes only the current set, because its set is ``cur_set``
+taken at the frame's first beat, and ``cur_set`` changes only at the end of a
+mosaic pass, when no frame is received. The warp never reads in a cycle with a
+write, and the search and the correlation never read the current set in one,
+which the frame store's assertion ``a_write_alone`` checks in every simulation.
+A write can therefore meet only a previous-set read, and only at the frame
+store's own ports.
+
 The rules for malformed frames are given in the Koblenz-EFOV Interface,
 section 2.3. The writer reports ``frame_start``, ``rows_ready`` (the word of
 line 124, samples 192 to 255, is written, after beat 1,999), ``frame_complete``
@@ -137,6 +149,28 @@ search, the correlation unit and the warp read these outputs (``cur_word`` and
 ``prev_word``), which are valid exactly two cycles after the read request. The
 hubs also extract the search window rows and the patch row (section 4.3), so
 that only selected samples travel to the centre of the block.
+
+The set selects follow ``cur_set`` of the cycle in which a word is delivered,
+not of the cycle of its read. The outcome of a change of ``cur_set`` after a
+read is given in the following table, counted in edges from the edge that
+takes the read.
+
+=================================== ==========================================
+Edge at which ``cur_set`` changes   Word of the read delivered at
+=================================== ==========================================
+0 (the edge that takes the read)    the output of its set's new role
+1                                   the output of its set's new role
+2 or later                          the output of the read's own role
+=================================== ==========================================
+
+After a change at edge 0 or 1, a current-set word thus comes out at
+``prev_word`` and a previous-set word at ``cur_word``, and the reader's own
+output carries the other set's capture register, which is not a word that it
+read. ``cur_set`` must therefore stay unchanged from a read until its word has
+been taken. The sequencer changes it only at the edge that ends a mosaic pass.
+The pass ends after its last tile has been sent, far more than two cycles after
+its last warp read, and the search and the correlation have ended before the
+pass starts.
 
 4. Search
 =========
@@ -763,6 +797,20 @@ every chain shifts as before. A bank's gate opens in shift too, and a bank
 may then be written with whatever the shift leaves on its inputs, as it was
 with the ungated clock; the frame store's contents are not kept across a
 scan test.
+
+Both entry gates of a skid buffer are open in shift as well, so both entries
+take the word on their inputs at every edge (``in_data`` in the RTL, entry 0
+zero while ``rst`` is high), and ``out_data`` shows the word taken at the last
+edge. A word held in the buffer is lost at the first shift edge. The handshake
+registers are scan flops, so after shift the buffer's valid and ready state is
+whatever the chains leave. When ``scan_en`` falls, each gate follows its
+enable again from the next edge, and an entry is clocked only for a beat
+accepted into it (entry 0 also in reset). The stream stays undefined, and
+can offer a word that was never accepted, until a compute reset. After the
+first edge with ``rst`` high, ``in_ready`` and ``out_valid`` are low and
+``out_data`` is zero, because entry 0 is cleared and selected, and the first
+beat accepted after the reset is the first beat delivered. A scan test must
+therefore be followed by a compute reset before any stream is used.
 
 The tree of ``clk`` is built from SLVT buffers for at most 30 ps of skew.
 Its depth is the tree builder's choice, and with LVT buffers one extra
