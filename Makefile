@@ -267,7 +267,7 @@ SIGNOFF_THREADS ?= 8
 SIGNOFF_ARGS    ?=
 OWN_CHECKS      := flow-checks vt-share utilization clock-tree stage-slack views-check \
                    scan-flush reset-four-state power-windows warp-latency-final \
-                   unit-skid unit-frame-store
+                   unit-skid unit-frame-store unit-store-rules
 
 .PHONY: thread-counts
 thread-counts:

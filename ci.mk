@@ -21,8 +21,8 @@ ci-function:
 	$(MAKE) --no-print-directory tb-enable-take-selftest
 	$(MAKE) --no-print-directory equiv-prepare-selftest
 	$(MAKE) --no-print-directory reset-four-state
-	$(MAKE) --no-print-directory unit-skid unit-frame-store
-	$(MAKE) --no-print-directory unit-skid-selftest unit-frame-store-selftest
+	$(MAKE) --no-print-directory unit-skid unit-frame-store unit-store-rules
+	$(MAKE) --no-print-directory unit-skid-selftest unit-frame-store-selftest unit-store-rules-selftest
 
 # ---------------------------------------------------------------- layout
 # The flow stops by itself on global route overflow or a failed final

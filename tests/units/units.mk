@@ -150,3 +150,64 @@ UNIT_STORE_PATCHES  := tests/cases/bank_gate_late.patch:data \
 
 unit-frame-store-selftest:
 	$(call unit_selftest,unit-frame-store,$(UNIT_STORE_PATCHES),UNIT_STORE_DIR,UNIT_STORE_SUMMARY,$(UNITS_BUILD)/unit_frame_store_selftest.txt)
+
+# ----------------------------------------------------------------------------
+# Frame store rules in the block
+# ----------------------------------------------------------------------------
+
+# The testbench runs on the RTL with efov_store_rules bound into the block
+# top. A run passes when the simulator exits with 0 and the bench printed
+# BENCH PASS. It fails when the bench printed its RUN line and BENCH FAIL
+# or a failed assertion, and anything else is an error. A failed assertion
+# of the rules is added to the log as an ERROR line of its name, for the
+# self-test.
+UNIT_RULES_DIR      ?= $(UNITS_BUILD)/store_rules
+UNIT_RULES_SUMMARY  ?= $(UNITS_BUILD)/unit_store_rules.txt
+UNIT_RULES_FILES     = $(TB_MODELS) \
+                       $(UNITS_RTL_DIR)/efov_pkg.sv \
+                       $(filter-out $(UNITS_RTL_DIR)/efov_pkg.sv,$(sort $(wildcard $(UNITS_RTL_DIR)/*.sv))) \
+                       $(TB_SOURCES) \
+                       tests/units/efov_store_rules.sv
+
+.PHONY: unit-store-rules unit-store-rules-selftest
+
+unit-store-rules:
+	@mkdir -p $(UNIT_RULES_DIR)/logs
+	@rm -f $(UNIT_RULES_SUMMARY) $(UNIT_RULES_DIR)/logs/*.log
+	@[ -n "$(strip $(TB_RUNS))" ] || { echo "unit-store-rules ERROR: no testbench runs listed" | tee $(UNIT_RULES_SUMMARY); exit 1; }
+	@for input in $(UNIT_RULES_FILES) $(TB_INCLUDES); do \
+	  test -s $$input || { echo "unit-store-rules ERROR: missing input $$input" | tee $(UNIT_RULES_SUMMARY); exit 1; }; \
+	done
+	@printf '%s\n' +incdir+tb $(TB_DEFINES) $(UNIT_RULES_FILES) > $(UNIT_RULES_DIR)/files.f
+	@failed=0; errors=0; total_start=$$(date +%s%N); \
+	for run in $(TB_RUNS); do \
+	  log=$(UNIT_RULES_DIR)/logs/$$(echo $$run | tr ',=' '_-').log; \
+	  plusargs="+$${run//,/ +} +period_ns=$(TB_PERIOD_NS)"; \
+	  start=$$(date +%s%N); status=0; \
+	  timeout $(UNITS_TIMEOUT) $(call checks_sim_rtl,$(UNIT_RULES_DIR)/files.f,$(TB_TOP),$(UNIT_RULES_DIR)/cache) $$plusargs \
+	    > $$log 2>&1 || status=$$?; \
+	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  grep -o 'u_store_rules\.a_[a-z_]*' $$log | sort -u | sed 's/.*\.\(a_[a-z_]*\)/ERROR \1 assertion failed/' >> $$log || true; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $$log && ! grep -qi 'assertion failed' $$log; then \
+	    result=PASS; \
+	  elif [ $$status -ne 124 ] && grep -q '^RUN ' $$log && grep -qi '^BENCH FAIL$$\|assertion failed' $$log; then \
+	    result=FAIL; failed=$$((failed + 1)); \
+	  else \
+	    result=ERROR; errors=$$((errors + 1)); \
+	  fi; \
+	  printf '%s: %-44s %-5s %6d ms  %s\n' unit-store-rules $$run $$result $$milliseconds $$log; \
+	  if [ $$result != PASS ]; then \
+	    grep -m 4 -e '^ERROR a_' -e 'rror' $$log | sed 's/^/    /' || true; \
+	  fi; \
+	done; \
+	elapsed=$$(( ($$(date +%s%N) - total_start) / 1000000 )); \
+	total=$$(echo $(TB_RUNS) | wc -w); \
+	if [ $$failed -eq 0 ] && [ $$errors -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "unit-store-rules $$verdict: $$total runs, $$failed failed, $$errors errors, $$elapsed ms" | tee $(UNIT_RULES_SUMMARY); \
+	[ $$verdict = PASS ]
+
+UNIT_RULES_PATCHES  := tests/cases/store_rules_write_set.patch:a_write_current \
+                       tests/cases/store_rules_abort_swap.patch:a_swap_idle
+
+unit-store-rules-selftest:
+	$(call unit_selftest,unit-store-rules,$(UNIT_RULES_PATCHES),UNIT_RULES_DIR,UNIT_RULES_SUMMARY,$(UNITS_BUILD)/unit_store_rules_selftest.txt)
