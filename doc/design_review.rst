@@ -281,7 +281,8 @@ table.
 |      |                                |          |                                | idle and test enable |
 |      |                                |          |                                | stretches); make     |
 |      |                                |          |                                | unit-frame-store-    |
-|      |                                |          |                                | selftest; every      |
+|      |                                |          |                                | selftest; make unit- |
+|      |                                |          |                                | store-rules; every   |
 |      |                                |          |                                | bench run            |
 +------+--------------------------------+----------+--------------------------------+----------------------+
 | R23  | A scan shift through the new   | medium   | Every new gate takes scan_en   | make scan-flush on   |
@@ -320,11 +321,14 @@ gets the word stored at the writer's address before the write
 (Specification, section 3.2, class ``collide``). ``make unit-skid`` checks
 that both skid entries take ``in_data`` at every shift edge, that the gates
 close again as the test enable falls, and the reset and stream that follow
-(Specification, section 13, classes ``shift`` and ``gate``). The write
-that meets a current-set read is checked only by the frame store's
-assertion ``a_write_alone``, and no assertion checks that ``cur_set``
-changes with no read in flight, or that the writer writes only the current
-set. Both rest on the sequencer's and the frame writer's RTL as read.
+(Specification, section 13, classes ``shift`` and ``gate``). The rules
+that keep the block from producing the first two cases are checked in
+every testbench run of the RTL by ``make unit-store-rules``, which binds
+the assertions ``a_swap_idle`` (``cur_set`` changes with no read in
+flight) and ``a_write_current`` (the writer writes only the current set)
+into the block top. A write that meets a current-set read is checked only
+by the frame store's assertion ``a_write_alone``, and the netlist
+testbench runs carry none of these assertions.
 
 R16 and R18 changed the RTL (runs/rtl_freeze.rst, third and fourth
 freeze). The other rows changed the documents only, because the RTL already

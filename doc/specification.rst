@@ -126,10 +126,12 @@ write (section 11), not the word requested. The design never produces this
 case. The writer writes only the current set, because its set is ``cur_set``
 taken at the frame's first beat, and ``cur_set`` changes only at the end of a
 mosaic pass, when no frame is received. The warp never reads in a cycle with a
-write, and the search and the correlation never read the current set in one,
-which the frame store's assertion ``a_write_alone`` checks in every simulation.
-A write can therefore meet only a previous-set read, and only at the frame
-store's own ports.
+write, and the search and the correlation never read the current set in one.
+The frame store's assertion ``a_write_alone`` checks the second rule in every
+simulation, and the assertion ``a_write_current`` of the checker bound into
+the block top (``efov_store_rules``) checks the first in every testbench run of
+the RTL. A write can therefore meet only a previous-set read, and only at the
+frame store's own ports.
 
 The rules for malformed frames are given in the Koblenz-EFOV Interface,
 section 2.3. The writer reports ``frame_start``, ``rows_ready`` (the word of
@@ -170,7 +172,8 @@ read. ``cur_set`` must therefore stay unchanged from a read until its word has
 been taken. The sequencer changes it only at the edge that ends a mosaic pass.
 The pass ends after its last tile has been sent, far more than two cycles after
 its last warp read, and the search and the correlation have ended before the
-pass starts.
+pass starts. The assertion ``a_swap_idle`` of ``efov_store_rules`` checks this
+in every testbench run of the RTL.
 
 4. Search
 =========
