@@ -801,10 +801,10 @@ may then be written with whatever the shift leaves on its inputs, as it was
 with the ungated clock; the frame store's contents are not kept across a
 scan test.
 
-Both entry gates of a skid buffer are open in shift as well, so both entries
-take the word on their inputs at every edge (``in_data`` in the RTL, entry 0
-zero while ``rst`` is high), and ``out_data`` shows the word taken at the last
-edge. A word held in the buffer is lost at the first shift edge. The handshake
+The entry gates of the ``dsc_``, ``tli_`` and ``tlo_`` skid buffers are open in
+shift as well, so both entries take the word on their inputs at every edge
+(``in_data`` in the RTL, entry 0 zero while ``rst`` is high), and ``out_data``
+shows the word taken at the last edge. A word held in the buffer is lost at the first shift edge. The handshake
 registers are scan flops, so after shift the buffer's valid and ready state is
 whatever the chains leave. When ``scan_en`` falls, each gate follows its
 enable again from the next edge, and an entry is clocked only for a beat
