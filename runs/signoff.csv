@@ -15,7 +15,7 @@ efov,exceptions,8
 efov,hold_slack_ns,0.012973
 efov,max_delays_ns,10.727
 efov,period_ns,0.727
-efov,power_mw,89.7205
+efov,power_mw,65.7664
 efov,setup_slack_ns,0.014537
 efov,synth_cells,81090
 efov,timed_endpoints,85662
