@@ -112,6 +112,60 @@ check-floorplan: $(BUILD)/efov_place.def
 	python3 scripts/check_floorplan.py --stage place --def $< --config flow/config.mk
 
 # ----------------------------------------------------------------------------
+# Shift link hold
+# ----------------------------------------------------------------------------
+
+# The tree and global-route databases of a build are timed at the fast
+# corner in shift mode with the hold buffers of the shift links taken out.
+# SCAN_LINKS_FROM names another build's flow folder to time that one.
+SCAN_LINKS_FROM  ?= $(BUILD)
+SCAN_LINKS       := $(BUILD)/scan_links
+SCAN_LINKS_STATE  = $(SCAN_LINKS_FROM)/orfs/results/asap7/efov/base
+SCAN_LINKS_CASES := tests/cases/scan_links
+
+# $(1) is the stage, $(2) its database and $(3) the parasitics estimate
+define scan_links_stage
+	LIBS="$(strip $(call views_libs,FF))" PLATFORM_DIR=$(PLATFORM_DIR) PARASITICS=$(3) \
+	  ODB_IN=$(SCAN_LINKS_STATE)/$(2).odb CHAINS=$(SCAN_LINKS_FROM)/scan_chains.txt \
+	  SDC=constraints/efov_shift.sdc MIN_CLK_ROUTING_LAYER=$(ECO_CLOCK_LAYER) \
+	  OUT=$(SCAN_LINKS)/$(1).csv \
+	  $(PNR_TOOL) -no_splash -threads $(THREADS) -exit flow/scan_links.tcl > $(SCAN_LINKS)/$(1).log 2>&1 \
+	  || { tail -5 $(SCAN_LINKS)/$(1).log; exit 1; }
+	python3 flow/scan_links.py $(SCAN_LINKS)/$(1).csv --margin $(HOLD_SLACK_MARGIN) \
+	  --title "Shift links at $(1)" > $(SCAN_LINKS)/$(1).txt
+endef
+
+.PHONY: scan-links scan-links-selftest
+scan-links:
+	@mkdir -p $(SCAN_LINKS)
+	$(call scan_links_stage,cts,4_cts,placement)
+	$(call scan_links_stage,grt,5_1_grt,global_routing)
+
+# Each bad input must stop the table with its own message.
+scan-links-selftest:
+	@mkdir -p $(SCAN_LINKS)/selftest
+	@for case in "$(SCAN_LINKS_CASES)_unparsed.csv:is not understood" \
+	             "$(SCAN_LINKS_CASES)_absent.csv:cannot read"; do \
+	  file=$${case%%:*}; reason=$${case#*:}; \
+	  if python3 flow/scan_links.py $$file --margin 5 --title selftest \
+	       > $(SCAN_LINKS)/selftest/table.txt 2>&1; then \
+	    echo "scan links selftest: $$file was accepted"; exit 1; fi; \
+	  grep -q "$$reason" $(SCAN_LINKS)/selftest/table.txt \
+	    || { echo "scan links selftest: $$file lacks '$$reason'"; exit 1; }; \
+	  echo "scan links selftest: refused as expected, $$file"; \
+	done
+	@if LIBS="$(strip $(call views_libs,FF))" PLATFORM_DIR=$(PLATFORM_DIR) PARASITICS=placement \
+	  ODB_IN=$(SCAN_LINKS_STATE)/4_cts.odb CHAINS=$(SCAN_LINKS_CASES)_chains_unparsed.txt \
+	  SDC=constraints/efov_shift.sdc OUT=$(SCAN_LINKS)/selftest/links.csv \
+	  $(PNR_TOOL) -no_splash -threads $(THREADS) -exit flow/scan_links.tcl \
+	  > $(SCAN_LINKS)/selftest/links.log 2>&1; then \
+	  echo "scan links selftest: the chain list was accepted"; exit 1; fi
+	@grep -q "is not understood" $(SCAN_LINKS)/selftest/links.log \
+	  || { echo "scan links selftest: the chain list was refused for another reason"; \
+	       tail -3 $(SCAN_LINKS)/selftest/links.log; exit 1; }
+	@echo "scan links selftest: refused as expected, $(SCAN_LINKS_CASES)_chains_unparsed.txt"
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
