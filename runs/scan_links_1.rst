@@ -6,39 +6,40 @@ The scan chains of efov are stitched by location after global placement
 (``flow/scan_stitch.tcl``), 24 chains of 20,169 SDFH flops with 20,145
 links from one flop's QN to the next flop's SI. ``flow/hold_paths.py``
 counts 2,691 hold buffers on shift paths in the final netlist of run
-release-11b, the layout of release 1.1. This record times every link of that build before hold repair
-and asks whether a link's wire length decides its hold miss, so that the
-stitch could keep a minimum length between flops.
+release-11b, the layout of release 1.1. This record times every link of
+that build before hold repair and asks whether a link's wire length
+decides its hold miss, so that the stitch could keep a minimum length
+between flops.
 
 1. Timed states
 ===============
 
 The tree stage (``flow/post_cts.tcl``) and the global-route stage
 (``flow/post_grt.tcl``) both repair hold, so none of the flow's databases
-shows the links before repair. The tree database already holds 1,073 hold
-buffers on 1,071 links. ``flow/scan_links.tcl`` therefore reads a
+shows the links before repair. The tree database of release-11b already
+holds 1,073 hold buffers on 1,071 links. ``flow/scan_links.tcl`` therefore reads a
 database in the router, joins each SI pin back to the QN net of the flop
 before it, and removes the hold buffers that then drive nothing. Buffers
-that the hold repair did not insert (inverter pairs and buffers of the
-setup repair) stay on their link. Every link is then timed at the FF
+that the hold repair did not insert (inverter pairs and buffers of other
+repairs) stay on their link. Every link is then timed at the FF
 corner with the FF libraries and the shift constraints
 (``constraints/efov_shift.sdc``, ``scan_en`` held high). Two states of
 run release-11b were timed, as the following table shows.
 
-=================  ===============  ===================  =================  ================
-State              Parasitics       Hold buffers on      Buffers removed    Links with other
-                                    links (links)                           buffers kept
-=================  ===============  ===================  =================  ================
-tree (4_cts)       placement        1,073 (1,071)        1,060              524
-global route       global route     2,659 (1,802)        2,585              564
-(5_1_grt)          (changed nets
-                   routed again)
-=================  ===============  ===================  =================  ================
+=======================  ===============  ===================  =================  ================
+State                    Parasitics       Hold buffers on      Buffers removed    Links with other
+                                          links (links)                           buffers kept
+=======================  ===============  ===================  =================  ================
+tree (4_cts)             placement        1,073 (1,071)        1,060              524
+global route (5_1_grt)   global route     2,659 (1,802)        2,585              564
+=======================  ===============  ===================  =================  ================
 
-The global-route state is the one the decision rests on, because the flow
-adds most of its SI buffers there and the router's estimate there is
-closer to the routed one. The tree state gives the same picture and is
-summarized in section 4.
+At global route the nets that lost a buffer are routed again
+incrementally before the estimate.
+
+The global-route state is the one the decision rests on, because the
+flow's buffers on the links have grown from 1,073 to 2,659 by then. The
+tree state gives the same picture and is summarized in section 4.
 
 For each link the table holds the distance between the QN and SI pin
 centres, the wire delay (arrival at SI less arrival at QN), the hold slack
@@ -151,7 +152,6 @@ run's output shows that), not with the wire.
 
 ===========  =====  ============  ==========  ==========  =================  ================
 Length (um)  Links  Buffered (%)  < 5 ps (%)  < 0 ps (%)  Median slack (ps)  Median wire (ps)
-(apart)
 ===========  =====  ============  ==========  ==========  =================  ================
 0 to 1       1,885  33.7          13.9        6.3         18.6               0.11
 1 to 2       1,879  31.6          11.0        5.2         20.1               0.16
