@@ -170,7 +170,7 @@ scan-links-selftest:
 # ----------------------------------------------------------------------------
 
 CTS_INPUTS      := $(STAMPS)/place.sha256 flow/config.mk tools/tools.mk flow/pre_cts.tcl \
-                   flow/post_cts.tcl flow/check_scan_chains.py
+                   flow/post_cts.tcl flow/scan_restitch.tcl flow/check_scan_chains.py
 
 $(eval $(call content_stamp,cts,$(CTS_INPUTS),$(PNR_VERSION) $(EFOV_DONT_USE)))
 
@@ -180,6 +180,7 @@ $(BUILD)/efov_cts.def: $(STAMPS)/cts.sha256 $(BUILD)/efov_place.def
 	$(FLOW_RUN) DONT_USE_CELLS="$(EFOV_DONT_USE)" do-cts
 	cp $(ORFS_REPORTS)/4_cts_clock.rpt $(BUILD)/efov_cts_clock.rpt
 	cp $(ORFS_RESULTS)/4_cts.def $@
+	cp $(ORFS_RESULTS)/scan_chains_cts.txt $(BUILD)/scan_chains.txt
 	python3 flow/check_scan_chains.py --def $@ --chains $(BUILD)/scan_chains.txt \
 	  > $(BUILD)/efov_cts_scan.txt || { grep -v '^PASS' $(BUILD)/efov_cts_scan.txt; exit 1; }
 

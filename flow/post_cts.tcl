@@ -413,6 +413,9 @@ foreach line $report_lines {
 # Repair
 # ----------------------------------------------------------------------------
 
+# The chains are regrouped by leaf net before any hold repair sees them
+source flow/scan_restitch.tcl
+
 # Setup is repaired first with scan_en held low, as the functional
 # constraints hold it. Only then does the timer see the gate inputs that
 # carry one signal through the scan muxes and time them as switching
