@@ -196,6 +196,11 @@ It is not free. The worst setup slack falls from 17.98 to 8.29 ps, the
 worst bank write slack from 61.5 to 21.6 ps, and five macro pins fall
 outside the 15 ps window at global route, all of them early.
 
+Run hold-2 routed the change together with the leaf-net scan chains of
+``runs/scan_links_2.rst``. Its final netlist holds 1,420 hold buffers,
+212 of them on macro inputs, with +23.59 ps of setup and +8.25 ps of hold
+in the flow's final report (``runs/hold_2.rst``).
+
 8. What was run and what was not
 ================================
 

@@ -172,6 +172,13 @@ and the two Makefile lines of the change (commit fc07a2d, with which the
 figures above were made) are undone, and the script stays in ``flow/``
 for a later attempt.
 
+The script was then routed together with the macro clock chains of
+``runs/bank_clocks_1.rst`` in run hold-2 (``runs/hold_2.rst``). There the
+setup slack of the flow's final report was +23.59 ps, above release-11b's
++20.05 ps, and the final netlist held 1,420 hold buffers (528 on shift
+paths). The tree stage sources the script again from commit ea9538a, and
+the two changes are kept together.
+
 6. Not run and open points
 ==========================
 
