@@ -78,139 +78,32 @@ proc arrival {iterm} {
 # net whose arrival brings the macro pin closest to its aim. The aim is
 # the mean arrival of the registers that capture its read data, less
 # 40 ps, since the fakeram inputs need 50 ps of hold and its outputs have
-# setup to spare.
-#
-# The chain runs from the feeding driver along one of the two L-shaped
-# paths to the pin, with a buffer every 80 um and the last stage beside
-# the pin, whose 25 fF load would otherwise hang on a long wire. The wires
-# may pass over a macro, as the tree's own nets do, but no cell stands on
-# one: a stop that falls inside a macro moves on to where the path leaves
-# it.
-#
-# A macro's own clock gate is the last stage and drives the pin itself.
-# It is sized up to ICGx8DC in SLVT, because the ICGx2 took 33 ps and
-# with a buffer behind it left the corner banks over 20 ps late. A chain
-# fed from a clock gate or the clock port starts with a buffer beside it,
-# so that its first wire loads neither the gate nor the whole tree.
-proc path_point {path distance} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set travelled 0.0
-  foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
-    if {$x1 eq ""} {
-      break
-    }
-    set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
-    if {$travelled + $length >= $distance && $length > 0} {
-      set share [expr {($distance - $travelled) / $length}]
-      return [list [expr {round($x0 + ($x1 - $x0) * $share)}] [expr {round($y0 + ($y1 - $y0) * $share)}]]
-    }
-    set travelled [expr {$travelled + $length}]
-  }
-  lrange $path end-1 end
-}
-
-proc path_length {path} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set length 0.0
-  foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
-    if {$x1 ne ""} {
-      set length [expr {$length + (abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
-    }
-  }
-  return $length
-}
-
-proc inside_macro {point} {
-  lassign $point px py
-  foreach box $::macro_boxes {
-    lassign $box x_min y_min x_max y_max
-    if {$px > $x_min && $px < $x_max && $py > $y_min && $py < $y_max} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Longest stretch of an L-shaped path over macros, in um. Stretches over
-# neighbouring macros less than 1 um apart count as one.
-proc covered_span {path} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set stretches {}
-  set travelled 0.0
-  foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
-    if {$x1 eq ""} {
-      break
-    }
-    set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
-    foreach box $::macro_boxes {
-      lassign $box x_min y_min x_max y_max
-      if {$y0 == $y1 && $y0 > $y_min && $y0 < $y_max} {
-        set low  [expr {max(min($x0, $x1), $x_min)}]
-        set high [expr {min(max($x0, $x1), $x_max)}]
-        set from [expr {$x1 >= $x0 ? $low - $x0 : $x0 - $high}]
-      } elseif {$x0 == $x1 && $x0 > $x_min && $x0 < $x_max} {
-        set low  [expr {max(min($y0, $y1), $y_min)}]
-        set high [expr {min(max($y0, $y1), $y_max)}]
-        set from [expr {$y1 >= $y0 ? $low - $y0 : $y0 - $high}]
-      } else {
-        continue
-      }
-      if {$high > $low} {
-        set start [expr {$travelled + $from / double($dbu)}]
-        lappend stretches [list $start [expr {$start + ($high - $low) / double($dbu)}]]
-      }
-    }
-    set travelled [expr {$travelled + $length}]
-  }
-  set longest 0.0
-  set begin {}
-  foreach stretch [lsort -real -index 0 $stretches] {
-    lassign $stretch start end
-    if {$begin eq {} || $start > $finish + 1.0} {
-      set begin  $start
-      set finish $end
-    } else {
-      set finish [expr {max($finish, $end)}]
-    }
-    set longest [expr {max($longest, $finish - $begin)}]
-  }
-  return $longest
-}
-
-proc chain_stops {path} {
-  set length [path_length $path]
-  set stages [expr {max(1, int(ceil($length / $::macro_spacing)))}]
-  set stops {}
-  for {set stage 0} {$stage <= $stages} {incr stage} {
-    set distance [expr {$length * $stage / $stages}]
-    while {$distance < $length && [inside_macro [path_point $path $distance]]} {
-      set distance [expr {min($length, $distance + 1.0)}]
-    }
-    lappend stops [path_point $path $distance]
-  }
-  return $stops
-}
-
-proc repeater_chain {index net path last_net first_buffer {gate NULL}} {
-  set block   [ord::get_db_block]
-  set stops   [chain_stops $path]
-  set buffers {}
-  set nets    {}
-  set input   $net
+# setup to spare. A buffer stands every 40 um from the feeding driver to
+# the pin, which keeps the pin's slew within the clock limit. A macro's
+# own clock gate stands first, beside the feeding driver, since beside the
+# pin it drove the macro's clock pin too slowly.
+proc repeater_chain {index net x y pin_x pin_y last_net {gate NULL}} {
+  set block    [ord::get_db_block]
+  set dbu      [[ord::get_db_tech] getDbUnitsPerMicron]
+  set distance [expr {(abs($pin_x - $x) + abs($pin_y - $y)) / $dbu}]
+  set stages   [expr {max(1, int(ceil($distance / $::macro_spacing)))}]
+  set buffers  {}
+  set nets     {}
+  set input    $net
   if {$gate ne "NULL"} {
-    set gate_stop [lindex $stops end]
-    set stops     [lrange $stops 0 end-1]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect $net
+    set input [[$gate findITerm GCLK] getNet]
   }
-  if {!$first_buffer} {
-    set stops [lrange $stops 1 end]
-  }
-  set stage 0
-  foreach stop $stops {
+  for {set stage 0} {$stage < $stages} {incr stage} {
     set buffer [odb::dbInst_create $block $::macro_buffer macro_clock_buffer_${index}_$stage]
-    $buffer setLocation {*}$stop
+    $buffer setLocation \
+      [expr {round($x + ($pin_x - $x) * double($stage) / $stages)}] \
+      [expr {round($y + ($pin_y - $y) * double($stage) / $stages)}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $input
-    if {$stage == [llength $stops] - 1 && $gate eq "NULL"} {
+    if {$stage == $stages - 1} {
       set output $last_net
     } else {
       set output [odb::dbNet_create $block macro_clock_${index}_$stage]
@@ -219,14 +112,32 @@ proc repeater_chain {index net path last_net first_buffer {gate NULL}} {
     [$buffer findITerm Y] connect $output
     lappend buffers $buffer
     set input $output
-    incr stage
-  }
-  if {$gate ne "NULL"} {
-    $gate setLocation {*}$gate_stop
-    $gate setPlacementStatus PLACED
-    [$gate findITerm CLK] connect $input
   }
   return [list $buffers $nets $gate]
+}
+
+# A chain is laid on the straight line from its driver to the pin, so a
+# line across another macro, or across the far side of its own, would have
+# its buffers pushed to the macro edge by legalization and leave one long
+# unbuffered wire to the pin. Such drivers are not taken.
+proc crosses_macro {x y pin_x pin_y} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set steps [expr {max(1, int((abs($pin_x - $x) + abs($pin_y - $y)) / $dbu))}]
+  foreach box $::macro_boxes {
+    lassign $box x_min y_min x_max y_max
+    if {max($x, $pin_x) <= $x_min || min($x, $pin_x) >= $x_max
+        || max($y, $pin_y) <= $y_min || min($y, $pin_y) >= $y_max} {
+      continue
+    }
+    for {set step 0} {$step < $steps} {incr step} {
+      set px [expr {$x + ($pin_x - $x) * double($step) / $steps}]
+      set py [expr {$y + ($pin_y - $y) * double($step) / $steps}]
+      if {$px > $x_min && $px < $x_max && $py > $y_min && $py < $y_max} {
+        return 1
+      }
+    }
+  }
+  return 0
 }
 
 proc remove_chain {chain} {
@@ -242,8 +153,7 @@ proc remove_chain {chain} {
   }
 }
 
-set ::macro_buffer      [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
-set ::macro_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+set ::macro_buffer  [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set ::macro_boxes   {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -251,7 +161,7 @@ foreach inst [$block getInsts] {
     lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-set ::macro_spacing 80.0
+set ::macro_spacing 40.0
 set macro_lead    40.0
 set trials        4
 set rounds        6
@@ -332,37 +242,22 @@ dict for {name net_name} $::macro_clock_nets {
     } else {
       continue
     }
-    # Of the two L-shaped paths, the one with the shorter bare wire over
-    # macros is taken. A bare wire longer than the buffer spacing would
-    # slow the clock edge, so such a net is not taken.
-    set path {}
-    foreach bend [list [list $x $pin_y] [list $pin_x $y]] {
-      set trial [list $x $y {*}$bend $pin_x $pin_y]
-      set span  [covered_span $trial]
-      if {$span <= $::macro_spacing && ($path eq {} || $span < $path_span)} {
-        set path $trial
-        set path_span $span
-      }
-    }
-    if {$path eq {}} {
+    if {[crosses_macro $x $y $pin_x $pin_y]} {
       continue
     }
-    set first_buffer [expr {$driver eq "NULL" || ![string match {[BI][UN][FV]*} [[[$driver getInst] getMaster] getName]]}]
-    lappend candidates [list $net $x $y $start [path_length $path] $path $first_buffer]
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+    lappend candidates [list $net $x $y $start $distance]
   }
   if {[llength $candidates] == 0} {
-    utl::error FLW 942 "No clock net reaches $name without a long wire over a macro."
+    utl::error FLW 942 "No clock net reaches $name without crossing a macro."
   }
 
+  set buffered [odb::dbNet_create $block macro_clock_$index]
+  $clock_pin connect $buffered
   set gate NULL
   if {[dict exists $::macro_gates $name]} {
     set gate [$block findInst [dict get $::macro_gates $name]]
-    $gate swapMaster $::macro_gate_master
-    set buffered [[$gate findITerm GCLK] getNet]
-  } else {
-    set buffered [odb::dbNet_create $block macro_clock_$index]
   }
-  $clock_pin connect $buffered
 
   set best {}
   set per_um 0.25
@@ -379,13 +274,9 @@ dict for {name net_name} $::macro_clock_nets {
     set ranked [lsort -real -index 1 $ranked]
     foreach entry [lrange $ranked 0 [expr {$trials - 1}]] {
       set candidate [lindex $entry 0]
-      lassign $candidate net x y start distance path first_buffer
+      lassign $candidate net x y start distance
       lappend tried $net
-      set chain [repeater_chain $index $net $path $buffered $first_buffer $gate]
-      # Each trial is legalized before it is timed. The rows beside the
-      # banks are full, and legalization moved chain cells far enough to
-      # shift the pin by up to 15 ps.
-      detailed_placement
+      set chain [repeater_chain $index $net $x $y $pin_x $pin_y $buffered $gate]
       estimate_parasitics -placement
       set reached [arrival $clock_pin]
       remove_chain $chain
@@ -398,8 +289,8 @@ dict for {name net_name} $::macro_clock_nets {
       set per_um [expr {max(0.05, ([lindex $best 1] - $start - $fixed) / $distance)}]
     }
   }
-  lassign [lindex $best 0] net x y start distance path first_buffer
-  repeater_chain $index $net $path $buffered $first_buffer $gate
+  lassign [lindex $best 0] net x y
+  repeater_chain $index $net $x $y $pin_x $pin_y $buffered $gate
   lappend report_lines [format "%-48s %-28s aim %6.1f ps reached %6.1f ps" \
     $name [$net getName] $aim [lindex $best 1]]
   incr index
