@@ -197,9 +197,11 @@ worst bank write slack from 61.5 to 21.6 ps, and five macro pins fall
 outside the 15 ps window at global route, all of them early.
 
 Run hold-2 routed the change together with the leaf-net scan chains of
-``runs/scan_links_2.rst``. Its final netlist holds 1,420 hold buffers,
-212 of them on macro inputs, with +23.59 ps of setup and +8.25 ps of hold
-in the flow's final report (``runs/hold_2.rst``).
+``runs/scan_links_2.rst``. Its final netlist held 1,420 hold buffers,
+212 of them on macro inputs, but its idle standard-cell power was
+1.485 mW against the limit of 1.40 mW, because the chain buffers now lie
+ahead of each bank's gate and toggle in idle. The change was taken out
+again (commit 1c0176b, ``runs/hold_2.rst``, section 4).
 
 8. What was run and what was not
 ================================

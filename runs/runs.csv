@@ -36,4 +36,5 @@ eco-1,functional setup ECO on the signoff-6 layout (5 SLVT swaps),96375,10.74,0.
 signoff-7,whole sign-off after the fourth RTL freeze (rebuilt failed on the old committed views; views-check failed at 3 ps both ways),95760,14.54,0.00,12.97,0 (seed 1),0,15338.3,65.4,release_1_0.rst
 release-1,whole sign-off from a clean checkout of 169de7c,95760,14.54,0.00,12.97,0 (seed 1),0,15338.3,65.4,release_1_0.rst
 bank-clocks-1,global route (tree and global-route stages of the release 1.1 placement with the new macro clock chains),,8.29,0.00,5.86,0 (seed 1),not routed,39057,65,bank_clocks_1.rst
-hold-2,final (GDS; macro clock chains at their aim with leaf-net scan chains; 1420 hold buffers),92269,23.59,0.00,8.25,0 (seed 3),0,,,hold_2.rst
+hold-2,final (GDS; macro clock chains at their aim with leaf-net scan chains; 1420 hold buffers; idle cell power 1.485 mW over its limit),92269,23.59,0.00,8.25,0 (seed 3),0,,,hold_2.rst
+hold-3,final (GDS; leaf-net scan chains with the candidate macro clock chains; 2357 hold buffers),93545,21.26,0.00,8.10,0 (seed 3),,,,hold_2.rst

@@ -173,11 +173,12 @@ figures above were made) are undone, and the script stays in ``flow/``
 for a later attempt.
 
 The script was then routed together with the macro clock chains of
-``runs/bank_clocks_1.rst`` in run hold-2 (``runs/hold_2.rst``). There the
-setup slack of the flow's final report was +23.59 ps, above release-11b's
-+20.05 ps, and the final netlist held 1,420 hold buffers (528 on shift
-paths). The tree stage sources the script again from commit ea9538a, and
-the two changes are kept together.
+``runs/bank_clocks_1.rst`` in run hold-2, and alone in run hold-3
+(``runs/hold_2.rst``). Hold-3 kept 2,357 hold buffers (517 on shift
+paths) with +21.26 ps of setup in the flow's final report, above
+release-11b's +20.05 ps, so the routed layout does not bear out the loss
+seen at global route. The tree stage sources the script again from
+commit ea9538a.
 
 6. Not run and open points
 ==========================
