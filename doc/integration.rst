@@ -32,26 +32,26 @@ against the block's registers.
 
 The insertion delay from each clock pin to the block's register clock pins,
 for the SoC's clock balancing, is given in the following table. It was
-measured by ``make clock-tree`` on the final layout of run release-101a
-(release 1.0.1), with extracted parasitics and without derates.
+measured by ``make clock-tree`` on the final layout of run release-11c
+(release 1.1), with extracted parasitics and without derates.
 
 ======  ========  =============  ===========  ===========
 Corner  Clock     Earliest (ps)  Latest (ps)  Spread (ps)
 ======  ========  =============  ===========  ===========
-SS      ``clk``   215.7          245.2        29.5
-SS      ``rclk``  84.9           85.9         1.0
-TT      ``clk``   162.5          184.5        22.0
-TT      ``rclk``  62.4           64.9         2.5
-FF      ``clk``   133.6          155.0        21.4
-FF      ``rclk``  49.2           53.1         3.9
+SS      ``clk``   215.8          246.5        30.7
+SS      ``rclk``  81.2           82.7         1.5
+TT      ``clk``   161.7          186.5        24.8
+TT      ``rclk``  59.5           62.1         2.6
+FF      ``clk``   132.3          153.8        21.5
+FF      ``rclk``  46.9           50.7         3.8
 ======  ========  =============  ===========  ===========
 
 The port budgets count from the mean arrival at the registers as the
-sign-off command computes it, 223.5, 169.5 and 140.7 ps for ``clk`` and
-81.4, 60.4 and 48.3 ps for ``rclk`` at SS, TT and FF.
+sign-off command computes it, 223.1, 168.4 and 139.0 ps for ``clk`` and
+79.2, 58.4 and 46.5 ps for ``rclk`` at SS, TT and FF (run release-11c).
 
 The ten SRAM clock pins hang on the ``clk`` tree and arrive at
-156.2 to 251.5 ps at SS. They are not balanced with the registers, and the
+189.9 to 255.0 ps at SS. They are not balanced with the registers, and the
 paths to and from them are timed with these arrivals. Each tile buffer is
 clocked from the mosaic's clock gate itself, never from a region copy of
 it.
@@ -176,16 +176,16 @@ budget. A longer wire between the block and its neighbour must be counted
 inside the neighbour's share of the period.
 
 The Liberty models give the port timing at each corner, as summarized in the
-following table (``make views-check`` in run release-101a). The clock-to-output
+following table (``make views-check`` in run release-11c). The clock-to-output
 arcs count from the clock pin, so they include the insertion delay of
 section 1, and each output has an early and a late arc.
 
 ======  =============================  ==========================
 Corner  Clock-to-output, outputs (ps)  Minimum period, ``clk``
 ======  =============================  ==========================
-SS      184.3 to 811.4                 716.8 ps
-TT      128.8 to 558.4                 518.6 ps
-FF      97.0 to 420.4                  414.5 ps
+SS      180.0 to 843.4                 714.5 ps
+TT      125.6 to 554.4                 509.3 ps
+FF      94.3 to 412.8                  412.8 ps
 ======  =============================  ==========================
 
 The views are written from constraints without a driving cell on any
@@ -201,13 +201,13 @@ The models' setup, hold and clock-to-output arcs read at most 3 ps better
 and at most 5 ps worse than the routed timing of the same ports, which
 ``make views-check`` checks on sample ports of every group at SS, TT and
 FF, at clock and data transitions of 0 and 30 ps and loads of 0 and 5 fF.
-In run release-101a the largest differences were 2.57 ps better (setup)
-and 3.19 ps worse (a late clock-to-output arc at SS). At the tables' index
+In run release-11c the largest difference was 2.67 ps better (setup at
+FF), and no arc read worse. At the tables' index
 points the clock-to-output arcs agree within 0.01 ps, and the rest is the
 linear interpolation of the tables. The clock-to-output arcs carry the
 derates of the constraints (``runs/views_2.rst``, section 3). Within the
-block, the registers at the ports are clocked within 17.3 ps of the
-mean arrival at SS, TT and FF (port skew, run release-101a). Hold inside a
+block, the registers at the ports are clocked within 14.2 ps of the
+mean arrival at SS, TT and FF (port skew, run release-11c). Hold inside a
 block read 4 to 6 ps worse in flat timing than alone on other ASAP7
 designs, so a chip-level check of hold at the block's ports should use
 flat timing with the block's netlist and SPEF.
@@ -252,36 +252,26 @@ Net        First bump (um)       x pitch    y pitch   Bumps over the block
 ========== ===================== ========== ========= ====================
 
 The power and the static IR drop of the final layout are given in the
-following table (run release-101a and its ``make power-windows``). The
+following table (run release-11c and its ``make power-windows``). The
 workload is the testbench's sustained run at TT. The drop rests on the
 sign-off command's power of that workload, whose macro share comes from the
 macros' Liberty views, well above the 4 mW a frame bank and 1.5 mW a tile
-buffer that the specification assumes.
+buffer that the specification assumes. Each frame bank and each data entry
+of the stream skid buffers has its own clock gate, so in the idle window no
+macro clock pin toggles and the macros take their leakage alone.
 
 ============================================  ===============================================
 Figure                                        Value
 ============================================  ===============================================
-power over the whole workload                 89.8 mW, 71.3 mW of it the macros' estimate
-current of each rail, mean over the workload  128 mA at 0.7 V
-mean current a bump                           8.5 mA (VDD, 15 bumps), 10.7 mA (VSS, 12 bumps)
-full-load standard-cell power                 20.78 mW
-idle standard-cell power                      2.80 mW (13.48% of full load)
-unknown activity, full and idle window        0.00% and 0.00%
-static IR drop, VDD                           1.92% (13.5 mV)
-static IR drop, VSS                           2.80% (19.6 mV)
-============================================  ===============================================
-
-Release 1.1 gates the frame banks and the stream entries. Its figures from
-run release-11b (``runs/power_2.rst``) are given in the following table.
-
-============================================  ===============================================
-Figure, release 1.1                           Value
-============================================  ===============================================
-power over the whole workload                 not measured: run release-11b had not ended
-full-load standard-cell power                 19.32 mW
-idle standard-cell power                      1.06 mW (5.48% of full load)
+power over the whole workload                 65.9 mW
+current of each rail, mean over the workload  94 mA at 0.7 V
+mean current a bump                           6.3 mA (VDD, 15 bumps), 7.8 mA (VSS, 12 bumps)
+full-load standard-cell power                 19.49 mW
+idle standard-cell power                      1.19 mW (6.10% of full load)
 macros in the idle window                     1.29 mW (leakage), no clock pin toggling
-static IR drop, VDD and VSS                   not measured: run release-11b had not ended
+unknown activity, full and idle window        0.00% and 0.00%
+static IR drop, VDD                           1.51% (10.5 mV)
+static IR drop, VSS                           1.95% (13.6 mV)
 ============================================  ===============================================
 
 The 3% limit of the specification is the block's share of the chip's drop
@@ -297,8 +287,15 @@ The block has full scan on 24 chains, listed in the following table. Scan
 shift runs at 100 MHz on both clocks with ``scan_en`` high. ``scan_en`` also
 opens every clock gate, and it must be low in functional operation. The
 kit's scan flops have only an inverted output, so each chain inverts at
-some flops. The order of the flops of each chain is written by the flow
-with the stitched netlist (``build/flow/scan_chains.txt``).
+some flops. The chains are stitched by location after placement and
+reordered after the clock tree, so that the flops of one clock leaf net
+follow each other. The flow writes the final order of each chain with the
+netlist (``build/flow/scan_chains.txt``).
+
+Scan shift overwrites the words held in the stream skid buffers, so the
+chip must ignore the stream outputs from the start of shift until a reset
+on ``rst_n``, given after ``scan_en`` has fallen, has taken effect
+(Koblenz-EFOV Interface, sections 1 and 7.2).
 
 ======== ============ =============================== ========================
 Chains   Clock        Flops a chain                   Ports
@@ -310,7 +307,7 @@ Chains   Clock        Flops a chain                   Ports
 ======== ============ =============================== ========================
 
 ``make scan-flush`` shifts a pattern through every chain of the final
-netlist (0 failures, 24 chains, 20,169 registers, run release-101a).
+netlist (0 failures, 24 chains, 20,169 registers, run release-11c).
 
 8. Hand-off views
 =================
@@ -358,24 +355,24 @@ and M9 cross the block.
 ===================
 
 The figures that depend on the implementation are listed in the following
-table, from the final layout of run release-101a (release 1.0.1, commit
-cd07fad), made by ``make signoff`` from a clean checkout
-(``runs/release_1_0_1.rst``).
+table, from the final layout of run release-11c (release 1.1, commit
+77863d5), made by ``make signoff`` from a clean checkout
+(``runs/release_1_1.rst``).
 
 ==========================================  ===================================
 Figure                                      Value
 ==========================================  ===================================
 core outline                                300.13 x 200.07 um
 die outline and area                        304.452 x 204.390 um, 62,226.9 um^2
-synthesized cells, registers                81,090 and 20,169
-placed standard cells                       95,752
-setup slack at SS, func and shift           +15.1 ps and +5,499 ps
-hold slack, worst corner                    +13.1 ps (FF)
-clock insertion delay, clk at SS            245.22 ps, spread 29.49 ps
-port skew at SS, clock pin slew at TT       17.3 ps and 31.3 ps
-idle and full-load standard-cell power, TT  2.80 and 20.78 mW (13.48%)
-static IR drop, VDD and VSS                 1.92% (13.5 mV) and 2.80% (19.6 mV)
-SLVT share of cells                         12.10%
+synthesized cells, registers                80,802 and 20,169
+placed standard cells, hold buffers         93,545 and 2,357
+setup slack at SS, func and shift           +17.3 ps and +5,500 ps
+hold slack, worst corner                    +7.8 ps (FF)
+clock insertion delay, clk at SS            246.47 ps, spread 30.65 ps
+port skew at SS, clock pin slew at TT       14.2 ps and 30.6 ps
+idle and full-load standard-cell power, TT  1.19 and 19.49 mW (6.10%)
+static IR drop, VDD and VSS                 1.51% (10.5 mV) and 1.95% (13.6 mV)
+SLVT share of cells                         19.93%
 warp-blend latency, RTL and final netlist   17 and 17 cycles
 search and longest pass, in cycles          16,367 and 52,848 (51 tiles)
 ==========================================  ===================================
@@ -386,8 +383,8 @@ search and longest pass, in cycles          16,367 and 52,848 (51 tiles)
 The macros inside the block have a typical-only Liberty view and no layout.
 Every figure that depends on them is therefore an estimate: the timing of
 paths to and from the frame banks and tile buffers at SS and FF, the
-block's SS and FF timing models, the macros' power (71.3 mW of the
-workload's 89.8 mW), the rail currents and the static IR drop. The
+block's SS and FF timing models, the macros' share of the workload's
+65.9 mW, the rail currents and the static IR drop. The
 standard-cell power comes from a simulation without cell delays, so it
 leaves glitch power out. The merged GDS holds the macros as empty cells,
 which chip integration must replace with the macros' layout.
@@ -395,7 +392,7 @@ which chip integration must replace with the macros' layout.
 11. Open points
 ===============
 
-The following points stay open at release 1.0.1, each recorded in the
+The following points stay open at release 1.1, each recorded in the
 runs named.
 
 - The clock tree arcs of the models' clock pins are left as the model
@@ -407,11 +404,7 @@ runs named.
 - The bench bounds the first register request after ``rrst_n`` through
   ``reg_ack``, so a take one or two ``rclk`` edges past the fifth edge is
   not seen (Koblenz-EFOV Design Review, row R21).
-- Release 1.0.1 repairs hold to a margin of 20 ps, which leaves 5,186
-  hold buffers, and its frame banks' clocks are not gated. Release 1.1
-  gates them and keeps 4,609 hold buffers, above its target of 2,450
-  (``runs/hold_1.rst``, section 4).
-
-- At a release, where the design's own bench counts alone, two mutants
-  survive: the frame store's read-enable OR and the tile port's
-  ``fill_blocked`` comparison (``runs/release_1_0.rst``, section 3).
+- Four frame banks' clock pins arrive 60 to 80 ps after their aim, and
+  810 hold buffers sit on macro inputs (``runs/hold_2.rst``).
+- At a release, where the design's own bench counts alone, the frame
+  store's read-enable OR survives as a mutant (``runs/release_1_1.rst``).

@@ -50,8 +50,12 @@ cycles, 32.3% of the full-load window and none of the idle window, taken
 at the full-load rate over the first 96.04 us of the run and at none over
 the rest, predict a saving of 8 x 3.70 mW x (1 - 0.323 x 96.04 / 111.10)
 = 21.3 mW on the macros, so about 68.5 mW over the workload before the
-cells' own saving. The sign-off power of run release-11b had not ended when this was
-written.
+cells' own saving. The sign-off command measured 65.8 mW in run
+release-11b and 65.9 mW in run release-11c, the layout of release 1.1
+with its scan chains reordered (``runs/release_1_1.rst``). The idle
+window of release-11c took 1.19 mW of standard-cell power, 0.13 mW more
+than release-11b, mostly leakage of the SLVT cells that its setup repair
+chose (``runs/hold_2.rst``, section 5).
 
 3. Not checked
 ==============

@@ -38,3 +38,5 @@ release-1,whole sign-off from a clean checkout of 169de7c,95760,14.54,0.00,12.97
 bank-clocks-1,global route (tree and global-route stages of the release 1.1 placement with the new macro clock chains),,8.29,0.00,5.86,0 (seed 1),not routed,39057,65,bank_clocks_1.rst
 hold-2,final (GDS; macro clock chains at their aim with leaf-net scan chains; 1420 hold buffers; idle cell power 1.485 mW over its limit),92269,23.59,0.00,8.25,0 (seed 3),0,,,hold_2.rst
 hold-3,final (GDS; leaf-net scan chains with the candidate macro clock chains; 2357 hold buffers),93545,21.26,0.00,8.10,0 (seed 3),,,,hold_2.rst
+release-11b,whole sign-off from a clean checkout of 79badbd (record failed on the workload power; views-check failed on two arcs),95362,27.23,0.00,5.44,0 (seed 1),0,15253,,release_1_1.rst
+release-11c,whole sign-off from a clean checkout of 77863d5 (SIGNOFF PASS; 13 of 13 own checks pass),93545,17.26,0.00,7.81,0 (seed 3),0,15150,,release_1_1.rst
