@@ -89,7 +89,9 @@ gate_spans = {}
 for match in cell_pattern.finditer(text):
     master, name, body = match.group(1), match.group(2).strip(), match.group(3)
     pins = {pin: net.strip() for pin, net in pin_pattern.findall(body)}
-    if master.startswith(("BUF", "INV")) and "A" in pins and "Y" in pins:
+    # HB cells are the kit's delay buffers, which the hold repair may put
+    # on a gate's scan enable
+    if master.startswith(("BUF", "INV", "HB")) and "A" in pins and "Y" in pins:
         buffer_input[pins["Y"]] = (pins["A"], master.startswith("INV"))
     elif master.startswith("ICG"):
         gates[name] = pins
