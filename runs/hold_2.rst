@@ -84,7 +84,7 @@ routed hold repair                    43 buffers   15 buffers   45 buffers
 setup ECO                             0 swaps      0 swaps      0 swaps
 global route free of overflow         seed 1       seed 3       seed 3
 placed standard cells                 95,362       92,269       93,545
-SLVT cells                            9,134        18,203       18,645
+SLVT cells, final netlist              10,794       18,203       18,645
 register clock skew, clk at SS        28.88 ps     28.52 ps     not run
 macro clock pins, clk at SS           190.96 to    164.51 to    not run
                                       254.24 ps    205.13 ps
@@ -149,7 +149,7 @@ the restitch alone was kept, with run hold-3 as its layout.
   at global route and after routing, since the chains were timed on the
   tree stage's placement estimate.
 - The setup repair of the tree stage works harder after the restitch, so
-  the SLVT cells nearly double (9,134 to 18,645 in hold-3) and the cells'
+  the SLVT cells rise from 10,794 to 18,645 (hold-3) and the cells'
   leakage at TT rose from 137 to 199 uW in hold-2 (a report without
   activity on both final databases).
 - The global route needs its third seed to end free of overflow.
