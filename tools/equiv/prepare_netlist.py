@@ -84,6 +84,7 @@ cell_pattern = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
 pin_pattern = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^)\s]+)\s*\)")
 
 buffer_input = {}
+symmetric_cells = {}
 gates = {}
 gate_spans = {}
 for match in cell_pattern.finditer(text):
@@ -93,6 +94,8 @@ for match in cell_pattern.finditer(text):
     # on a gate's scan enable
     if master.startswith(("BUF", "INV", "HB")) and "A" in pins and "Y" in pins:
         buffer_input[pins["Y"]] = (pins["A"], master.startswith("INV"))
+    elif master.startswith(("AND", "OR", "NAND", "NOR", "XOR", "XNOR")) and "Y" in pins:
+        symmetric_cells[pins["Y"]] = (master, sorted(net for pin, net in pins.items() if pin != "Y"))
     elif master.startswith("ICG"):
         gates[name] = pins
         gate_spans[name] = match.span()
@@ -105,7 +108,19 @@ def root_net(net):
         seen.add(net)
         net, flips = buffer_input[net]
         inverted ^= flips
+    # A repair can clone a gate's enable logic. Clones of a symmetric cell
+    # on the same input nets give one net.
+    if net in symmetric_cells:
+        net = clone_names.setdefault(symmetric_cells_key(net), net)
     return (net, inverted)
+
+
+clone_names = {}
+
+
+def symmetric_cells_key(net):
+    master, inputs = symmetric_cells[net]
+    return (master, tuple(inputs))
 
 
 renames = {}
