@@ -190,4 +190,4 @@ in the ``tlo_`` skid buffer.
   follow. Both gates take ``scan_en`` through an even number of
   inverters. The preparation now follows delay cells (commit 2a72b50,
   with a self-test case in 5e83e05), which changes no file that ``make
-  signoff`` reads. CI on 5e83e05 had not ended when this was written.
+  signoff`` reads. CI on 5e83e05 then failed on a second copy, whose enable comes from a repair's clone of the enable OR gate. The preparation now takes such clones as one net (a later tools commit), and ``make equiv-final`` on the build of release-11c then proved the final netlist equivalent, but CI was not run again on that commit.
