@@ -69,9 +69,10 @@ equiv-synth: $(EQUIV_SYNTH)/in/ref.v $(EQUIV_SYNTH)/in/stages/ladder.txt $(EQUIV
 # Last layout netlist against the RTL
 # ----------------------------------------------------------------------------
 
-# The placed netlist by default; set EQUIV_FINAL_NETLIST to a later one
+# The final layout's netlist by default. EQUIV_FINAL_DEF names an earlier
+# stage's DEF, which has no clock gate copies from the tree and repair.
 EQUIV_FINAL          := $(EQUIV_DIR)/final
-EQUIV_FINAL_DEF      ?= $(BUILD)/efov_place.def
+EQUIV_FINAL_DEF      ?= $(FINAL)/efov.def
 EQUIV_FINAL_NETLIST  ?= $(EQUIV_FINAL)/layout/efov.v
 
 # Written afresh on every call, since the DEF can be swapped for another
