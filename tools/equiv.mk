@@ -103,7 +103,8 @@ equiv-final: $(EQUIV_FINAL)/in/ref.v $(EQUIV_SYNTH)/in/stages/ladder.txt $(EQUIV
 # Bad input of the merge of clock gate copies: a copy whose enable is the
 # gate's enable inverted, or whose clock comes from another input, must
 # stop the preparation, and a copy behind an inverter pair and two clock
-# buffers must be merged.
+# buffers must be merged, as must a copy whose enable comes from a clone
+# of the enable OR with its inputs swapped, and not one from an AND.
 EQUIV_SELFTEST := $(EQUIV_DIR)/selftest
 
 equiv-prepare-selftest:
@@ -123,4 +124,13 @@ equiv-prepare-selftest:
 	@grep -q 'takes CLK from clk_other' $(EQUIV_SELFTEST)/clock.log \
 	  || { cat $(EQUIV_SELFTEST)/clock.log; echo "EQUIV PREPARE SELFTEST FAIL: no clock message"; exit 1; }
 	@cat $(EQUIV_SELFTEST)/clock.log
+	@python3 tools/equiv/prepare_netlist.py tests/cases/equiv_gate_copy_clone.v $(EQUIV_SELFTEST)/clone.v \
+	  > $(EQUIV_SELFTEST)/clone.log 2>&1 && grep -q ', 1 clock gate copies merged' $(EQUIV_SELFTEST)/clone.log \
+	  || { cat $(EQUIV_SELFTEST)/clone.log; echo "EQUIV PREPARE SELFTEST FAIL: the copy on a cloned OR was not merged"; exit 1; }
+	@if python3 tools/equiv/prepare_netlist.py tests/cases/equiv_gate_copy_clone_and.v $(EQUIV_SELFTEST)/clone_and.v \
+	  > $(EQUIV_SELFTEST)/clone_and.log 2>&1; then \
+	  echo "EQUIV PREPARE SELFTEST FAIL: the copy on an AND of the same nets was merged"; exit 1; fi
+	@grep -q 'takes ENA from enable_copy' $(EQUIV_SELFTEST)/clone_and.log \
+	  || { cat $(EQUIV_SELFTEST)/clone_and.log; echo "EQUIV PREPARE SELFTEST FAIL: no enable message"; exit 1; }
+	@cat $(EQUIV_SELFTEST)/clone_and.log
 	@echo "EQUIV PREPARE SELFTEST PASS"
