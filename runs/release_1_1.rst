@@ -190,4 +190,15 @@ in the ``tlo_`` skid buffer.
   follow. Both gates take ``scan_en`` through an even number of
   inverters. The preparation now follows delay cells (commit 2a72b50,
   with a self-test case in 5e83e05), which changes no file that ``make
-  signoff`` reads. CI on 5e83e05 then failed on a second copy, whose enable comes from a repair's clone of the enable OR gate. The preparation now takes such clones as one net (a later tools commit), and ``make equiv-final`` on the build of release-11c then proved the final netlist equivalent, but CI was not run again on that commit.
+  signoff`` reads. CI on 5e83e05 then failed on the frame writer's copy,
+  whose enable comes from a repair's clone of the enable OR gate with the
+  same inputs on swapped pins. The preparation now takes clones of a
+  symmetric gate on the same input nets as one net (commit dbad633, with
+  self-test cases of a clone to merge and an AND of the same nets to
+  refuse), and CI passed on commit 96dc55a in 2,085 s. A call of ``make
+  equiv-final`` without ``EQUIV_FINAL_DEF`` had read the placed DEF, the
+  target's default then, and so merged no copy. With the final DEF, now
+  the default, it merges 6 copies on the build of release-11c and proves
+  the final netlist equivalent to the RTL in 45 s. The release commit
+  itself still fails CI, so release 1.1 is signed off without a passing
+  CI of its own commit.
