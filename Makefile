@@ -73,15 +73,17 @@ $(BUILD)/synth/efov.v: $(STAMPS)/synth.sha256
 
 FLOORPLAN_INPUTS := $(BUILD)/synth/efov.v $(CONSTRAINTS) flow/config.mk tools/tools.mk \
                     flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl \
-                    flow/tapcell.tcl flow/pdn.tcl flow/save_floorplan.tcl
+                    flow/tapcell.tcl flow/pdn.tcl flow/save_floorplan.tcl flow/revision_keep.tcl \
+                    flow/spares.tcl
 
-$(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS),$(PNR_VERSION) $(EFOV_DONT_USE)))
+$(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS),$(PNR_VERSION) $(EFOV_DONT_USE) $(EFOV_REVISION_TIES)))
 
 floorplan: $(BUILD)/efov_floorplan.def
 
 $(BUILD)/efov_floorplan.def: $(STAMPS)/floorplan.sha256 $(BUILD)/synth/efov.v
 	$(FLOW_RUN) DONT_USE_CELLS="$(EFOV_DONT_USE)" \
 	  do-yosys-canonicalize do-yosys do-1_synth do-floorplan
+	cp $(ORFS_RESULTS)/revision_sites.txt $(BUILD)/efov_revision_sites.txt
 	cp $(ORFS_RESULTS)/2_floorplan.def $@
 
 # ----------------------------------------------------------------------------

@@ -1,6 +1,8 @@
 # ============================================================================
 # save_floorplan.tcl
-# Floorplan DEF after the power grid
+# Spare cells and floorplan DEF after the power grid
 # ============================================================================
+
+source flow/spares.tcl
 
 write_def $::env(RESULTS_DIR)/2_floorplan.def

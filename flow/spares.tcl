@@ -1,0 +1,228 @@
+# ============================================================================
+# spares.tcl
+# Spare cell clusters and revision tie sites
+# ============================================================================
+
+# Every cluster and the revision ties are fixed at sites chosen here, after
+# the taps and the grid, so that placement, repair and fill work around
+# them. Spare inputs hang on their cluster's TIELO and outputs stay open.
+
+# The flow sources this hook inside a procedure, so the tables that the
+# procedures below share are declared global.
+global rows taken
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Cluster contents
+# ----------------------------------------------------------------------------
+
+# Kind, number within the cluster and master. The ties come last, so that
+# the others can be tied to the cluster's TIELO when it exists.
+set cluster_cells {
+  inv    1  INVx1_ASAP7_75t_R
+  inv    2  INVx2_ASAP7_75t_R
+  inv    3  INVx2_ASAP7_75t_L
+  buf    1  BUFx2_ASAP7_75t_R
+  buf    2  BUFx2_ASAP7_75t_L
+  nand2  1  NAND2x1_ASAP7_75t_R
+  nand2  2  NAND2x2_ASAP7_75t_R
+  nor2   1  NOR2x1_ASAP7_75t_R
+  nor2   2  NOR2x2_ASAP7_75t_R
+  aoi21  1  AOI21x1_ASAP7_75t_R
+  oai21  1  OAI21x1_ASAP7_75t_R
+  oai22  1  OAI22x1_ASAP7_75t_R
+  ao32   1  AO32x1_ASAP7_75t_R
+  dff    1  DFFHQNx1_ASAP7_75t_R
+  tiehi  1  TIEHIx1_ASAP7_75t_R
+  tielo  1  TIELOx1_ASAP7_75t_R
+}
+
+set cluster_width 0
+foreach {kind number name} $cluster_cells {
+  set master [$db findMaster $name]
+  if {$master eq "NULL"} {
+    utl::error FLW 930 "Spare master $name not found."
+  }
+  incr cluster_width [$master getWidth]
+}
+
+# ----------------------------------------------------------------------------
+# Free row space
+# ----------------------------------------------------------------------------
+
+# Rows are already cut around the macros and their halos, so free space is
+# each row less the taps, end caps and whatever this script has placed.
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set site [$row getSite]
+  lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                     [$site getWidth] [$row getOrient]]
+}
+
+array set taken {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {NONE UNPLACED} || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend taken([$box yMin]) [list [$box xMin] [$box xMax]]
+}
+
+# Lower left corner of the free run of $width nearest to ($x, $y), as
+# {x row distance}, in database units.
+proc nearest_free_run {x y width} {
+  global rows taken
+  set best {}
+  set best_distance inf
+  foreach row $rows {
+    lassign $row xmin ymin xmax ymax site_width orient
+    set dy [expr {abs(($ymin + $ymax) / 2.0 - $y)}]
+    if {$dy >= $best_distance} {
+      continue
+    }
+    set used {}
+    if {[info exists taken($ymin)]} {
+      set used [lsort -integer -index 0 $taken($ymin)]
+    }
+    set start $xmin
+    foreach span [concat $used [list [list $xmax $xmax]]] {
+      lassign $span used_min used_max
+      set stop [expr {min($used_min, $xmax)}]
+      if {$stop - $start >= $width} {
+        set want [expr {$x - $width / 2.0}]
+        set want [expr {max($start, min($want, $stop - $width))}]
+        set sites [expr {int(ceil(($want - $xmin) / double($site_width)))}]
+        set left [expr {$xmin + $sites * $site_width}]
+        if {$left + $width > $stop} {
+          set left [expr {$left - $site_width}]
+        }
+        if {$left >= $start} {
+          set distance [expr {hypot($left + $width / 2.0 - $x, $dy)}]
+          if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [list $left $row $distance]
+          }
+        }
+      }
+      set start [expr {max($start, $used_max)}]
+    }
+  }
+  if {$best eq {}} {
+    utl::error FLW 931 "No free row run of [expr {$width / 1000.0}] um near ($x, $y)."
+  }
+  return $best
+}
+
+# Places the instances side by side from the run's left end
+proc place_run {insts run} {
+  global taken
+  lassign $run left row
+  lassign $row xmin ymin xmax ymax site_width orient
+  set x $left
+  foreach inst $insts {
+    $inst setOrient $orient
+    $inst setLocation $x $ymin
+    $inst setPlacementStatus FIRM
+    incr x [[$inst getMaster] getWidth]
+  }
+  lappend taken($ymin) [list $left $x]
+}
+
+# ----------------------------------------------------------------------------
+# Revision ties
+# ----------------------------------------------------------------------------
+
+# flow/revision_keep.tcl has already checked their number and kept them
+# apart from the tie fanout repair.
+set revision_insts {}
+foreach inst [$block getInsts] {
+  if {[string match *gen_revision* [$inst getName]]} {
+    lappend revision_insts $inst
+  }
+}
+set revision_insts [lsort -command {apply {{a b} {
+  string compare -dictionary [$a getName] [$b getName]}}} $revision_insts]
+
+set revision_report [open $::env(RESULTS_DIR)/revision_sites.txt w]
+puts $revision_report "# instance master x_um y_um orient"
+if {[llength $revision_insts] > 0} {
+  lassign $::env(EFOV_REVISION_SITE) target_x target_y
+  set width 0
+  foreach inst $revision_insts {
+    incr width [[$inst getMaster] getWidth]
+  }
+  place_run $revision_insts [nearest_free_run [expr {$target_x * $dbu}] [expr {$target_y * $dbu}] $width]
+  foreach inst $revision_insts {
+    set box [$inst getBBox]
+    puts $revision_report [format "%s %s %.3f %.3f %s" [$inst getName] [[$inst getMaster] getName] \
+      [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [$inst getOrient]]
+  }
+}
+close $revision_report
+puts "Revision ties: [llength $revision_insts] fixed near $::env(EFOV_REVISION_SITE) um"
+
+# ----------------------------------------------------------------------------
+# Spare clusters
+# ----------------------------------------------------------------------------
+
+set core [$block getCoreArea]
+set pitch [expr {round($::env(EFOV_SPARE_PITCH) * $dbu)}]
+set columns [expr {round(double([$core dx]) / $pitch)}]
+set grid_rows [expr {round(double([$core dy]) / $pitch)}]
+set spare_count 0
+set moved 0
+
+for {set row_index 0} {$row_index < $grid_rows} {incr row_index} {
+  for {set column 0} {$column < $columns} {incr column} {
+    set prefix [format "spare_c%02d_%02d" $column $row_index]
+    set target_x [expr {[$core xMin] + ($column + 0.5) * [$core dx] / $columns}]
+    set target_y [expr {[$core yMin] + ($row_index + 0.5) * [$core dy] / $grid_rows}]
+
+    set insts {}
+    foreach {kind number name} $cluster_cells {
+      set suffix [expr {$kind in {tiehi tielo} ? $kind : "${kind}_$number"}]
+      set inst [odb::dbInst_create $block [$db findMaster $name] ${prefix}_$suffix]
+      lappend insts $inst
+      set cell($kind) $inst
+    }
+    set run [nearest_free_run $target_x $target_y $cluster_width]
+    if {[lindex $run 2] > [$core dy] / $grid_rows / 4.0} {
+      incr moved
+    }
+    place_run $insts $run
+
+    # Tie nets
+    set low  [odb::dbNet_create $block ${prefix}_low]
+    set high [odb::dbNet_create $block ${prefix}_high]
+    [$cell(tielo) findITerm L] connect $low
+    [$cell(tiehi) findITerm H] connect $high
+    foreach inst $insts {
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
+          $iterm connect $low
+        }
+      }
+    }
+
+    # A dont_touch flop stops the tree builder, so the flop stays free
+    # and is kept by its dont_touch tie net alone.
+    foreach inst $insts {
+      if {![string match *_dff_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+      }
+    }
+    $low setDoNotTouch 1
+    $high setDoNotTouch 1
+    incr spare_count [llength $insts]
+  }
+}
+
+global_connect
+puts [format "Spare cells: %d in %d clusters of %d, pitch %.1f um, %d more than a quarter pitch off their grid point" \
+  $spare_count [expr {$columns * $grid_rows}] [expr {[llength $cluster_cells] / 3}] \
+  $::env(EFOV_SPARE_PITCH) $moved]
