@@ -20,6 +20,7 @@
     "rtl/efov_reg_bridge.sv",
     "rtl/efov_regs.sv",
     "rtl/efov_reset_sync.sv",
+    "rtl/efov_revision_bit.sv",
     "rtl/efov_sad_lane.sv",
     "rtl/efov_search_ctrl.sv",
     "rtl/efov_search_engine.sv",

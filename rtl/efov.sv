@@ -4,7 +4,8 @@
 // ============================================================================
 
 module efov #(
-  parameter int LANES = 16
+  parameter int LANES = 16,
+  parameter bit [7:0] REVISION = 8'h01
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -229,7 +230,9 @@ module efov #(
     .test_en        (scan_en)
   );
 
-  efov_regs u_regs (
+  efov_regs #(
+    .REVISION (REVISION)
+  ) u_regs (
     .clk           (clk),
     .rst           (rst),
     .test_en       (scan_en),

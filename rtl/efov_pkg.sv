@@ -25,6 +25,10 @@ package efov_pkg;
   localparam logic [7:0] ADDR_PASS_CYCLES    = 8'h0E;
   localparam logic [7:0] ADDR_WARP_LATENCY   = 8'h0F;
   localparam logic [7:0] ADDR_FRAME_COUNT    = 8'h10;
+  localparam logic [7:0] ADDR_ID             = 8'h11;
+
+  // ID code, fixed in logic
+  localparam logic [15:0] ID_CODE            = 16'hEF0A;
 
   // DECAY[0..63] occupies 0x40 to 0x7F
   localparam logic [1:0] ADDR_DECAY_PAGE     = 2'b01;

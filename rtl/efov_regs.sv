@@ -5,7 +5,9 @@
 
 module efov_regs
   import efov_pkg::*;
-(
+#(
+  parameter bit [7:0] REVISION = 8'h01
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        test_en,
@@ -78,6 +80,7 @@ module efov_regs
   logic                config_clk;
   logic                status_gate_en;
   logic                status_clk;
+  logic [7:0]          revision;
 
   // ==========================================================================
   // Write decode
@@ -204,6 +207,18 @@ module efov_regs
   end
 
   // ==========================================================================
+  // Revision ties
+  // ==========================================================================
+
+  for (genvar i = 0; i < 8; i++) begin : gen_revision
+    efov_revision_bit #(
+      .VALUE (REVISION[i])
+    ) u_bit (
+      .value (revision[i])
+    );
+  end
+
+  // ==========================================================================
   // Read multiplexer
   // ==========================================================================
 
@@ -230,6 +245,7 @@ module efov_regs
         ADDR_PASS_CYCLES:    acc_rdata[15:0] = pass_cycles;
         ADDR_WARP_LATENCY:   acc_rdata[4:0] = warp_latency;
         ADDR_FRAME_COUNT:    acc_rdata = frame_count;
+        ADDR_ID:             acc_rdata = {ID_CODE, 8'd0, revision};
         default: ;
       endcase
     end

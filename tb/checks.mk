@@ -95,6 +95,8 @@ RESET_RTL_DIR       ?= rtl
 RESET_DIR           ?= $(CHECKS_BUILD)/reset
 RESET_SUMMARY       ?= $(CHECKS_BUILD)/reset_four_state.txt
 RESET_MODELS        := tb/models/ICGx2_ASAP7_75t_R.sv \
+                       tb/models/TIEHIx1_ASAP7_75t_R.sv \
+                       tb/models/TIELOx1_ASAP7_75t_R.sv \
                        tb/models/fakeram7_256x256.sv \
                        tb/models/fakeram_256x64.sv
 RESET_BENCH         := tb/efov_tb_reg_master.sv tb/reset/efov_reset_tb.sv

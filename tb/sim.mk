@@ -15,6 +15,8 @@ TB_PERIOD_NS   ?= 0.727
 TB_TOP         := efov_tb
 
 TB_MODELS      := tb/models/ICGx2_ASAP7_75t_R.sv \
+                  tb/models/TIEHIx1_ASAP7_75t_R.sv \
+                  tb/models/TIELOx1_ASAP7_75t_R.sv \
                   tb/models/fakeram7_256x256.sv \
                   tb/models/fakeram_256x64.sv
 TB_RTL_DIR     ?= rtl
