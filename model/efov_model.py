@@ -57,8 +57,13 @@ REG_SEARCH_CYCLES   = 0x0D
 REG_PASS_CYCLES     = 0x0E
 REG_WARP_LATENCY    = 0x0F
 REG_FRAME_COUNT     = 0x10
+REG_ID              = 0x11
 REG_DECAY_FIRST     = 0x40
 REG_DECAY_LAST      = 0x7F
+
+# ID register
+ID_CODE             = 0xEF0A
+REVISION            = 0x01
 
 # IRQ_STATUS bits
 IRQ_FRAME_DONE      = 0x01
@@ -472,8 +477,9 @@ def mosaic_pass(warp, frame, mosaic, base, cols, rows):
 # ----------------------------------------------------------------------------
 
 class Engine:
-    def __init__(self, mosaic):
+    def __init__(self, mosaic, revision=REVISION):
         self.mosaic = mosaic
+        self.revision = revision & 0xFF
         self.reset()
 
     def reset(self):
@@ -563,6 +569,7 @@ class Engine:
             REG_FIT_COUNT:      self.fit_count,
             REG_ELEV_SUM:       self.elev_sum,
             REG_FRAME_COUNT:    self.frame_count & 0xFFFFFFFF,
+            REG_ID:             (ID_CODE << 16) | self.revision,
         }
         if REG_DECAY_FIRST <= address <= REG_DECAY_LAST:
             return self.decay[address - REG_DECAY_FIRST]
