@@ -138,14 +138,16 @@ proc place_run {insts run} {
 
 # flow/revision_keep.tcl has already checked their number and kept them
 # apart from the tie fanout repair.
-set revision_insts {}
+set revision_named {}
 foreach inst [$block getInsts] {
   if {[string match *gen_revision* [$inst getName]]} {
-    lappend revision_insts $inst
+    lappend revision_named [list [$inst getName] $inst]
   }
 }
-set revision_insts [lsort -command {apply {{a b} {
-  string compare -dictionary [$a getName] [$b getName]}}} $revision_insts]
+set revision_insts {}
+foreach pair [lsort -dictionary -index 0 $revision_named] {
+  lappend revision_insts [lindex $pair 1]
+}
 
 set revision_report [open $::env(RESULTS_DIR)/revision_sites.txt w]
 puts $revision_report "# instance master x_um y_um orient"
