@@ -9,6 +9,11 @@ import sys
 
 KEY_LINE = re.compile(r"^(\w+) = (.*)$")
 
+# Spare cells and revision ties are kept for metal-only changes and are
+# counted apart from the functional cells.
+SPARE_PREFIX = "spare_"
+REVISION_MARK = "gen_revision"
+
 
 # ----------------------------------------------------------------------------
 # Summary
@@ -63,10 +68,19 @@ def read_keys(path, comments=False):
     return values, unparsed
 
 
+def metal_fix_kind(name):
+    if name.startswith(SPARE_PREFIX):
+        return "spares"
+    if REVISION_MARK in name:
+        return "revision_ties"
+    return None
+
+
 # Reads a DEF up to the end of its COMPONENTS section and returns the master
 # of every component with the count that the section declares. Each line
-# ahead of the section is passed, split into words, to header().
-def read_components(path, header=None):
+# ahead of the section is passed, split into words, to header(), and the
+# component names are appended to names where it is given.
+def read_components(path, header=None, names=None):
     masters = []
     inside = False
     record = ""
@@ -91,4 +105,6 @@ def read_components(path, header=None):
             if len(entry) < 3 or entry[0] != "-":
                 raise ValueError(f"unparsed component record: {' '.join(entry)[:80]}")
             masters.append(entry[2])
+            if names is not None:
+                names.append(entry[1])
     raise ValueError("no complete COMPONENTS section")

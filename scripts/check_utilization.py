@@ -6,7 +6,7 @@
 
 import argparse
 
-from check_common import Summary, read_components
+from check_common import Summary, metal_fix_kind, read_components
 
 UTILIZATION_TARGET = 63.0
 UTILIZATION_TOLERANCE = 0.5
@@ -33,7 +33,7 @@ def read_lef_sizes(paths):
 
 
 def read_def(path):
-    design = {"rows": []}
+    design = {"rows": [], "names": []}
 
     def header(words):
         if words[:1] == ["UNITS"]:
@@ -42,7 +42,7 @@ def read_def(path):
             # ROW name site x y orient DO columns BY rows STEP dx dy ;
             design["rows"].append((int(words[3]), int(words[4]), int(words[7]), int(words[11])))
 
-    design["masters"], declared = read_components(path, header)
+    design["masters"], declared = read_components(path, header, design["names"])
     if "dbu" not in design or len(design["rows"]) < 2:
         raise ValueError("UNITS or ROW statements missing")
     if len(design["masters"]) != declared:
@@ -62,8 +62,8 @@ def core_of(design):
 
 
 def areas(design, sizes):
-    total = {"cells": 0.0, "macros": 0.0, "taps": 0.0, "fillers": 0.0}
-    for master in design["masters"]:
+    total = {"cells": 0.0, "macros": 0.0, "taps": 0.0, "fillers": 0.0, "spares": 0.0, "revision_ties": 0.0}
+    for name, master in zip(design["names"], design["masters"]):
         if master not in sizes:
             raise ValueError(f"no LEF size for master {master}")
         width, height = sizes[master]
@@ -71,6 +71,8 @@ def areas(design, sizes):
             kind = "taps"
         elif master.startswith(("FILLER", "DECAP")):
             kind = "fillers"
+        elif metal_fix_kind(name):
+            kind = metal_fix_kind(name)
         elif "_ASAP7_75t_" in master:
             kind = "cells"
         else:
@@ -116,7 +118,8 @@ with_taps = 100 * (start["cells"] + start["macros"] + start["taps"]) / core
 
 summary.report("INFO", "core", f"{width:.3f} x {height:.3f} um = {core:.1f} um2, from the rows of the floorplan DEF")
 summary.report("INFO", "floorplan_area", f"cells {start['cells']:.1f} um2, macros {start['macros']:.1f} um2, "
-               f"taps {start['taps']:.1f} um2 (not counted)")
+               f"taps {start['taps']:.1f} um2, spares {start['spares']:.1f} um2 and revision ties "
+               f"{start['revision_ties']:.1f} um2 (the last three not counted)")
 summary.report("PASS" if abs(aspect / ASPECT_TARGET - 1) <= ASPECT_TOLERANCE else "FAIL", "aspect_ratio",
                f"{aspect:.4f}, target {ASPECT_TARGET:.2f} within {100 * ASPECT_TOLERANCE:.0f}%")
 summary.report("PASS" if abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE else "FAIL",
@@ -132,9 +135,10 @@ final_width, final_height, end = measure(arguments.final_def, sizes)
 final_core = final_width * final_height
 if abs(final_core - core) > 1e-3 * core:
     summary.report("FAIL", "final_core", f"{final_width:.3f} x {final_height:.3f} um differs from the floorplan core")
+kept = end["cells"] + end["taps"] + end["spares"] + end["revision_ties"]
 summary.report("INFO", "final_utilization",
-               f"{100 * (end['cells'] + end['taps'] + end['macros']) / final_core:.2f}% (cells and taps "
-               f"{end['cells'] + end['taps']:.1f} um2 and macros {end['macros']:.1f} um2, no FILLER or DECAP), "
-               "reported with no limit")
+               f"{100 * (kept + end['macros']) / final_core:.2f}% (cells, taps, spares and revision ties "
+               f"{kept:.1f} um2, of them spares {end['spares']:.1f} um2, and macros {end['macros']:.1f} um2, "
+               "no FILLER or DECAP), reported with no limit")
 
 summary.finish(arguments.out)

@@ -7,20 +7,23 @@
 import argparse
 import re
 
-from check_common import Summary, read_components
+from check_common import Summary, metal_fix_kind, read_components
 
 SLVT_SHARE_MAX = 0.28
+PLACED_CELLS_MAX = 95760
 MACRO_MASTERS = ("fakeram7_256x256", "fakeram_256x64")
 FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--out", required=True)
+parser.add_argument("--max-cells", type=int, default=PLACED_CELLS_MAX)
 arguments = parser.parse_args()
 summary = Summary("vt-share")
 
+names = []
 try:
-    masters, declared = read_components(arguments.def_file)
+    masters, declared = read_components(arguments.def_file, names=names)
 except (OSError, ValueError) as error:
     summary.report("FAIL", "input", f"{arguments.def_file}: {error}")
     summary.finish(arguments.out)
@@ -34,8 +37,10 @@ if len(masters) != declared:
 
 counts = {"R": 0, "L": 0, "SL": 0}
 excluded = {"macros": 0, "taps": 0, "fillers": 0, "decaps": 0}
+metal_fix = {"spares": {"R": 0, "L": 0, "SL": 0}, "revision_ties": {"R": 0, "L": 0, "SL": 0}}
 unknown = []
-for master in masters:
+for name, master in zip(names, masters):
+    flavour = FLAVOUR.search(master)
     if master in MACRO_MASTERS:
         excluded["macros"] += 1
     elif master.startswith("TAPCELL"):
@@ -44,20 +49,31 @@ for master in masters:
         excluded["fillers"] += 1
     elif master.startswith("DECAP"):
         excluded["decaps"] += 1
-    elif FLAVOUR.search(master):
-        counts[FLAVOUR.search(master).group(1)] += 1
-    else:
+    elif not flavour:
         unknown.append(master)
+    elif metal_fix_kind(name):
+        metal_fix[metal_fix_kind(name)][flavour.group(1)] += 1
+    else:
+        counts[flavour.group(1)] += 1
 
 cells = sum(counts.values())
-summary.report("INFO", "counted", "every component of the DEF except macros, TAPCELL, FILLER and DECAP masters")
+summary.report("INFO", "counted", "every component of the DEF except macros, TAPCELL, FILLER and DECAP masters, "
+               "spare cells (spare_*) and revision ties (*gen_revision*)")
 summary.report("INFO", "excluded", ", ".join(f"{count} {kind}" for kind, count in excluded.items()))
+for kind, flavours in metal_fix.items():
+    summary.report("INFO", kind, f"{sum(flavours.values())} cells, "
+                   + ", ".join(f"{count} {flavour}VT" for flavour, count in flavours.items()))
 for flavour, count in counts.items():
     share = count / cells if cells else 0.0
     summary.report("INFO", f"flavour_{flavour}", f"{count} cells ({100 * share:.2f}%)")
 
 if unknown:
     summary.report("FAIL", "unknown_masters", f"{len(unknown)} components of no known flavour, such as {unknown[0]}")
+if metal_fix["spares"]["SL"]:
+    summary.report("FAIL", "spare_slvt", f"{metal_fix['spares']['SL']} spare cells are SLVT, "
+                   "where spares must be RVT or LVT")
+summary.report("PASS" if cells <= arguments.max_cells else "FAIL", "placed_cells",
+               f"{cells} functional standard cells, limit {arguments.max_cells}")
 if cells == 0:
     summary.report("FAIL", "slvt_share", "no standard cell counted")
 else:

@@ -63,6 +63,9 @@ vt-share-selftest:
 	  --out $(METRIC_SELFTEST)/vt_share_over.txt,$(METRIC_SELFTEST)/vt_share_over.txt,slvt_share)
 	$(call metric_refuses,python3 scripts/check_vt_share.py --def $(METRIC_CASES)_missing.def \
 	  --out $(METRIC_SELFTEST)/vt_share_missing.txt,$(METRIC_SELFTEST)/vt_share_missing.txt,input)
+	$(call metric_refuses,python3 scripts/check_vt_share.py --def $(METRIC_CASES)_vt_share_spare_slvt.def \
+	  --max-cells 2 --out $(METRIC_SELFTEST)/vt_share_spare_slvt.txt,$(METRIC_SELFTEST)/vt_share_spare_slvt.txt,\
+	  spare_slvt placed_cells)
 
 # ----------------------------------------------------------------------------
 # Utilization
