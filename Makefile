@@ -114,6 +114,33 @@ check-floorplan: $(BUILD)/efov_place.def
 	python3 scripts/check_floorplan.py --stage place --def $< --config flow/config.mk
 
 # ----------------------------------------------------------------------------
+# Spare reach
+# ----------------------------------------------------------------------------
+
+SPARE_REACH_DEF ?= $(BUILD)/efov_place.def
+SPARE_LEFS      := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+
+.PHONY: spare-reach spare-reach-selftest
+spare-reach:
+	python3 flow/spare_reach.py --def $(SPARE_REACH_DEF) --lef $(SPARE_LEFS) > $(BUILD)/efov_spare_reach.txt \
+	  || { cat $(BUILD)/efov_spare_reach.txt; exit 1; }
+	@cat $(BUILD)/efov_spare_reach.txt
+
+# A DEF without spares and one with a kind missing and the rest too far
+spare-reach-selftest:
+	@mkdir -p $(BUILD)/selftest
+	@for case in "none:no spare cell" "far:no spare of kind dff"; do \
+	  file=tests/cases/spare_reach_$${case%%:*}.def; reason=$${case#*:}; \
+	  if python3 flow/spare_reach.py --def $$file --lef $(SPARE_LEFS) > $(BUILD)/selftest/spare_reach.txt 2>&1; then \
+	    echo "spare reach selftest: $$file was accepted"; exit 1; fi; \
+	  grep -q "$$reason" $(BUILD)/selftest/spare_reach.txt \
+	    || { echo "spare reach selftest: $$file lacks '$$reason'"; exit 1; }; \
+	  echo "spare reach selftest: refused as expected, $$file"; \
+	done
+	@grep -q "^FAIL reach:" $(BUILD)/selftest/spare_reach.txt \
+	  || { echo "spare reach selftest: tests/cases/spare_reach_far.def passed the reach limit"; exit 1; }
+
+# ----------------------------------------------------------------------------
 # Shift link hold
 # ----------------------------------------------------------------------------
 

@@ -175,56 +175,94 @@ set core [$block getCoreArea]
 set pitch [expr {round($::env(EFOV_SPARE_PITCH) * $dbu)}]
 set columns [expr {round(double([$core dx]) / $pitch)}]
 set grid_rows [expr {round(double([$core dy]) / $pitch)}]
-set spare_count 0
-set moved 0
+set half_pitch [expr {$pitch / 2.0}]
 
-for {set row_index 0} {$row_index < $grid_rows} {incr row_index} {
-  for {set column 0} {$column < $columns} {incr column} {
-    set prefix [format "spare_c%02d_%02d" $column $row_index]
-    set target_x [expr {[$core xMin] + ($column + 0.5) * [$core dx] / $columns}]
-    set target_y [expr {[$core yMin] + ($row_index + 0.5) * [$core dy] / $grid_rows}]
-
-    set insts {}
-    foreach {kind number name} $cluster_cells {
-      set suffix [expr {$kind in {tiehi tielo} ? $kind : "${kind}_$number"}]
-      set inst [odb::dbInst_create $block [$db findMaster $name] ${prefix}_$suffix]
-      lappend insts $inst
-      set cell($kind) $inst
-    }
-    set run [nearest_free_run $target_x $target_y $cluster_width]
-    if {[lindex $run 2] > [$core dy] / $grid_rows / 4.0} {
-      incr moved
-    }
-    place_run $insts $run
-
-    # Tie nets
-    set low  [odb::dbNet_create $block ${prefix}_low]
-    set high [odb::dbNet_create $block ${prefix}_high]
-    [$cell(tielo) findITerm L] connect $low
-    [$cell(tiehi) findITerm H] connect $high
-    foreach inst $insts {
-      foreach iterm [$inst getITerms] {
-        set mterm [$iterm getMTerm]
-        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
-          $iterm connect $low
+# Grid points off the macros take their run first. A point on a macro or
+# its halo then takes the nearest free run left, and is dropped where a
+# cluster already stands within half a pitch of that run, so that the
+# channels between the banks, which the clock tree and the hubs need, do
+# not collect the clusters of the banks on both sides.
+set plan {}
+set placed_centres {}
+set dropped {}
+foreach pass {free moved} {
+  for {set row_index 0} {$row_index < $grid_rows} {incr row_index} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set target_x [expr {[$core xMin] + ($column + 0.5) * [$core dx] / $columns}]
+      set target_y [expr {[$core yMin] + ($row_index + 0.5) * [$core dy] / $grid_rows}]
+      set run [nearest_free_run $target_x $target_y $cluster_width]
+      set off_grid [expr {[lindex $run 2] > $pitch / 4.0}]
+      if {($pass eq "free") == $off_grid} {
+        continue
+      }
+      set centre_x [expr {[lindex $run 0] + $cluster_width / 2.0}]
+      set centre_y [lindex $run 1 1]
+      if {$off_grid} {
+        set near 0
+        foreach centre $placed_centres {
+          if {hypot([lindex $centre 0] - $centre_x, [lindex $centre 1] - $centre_y) < $half_pitch} {
+            set near 1
+          }
+        }
+        if {$near} {
+          lappend dropped [format "c%02d_%02d" $column $row_index]
+          continue
         }
       }
+      lappend placed_centres [list $centre_x $centre_y]
+      lappend plan [list [format "spare_c%02d_%02d" $column $row_index] $run]
+      lassign $run left row
+      lappend taken([lindex $row 1]) [list $left [expr {$left + $cluster_width}]]
     }
-
-    # A dont_touch flop stops the tree builder, so the flop stays free
-    # and is kept by its dont_touch tie net alone.
-    foreach inst $insts {
-      if {![string match *_dff_* [$inst getName]]} {
-        $inst setDoNotTouch 1
-      }
-    }
-    $low setDoNotTouch 1
-    $high setDoNotTouch 1
-    incr spare_count [llength $insts]
   }
 }
 
+set spare_count 0
+foreach entry $plan {
+  lassign $entry prefix run
+  lassign $run left row
+  lassign $row xmin ymin xmax ymax site_width orient
+
+  set x $left
+  set insts {}
+  foreach {kind number name} $cluster_cells {
+    set suffix [expr {$kind in {tiehi tielo} ? $kind : "${kind}_$number"}]
+    set inst [odb::dbInst_create $block [$db findMaster $name] ${prefix}_$suffix]
+    $inst setOrient $orient
+    $inst setLocation $x $ymin
+    $inst setPlacementStatus FIRM
+    incr x [[$inst getMaster] getWidth]
+    lappend insts $inst
+    set cell($kind) $inst
+  }
+
+  # Tie nets
+  set low  [odb::dbNet_create $block ${prefix}_low]
+  set high [odb::dbNet_create $block ${prefix}_high]
+  [$cell(tielo) findITerm L] connect $low
+  [$cell(tiehi) findITerm H] connect $high
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
+        $iterm connect $low
+      }
+    }
+  }
+
+  # A dont_touch flop stops the tree builder, so the flop stays free
+  # and is kept by its dont_touch tie net alone.
+  foreach inst $insts {
+    if {![string match *_dff_* [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  $low setDoNotTouch 1
+  $high setDoNotTouch 1
+  incr spare_count [llength $insts]
+}
+
 global_connect
-puts [format "Spare cells: %d in %d clusters of %d, pitch %.1f um, %d more than a quarter pitch off their grid point" \
-  $spare_count [expr {$columns * $grid_rows}] [expr {[llength $cluster_cells] / 3}] \
-  $::env(EFOV_SPARE_PITCH) $moved]
+puts [format "Spare cells: %d in %d clusters of %d, pitch %.1f um, grid %d x %d, dropped beside a cluster: %s" \
+  $spare_count [llength $plan] [expr {[llength $cluster_cells] / 3}] $::env(EFOV_SPARE_PITCH) \
+  $columns $grid_rows [expr {[llength $dropped] ? [join $dropped] : "none"}]]
