@@ -118,11 +118,15 @@ check-floorplan: $(BUILD)/efov_place.def
 # ----------------------------------------------------------------------------
 
 SPARE_REACH_DEF ?= $(BUILD)/efov_place.def
+# Route guides, such as $(ORFS_RESULTS)/route.guide with efov_grt.def, add
+# the routing demand around each cluster to the table.
+SPARE_REACH_GUIDE ?=
 SPARE_LEFS      := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 
 .PHONY: spare-reach spare-reach-selftest
 spare-reach:
-	python3 flow/spare_reach.py --def $(SPARE_REACH_DEF) --lef $(SPARE_LEFS) > $(BUILD)/efov_spare_reach.txt \
+	python3 flow/spare_reach.py --def $(SPARE_REACH_DEF) --lef $(SPARE_LEFS) \
+	  $(if $(SPARE_REACH_GUIDE),--guide $(SPARE_REACH_GUIDE)) > $(BUILD)/efov_spare_reach.txt \
 	  || { cat $(BUILD)/efov_spare_reach.txt; exit 1; }
 	@cat $(BUILD)/efov_spare_reach.txt
 

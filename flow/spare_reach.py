@@ -10,6 +10,8 @@ import sys
 
 import numpy as np
 
+from congestion_map import LAYERS, read_guides
+
 KINDS = ("inv", "buf", "nand2", "nor2", "aoi21", "oai21", "oai22", "ao32", "dff", "tiehi", "tielo")
 SPARE_NAME = re.compile(r"^spare_c(\d+)_(\d+)_([a-z0-9]+?)(?:_\d+)?$")
 EXCLUDED_MASTERS = ("TAPCELL", "FILLER", "DECAP")
@@ -92,11 +94,40 @@ def nearest(points, targets, chunk=4096):
     return best
 
 
+def report_congestion(args, units, clusters):
+    """Guide demand in the gcells around each cluster against the whole block."""
+    gcell = int(round(args.gcell * units))
+    demand = read_guides(args.guide, units, gcell)
+    usage = {}
+    for layer, grid in demand.items():
+        tracks = args.gcell / LAYERS[layer][0]
+        for cell, count in grid.items():
+            usage[cell] = max(usage.get(cell, 0.0), count / tracks)
+    values = np.array(list(usage.values()))
+    print(f"INFO demand: {len(values)} gcells used, mean {values.mean():.2f}, "
+          f"above 0.9 of nominal tracks {int((values > 0.9).sum())}, largest share over the layers")
+    rows = []
+    for key, (x1, y1, x2, y2) in sorted(clusters.items()):
+        gx1, gy1 = int((x1 - args.window) / args.gcell), int((y1 - args.window) / args.gcell)
+        gx2, gy2 = int((x2 + args.window) / args.gcell), int((y2 + args.window) / args.gcell)
+        window = [usage.get((gx, gy), 0.0) for gx in range(gx1, gx2 + 1) for gy in range(gy1, gy2 + 1)]
+        rows.append((max(window), float(np.mean(window)), sum(value > 0.9 for value in window), key))
+    means = np.array([row[1] for row in rows])
+    busy = sum(row[2] for row in rows)
+    print(f"INFO cluster_demand: {len(rows)} clusters with {args.window:.1f} um around each, mean {means.mean():.2f}, "
+          f"gcells above 0.9 of nominal tracks {busy}")
+    for peak, mean, above, (column, row) in sorted(rows, reverse=True)[:5]:
+        print(f"INFO busiest cluster c{column}_{row}: largest {peak:.2f}, mean {mean:.2f}, {above} gcells above 0.9")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Reach of the spare cells in a placed DEF")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="standard cell LEFs, for the cell centres")
     parser.add_argument("--limit", type=float, default=25.0, help="largest distance allowed, um")
+    parser.add_argument("--guide", help="global route guides, for the demand around the clusters")
+    parser.add_argument("--gcell", type=float, default=0.57, help="gcell size in um")
+    parser.add_argument("--window", type=float, default=3.0, help="margin around a cluster, um")
     args = parser.parse_args()
 
     try:
@@ -107,7 +138,7 @@ def main():
 
     cells = []
     spares = {kind: [] for kind in KINDS}
-    clusters = set()
+    clusters = {}
     revision = 0
     unplaced = []
     for name, master, position in components:
@@ -125,7 +156,8 @@ def main():
             if not match or match.group(3) not in spares:
                 fail(f"spare {name} has no known kind")
             spares[match.group(3)].append(centre)
-            clusters.add(match.group(1, 2))
+            box = clusters.setdefault(match.group(1, 2), [centre[0], centre[1], centre[0], centre[1]])
+            box[:] = [min(box[0], centre[0]), min(box[1], centre[1]), max(box[2], centre[0]), max(box[3], centre[1])]
         elif "gen_revision" in name:
             revision += 1
         else:
@@ -154,6 +186,9 @@ def main():
         reach = nearest(points, np.array(spares[kind]))
         worst[kind] = reach.max()
         print(f"{kind:8} {len(spares[kind]):7d} {reach.max():11.2f} {np.percentile(reach, 99):8.2f}")
+
+    if args.guide:
+        report_congestion(args, units, clusters)
 
     missing = [kind for kind, value in worst.items() if value is None]
     far = [kind for kind, value in worst.items() if value is not None and value > args.limit]
