@@ -351,8 +351,39 @@ spacing to the obstruction. The wide-metal spacings are not cut out. The
 signal pins lie on M4 and M5 at the outline, and the supply straps on M8
 and M9 cross the block.
 
-9. Measured figures
-===================
+9. Spare cells and revision ties
+================================
+
+The block holds spare cells for metal-only changes, in clusters of 16
+cells on a grid of 12 by 8 points over the core, 25.01 um apart. The
+mix, the naming and the rules are given in the Koblenz-EFOV Specification,
+section 18. A cluster is named by its grid column and row
+(``spare_c06_04_nand2_1``), and it stands in one row as close to its grid
+point as the taps and macros allow. Grid points on a macro or its halo
+that would put a second cluster within 12.5 um of another are dropped.
+Run spares-1 placed 1,136 spares in 71 clusters, 1.22% of the standard
+cells at global route, and every functional cell lay within 19.6 um of a
+spare of each kind.
+
+Every spare input is tied to the cluster's TIELO, every output is open,
+and the TIEHI output is free for an edit. A change that uses a spare
+moves the spare's input pins from the TIELO net to the signals it needs
+and connects its output. The spares, except the flops, and their tie
+nets carry dont_touch in the database, so a repair or ECO script must
+clear it on the cells that it uses.
+
+The 16 revision ties stand in one row at y = 26.46 um from x = 108.216 to
+110.808 um, in bit order, each bit's TIEHI to the west of its TIELO. The
+ID read logic that loads the bit nets was placed 0.3 to 19 um from them
+in run spares-1. The flow writes the site of every tie to
+``build/flow/efov_revision_sites.txt``. To change bit N of the revision,
+the net ``u_regs.gen_revision[N].u_bit.value`` is moved from the output
+of the tie it uses to the output of the other tie of the same pair
+(``u_tie_high`` drives H, ``u_tie_low`` drives L). At release 1.2
+(REVISION = 0x01), bit 0 uses its TIEHI and bits 1 to 7 their TIELO.
+
+10. Measured figures
+====================
 
 The figures that depend on the implementation are listed in the following
 table, from the final layout of run release-11c (release 1.1, commit
@@ -377,7 +408,7 @@ warp-blend latency, RTL and final netlist   17 and 17 cycles
 search and longest pass, in cycles          16,367 and 52,848 (51 tiles)
 ==========================================  ===================================
 
-10. Estimates
+11. Estimates
 =============
 
 The macros inside the block have a typical-only Liberty view and no layout.
@@ -389,7 +420,7 @@ standard-cell power comes from a simulation without cell delays, so it
 leaves glitch power out. The merged GDS holds the macros as empty cells,
 which chip integration must replace with the macros' layout.
 
-11. Open points
+12. Open points
 ===============
 
 The following points stay open at release 1.1, each recorded in the

@@ -1043,3 +1043,77 @@ The power over the whole workload, macros' estimate included, as the
 sign-off power check gives it, must be at most 85 mW.
 
 At most 28% of the standard cells may use the SLVT flavour.
+
+18. Spare cells and revision ties
+=================================
+
+18.1 Spare cells
+----------------
+
+Spare cells let a later release change logic in the metal layers alone.
+They stand in clusters, and every cluster holds the cells listed in the
+following table. The kinds are those that the final netlist of release 1.1
+(run release-11c) uses most (23,622 inverters, 6,237 buffers, 2,370 OAI22 gates and 8,629
+AO32 gates), with NAND2, NOR2, AOI21 and OAI21 gates for general edits.
+Every spare is RVT except one inverter and one buffer in LVT, and no spare
+is SLVT.
+
+=========  ==========================  =====  ==========================
+Kind       Master                      Count  Instance suffix
+=========  ==========================  =====  ==========================
+inv        INVx1, INVx2 (RVT),         3      ``inv_1``, ``inv_2``,
+           INVx2 (LVT)                        ``inv_3``
+buf        BUFx2 (RVT), BUFx2 (LVT)    2      ``buf_1``, ``buf_2``
+nand2      NAND2x1, NAND2x2            2      ``nand2_1``, ``nand2_2``
+nor2       NOR2x1, NOR2x2              2      ``nor2_1``, ``nor2_2``
+aoi21      AOI21x1                     1      ``aoi21_1``
+oai21      OAI21x1                     1      ``oai21_1``
+oai22      OAI22x1                     1      ``oai22_1``
+ao32       AO32x1                      1      ``ao32_1``
+dff        DFFHQNx1                    1      ``dff_1``
+tiehi      TIEHIx1                     1      ``tiehi``
+tielo      TIELOx1                     1      ``tielo``
+=========  ==========================  =====  ==========================
+
+A cluster is 6.10 um long and sits in one row. Its instances are named
+``spare_cCC_RR_`` followed by the suffix, where CC and RR are the column
+and row of its grid point. Every input of the cluster, the flop's clock
+and data included, is tied to the cluster's TIELO, so nothing toggles,
+and every output is left open. The TIEHI output is left open too and
+serves later edits. Every spare except the flop, and both tie nets, carry
+dont_touch, so that repair, the clock tree, fill and the ECO stages leave
+them in place. The flop has no dont_touch, because the tree builder stops
+on a dont_touch flop, and its tie net keeps it.
+
+The grid points lie at the centres of 12 by 8 equal fields of the core,
+25.01 um apart both ways. A point in the open is then at most half the
+diagonal of a field from a grid point, 17.7 um, and a kind at the end of a
+cluster adds at most 3 um along the row. Every standard cell must lie
+within 25 um of a spare of each kind. A grid point on a macro or its
+2 um halo takes the nearest free run instead, and is dropped where that
+run lies within half a pitch (12.5 um) of a cluster already placed, so
+that the channels between the banks keep one cluster a row. The clusters
+are placed and fixed after the taps and the power grid, before global
+placement.
+
+The functional placed-cell count, its limit of 95,760 and the SLVT share
+of at most 28% exclude the spare cells and the revision ties, which the
+checks report apart. A spare in SLVT fails the SLVT share check.
+
+The spare flops are plain DFFHQNx1 flops. They are made after the scan
+swap, so they are not scan flops, are on no chain and are not counted by
+the scan chain checks, which take every SDFH flop and only those.
+
+18.2 Revision ties
+------------------
+
+Each of the eight bits of the REVISION field of register ID (0x11) comes
+from a pair of kit tie cells, a TIEHIx1 and a TIELOx1, of which the bit
+net uses one. A bit is changed by moving its net from one tie's output to
+the other's, in metal alone. Both ties of every bit, 16 cells, stay in
+the netlist and the layout, and both ties and their output nets carry
+dont_touch from the floorplan on, ahead of the tie fanout repair, which
+would otherwise replace them. The 16 ties stand side by side in one row,
+fixed at the free run nearest to (109.5, 26.5) um, the centre of the
+register file's cells in the placement of release 1.1. The flow writes
+their sites to ``build/flow/efov_revision_sites.txt``.
