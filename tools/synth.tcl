@@ -4,9 +4,11 @@
 # ============================================================================
 #
 # Run from the repository root:
-#   gatesyn tools/synth.tcl OUT_DIR SDC LIBS MACRO_LIBS DONT_USE RTL_FILES
+#   gatesyn tools/synth.tcl OUT_DIR SDC LIBS MACRO_LIBS DONT_USE RTL_FILES [PARAMETERS]
+#
+# PARAMETERS, such as "REVISION=8'h02", overrides parameters of the top.
 
-lassign $argv out_dir sdc_file libs macro_libs dont_use rtl_files
+lassign $argv out_dir sdc_file libs macro_libs dont_use rtl_files parameters
 
 set_thread_count 8
 
@@ -34,8 +36,26 @@ set_keep_registers
 # Design and constraints
 # ----------------------------------------------------------------------------
 
+foreach parameter $parameters {
+  read_rtl -parameter $parameter
+}
 read_rtl -top efov {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
+
+# ----------------------------------------------------------------------------
+# Revision ties
+# ----------------------------------------------------------------------------
+
+# Both ties of every revision bit stay, the unused one unloaded, and the bit
+# nets are kept so that the ID read logic reads them instead of a folded
+# constant. A metal-only change then moves a bit net to the other tie.
+set revision_ties [get_cells -quiet *gen_revision*.u_bit.u_tie_*]
+set revision_nets [get_nets -quiet *gen_revision*.u_bit.value]
+if {[llength $revision_nets] == 0 || [llength $revision_ties] != 2 * [llength $revision_nets]} {
+  error "revision ties: [llength $revision_ties] tie cells and [llength $revision_nets] bit nets found"
+}
+set_dont_touch $revision_ties
+set_dont_touch $revision_nets
 
 # ----------------------------------------------------------------------------
 # Synthesis
