@@ -14,6 +14,31 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
+# ----------------------------------------------------------------------------
+# Revision ties
+# ----------------------------------------------------------------------------
+
+# The stock step gives every load of a tie cell a new tie right after the
+# pin hook, which would replace both ties of each revision bit. Under
+# dont_touch each tie and its bit net stay as synthesized, the unused tie
+# unloaded, so that a metal-only change can still flip the bit.
+set revision_ties 0
+foreach inst [$block getInsts] {
+  if {[string match *gen_revision* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        $net setDoNotTouch 1
+      }
+    }
+    incr revision_ties
+  }
+}
+if {$revision_ties != 16} {
+  error "revision ties: $revision_ties cells found, 16 expected"
+}
+
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
   if {$site ne "NULL"} {
