@@ -11,6 +11,11 @@ EQUIV_THREADS        ?= 4
 EQUIV_WALL_S         ?= 300
 EQUIV_LIBS            = $(strip $(SYNTH_LIBS) $(MACRO_LIBS))
 
+# Revision of the reference, the RTL's default unless given, such as
+# EQUIV_REVISION=8'h02 for a netlist whose bit nets were moved in metal
+EQUIV_REVISION       ?= $(shell sed -n "s/^ *parameter bit \[7:0\] REVISION *= *\([0-9]*'h[0-9A-Fa-f]*\).*/\1/p" rtl/efov.sv)
+EQUIV_PARAMETERS     := -G "REVISION=$(EQUIV_REVISION)"
+
 # Layout cells without logic, dropped from the final netlist's copy
 EQUIV_PHYSICAL_CELLS ?= TAPCELL_* FILLER_* FILLERxp5_* DECAPx*
 
@@ -27,11 +32,12 @@ equiv: equiv-synth equiv-final
 define equiv_stamp
 $(EQUIV_DIR)/$(1).sha256: equiv-force
 	@mkdir -p $$(@D)
+	@test -n "$(EQUIV_REVISION)" || { echo "no REVISION default in rtl/efov.sv and no EQUIV_REVISION"; exit 1; }
 	@{ sha256sum $(2); printf '%s\n' '$(3)' | sha256sum; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call equiv_stamp,reference,$(RTL_FILES) tools/equiv.mk,$(EQUIV_LIBS)))
+$(eval $(call equiv_stamp,reference,$(RTL_FILES) tools/equiv.mk,$(EQUIV_LIBS) $(subst ',,$(EQUIV_REVISION))))
 $(eval $(call equiv_stamp,stages,$(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk \
   tools/equiv/synth_stages.tcl,$(SYNTH_VERSION) $(EQUIV_LIBS) $(EFOV_DONT_USE) $(SYNTH_SDC)))
 
@@ -44,7 +50,7 @@ EQUIV_SYNTH          := $(EQUIV_DIR)/synth
 
 $(EQUIV_SYNTH)/in/ref.v: $(EQUIV_DIR)/reference.sha256
 	@mkdir -p $(@D)
-	$(SYNTH_TOOL) ref --top efov $(addprefix --lib ,$(EQUIV_LIBS)) --threads $(EQUIV_THREADS) \
+	$(SYNTH_TOOL) ref --top efov $(EQUIV_PARAMETERS) $(addprefix --lib ,$(EQUIV_LIBS)) --threads $(EQUIV_THREADS) \
 	  --findings $(EQUIV_SYNTH)/findings.txt -o $@ $(RTL_FILES) > $(EQUIV_SYNTH)/ref.log 2>&1 \
 	  || { cat $(EQUIV_SYNTH)/ref.log; exit 1; }
 
@@ -86,7 +92,7 @@ $(EQUIV_FINAL)/layout/efov.v: $(EQUIV_FINAL_DEF)
 # off both designs because the stitched chains now drive them.
 $(EQUIV_FINAL)/in/ref.v: $(EQUIV_DIR)/reference.sha256
 	@mkdir -p $(@D)
-	$(SYNTH_TOOL) ref --top efov $(addprefix --lib ,$(EQUIV_LIBS)) --threads $(EQUIV_THREADS) \
+	$(SYNTH_TOOL) ref --top efov $(EQUIV_PARAMETERS) $(addprefix --lib ,$(EQUIV_LIBS)) --threads $(EQUIV_THREADS) \
 	  --remove-port scan_out --findings $(EQUIV_FINAL)/findings.txt -o $@ $(RTL_FILES) \
 	  > $(EQUIV_FINAL)/ref.log 2>&1 || { cat $(EQUIV_FINAL)/ref.log; exit 1; }
 
