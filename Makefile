@@ -67,6 +67,23 @@ $(BUILD)/synth/efov.v: $(STAMPS)/synth.sha256
 	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/results.txt $(@D)/vt_mix.txt
 
+# Both ties of every revision bit, each bit net on the tie that REVISION
+# selects and read by the ID logic, the other tie unloaded
+REVISION_NETLIST ?= $(BUILD)/synth/efov.v
+REVISION         ?= $(shell sed -n "s/^ *parameter bit \[7:0\] REVISION *= *[0-9]*'h\([0-9A-Fa-f]*\).*/0x\1/p" rtl/efov.sv)
+
+.PHONY: revision-ties revision-ties-selftest
+revision-ties: $(REVISION_NETLIST)
+	python3 scripts/check_revision_ties.py $(REVISION_NETLIST) --revision $(REVISION)
+
+revision-ties-selftest:
+	@if python3 scripts/check_revision_ties.py tests/cases/revision_ties_loaded_spare.v --revision 0x01 \
+	  > $(BUILD)/revision_ties_selftest.txt 2>&1; then \
+	  echo "REVISION TIES SELFTEST FAIL: a bit read from its unused tie was accepted"; exit 1; fi
+	@grep -q 'unused tie .*gen_revision\[3\].* drives read_3/A' $(BUILD)/revision_ties_selftest.txt \
+	  || { cat $(BUILD)/revision_ties_selftest.txt; echo "REVISION TIES SELFTEST FAIL: refused for another reason"; exit 1; }
+	@echo "REVISION TIES SELFTEST PASS"
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
