@@ -306,6 +306,16 @@ table.
 |      | lost if the gate opens a cycle |          |                                | back-pressure); make |
 |      | late.                          |          |                                | unit-skid-selftest   |
 +------+--------------------------------+----------+--------------------------------+----------------------+
+| R25  | The ID register (0x11) of      | medium   | Each bit is a pair of tie      | id run (a read of ID |
+|      | release 1.2 must read CODE     |          | cells in efov_revision_bit,    | after each reset,    |
+|      | 0xEF0A and the revision after  |          | and the read multiplexer reads | and a write that     |
+|      | every reset and ignore writes. |          | the bit nets. Synthesis and    | must not change it); |
+|      | If synthesis or the floorplan  |          | the floorplan hook keep both   | make revision-ties;  |
+|      | folds or replaces the revision |          | ties and the bit nets under    | make revision-ties-  |
+|      | ties, a metal-only change can  |          | dont_touch (Specification,     | selftest; make       |
+|      | no longer flip a bit.          |          | section 10).                   | equiv-synth at       |
+|      |                                |          |                                | REVISION 8'h01       |
++------+--------------------------------+----------+--------------------------------+----------------------+
 
 Rows R22 to R24 come from the clock gates that release 1.1 adds to the
 frame banks and to the data entries of the stream skid buffers. Their
@@ -329,6 +339,12 @@ flight) and ``a_write_current`` (the writer writes only the current set)
 into the block top. A write that meets a current-set read is checked only
 by the frame store's assertion ``a_write_alone``, and the netlist
 testbench runs carry none of these assertions.
+
+Row R25 comes from the ID register that release 1.2 adds. Its
+testbench run, ``id``, is part of the bench's work for release 1.2 and was
+not run by the record of the sixth freeze. Until that run exists, the
+``regs`` run still expects address 0x11 to read 0, as the unmapped address
+it was, and fails on the new RTL.
 
 R16 and R18 changed the RTL (runs/rtl_freeze.rst, third and fourth
 freeze). The other rows changed the documents only, because the RTL already

@@ -301,6 +301,9 @@ Address      Name               Access Reset  Fields
                                               pass
 0x10         ``FRAME_COUNT``    RO     0      [31:0] frames completed since
                                               reset
+0x11         ``ID``             RO     const  [31:16] ``CODE`` = 0xEF0A,
+                                              [15:8] read 0, [7:0]
+                                              ``REVISION``
 0x40 to 0x7F ``DECAY[0..63]``   RW*    0      [31:16] slope (signed),
                                               [15:0] base
 ============ ================== ====== ====== ================================
@@ -316,6 +319,13 @@ ended before the last beat, and an aborted frame leaves it unchanged. ``PASS_CYC
 ``WARP_LATENCY`` and ``FRAME_COUNT`` change at the end of every pass.
 ``PASS_CYCLES`` stops at 65,535, ``WARP_LATENCY`` is 0 after a pass with no
 tile, and ``FRAME_COUNT`` wraps at 2^32.
+
+``ID`` identifies the block and its revision. ``CODE`` is fixed in logic.
+``REVISION`` is set by a pair of tie cells for each bit, and a metal-only
+change flips a bit by moving its net from one tie to the other, so a
+metal-only release can carry a new revision. ``REVISION`` reads 0x01 at
+release 1.2. ``ID`` is a constant that reset does not affect, and a write to
+it is ignored without a flag.
 
 5.2 Status and interrupt bits
 -----------------------------

@@ -601,6 +601,22 @@ once it has seen the request level low, so a level left over from before an
 ``clk`` register, carried to ``rclk`` by ``efov_sync2`` and driven from an
 ``rclk`` register.
 
+The read-only ``ID`` register (word address 0x11) holds no flip-flop. Its
+``CODE`` field, 0xEF0A, is fixed in logic, and its ``REVISION`` field comes
+from the top parameter ``REVISION`` (8 bits, 8'h01 at release 1.2), which
+``efov`` passes to ``efov_regs``. Each of the eight bits is an instance of
+``efov_revision_bit`` (``u_regs.gen_revision[i].u_bit``), which holds a
+tie-high cell (``TIEHIx1_ASAP7_75t_R``, ``u_tie_high``) and a tie-low cell
+(``TIELOx1_ASAP7_75t_R``, ``u_tie_low``). The parameter selects which tie
+drives the bit net ``value``, and the other tie stays in the netlist and the
+layout with its output unloaded. The read multiplexer reads the bit nets,
+so a metal-only change flips a bit by moving its net from one tie's output to
+the other's. Synthesis and the floorplan keep both ties and the bit nets
+under dont_touch, because constant folding or the flow's tie fanout repair
+would otherwise remove them. ``make revision-ties`` checks a netlist for this
+structure. The revision tie cells are not counted among the functional
+placed cells.
+
 11. Memories
 ============
 
