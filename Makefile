@@ -90,10 +90,9 @@ revision-ties-selftest:
 
 FLOORPLAN_INPUTS := $(BUILD)/synth/efov.v $(CONSTRAINTS) flow/config.mk tools/tools.mk \
                     flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl \
-                    flow/tapcell.tcl flow/pdn.tcl flow/save_floorplan.tcl flow/revision_keep.tcl \
-                    flow/spares.tcl
+                    flow/tapcell.tcl flow/pdn.tcl flow/save_floorplan.tcl flow/spares.tcl
 
-$(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS),$(PNR_VERSION) $(EFOV_DONT_USE) $(EFOV_REVISION_TIES)))
+$(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS),$(PNR_VERSION) $(EFOV_DONT_USE)))
 
 floorplan: $(BUILD)/efov_floorplan.def
 

@@ -65,7 +65,6 @@ export MACRO_ROWS_HALO_Y        = 2
 # The revision ties stand in one run near the register file's cells of
 # release 1.1, which lie around (109.5, 26.5) um.
 export EFOV_SPARE_PITCH         = 25.0
-export EFOV_REVISION_TIES      ?= 16
 export EFOV_REVISION_SITE       = 109.5 26.5
 
 export MIN_ROUTING_LAYER        = M2

@@ -100,9 +100,3 @@ set ::env(DIE_AREA)  [format "%.3f %.3f %.3f %.3f" 0 0 $die_urx $die_ury]
 puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%d rows), utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height $rows \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
-
-# ----------------------------------------------------------------------------
-# Revision ties
-# ----------------------------------------------------------------------------
-
-source flow/revision_keep.tcl

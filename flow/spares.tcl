@@ -136,8 +136,8 @@ proc place_run {insts run} {
 # Revision ties
 # ----------------------------------------------------------------------------
 
-# flow/revision_keep.tcl has already checked their number and kept them
-# apart from the tie fanout repair.
+# The outline hook has already checked their number and kept them apart
+# from the tie fanout repair.
 set revision_named {}
 foreach inst [$block getInsts] {
   if {[string match *gen_revision* [$inst getName]]} {
