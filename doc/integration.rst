@@ -374,8 +374,8 @@ clear it on the cells that it uses.
 
 The 16 revision ties stand in one row at y = 26.46 um from x = 108.216 to
 110.808 um, in bit order, each bit's TIEHI to the west of its TIELO. The
-ID read logic that loads the bit nets was placed 0.3 to 19 um from them
-in run spares-1. The flow writes the site of every tie to
+ID read logic that loads the bit nets was placed 1.7 to 18.1 um from them
+(x and y added) in run spares-1. The flow writes the site of every tie to
 ``build/flow/efov_revision_sites.txt``. To change bit N of the revision,
 the net ``u_regs.gen_revision[N].u_bit.value`` is moved from the output
 of the tie it uses to the output of the other tie of the same pair

@@ -1069,8 +1069,9 @@ At most 28% of the standard cells may use the SLVT flavour.
 Spare cells let a later release change logic in the metal layers alone.
 They stand in clusters, and every cluster holds the cells listed in the
 following table. The kinds are those that the final netlist of release 1.1
-(run release-11c) uses most (23,622 inverters, 6,237 buffers, 2,370 OAI22 gates and 8,629
-AO32 gates), with NAND2, NOR2, AOI21 and OAI21 gates for general edits.
+(run release-11c) uses most (23,622 inverters, 6,237 buffers, 2,370
+OAI22 gates and 8,629 AO32 gates), with NAND2, NOR2, AOI21 and OAI21
+gates for general edits.
 Every spare is RVT except one inverter and one buffer in LVT, and no spare
 is SLVT.
 
@@ -1118,7 +1119,9 @@ checks report apart. A spare in SLVT fails the SLVT share check.
 
 The spare flops are plain DFFHQNx1 flops. They are made after the scan
 swap, so they are not scan flops, are on no chain and are not counted by
-the scan chain checks, which take every SDFH flop and only those.
+the scan chain checks, which take every SDFH flop and only those. The
+sign-off command's structure check passes with the spares in the final
+netlist and no entry for them (run so-struct, ``runs/spares_1.rst``).
 
 18.2 Revision ties
 ------------------

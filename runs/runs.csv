@@ -41,3 +41,6 @@ hold-3,final (GDS; leaf-net scan chains with the candidate macro clock chains; 2
 release-11b,whole sign-off from a clean checkout of 79badbd (record failed on the workload power; views-check failed on two arcs),95362,27.23,0.00,5.44,0 (seed 1),0,15253,,release_1_1.rst
 release-11c,whole sign-off from a clean checkout of 77863d5 (SIGNOFF PASS; 13 of 13 own checks pass),93545,17.26,0.00,7.81,0 (seed 3),0,15150,,release_1_1.rst
 release-11r,release run of the sign-off command on the build of release-11c (SIGNOFF PASS; nothing open),93545,17.26,0.00,7.81,0 (seed 3),0,15150,,release_1_1.rst
+spares-1a,tree stage (FLW-0942: no ungated clock net reaches bank 2's pin; 96 spare clusters),,,,,,,,,spares_1.rst
+spares-1,final (GDS; 71 spare clusters of 16 and 16 revision ties; 1543 hold buffers; 10 ECO swaps),92268,10.03,0.00,7.04,0 (seed 1),0,,,spares_1.rst
+so-struct,sign-off command on spares-1 with --only lock design structure (SIGNOFF PARTIAL; 3 of 3 passed),92268,,,,,,,,spares_1.rst
