@@ -26,13 +26,15 @@ ci-function:
 
 # ---------------------------------------------------------------- layout
 # The flow stops by itself on global route overflow or a failed final
-# check. The flow checks then fail on an illegal macro, an unconnected
+# check. The spare reach fails where a cell lies over 25 um from a spare
+# of some kind. The flow checks then fail on an illegal macro, an unconnected
 # supply, an unrouted net, a router violation or negative slack that
 # signoff/pending doesn't list, and the final netlist is proved equal to
 # the RTL.
 ci-flow:
 	$(MAKE) --no-print-directory $(CI_STAGE)
 	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory spare-reach spare-reach-selftest
 	$(MAKE) --no-print-directory flow-checks
 	$(MAKE) --no-print-directory equiv-final EQUIV_FINAL_DEF=build/flow/final/efov.def
 
