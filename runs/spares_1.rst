@@ -124,17 +124,34 @@ flops needed no entry in the configuration, and none was added. The
 listed unread input is ``tli_tlast``, which the configuration already
 allows.
 
-4. Not run or not met
+4. Own checks
+=============
+
+On the final layout of spares-1, ``make utilization flow-checks`` passed
+(starting utilization 62.91% without the 117.0 um^2 of spares, no
+unrouted net, no router violation, setup +10.03 ps at SS and hold
++7.04 ps at FF), ``check_vt_share.py`` passed with 92,268 functional
+cells and no SLVT spare, and ``make revision-ties`` on the final netlist
+passed::
+
+   PASS revision 0x01: 16 tie cells, each bit net on its chosen tie
+
+After the merge of the ID register work, ``make THREADS=4 floorplan``
+was run once more at commit a425279, with the revision ties kept by the
+outline hook alone. It placed the spares and the ties at exactly the
+sites of spares-1. The later stages were not run again.
+
+5. Not run or not met
 =====================
 
 - The equivalence of the final netlist with the RTL, the gate-level
   simulation and every other group of the sign-off command were not run
   on spares-1.
-- The own checks other than ``vt-share`` and the spare reach were not
-  run on spares-1.
-- The outline hook of the merged ID register work, which now keeps the
-  revision ties in place of the hook that spares-1 used, has not been run
-  in a flow.
+- The clock tree, power, views and stage-slack own checks were not run
+  on spares-1.
+- No run without spares was made on the new RTL, so the change of the
+  global-route slack and demand is not split between the spares and the
+  RTL.
 - The clusters move where the taps and macros leave room. One cluster
-  row in the two bank channels and the whole layout's demand were judged
-  by one run only.
+  a row in the two bank channels and the whole layout's demand were
+  judged by one run only.
