@@ -61,7 +61,8 @@ export MACRO_ROWS_HALO_X        = 2
 export MACRO_ROWS_HALO_Y        = 2
 
 # Spare clusters stand on a square grid of this pitch over the core, which
-# keeps every cell within 25 um of a spare of each kind (doc/specification.rst).
+# keeps every cell within 25 um of a spare of each kind (Koblenz-EFOV
+# Specification, section 18.1).
 # The revision ties stand in one run near the register file's cells of
 # release 1.1, which lie around (109.5, 26.5) um.
 export EFOV_SPARE_PITCH         = 25.0

@@ -28,9 +28,9 @@ then stopped in the macro clock chains::
 
 Bank 2's clock pin sits at (249.0, 201.8) um, at the north end of the
 east channel. In this placement the channel's registers were all fed
-from the clock gates' trees, and the 64 nets of the ungated tree had
-their drivers west of x = 221 um and south of y = 144 um, so every line
-to the pin crossed a macro. The moved clusters had put three clusters a
+from the clock gates' trees. The ungated tree had 64 nets, and the 54 of
+them driven by a cell had their drivers west of x = 221.3 um and south of
+y = 148.9 um, so every line from them to the pin crossed a macro. The moved clusters had put three clusters a
 row into that 20 um channel (one of its own and one from each bank
 beside it). It was not shown that the clusters caused the change of the
 tree, since the RTL had changed as well, and no run without spares was
