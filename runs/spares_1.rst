@@ -27,7 +27,9 @@ then stopped in the macro clock chains::
    [ERROR FLW-0942] No clock net reaches u_frame_store.g_bank\[2\].u_bank.u_ram without crossing a macro.
 
 Bank 2's clock pin sits at (249.0, 201.8) um, at the north end of the
-east channel. In this placement the channel's registers were all fed
+east channel. A copy of the tree hook, kept outside the project, listed
+the tree's drivers before the stop. In this placement the channel's
+registers were all fed
 from the clock gates' trees. The ungated tree had 64 nets, and the 54 of
 them driven by a cell had their drivers west of x = 221.3 um and south of
 y = 148.9 um, so every line from them to the pin crossed a macro. The moved clusters had put three clusters a
@@ -135,6 +137,10 @@ cells and no SLVT spare, and ``make revision-ties`` on the final netlist
 passed::
 
    PASS revision 0x01: 16 tie cells, each bit net on its chosen tie
+
+In the final database of spares-1, read back in the router, all 1,136
+spares and 16 ties are present, every one of them except the 71 spare
+flops carries dont_touch, and so do the 142 tie nets of the clusters.
 
 After the merge of the ID register work, ``make THREADS=4 floorplan``
 was run once more at commit a425279, with the revision ties kept by the
