@@ -138,6 +138,10 @@ passed::
 
    PASS revision 0x01: 16 tie cells, each bit net on its chosen tie
 
+``make scan-flush CHECKS_THREADS=4`` shifted a pattern through every
+chain of the final netlist, which holds the 71 spare flops off the
+chains (``SCAN FLUSH PASS: 0 failures, 24 chains, 20169 registers``).
+
 In the final database of spares-1, read back in the router, all 1,136
 spares and 16 ties are present, every one of them except the 71 spare
 flops carries dont_touch, and so do the 142 tie nets of the clusters.
@@ -153,8 +157,8 @@ sites of spares-1. The later stages were not run again.
 - The equivalence of the final netlist with the RTL, the gate-level
   simulation and every other group of the sign-off command were not run
   on spares-1.
-- The clock tree, power, views and stage-slack own checks were not run
-  on spares-1.
+- The clock tree, power, views, stage-slack and gate-level own checks
+  other than the scan flush were not run on spares-1.
 - No run without spares was made on the new RTL, so the change of the
   global-route slack and demand is not split between the spares and the
   RTL.
