@@ -28,14 +28,15 @@ then stopped in the macro clock chains::
 
 Bank 2's clock pin sits at (249.0, 201.8) um, at the north end of the
 east channel. A copy of the tree hook, kept outside the project, listed
-the tree's drivers before the stop. In this placement the channel's
-registers were all fed
-from the clock gates' trees. The ungated tree had 64 nets, and the 54 of
-them driven by a cell had their drivers west of x = 221.3 um and south of
-y = 148.9 um, so every line from them to the pin crossed a macro. The moved clusters had put three clusters a
-row into that 20 um channel (one of its own and one from each bank
-beside it). It was not shown that the clusters caused the change of the
-tree, since the RTL had changed as well, and no run without spares was
+the tree's drivers before the stop. In this placement every clock
+buffer east of x = 245 um belonged to a clock gate's tree. The ungated
+tree had
+64 nets, and the 54 of them driven by a cell had their drivers west of
+x = 221.3 um and south of y = 148.9 um, so every line from them to the
+pin crossed a macro. The moved clusters had put three clusters a row
+into that 20 um channel (one of its own and one from each bank beside
+it). It was not shown that the clusters caused the change of the tree,
+since the RTL had changed as well, and no run without spares was
 made.
 
 Run spares-1, at the flow inputs of commit 0c73598, drops a moved
@@ -78,8 +79,8 @@ hold buffers fell, and the tree stage's repair reached the global route
 with a port path 0.76 ps short, which the setup ECO mended with ten
 swaps to SLVT.
 
-``make spare-reach`` on the placed DEF, and ``flow/spare_reach.py`` with
-the route guides on the global-route DEF, gave (excerpt)::
+``flow/spare_reach.py`` with the route guides on the global-route DEF
+gave (excerpt)::
 
    INFO spares: 1136 in 71 clusters, 1.22% of the placed standard cells
    kind      spares  largest_um   p99_um
@@ -159,6 +160,8 @@ sites of spares-1. The later stages were not run again.
   on spares-1.
 - The clock tree, power, views, stage-slack and gate-level own checks
   other than the scan flush were not run on spares-1.
+- The spares' leakage was not measured, and the idle power limit of
+  1.40 mW was not checked again.
 - No run without spares was made on the new RTL, so the change of the
   global-route slack and demand is not split between the spares and the
   RTL.
