@@ -19,8 +19,7 @@ set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 # Cluster contents
 # ----------------------------------------------------------------------------
 
-# Kind, number within the cluster and master. The ties come last, so that
-# the others can be tied to the cluster's TIELO when it exists.
+# Kind, number within the cluster and master, in their order along the row
 set cluster_cells {
   inv    1  INVx1_ASAP7_75t_R
   inv    2  INVx2_ASAP7_75t_R
@@ -117,21 +116,6 @@ proc nearest_free_run {x y width} {
   return $best
 }
 
-# Places the instances side by side from the run's left end
-proc place_run {insts run} {
-  global taken
-  lassign $run left row
-  lassign $row xmin ymin xmax ymax site_width orient
-  set x $left
-  foreach inst $insts {
-    $inst setOrient $orient
-    $inst setLocation $x $ymin
-    $inst setPlacementStatus FIRM
-    incr x [[$inst getMaster] getWidth]
-  }
-  lappend taken($ymin) [list $left $x]
-}
-
 # ----------------------------------------------------------------------------
 # Revision ties
 # ----------------------------------------------------------------------------
@@ -151,19 +135,23 @@ foreach pair [lsort -dictionary -index 0 $revision_named] {
 
 set revision_report [open $::env(RESULTS_DIR)/revision_sites.txt w]
 puts $revision_report "# instance master x_um y_um orient"
-if {[llength $revision_insts] > 0} {
-  lassign $::env(EFOV_REVISION_SITE) target_x target_y
-  set width 0
-  foreach inst $revision_insts {
-    incr width [[$inst getMaster] getWidth]
-  }
-  place_run $revision_insts [nearest_free_run [expr {$target_x * $dbu}] [expr {$target_y * $dbu}] $width]
-  foreach inst $revision_insts {
-    set box [$inst getBBox]
-    puts $revision_report [format "%s %s %.3f %.3f %s" [$inst getName] [[$inst getMaster] getName] \
-      [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [$inst getOrient]]
-  }
+lassign $::env(EFOV_REVISION_SITE) target_x target_y
+set width 0
+foreach inst $revision_insts {
+  incr width [[$inst getMaster] getWidth]
 }
+lassign [nearest_free_run [expr {$target_x * $dbu}] [expr {$target_y * $dbu}] $width] left row
+lassign $row xmin ymin xmax ymax site_width orient
+set x $left
+foreach inst $revision_insts {
+  $inst setOrient $orient
+  $inst setLocation $x $ymin
+  $inst setPlacementStatus FIRM
+  puts $revision_report [format "%s %s %.3f %.3f %s" [$inst getName] [[$inst getMaster] getName] \
+    [expr {double($x) / $dbu}] [expr {double($ymin) / $dbu}] $orient]
+  incr x [[$inst getMaster] getWidth]
+}
+lappend taken($ymin) [list $left $x]
 close $revision_report
 puts "Revision ties: [llength $revision_insts] fixed near $::env(EFOV_REVISION_SITE) um"
 
