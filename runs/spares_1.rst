@@ -149,8 +149,9 @@ flops carries dont_touch, and so do the 142 tie nets of the clusters.
 
 After the merge of the ID register work, ``make THREADS=4 floorplan``
 was run once more at commit a425279, with the revision ties kept by the
-outline hook alone. It placed the spares and the ties at exactly the
-sites of spares-1. The later stages were not run again.
+outline hook alone, and again after the tie placement was written without
+a procedure. Both placed the spares and the ties at exactly the sites of
+spares-1. The later stages were not run again.
 
 5. Not run or not met
 =====================
