@@ -67,13 +67,30 @@ $(BUILD)/synth/efov.v: $(STAMPS)/synth.sha256
 	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/results.txt $(@D)/vt_mix.txt
 
+# Both ties of every revision bit, each bit net on the tie that REVISION
+# selects and read by the ID logic, the other tie unloaded
+REVISION_NETLIST ?= $(BUILD)/synth/efov.v
+REVISION         ?= $(shell sed -n "s/^ *parameter bit \[7:0\] REVISION *= *[0-9]*'h\([0-9A-Fa-f]*\).*/0x\1/p" rtl/efov.sv)
+
+.PHONY: revision-ties revision-ties-selftest
+revision-ties: $(REVISION_NETLIST)
+	python3 scripts/check_revision_ties.py $(REVISION_NETLIST) --revision $(REVISION)
+
+revision-ties-selftest:
+	@if python3 scripts/check_revision_ties.py tests/cases/revision_ties_loaded_spare.v --revision 0x01 \
+	  > $(BUILD)/revision_ties_selftest.txt 2>&1; then \
+	  echo "REVISION TIES SELFTEST FAIL: a bit read from its unused tie was accepted"; exit 1; fi
+	@grep -q 'unused tie .*gen_revision\[3\].* drives read_3/A' $(BUILD)/revision_ties_selftest.txt \
+	  || { cat $(BUILD)/revision_ties_selftest.txt; echo "REVISION TIES SELFTEST FAIL: refused for another reason"; exit 1; }
+	@echo "REVISION TIES SELFTEST PASS"
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
 
 FLOORPLAN_INPUTS := $(BUILD)/synth/efov.v $(CONSTRAINTS) flow/config.mk tools/tools.mk \
                     flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl \
-                    flow/tapcell.tcl flow/pdn.tcl flow/save_floorplan.tcl
+                    flow/tapcell.tcl flow/pdn.tcl flow/save_floorplan.tcl flow/spares.tcl
 
 $(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS),$(PNR_VERSION) $(EFOV_DONT_USE)))
 
@@ -82,6 +99,7 @@ floorplan: $(BUILD)/efov_floorplan.def
 $(BUILD)/efov_floorplan.def: $(STAMPS)/floorplan.sha256 $(BUILD)/synth/efov.v
 	$(FLOW_RUN) DONT_USE_CELLS="$(EFOV_DONT_USE)" \
 	  do-yosys-canonicalize do-yosys do-1_synth do-floorplan
+	cp $(ORFS_RESULTS)/revision_sites.txt $(BUILD)/efov_revision_sites.txt
 	cp $(ORFS_RESULTS)/2_floorplan.def $@
 
 # ----------------------------------------------------------------------------
@@ -110,6 +128,37 @@ $(BUILD)/efov_place.def: $(STAMPS)/place.sha256 $(BUILD)/efov_floorplan.def
 
 check-floorplan: $(BUILD)/efov_place.def
 	python3 scripts/check_floorplan.py --stage place --def $< --config flow/config.mk
+
+# ----------------------------------------------------------------------------
+# Spare reach
+# ----------------------------------------------------------------------------
+
+SPARE_REACH_DEF ?= $(BUILD)/efov_place.def
+# Route guides, such as $(ORFS_RESULTS)/route.guide with efov_grt.def, add
+# the routing demand around each cluster to the table.
+SPARE_REACH_GUIDE ?=
+SPARE_LEFS      := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+
+.PHONY: spare-reach spare-reach-selftest
+spare-reach:
+	python3 flow/spare_reach.py --def $(SPARE_REACH_DEF) --lef $(SPARE_LEFS) \
+	  $(if $(SPARE_REACH_GUIDE),--guide $(SPARE_REACH_GUIDE)) > $(BUILD)/efov_spare_reach.txt \
+	  || { cat $(BUILD)/efov_spare_reach.txt; exit 1; }
+	@cat $(BUILD)/efov_spare_reach.txt
+
+# A DEF without spares and one with a kind missing and the rest too far
+spare-reach-selftest:
+	@mkdir -p $(BUILD)/selftest
+	@for case in "none:no spare cell" "far:no spare of kind dff"; do \
+	  file=tests/cases/spare_reach_$${case%%:*}.def; reason=$${case#*:}; \
+	  if python3 flow/spare_reach.py --def $$file --lef $(SPARE_LEFS) > $(BUILD)/selftest/spare_reach.txt 2>&1; then \
+	    echo "spare reach selftest: $$file was accepted"; exit 1; fi; \
+	  grep -q "$$reason" $(BUILD)/selftest/spare_reach.txt \
+	    || { echo "spare reach selftest: $$file lacks '$$reason'"; exit 1; }; \
+	  echo "spare reach selftest: refused as expected, $$file"; \
+	done
+	@grep -q "^FAIL reach:" $(BUILD)/selftest/spare_reach.txt \
+	  || { echo "spare reach selftest: tests/cases/spare_reach_far.def passed the reach limit"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Shift link hold
