@@ -72,7 +72,8 @@ $(eval $(call views_stamp,stage,$(VIEWS_ODB) $(VIEWS_SPEF) $(STAGE_SCRIPTS), \
 # ----------------------------------------------------------------------------
 
 # The writer blocks every layer over the whole outline, pins included. The
-# OBS is then cut back from each pin shape, or a chip router that takes an
+# OBS is then cut back from each pin shape by the spacing that the layer's
+# table asks beside its widest pin shape, or a chip router that takes an
 # OBS over a pin as a blockage cannot reach the block.
 $(VIEWS_DIR)/efov.lef: $(VIEWS_DIR)/views.sha256
 	@mkdir -p $(VIEWS_LOGS)
@@ -257,6 +258,8 @@ views-selftest: views-check
 	  --lef tests/cases/views_lef_pin_overlap.lef,$(SELFTEST_DIR)/check_pin_overlap.log,overlaps pin shapes)
 	$(call views_refuses,$(VIEWS_CHECK) \
 	  --lef tests/cases/views_lef_obs_gap.lef,$(SELFTEST_DIR)/check_obs_gap.log,open beyond the pin cut-outs)
+	$(call views_refuses,$(VIEWS_CHECK) \
+	  --lef tests/cases/views_lef_minimum_cut.lef,$(SELFTEST_DIR)/check_minimum_cut.log,M8 is closer than 1 um)
 	sed 's/wb_s\$${n}_/wb_q$${n}_/' flow/stage_slack.tcl > $(SELFTEST_DIR)/stage_slack_bad.tcl
 	$(call views_refuses,LIBS="$(strip $(call views_libs,SS))" $(VIEWS_LAYOUT) \
 	  SDC=constraints/efov_func.sdc REPORT=$(SELFTEST_DIR)/stage_slack_bad.txt \

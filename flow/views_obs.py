@@ -9,10 +9,13 @@ import re
 import sys
 
 # Every pin shape is cut out of the OBS on its own layer, grown by the
-# layer's minimum spacing from the technology LEF, so that a wire landing
-# on the pin keeps its spacing to the OBS. The wide-metal rows of the
-# spacing tables are not applied. A router that spaces the OBS at its
-# drawn width asks for more (up to 1.0 um beside the M8 and M9 straps).
+# spacing that the layer's table asks beside a wide shape, because the OBS
+# that is left beside the cut-out is itself wider than every row of the
+# table. The run length is the longest side of a pin shape on the layer.
+# Beside the signal pins of M4 and M5 this gives 0.072 um and beside the
+# 1.6 um supply straps of M8 and M9 1.0 um, where the minimum spacing is
+# 0.024 and 0.04 um. Cut back by the minimum spacing, the abstract left
+# the router spacing faults against the OBS at the signal pins.
 
 STATEMENT = re.compile(r'"[^"]*"|#[^\n]*|;|[^\s;"]+')
 
@@ -26,11 +29,15 @@ def fail(text):
 # Technology LEF
 # ----------------------------------------------------------------------------
 
-def minimum_spacing(path):
-    """Returns {routing layer: minimum spacing in microns}."""
+def spacing_rules(path):
+    """Returns {routing layer: (plain spacings, table rows)}, in microns.
+
+    A table row is (width above which it applies, [(run length above which
+    a column applies, spacing)]).
+    """
     with open(path) as source:
         text = source.read()
-    spacing = {}
+    rules = {}
     for found in re.finditer(r"^LAYER\s+(\S+)\s*\n(.*?)^END\s+\1\b", text, re.S | re.M):
         layer, body = found.groups()
         tokens = [token for token in STATEMENT.findall(body) if token[0] not in '"#']
@@ -42,20 +49,58 @@ def minimum_spacing(path):
                 statements[-1].append(token)
         if ["TYPE", "ROUTING"] not in statements:
             continue
-        values = []
+        plain = []
+        rows = []
         for words in statements:
             if len(words) == 2 and words[0] == "SPACING":
-                values.append(float(words[1]))
+                plain.append(float(words[1]))
             elif words[:2] == ["SPACINGTABLE", "PARALLELRUNLENGTH"]:
-                row = words.index("WIDTH")
-                values.append(float(words[row + 2]))
+                rows = table_rows(words, f"{path}: {layer}")
             elif words and words[0] == "SPACINGTABLE":
                 fail(f"{path}: {layer} has a spacing table of kind {words[1]}")
-        if not values:
+        if not plain and not rows:
             fail(f"{path}: routing layer {layer} has no spacing rule")
-        spacing[layer] = min(values)
-    if not spacing:
+        rules[layer] = (plain, rows)
+    if not rules:
         fail(f"{path}: no routing layer")
+    return rules
+
+
+def table_rows(words, where):
+    try:
+        first = words.index("WIDTH")
+        lengths = [float(word) for word in words[2:first]]
+        rows = []
+        position = first
+        while position < len(words):
+            if words[position] != "WIDTH":
+                fail(f"{where}: spacing table word '{words[position]}' not understood")
+            values = [float(word) for word in words[position + 1:position + 2 + len(lengths)]]
+            if len(values) != len(lengths) + 1:
+                fail(f"{where}: spacing table row of {len(values) - 1} values, "
+                     f"{len(lengths)} run lengths")
+            rows.append((values[0], list(zip(lengths, values[1:]))))
+            position += 2 + len(lengths)
+    except ValueError:
+        fail(f"{where}: spacing table not understood")
+    if not lengths or not rows:
+        fail(f"{where}: empty spacing table")
+    return rows
+
+
+def clearance(rules, length):
+    """Spacing beside a wide shape along a run of this length.
+
+    The last row of the table applies to the OBS, and of its columns the
+    first always and the others when the run exceeds their value, as in
+    the LEF.
+    """
+    plain, rows = rules
+    spacing = max(plain, default=0.0)
+    if rows:
+        columns = rows[-1][1]
+        spacing = max(spacing, max(value for index, (run, value) in enumerate(columns)
+                                   if index == 0 or length > run))
     return spacing
 
 
@@ -187,20 +232,21 @@ def main():
     parser.add_argument("output")
     args = parser.parse_args()
 
-    spacing = minimum_spacing(args.tech_lef)
+    rules = spacing_rules(args.tech_lef)
     with open(args.abstract) as source:
         lines = source.readlines()
     scale, pins, obs = read_abstract(lines, args.abstract)
 
     section = ["  OBS\n"]
     for layer, rects in obs["layers"]:
-        if layer in spacing and pins.get(layer):
-            margin = to_units(f"{spacing[layer]:.6f}", scale, args.tech_lef)
+        if layer in rules and pins.get(layer):
+            length = max(max(x2 - x1, y2 - y1) for x1, y1, x2, y2 in pins[layer]) / scale
+            margin = to_units(f"{clearance(rules[layer], length):.6f}", scale, args.tech_lef)
             holes = [(x1 - margin, y1 - margin, x2 + margin, y2 + margin)
                      for x1, y1, x2, y2 in pins[layer]]
             rects = subtract(rects, holes)
             print(f"views_obs: {layer} cut {len(pins[layer])} pin shapes by "
-                  f"{to_microns(margin, scale)} um, {len(rects)} OBS rectangles")
+                  f"{to_microns(margin, scale)} um (run {length:g} um), {len(rects)} OBS rectangles")
         if not rects:
             continue
         section.append(f"    LAYER {layer} ;\n")

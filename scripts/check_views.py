@@ -334,7 +334,11 @@ def default_tech_lef():
 
 
 def tech_spacing(path):
-    """Returns {routing layer: minimum spacing in microns} of the technology LEF."""
+    """Returns {routing layer: (plain spacings, spacing table rows)} in microns.
+
+    A row is (width it applies above, [(run length a column applies above,
+    spacing)]), the first row and column applying always.
+    """
     with open(path) as source:
         text = source.read()
     spacing = {}
@@ -342,16 +346,34 @@ def tech_spacing(path):
         layer, body = found.groups()
         statements = " ".join(token for token in LEF_STATEMENT.findall(body)
                               if token[0] not in '"#').split(";")
-        values = []
+        plain = []
+        rows = []
         for statement in statements:
             words = statement.split()
             if len(words) == 2 and words[0] == "SPACING":
-                values.append(float(words[1]))
+                plain.append(float(words[1]))
             elif words[:2] == ["SPACINGTABLE", "PARALLELRUNLENGTH"]:
-                values.append(float(words[words.index("WIDTH") + 2]))
-        if values:
-            spacing[layer] = min(values)
+                first = words.index("WIDTH")
+                lengths = [float(word) for word in words[2:first]]
+                step = len(lengths) + 2
+                for start in range(first, len(words), step):
+                    row = words[start:start + step]
+                    if len(row) != step or row[0] != "WIDTH":
+                        raise ValueError(f"{path}: spacing table of {layer} not understood")
+                    rows.append((float(row[1]), list(zip(lengths, map(float, row[2:])))))
+        if plain or rows:
+            spacing[layer] = (plain, rows)
     return spacing
+
+
+def clearance(rules, length):
+    """Spacing that the layer asks beside a wide OBS along a run of this length."""
+    plain, rows = rules
+    value = max(plain, default=0.0)
+    if rows:
+        value = max([value] + [spacing for index, (run, spacing) in enumerate(rows[-1][1])
+                               if index == 0 or length > run])
+    return value
 
 
 def parse_lef(path):
@@ -469,9 +491,15 @@ def check_obs(checks, scale, size, pins, obs, spacing):
     for layer in ROUTING_LAYERS:
         if not checks.expect(layer in spacing, f"LEF: technology LEF has no spacing on {layer}"):
             continue
-        margin = round(spacing[layer] * scale)
         shapes = [(name, shape) for name in sorted(pins) for shape_layer, shape in
                   pins[name]["units"] if shape_layer == layer]
+
+        # The OBS beside a cut-out is wider than every row of the spacing
+        # table, and runs along the longest pin side of the layer.
+        length = max((max(shape[2] - shape[0], shape[3] - shape[1]) for _, shape in shapes),
+                     default=0)
+        needed = clearance(spacing[layer], length / scale)
+        margin = round(needed * scale)
         blocked = obs.get(layer, [])
 
         overlaps = sorted({name for name, shape in shapes for rect in blocked
@@ -480,7 +508,7 @@ def check_obs(checks, scale, size, pins, obs, spacing):
                                     f"{len(overlaps)} pins ({', '.join(overlaps[:3])})")
         close = sorted({name for name, shape in shapes for rect in blocked
                         if name not in overlaps and overlap(grown(shape, margin), rect)})
-        checks.expect(not close, f"LEF: OBS on {layer} is closer than {spacing[layer]} um to "
+        checks.expect(not close, f"LEF: OBS on {layer} is closer than {needed:g} um to "
                                  f"{len(close)} pins ({', '.join(close[:3])})")
 
         clipped = []
