@@ -320,7 +320,7 @@ $(FINAL)/efov.def: $(STAMPS)/finish.sha256 $(BUILD)/efov_eco.txt
 # its record must say so.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_ARGS    ?=
-OWN_CHECKS      := flow-checks vt-share utilization clock-tree stage-slack views-check \
+OWN_CHECKS      := flow-checks vt-share utilization clock-tree stage-slack views-check abstract-route \
                    scan-flush reset-four-state power-windows warp-latency-final \
                    unit-skid unit-frame-store unit-store-rules
 
@@ -370,6 +370,7 @@ include tb/checks.mk
 include tests/units/units.mk
 include scripts/metrics.mk
 include flow/views.mk
+include flow/abstract.mk
 include scripts/power.mk
 include tools/equiv.mk
 include ci.mk
