@@ -371,6 +371,7 @@ include tests/units/units.mk
 include scripts/metrics.mk
 include flow/views.mk
 include flow/abstract.mk
+include flow/views_clock.mk
 include scripts/power.mk
 include tools/equiv.mk
 include ci.mk
