@@ -332,6 +332,10 @@ netlist and SPEF               the final netlist and its extracted         ``mak
                                parasitics
 SDC                            one file for each mode, ``func`` and        ``make views``
                                ``shift``, without port drivers
+router trial of the LEF        test top around the block, routed on M2     ``make abstract-route``
+                               to M7, 0 violations and every net routed
+clock tree arcs                models' clock tree arcs against the routed  ``make views-clock-arcs``
+                               tree at SS, TT and FF
 power figures                  idle and full-load power from the workload  ``make power-windows``
                                at TT
 warp-blend latency             as measured by the testbench on the RTL     ``make tb-run``,
@@ -345,11 +349,33 @@ corner, a corner and a mode per session, as a chip-level timer would
 (``runs/views_1.rst``).
 
 The LEF's obstructions cover M1 to M9 over the whole outline except each
-pin shape, grown on its layer by that layer's minimum spacing (0.024 um on
-M4 and M5, 0.04 um on M8 and M9), so a wire that lands on a pin keeps its
-spacing to the obstruction. The wide-metal spacings are not cut out. The
-signal pins lie on M4 and M5 at the outline, and the supply straps on M8
-and M9 cross the block.
+pin shape, grown on its layer by the spacing that the layer's spacing
+table asks beside a wide shape, because the router spaces a wire from an
+obstruction by the obstruction's own width. The cut-out is 0.072 um around
+the signal pins on M4 and M5 at the outline, and 1.0 um beside the 1.6 um
+supply straps on M8 and M9, which cross the block. The 1.0 um gap between
+a VDD and a VSS strap is left open.
+
+``make abstract-route`` places the block from its LEF in a test top 40 um
+larger on every side, joins each of the 589 signal pins to a pin on the
+die edge and routes the top on M2 to M7 with the router of the flow. On
+the LEF of ``views/``, written from the release 1.1 database, every net
+was routed with 0 design rule violations, where the cut-outs of the
+minimum spacing left 1,586 (run record Views 3, section 2). No supply
+connection to the straps was routed, so the cut-outs on M8 and M9 rest on
+the spacing table alone.
+
+The models' clock tree arcs (``min_clock_tree_path`` and
+``max_clock_tree_path`` on ``clk`` and ``rclk``) give the earliest and
+latest arrival at the register and SRAM clock pins without the derates of
+the constraints. ``make views-clock-arcs`` compares them with the routed
+tree at SS, TT and FF. Without derates they agree within 0.17 ps, and
+against the derated timing they read up to 12.69 ps optimistic (``clk``
+max at SS, run clock-arcs-1 on the release 1.1 database). The
+clock-to-output arcs carry the derates and the clock tree arcs do not, so
+until the models are made alike a chip-level timer must apply the block's
+derates (0.95 early, 1.05 late) to the clock tree arcs alone (run record
+Views 3, section 3).
 
 9. Measured figures
 ===================
@@ -395,12 +421,12 @@ which chip integration must replace with the macros' layout.
 The following points stay open at release 1.1, each recorded in the
 runs named.
 
-- The clock tree arcs of the models' clock pins are left as the model
-  writer gives them, without the derates, and were not compared with the
-  routed tree (``runs/views_2.rst``, section 3).
-- The LEF's obstructions are cut back from the pins by the layers' minimum
-  spacing, not by their wide-metal spacing, and no chip-level router was
-  run on the LEF (``runs/views_2.rst``, section 4).
+- The clock tree arcs of the models' clock pins leave out the derates,
+  and ``make views-clock-arcs`` fails on them, optimistic by up to
+  12.69 ps at SS. Whether the models or the chip's timer add the derates
+  is not decided (run record Views 3, section 3).
+- The LEF's cut-outs beside the M8 and M9 straps were not tried by a
+  router (run record Views 3, section 2).
 - The bench bounds the first register request after ``rrst_n`` through
   ``reg_ack``, so a take one or two ``rclk`` edges past the fifth edge is
   not seen (Koblenz-EFOV Design Review, row R21).
