@@ -91,9 +91,11 @@ $(VIEWS_DIR)/efov.lef: $(VIEWS_DIR)/views.sha256
 
 # One session for each corner, with that corner's libraries alone, and
 # constraints without port drivers. The writer leaves the derates out of
-# the clock-to-output arcs, so a second session times every output at the
-# index points of its tables, and the derated times replace the written
-# ones. $(1) is the corner's file name and $(2) its name in the libraries.
+# the clock-to-output and clock tree arcs, so a second session times every
+# output at the index points of its tables and records the constraints'
+# clock derates. The derated times replace the written ones, and the clock
+# tree arcs are scaled by the early and late derate. $(1) is the corner's
+# file name and $(2) its name in the libraries.
 define views_model
 $(VIEWS_DIR)/efov_$(1).lib: $(VIEWS_DIR)/views.sha256
 	@mkdir -p $(VIEWS_LOGS)
@@ -104,10 +106,11 @@ $(VIEWS_DIR)/efov_$(1).lib: $(VIEWS_DIR)/views.sha256
 	python3 flow/views_liberty.py request --lib $$@.written --out $(VIEWS_LOGS)/outputs_$(1).request
 	@LIBS="$(strip $(call views_libs,$(2)))" $(VIEWS_LAYOUT) SDC=constraints/efov_views.sdc \
 	  REQUEST=$(VIEWS_LOGS)/outputs_$(1).request OUT=$(VIEWS_LOGS)/outputs_$(1).txt \
+	  DERATES=$(VIEWS_LOGS)/derates_$(1).txt \
 	  $(VIEWS_ROUTER) flow/views_outputs.tcl > $(VIEWS_LOGS)/outputs_$(1).log 2>&1 \
 	  || { tail -20 $(VIEWS_LOGS)/outputs_$(1).log; exit 1; }
 	python3 flow/views_liberty.py patch --lib $$@.written --times $(VIEWS_LOGS)/outputs_$(1).txt \
-	  --out $$@.part
+	  --derates $(VIEWS_LOGS)/derates_$(1).txt --out $$@.part
 	rm $$@.written
 	sed -i '1s|$(VIEWS_STAMP_LINE)|$(VIEWS_GENERATED)|' $$@.part
 	mv $$@.part $$@

@@ -1,14 +1,16 @@
 #!/usr/bin/env python3
 # ============================================================================
 # views_liberty.py
-# Derated clock-to-output tables for the timing models
+# Derated clock-to-output and clock tree tables for the timing models
 # ============================================================================
 
 # Each output of a written model carries two clock-to-output arcs, an early
-# one marked with an sdf_cond and a late one, without the derates of the
-# constraints. "request" lists the index points of every output's tables
-# for views_outputs.tcl, and "patch" writes the times that it measured into
-# the tables of each arc.
+# one marked with an sdf_cond and a late one, and each clock input a min
+# and a max clock tree arc, all without the derates of the constraints.
+# "request" lists the index points of every output's tables for
+# views_outputs.tcl, and "patch" writes the times that it measured into the
+# tables of each output arc and scales the clock tree arcs by the early and
+# late clock derates that the same session recorded.
 
 import argparse
 import re
@@ -17,6 +19,8 @@ import sys
 PIN = re.compile(r'pin\("([^"]+)"\) \{\s*direction : output;')
 TEMPLATE = re.compile(r'lu_table_template\((\w+)\) \{(.*?)\}', re.S)
 TABLE = re.compile(r'(cell_rise|cell_fall)\((\w+)\) \{\s*values\((.*?)\);\s*\}', re.S)
+TREE = re.compile(r'timing_type : (min|max)_clock_tree_path;')
+TREE_SIDE = {"min": "early", "max": "late"}
 
 
 def fail(text):
@@ -133,6 +137,53 @@ def measured_times(path):
     return times
 
 
+def read_derates(path):
+    factors = {}
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            words = line.split()
+            if len(words) != 2 or words[0] not in ("early", "late") or words[0] in factors:
+                fail(f"{path}:{number}: line not understood")
+            try:
+                factors[words[0]] = float(words[1])
+            except ValueError:
+                fail(f"{path}:{number}: line not understood")
+    if set(factors) != {"early", "late"}:
+        fail(f"{path} lacks an early or a late derate")
+    return factors
+
+
+def tree_edits(text, factors, edits):
+    """Adds the scaled tables of every clock tree arc to edits and returns the arc count."""
+    arcs = 0
+    clocks = {}
+    for start, end in blocks(text, 0, len(text), "timing()"):
+        kind = TREE.search(text, start, end)
+        if kind is None:
+            continue
+        pin = text.rfind('pin("', 0, start)
+        name = text[pin + 5:text.index('"', pin + 5)]
+        clocks.setdefault(name, []).append(kind.group(1))
+        tables = list(TABLE.finditer(text, start, end))
+        if sorted(table.group(1) for table in tables) != ["cell_fall", "cell_rise"]:
+            fail(f"{name} has a {kind.group(1)} clock tree arc without a rise and a fall table")
+        factor = factors[TREE_SIDE[kind.group(1)]]
+        for table in tables:
+            rows = []
+            for row in re.findall(r'"([^"]*)"', table.group(3)):
+                rows.append('"' + ",".join(f"{value * factor:.2f}" for value in numbers(row)) + '"')
+            if not rows:
+                fail(f"{name} has an empty {kind.group(1)} clock tree table")
+            edits.append((table.start(3), table.end(3), ",\\\n ".join(rows)))
+        arcs += 1
+    if not clocks:
+        fail("no clock tree arc in the model")
+    for name, kinds in clocks.items():
+        if sorted(kinds) != ["max", "min"]:
+            fail(f"{name} has the clock tree arcs {kinds}, not one min and one max")
+    return arcs
+
+
 def patch(arguments):
     text = open(arguments.lib).read()
     found = templates(text)
@@ -165,11 +216,12 @@ def patch(arguments):
                     rows.append('"' + ",".join(row) + '"')
                 edits.append((table.start(3), table.end(3), ",\\\n ".join(rows)))
         pins += 1
+    arcs = tree_edits(text, read_derates(arguments.derates), edits)
     for start, end, values in sorted(edits, reverse=True):
         text = text[:start] + values + text[end:]
     with open(arguments.out, "w") as output:
         output.write(text)
-    print(f"views_liberty: {pins} outputs, {len(edits)} tables derated")
+    print(f"views_liberty: {pins} outputs and {arcs} clock tree arcs, {len(edits)} tables derated")
 
 
 def main():
@@ -181,6 +233,7 @@ def main():
     writing = commands.add_parser("patch")
     writing.add_argument("--lib", required=True)
     writing.add_argument("--times", required=True)
+    writing.add_argument("--derates", required=True)
     writing.add_argument("--out", required=True)
     arguments = parser.parse_args()
     if arguments.command == "request":

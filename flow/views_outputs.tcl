@@ -20,9 +20,97 @@ foreach lib $::env(LIBS) {
 read_db $::env(ODB)
 read_spef $::env(SPEF)
 
+# ----------------------------------------------------------------------------
+# Derates of the constraints
+# ----------------------------------------------------------------------------
+
+# The writer leaves the derates out of the clock tree arcs too. Each
+# set_timing_derate of the constraints is recorded as the timer takes it,
+# so that the arcs are scaled by the same factors as the times below.
+rename ::set_timing_derate {}
+proc ::set_timing_derate {args} {
+  set objects {}
+  set words {}
+  foreach word $args {
+    if {[string match -* $word] || [string is double -strict $word]} {
+      lappend words $word
+    } else {
+      set objects $word
+    }
+  }
+  foreach side {early late} {
+    foreach kind {cell_delay net_delay cell_check} {
+      foreach path {clock data} {
+        foreach edge {rise fall} {
+          if {"-$side" ni $words} { continue }
+          if {("-cell_delay" in $words || "-net_delay" in $words || "-cell_check" in $words)
+              && "-$kind" ni $words} { continue }
+          if {("-clock" in $words || "-data" in $words) && "-$path" ni $words} { continue }
+          if {("-rise" in $words || "-fall" in $words) && "-$edge" ni $words} { continue }
+          set value [lindex [lsearch -all -inline -not -glob $words -*] 0]
+          if {[llength $objects] == 0} {
+            set ::efov_derate($side,$kind,$path,$edge) $value
+          } else {
+            foreach object $objects {
+              lappend ::efov_object_derates [list [sta::object_type $object] \
+                [get_name $object] $side $kind $path $edge $value]
+            }
+          }
+        }
+      }
+    }
+  }
+  ::sta::set_timing_derate {*}$args
+}
+set ::efov_object_derates {}
+
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# One factor a side scales a clock tree arc, which holds cell and net
+# delays of both edges. A derate of a cell, instance or net on the clock
+# tree would make the arc differ from a scaled one, so it stops the model.
+set tree_drivers [get_pins -quiet -of_objects [sta::find_all_clk_nets] -filter "direction == output"]
+set tree_cells [get_cells -quiet -of_objects $tree_drivers]
+if {[llength $tree_cells] == 0} {
+  error "no cell drives a clock net"
+}
+set tree_masters {}
+foreach cell $tree_cells {
+  dict set tree_masters [get_property $cell ref_name] 1
+}
+foreach record $::efov_object_derates {
+  lassign $record type name side kind path
+  if {$kind eq "cell_check" || $path eq "data"} {
+    continue
+  }
+  if {$type ne "LibertyCell" || [dict exists $tree_masters $name]} {
+    error "derate on $type $name reaches the clock tree"
+  }
+}
+set derates [open $::env(DERATES) w]
+foreach side {early late} {
+  set values {}
+  foreach kind {cell_delay net_delay} {
+    foreach edge {rise fall} {
+      if {![info exists ::efov_derate($side,$kind,clock,$edge)]} {
+        error "the constraints set no $side $kind derate of clock paths ($edge)"
+      }
+      lappend values $::efov_derate($side,$kind,clock,$edge)
+    }
+  }
+  if {[llength [lsort -real -unique $values]] != 1} {
+    error "the $side derates of clock cells and nets differ: $values"
+  }
+  puts $derates "$side [lindex $values 0]"
+}
+close $derates
+set named {}
+foreach record $::efov_object_derates {
+  dict set named [lindex $record 1] 1
+}
+puts "views outputs: [llength $tree_cells] clock tree cells, derates off the tree on [dict keys $named]"
 
 # ----------------------------------------------------------------------------
 # Request
