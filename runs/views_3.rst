@@ -154,26 +154,99 @@ derates out of the clock tree arcs as it did out of the clock-to-output
 arcs (Views 2, section 3). The routed figures above carry the 0.95 early
 and 1.05 late cell and net derates, and 149.51 ps is 157.38 ps times 0.95.
 
-The models were not changed. Whether the arcs should carry the derates
-depends on whether the chip's timer derates the model's arcs again, which
-the integration notes do not yet say, and the clock-to-output arcs, which
-do carry them, must then follow the same rule. ``views-clock-arcs`` is
-therefore not among the own checks, and it fails on the views of this
-record. ``make views-clock-arcs-selftest`` (30 s) passes the models
-against the timing without derates and refuses that timing made 4 ps
-later on the max arcs, a file without the ``rclk`` min fall arc and a
-line that cannot be read.
+The models were not changed in this run. Whether the arcs should carry
+the derates depends on whether the chip's timer derates the model's arcs
+again, and the clock-to-output arcs, which do carry them, must then follow
+the same rule. ``views-clock-arcs`` was therefore not made an own check at
+clock-arcs-1. ``make views-clock-arcs-selftest`` (30 s) then passed the
+models against the timing without derates and refused that timing made
+4 ps later on the max arcs, a file without the ``rclk`` min fall arc and
+a line that cannot be read. Section 4 gives the fix.
 
-4. Not done
+4. Derated clock tree arcs
+==========================
+
+The clock tree arcs now follow the clock-to-output arcs, so that the
+models carry the constraints' derates throughout and a chip-level timer
+applies none of the block's own. The session that times the outputs
+(``flow/views_outputs.tcl``) records every ``set_timing_derate`` of the
+model's constraints as the timer takes it, and writes the early and late
+factor of clock paths. ``flow/views_liberty.py`` scales each
+``min_clock_tree_path`` table by the early factor and each
+``max_clock_tree_path`` table by the late one. The constraints give
+0.95 and 1.05 for cells and nets alike. The SRAM derates of 0.90 and 1.10
+name the macros, whose clock pins end the tree, so they do not enter an
+arc. The model is refused where cell and net factors differ, or where a
+derate names a cell type, instance or net on the clock tree (794 cells
+drive a clock net), because a single factor would then misstate the arc.
+
+``make views THREADS=4`` rebuilt every view in 2 min 44 s (run views-3c,
+commit ea95c43). The patch step printed::
+
+   views_liberty: 255 outputs and 4 clock tree arcs, 1028 tables derated
+
+In each model only the eight clock tree tables changed. The
+clock-to-output tables and the LEF came out equal to the committed ones
+of views-3b. The models of views-3c are committed in ``views/``
+(commit 90d99b0).
+
+Run clock-arcs-2 (``make views-clock-arcs``, 42 s) passed, with 72 of 72
+points within the limits. The following table gives the rising edge at a
+0 ps port transition, before (clock-arcs-1) and after, with the largest
+difference over all points. A positive difference is a model later than
+the routed tree.
+
+======  ========  =====  =========  =========  ========  ========  ========
+Corner  Clock     Arc    Model      Model      Routed    Largest   Largest
+                         before     after      (ps)      before    after
+                         (ps)       (ps)                 (ps)      (ps)
+======  ========  =====  =========  =========  ========  ========  ========
+SS      ``clk``   min    157.38     149.51     149.51    +8.69     -0.11
+SS      ``clk``   max    232.84     244.48     244.48    -12.69    -0.07
+SS      ``rclk``  min    61.47      58.40      58.40     +4.27     -0.15
+SS      ``rclk``  max    68.60      72.03      72.03     -4.81     -0.18
+TT      ``clk``   min    121.82     115.73     115.73    +6.87     -0.06
+TT      ``clk``   max    179.02     187.97     187.97    -9.84     -0.04
+TT      ``rclk``  min    46.12      43.81      43.81     +3.26     -0.13
+TT      ``rclk``  max    52.98      55.63      55.63     -3.65     -0.14
+FF      ``clk``   min    103.04     97.89      97.89     +5.87     -0.04
+FF      ``clk``   max    149.42     156.89     156.89    -8.28     -0.02
+FF      ``rclk``  min    37.69      35.81      35.80     +2.59     -0.09
+FF      ``rclk``  max    44.26      46.47      46.47     -2.99     -0.11
+======  ========  =====  =========  =========  ========  ========  ========
+
+The largest differences lie between the tables' index points, where the
+table is interpolated. The worst point was optimistic by 0.18 ps (``rclk``
+max at SS). ``views-clock-arcs`` is one of the own checks of ``make
+signoff`` from this record on.
+
+``make views-clock-arcs-selftest`` (59 s) now passes the models against
+the derated timing and refuses the timing without derates (36 of 72 points
+outside the limits, ``clk`` max at SS pessimistic by 11.64 ps), that
+timing made 4 ps later on the max arcs, cut short or garbled, the model's
+constraints with a late derate of 1.08 on every buffer
+(``tests/cases/views_derate_on_tree.sdc``, refused at
+``BUFx12f_ASAP7_75t_L``) and a derate file without the late factor.
+
+On the views of views-3c, ``make views-check`` passed (12,571 checks,
+1,056 port arcs within 3 ps / 5 ps, largest difference -2.67 ps for setup
+at FF, 32 s), and ``make views-read`` (48 s) showed no negative slack. Its
+worst setup slack was +12.46 ps (SS, ``func``) and its worst hold slack
++8.10 ps (FF). ``views-read`` times the hand-off netlist and SPEF with the
+cell libraries, so it does not read the models' clock tree arcs.
+
+5. Not done
 ===========
 
-- The clock tree arcs stay optimistic by up to 12.69 ps against the
-  derated routed timing (section 3). No fix was tried.
+- The arcs are scaled, not timed again, so a constraint that derates a
+  clock tree cell or net on its own stops the model rather than giving a
+  correct arc. No such constraint exists now.
 - No router placed a supply connection on the M8 and M9 straps, so their
   1.0 um cut-outs are untried (section 2).
 - The trial top has the block alone, with no other macro or cell around
   it and no routing over it, and its pins were placed by the router's pin
   placer, not by a chip floorplan.
-- Only the LEF of ``views/`` changed in this record. The views of the
-  release 1.2 layout, and ``views-check`` and ``abstract-route`` on them,
-  were not run here.
+- Only the LEF and the three Liberty models of ``views/`` changed in this
+  record, all from the release 1.1 database. The views of the release 1.2
+  layout, and ``views-check``, ``views-clock-arcs`` and ``abstract-route``
+  on them, were not run here. ``make signoff`` and CI were not run.
