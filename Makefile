@@ -320,8 +320,8 @@ $(FINAL)/efov.def: $(STAMPS)/finish.sha256 $(BUILD)/efov_eco.txt
 # its record must say so.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_ARGS    ?=
-OWN_CHECKS      := flow-checks vt-share utilization clock-tree stage-slack views-check abstract-route \
-                   scan-flush reset-four-state power-windows warp-latency-final \
+OWN_CHECKS      := flow-checks vt-share utilization clock-tree stage-slack views-check views-clock-arcs \
+                   abstract-route scan-flush reset-four-state power-windows warp-latency-final \
                    unit-skid unit-frame-store unit-store-rules
 
 .PHONY: thread-counts

@@ -367,15 +367,13 @@ the spacing table alone.
 
 The models' clock tree arcs (``min_clock_tree_path`` and
 ``max_clock_tree_path`` on ``clk`` and ``rclk``) give the earliest and
-latest arrival at the register and SRAM clock pins without the derates of
-the constraints. ``make views-clock-arcs`` compares them with the routed
-tree at SS, TT and FF. Without derates they agree within 0.17 ps, and
-against the derated timing they read up to 12.69 ps optimistic (``clk``
-max at SS, run clock-arcs-1 on the release 1.1 database). The
-clock-to-output arcs carry the derates and the clock tree arcs do not, so
-until the models are made alike a chip-level timer must apply the block's
-derates (0.95 early, 1.05 late) to the clock tree arcs alone (run record
-Views 3, section 3).
+latest arrival at the register and SRAM clock pins with the derates of the
+constraints, as the clock-to-output arcs do. The min arc carries the early
+cell and net derate and the max arc the late one, so a chip-level timer
+must not derate the block's arcs again. ``make views-clock-arcs`` compares
+them with the derated routed tree at SS, TT and FF. In run clock-arcs-2,
+on the release 1.1 database, they agreed within 0.18 ps at every corner,
+clock, edge and port transition (run record Views 3, section 4).
 
 9. Measured figures
 ===================
@@ -421,10 +419,6 @@ which chip integration must replace with the macros' layout.
 The following points stay open at release 1.1, each recorded in the
 runs named.
 
-- The clock tree arcs of the models' clock pins leave out the derates,
-  and ``make views-clock-arcs`` fails on them, optimistic by up to
-  12.69 ps at SS. Whether the models or the chip's timer add the derates
-  is not decided (run record Views 3, section 3).
 - The LEF's cut-outs beside the M8 and M9 straps were not tried by a
   router (run record Views 3, section 2).
 - The bench bounds the first register request after ``rrst_n`` through
