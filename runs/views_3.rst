@@ -233,7 +233,8 @@ On the views of views-3c, ``make views-check`` passed (12,571 checks,
 at FF, 32 s), and ``make views-read`` (48 s) showed no negative slack. Its
 worst setup slack was +12.46 ps (SS, ``func``) and its worst hold slack
 +8.10 ps (FF). ``views-read`` times the hand-off netlist and SPEF with the
-cell libraries, so it does not read the models' clock tree arcs.
+cell libraries, so it does not read the models' clock tree arcs. ``make
+views-selftest`` refused every bad input in 98 s.
 
 5. Not done
 ===========
