@@ -72,7 +72,8 @@ $(eval $(call views_stamp,stage,$(VIEWS_ODB) $(VIEWS_SPEF) $(STAGE_SCRIPTS), \
 # ----------------------------------------------------------------------------
 
 # The writer blocks every layer over the whole outline, pins included. The
-# OBS is then cut back from each pin shape, or a chip router that takes an
+# OBS is then cut back from each pin shape by the spacing that the layer's
+# table asks beside its widest pin shape, or a chip router that takes an
 # OBS over a pin as a blockage cannot reach the block.
 $(VIEWS_DIR)/efov.lef: $(VIEWS_DIR)/views.sha256
 	@mkdir -p $(VIEWS_LOGS)
@@ -90,9 +91,11 @@ $(VIEWS_DIR)/efov.lef: $(VIEWS_DIR)/views.sha256
 
 # One session for each corner, with that corner's libraries alone, and
 # constraints without port drivers. The writer leaves the derates out of
-# the clock-to-output arcs, so a second session times every output at the
-# index points of its tables, and the derated times replace the written
-# ones. $(1) is the corner's file name and $(2) its name in the libraries.
+# the clock-to-output and clock tree arcs, so a second session times every
+# output at the index points of its tables and records the constraints'
+# clock derates. The derated times replace the written ones, and the clock
+# tree arcs are scaled by the early and late derate. $(1) is the corner's
+# file name and $(2) its name in the libraries.
 define views_model
 $(VIEWS_DIR)/efov_$(1).lib: $(VIEWS_DIR)/views.sha256
 	@mkdir -p $(VIEWS_LOGS)
@@ -103,10 +106,11 @@ $(VIEWS_DIR)/efov_$(1).lib: $(VIEWS_DIR)/views.sha256
 	python3 flow/views_liberty.py request --lib $$@.written --out $(VIEWS_LOGS)/outputs_$(1).request
 	@LIBS="$(strip $(call views_libs,$(2)))" $(VIEWS_LAYOUT) SDC=constraints/efov_views.sdc \
 	  REQUEST=$(VIEWS_LOGS)/outputs_$(1).request OUT=$(VIEWS_LOGS)/outputs_$(1).txt \
+	  DERATES=$(VIEWS_LOGS)/derates_$(1).txt \
 	  $(VIEWS_ROUTER) flow/views_outputs.tcl > $(VIEWS_LOGS)/outputs_$(1).log 2>&1 \
 	  || { tail -20 $(VIEWS_LOGS)/outputs_$(1).log; exit 1; }
 	python3 flow/views_liberty.py patch --lib $$@.written --times $(VIEWS_LOGS)/outputs_$(1).txt \
-	  --out $$@.part
+	  --derates $(VIEWS_LOGS)/derates_$(1).txt --out $$@.part
 	rm $$@.written
 	sed -i '1s|$(VIEWS_STAMP_LINE)|$(VIEWS_GENERATED)|' $$@.part
 	mv $$@.part $$@
@@ -257,6 +261,8 @@ views-selftest: views-check
 	  --lef tests/cases/views_lef_pin_overlap.lef,$(SELFTEST_DIR)/check_pin_overlap.log,overlaps pin shapes)
 	$(call views_refuses,$(VIEWS_CHECK) \
 	  --lef tests/cases/views_lef_obs_gap.lef,$(SELFTEST_DIR)/check_obs_gap.log,open beyond the pin cut-outs)
+	$(call views_refuses,$(VIEWS_CHECK) \
+	  --lef tests/cases/views_lef_minimum_cut.lef,$(SELFTEST_DIR)/check_minimum_cut.log,M8 is closer than 1 um)
 	sed 's/wb_s\$${n}_/wb_q$${n}_/' flow/stage_slack.tcl > $(SELFTEST_DIR)/stage_slack_bad.tcl
 	$(call views_refuses,LIBS="$(strip $(call views_libs,SS))" $(VIEWS_LAYOUT) \
 	  SDC=constraints/efov_func.sdc REPORT=$(SELFTEST_DIR)/stage_slack_bad.txt \
