@@ -39,7 +39,8 @@ endef
 
 $(eval $(call equiv_stamp,reference,$(RTL_FILES) tools/equiv.mk,$(EQUIV_LIBS) $(subst ',,$(EQUIV_REVISION))))
 $(eval $(call equiv_stamp,stages,$(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk \
-  tools/equiv/synth_stages.tcl,$(SYNTH_VERSION) $(EQUIV_LIBS) $(EFOV_DONT_USE) $(SYNTH_SDC)))
+  tools/equiv/synth_stages.tcl,$(SYNTH_VERSION) $(EQUIV_LIBS) $(EFOV_DONT_USE) $(SYNTH_SDC) \
+  $(subst ',,$(EQUIV_REVISION))))
 
 # ----------------------------------------------------------------------------
 # Synthesized netlist against the RTL
@@ -55,13 +56,14 @@ $(EQUIV_SYNTH)/in/ref.v: $(EQUIV_DIR)/reference.sha256
 	  || { cat $(EQUIV_SYNTH)/ref.log; exit 1; }
 
 # A second run of the synthesis script writes the stages that guide both
-# proofs. Its netlist equals the flow's byte for byte when the inputs agree.
+# proofs, at EQUIV_REVISION, so that their names match the reference. Its
+# netlist equals the flow's byte for byte when the inputs agree.
 $(EQUIV_SYNTH)/in/stages/ladder.txt: $(EQUIV_DIR)/stages.sha256
 	@rm -rf $(@D) $(EQUIV_SYNTH)/gatesyn
 	@mkdir -p $(@D) $(EQUIV_SYNTH)/gatesyn
 	$(SYNTH_TOOL) tools/equiv/synth_stages.tcl $(@D) $(EQUIV_THREADS) $(EQUIV_SYNTH)/gatesyn \
 	  $(SYNTH_SDC) "$(strip $(SYNTH_LIBS))" "$(MACRO_LIBS)" "$(strip $(EFOV_DONT_USE))" \
-	  "$(RTL_FILES)" > $(EQUIV_SYNTH)/stages.log 2>&1 \
+	  "$(RTL_FILES)" "REVISION=$(EQUIV_REVISION)" > $(EQUIV_SYNTH)/stages.log 2>&1 \
 	  || { tail -20 $(EQUIV_SYNTH)/stages.log; exit 1; }
 
 equiv-synth: $(EQUIV_SYNTH)/in/ref.v $(EQUIV_SYNTH)/in/stages/ladder.txt $(EQUIV_SYNTH_NETLIST)
