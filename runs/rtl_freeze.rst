@@ -122,3 +122,105 @@ cells fewer than at the fourth freeze, since the entries lose their
 enable multiplexers. The outline rule gives the same core, so the die and
 its goal on the die area stay as they were. The RTL is frozen again at the
 commit that adds this record.
+
+
+Sixth freeze for the ID register of release 1.2
+===============================================
+
+Release 1.2 prepares the block for metal-only fixes, and a fixed part must
+be able to say which metal revision it is. The RTL therefore adds the
+read-only ``ID`` register at word address 0x11, unmapped before. Its
+``CODE`` field (0xEF0A) is fixed in logic, and its ``REVISION`` field comes
+from the new top parameter ``REVISION`` (8'h01). Each revision bit is a
+pair of tie cells in ``efov_revision_bit``, and the read multiplexer reads
+the bit net, so that a metal-only change flips a bit by moving that net to
+the other tie (Koblenz-EFOV Specification, section 10). No other function
+changes.
+
+Synthesis keeps both ties of every bit and the eight bit nets under
+dont_touch. ``make revision-ties`` found all 16 tie cells in the netlist,
+each bit net driven by the tie that 8'h01 selects and read by one gate of
+the read logic, and every unused tie unloaded. The stock floorplan step
+then gave every load of a tie its own new tie cell, 7 tie-low and 1
+tie-high, and removed all 16 revision ties. The tool messages quoted in
+this record are in ``tools/logs/rtl_freeze_6.txt``.
+
+The floorplan hook now puts the revision ties and their bit nets under
+dont_touch before that repair. After ``make floorplan`` with the hook, the
+repair inserted no tie, and the floorplan DEF holds the 16 ties under their
+synthesized names, each bit net on its chosen tie and the unused ties
+unloaded. The placement of the ties at known sites is not part of this
+freeze, and the stages after the floorplan were not run with the hook.
+
+The figures of the freeze are given in the following table. The release
+1.1 column comes from the build of run release-11c.
+
+=======================================  ===============  ===============
+Figure                                   Release 1.1      Sixth freeze
+=======================================  ===============  ===============
+cells (``make synth``)                   80,812           80,708
+registers (``make synth``)               20,169           20,169
+cell area, flops as scan flops           14,021.4 um^2    14,029.3 um^2
+core at 62.9%, 741 rows                  300.13 x 200.07  300.13 x 200.07
+die                                      304.452 x        304.452 x
+                                         204.390 um       204.390 um
+=======================================  ===============  ===============
+
+The outline rule of the Koblenz-EFOV Specification, section 16.1, gives the
+same core and die, so the frozen outline and its goal on the die area still
+hold. The netlist has 104 cells fewer than at release 1.1 although it gains
+16 tie cells, because the optimizer takes other paths through the design.
+
+``make equiv-synth`` proved the synthesized netlist equivalent to the RTL at
+``REVISION`` = 8'h01 in 50 s. To show that the read logic does not depend on
+the constant behind a bit net, the nets of bits 0 and 1 were moved to the
+other tie in a copy of that netlist, as a metal-only change would move them.
+These four pin connections are the only difference from the synthesized
+netlist::
+
+   TIEHI ...gen_revision[0].u_bit.u_tie_high  .H(_023434_)
+   TIELO ...gen_revision[0].u_bit.u_tie_low   .L(\u_regs.gen_revision[0].u_bit.value )
+   TIELO ...gen_revision[1].u_bit.u_tie_low   .L(_029847_)
+   TIEHI ...gen_revision[1].u_bit.u_tie_high  .H(\u_regs.gen_revision[1].u_bit.value )
+
+The results of the equivalence runs are given in the following table. The
+stages that guide the proof are synthesized at the same revision as the
+reference, because with stages at 8'h01 the proofs against 8'h02 found no
+partner for some registers and stopped undecided after the wall budget of
+300 s (exit 2).
+
+==================================  ==========  ==============================
+Netlist                             Reference   Result
+==================================  ==========  ==============================
+synthesized                         8'h01       equivalent (exit 0), 50 s
+bits 0 and 1 moved to 8'h02         8'h02       equivalent (exit 0), 64 s
+synthesized, unedited               8'h02       not equivalent (exit 1), 224 s,
+                                                2 points differ
+==================================  ==========  ==============================
+
+The last run is the check seen failing on a bad input. The two points that
+differ are bits 0 and 1 of the register that holds the read data.
+
+A second synthesis at ``REVISION`` = 8'h02, given by parameter alone, has
+80,501 cells, also when it follows the operator choices that the 8'h01
+run wrote (all 544 operators built as that run built them). Its bit
+nets pass ``make revision-ties`` at 0x02, but its logic differs from the
+netlist at 8'h01 throughout, so a resynthesis does not keep the logic. A new
+revision must therefore be made as a metal-only change of the layout and
+proved with ``EQUIV_REVISION``, as above.
+
+The sign-off command's lock, design and bench groups were run on this RTL
+(``signoff run signoff/efov.toml --only lock,design,bench -j 4``). Lock
+passed 2 of 2 items and design 14 of 14. The bench built with the sign-off
+command's own tie cell models and passed 15 of 16 items. The ``regs`` run
+failed, because it sweeps every address after reset and expects the
+unmapped 0x11 to read 0::
+
+   FAIL reset value: register 0x11 reads 0xef0a0001, expected 0x00000000 under mask 0xffffffff
+
+The project's own bench, built with the tie models in ``tb/models/``, shows
+the same value in its ``regs`` run after reset, after a write of
+0xFFFFFFFF to 0x11 and after the second reset. The bench was not changed
+here. The ``id`` run and the change of the ``regs`` sweep belong to the
+bench's work for release 1.2, and until then the bench fails. Coverage,
+mutants and the layout stages after the floorplan were not run on this RTL.
