@@ -77,6 +77,7 @@ revision-ties: $(REVISION_NETLIST)
 	python3 scripts/check_revision_ties.py $(REVISION_NETLIST) --revision $(REVISION)
 
 revision-ties-selftest:
+	@mkdir -p $(BUILD)
 	@if python3 scripts/check_revision_ties.py tests/cases/revision_ties_loaded_spare.v --revision 0x01 \
 	  > $(BUILD)/revision_ties_selftest.txt 2>&1; then \
 	  echo "REVISION TIES SELFTEST FAIL: a bit read from its unused tie was accepted"; exit 1; fi

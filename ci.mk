@@ -20,6 +20,7 @@ ci-function:
 	$(MAKE) --no-print-directory tb-reset-selftest
 	$(MAKE) --no-print-directory tb-enable-take-selftest
 	$(MAKE) --no-print-directory equiv-prepare-selftest
+	$(MAKE) --no-print-directory revision-ties-selftest
 	$(MAKE) --no-print-directory reset-four-state
 	$(MAKE) --no-print-directory unit-skid unit-frame-store unit-store-rules
 	$(MAKE) --no-print-directory unit-skid-selftest unit-frame-store-selftest unit-store-rules-selftest
@@ -32,6 +33,7 @@ ci-function:
 # the RTL.
 ci-flow:
 	$(MAKE) --no-print-directory $(CI_STAGE)
+	$(MAKE) --no-print-directory revision-ties
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory flow-checks
 	$(MAKE) --no-print-directory equiv-final EQUIV_FINAL_DEF=build/flow/final/efov.def
