@@ -611,9 +611,10 @@ tie-high cell (``TIEHIx1_ASAP7_75t_R``, ``u_tie_high``) and a tie-low cell
 drives the bit net ``value``, and the other tie stays in the netlist and the
 layout with its output unloaded. The read multiplexer reads the bit nets,
 so a metal-only change flips a bit by moving its net from one tie's output to
-the other's. Synthesis and the floorplan keep both ties and the bit nets
-under dont_touch, because constant folding or the flow's tie fanout repair
-would otherwise remove them. ``make revision-ties`` checks a netlist for this
+the other's. Synthesis keeps both ties and the bit nets under dont_touch, so
+that no constant is folded into the read logic and the unused tie stays. The
+floorplan hook puts them under dont_touch again before the flow's tie fanout
+repair, which otherwise replaces every tie with new ones. ``make revision-ties`` checks a netlist for this
 structure. The revision tie cells are not counted among the functional
 placed cells.
 

@@ -152,8 +152,9 @@ synthesized names, each bit net on its chosen tie and the unused ties
 unloaded. The placement of the ties at known sites is not part of this
 freeze, and the stages after the floorplan were not run with the hook.
 
-The figures of the freeze are given in the following table. The release
-1.1 column comes from the build of run release-11c.
+The runs of this freeze are named rtl-freeze-6, on a build of its own at
+4 threads. Its figures are given in the following table. The release 1.1
+column comes from the build of run release-11c.
 
 =======================================  ===============  ===============
 Figure                                   Release 1.1      Sixth freeze
