@@ -152,8 +152,9 @@ synthesized names, each bit net on its chosen tie and the unused ties
 unloaded. The placement of the ties at known sites is not part of this
 freeze, and the stages after the floorplan were not run with the hook.
 
-The runs of this freeze are named rtl-freeze-6, on a build of its own at
-4 threads. Its figures are given in the following table. The release 1.1
+The runs of this freeze are named rtl-freeze-6. They used a build of
+their own, with synthesis at the thread count that its script pins, held to
+four cores, and the floorplan and equivalence at 4 threads. Its figures are given in the following table. The release 1.1
 column comes from the build of run release-11c.
 
 =======================================  ===============  ===============
