@@ -149,8 +149,10 @@ The floorplan hook now puts the revision ties and their bit nets under
 dont_touch before that repair. After ``make floorplan`` with the hook, the
 repair inserted no tie, and the floorplan DEF holds the 16 ties under their
 synthesized names, each bit net on its chosen tie and the unused ties
-unloaded. The placement of the ties at known sites is not part of this
-freeze, and the stages after the floorplan were not run with the hook.
+unloaded. ``make place`` kept them so, and ``make revision-ties`` passed on
+the placed netlist (the one that ``make equiv-final`` writes from the placed
+DEF). The placement of the ties at known sites is not part of this freeze,
+and the stages after placement were not run with the hook.
 
 The runs of this freeze are named rtl-freeze-6. They used a build of
 their own, with synthesis at the thread count that its script pins, held to
@@ -195,6 +197,7 @@ partner for some registers and stopped undecided after the wall budget of
 Netlist                             Reference   Result
 ==================================  ==========  ==============================
 synthesized                         8'h01       equivalent (exit 0), 50 s
+placed (``make equiv-final``)       8'h01       equivalent (exit 0), 53 s
 bits 0 and 1 moved to 8'h02         8'h02       equivalent (exit 0), 64 s
 synthesized, unedited               8'h02       not equivalent (exit 1), 224 s,
                                                 2 points differ
@@ -225,4 +228,4 @@ the same value in its ``regs`` run after reset, after a write of
 0xFFFFFFFF to 0x11 and after the second reset. The bench was not changed
 here. The ``id`` run and the change of the ``regs`` sweep belong to the
 bench's work for release 1.2, and until then the bench fails. Coverage,
-mutants and the layout stages after the floorplan were not run on this RTL.
+mutants and the layout stages after placement were not run on this RTL.
