@@ -223,9 +223,11 @@ unmapped 0x11 to read 0::
 
    FAIL reset value: register 0x11 reads 0xef0a0001, expected 0x00000000 under mask 0xffffffff
 
-The project's own bench, built with the tie models in ``tb/models/``, shows
+The project's own bench, built with the tie models in ``tb/models/``, reads
 the same value in its ``regs`` run after reset, after a write of
-0xFFFFFFFF to 0x11 and after the second reset. The bench was not changed
+0xFFFFFFFF to 0x11, after the second reset and at the end, in Verilator
+(``make tb-run``) and in the four-state simulator (``make tb-four-state``),
+where no read was unknown. The bench was not changed
 here. The ``id`` run and the change of the ``regs`` sweep belong to the
 bench's work for release 1.2, and until then the bench fails. Coverage,
 mutants and the layout stages after placement were not run on this RTL.
