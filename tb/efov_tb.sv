@@ -26,6 +26,7 @@ module efov_tb;
   localparam logic [7:0] PASS_CYCLES    = 8'h0E;
   localparam logic [7:0] WARP_LATENCY   = 8'h0F;
   localparam logic [7:0] FRAME_COUNT    = 8'h10;
+  localparam logic [7:0] ID             = 8'h11;
   localparam logic [7:0] DECAY_FIRST    = 8'h40;
 
   localparam logic [31:0] STATUS_BUSY        = 32'h01;
@@ -37,6 +38,15 @@ module efov_tb;
   localparam logic [31:0] IRQ_FRAME_DONE     = 32'h01;
   localparam logic [31:0] IRQ_WRITE_IGNORED  = 32'h08;
   localparam logic [31:0] IRQ_ALL            = 32'h1F;
+
+  // The bench expects the revision that its build gives, and only the
+  // project's RTL runs hand the same value to the block.
+`ifdef EFOV_REVISION
+  localparam logic [7:0]  REVISION           = `EFOV_REVISION;
+`else
+  localparam logic [7:0]  REVISION           = 8'h01;
+`endif
+  localparam logic [31:0] ID_VALUE           = {16'hEF0A, 8'h00, REVISION};
 
   // --------------------------------------------------------------------------
   // Bench limits
@@ -1018,12 +1028,16 @@ module efov_tb;
       register_reset_in_operation(index);
     end else if (test_name == "enable_midframe") begin
       enable_in_frame(index);
+    end else if (test_name == "id") begin
+      id_in_operation(index);
     end
   endtask
 
   task automatic final_hook();
     if (test_name == "regs") begin
       regs_after_case();
+    end else if (test_name == "id") begin
+      id_check("after the case");
     end
   endtask
 
@@ -1080,14 +1094,18 @@ module efov_tb;
   // --------------------------------------------------------------------------
 
   // Every address, the decay table and the unmapped space included
-  task automatic regs_sweep_zero(input string what);
+  function automatic logic [31:0] reset_value(input logic [7:0] addr);
+    return addr == ID ? ID_VALUE : 32'h0;
+  endfunction
+
+  task automatic regs_sweep_reset(input string what);
     for (int index = 0; index < 256; index++) begin
-      reg_expect(8'(index), 32'hFFFF_FFFF, 32'h0, what);
+      reg_expect(8'(index), 32'hFFFF_FFFF, reset_value(8'(index)), what);
     end
   endtask
 
   task automatic regs_reset_values();
-    regs_sweep_zero("reset value");
+    regs_sweep_reset("reset value");
   endtask
 
   // Distinct in both halves for every entry
@@ -1142,7 +1160,7 @@ module efov_tb;
     reg_expect(IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "no flag from writes while disabled");
 
     // unmapped: ignored without a flag
-    write_expect(8'h11, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0, "unmapped 0x11 after a write");
+    write_expect(8'h12, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0, "unmapped 0x12 after a write");
     write_expect(8'h3F, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0, "unmapped 0x3F after a write");
     write_expect(8'h80, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0, "unmapped 0x80 after a write");
     write_expect(8'hFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0, "unmapped 0xFF after a write");
@@ -1157,6 +1175,7 @@ module efov_tb;
     write_expect(PASS_CYCLES, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0, "PASS_CYCLES is read-only");
     write_expect(WARP_LATENCY, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0, "WARP_LATENCY is read-only");
     write_expect(FRAME_COUNT, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0, "FRAME_COUNT is read-only");
+    write_expect(ID, 32'h0000_0000, 32'hFFFF_FFFF, ID_VALUE, "ID is read-only");
     reg_write(IRQ_STATUS, IRQ_ALL);
 
     // every entry in turn, then the whole table
@@ -1169,7 +1188,7 @@ module efov_tb;
     // a reset returns every register to zero
     compute_reset(2 * RESET_CLK_MIN);
     check_after_compute_reset("regs");
-    regs_sweep_zero("after reset");
+    regs_sweep_reset("after reset");
   endtask
 
   // An RW* write while enabled or busy leaves the register and sets
@@ -1251,6 +1270,7 @@ module efov_tb;
       SEARCH_CYCLES:  return last_search_cycles;
       PASS_CYCLES:    return last_pass_cycles;
       WARP_LATENCY:   return last_warp_latency;
+      ID:             return ID_VALUE;
       default:        return configured(addr);
     endcase
   endfunction
@@ -1312,6 +1332,47 @@ module efov_tb;
     wait_beats(check_beats[index], "enable_midframe");
     reg_expect(STATUS, STATUS_SEARCHING, searched != 0 ? STATUS_SEARCHING : 32'h0,
                $sformatf("R18 frame %0d after its last beat, %s", frames_done, kind));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test id
+  // --------------------------------------------------------------------------
+
+  task automatic id_expect(input string what);
+    logic [31:0] rdata;
+    reg_read(ID, rdata);
+    if (rdata !== ID_VALUE) begin
+      report($sformatf("ID %s: register 0x%02h reads 0x%08h, expected 0x%08h (revision 0x%02h)",
+                       what, ID, rdata, ID_VALUE, REVISION));
+    end
+  endtask
+
+  // A flag left over from a failed check is cleared, so that each check
+  // judges its own writes.
+  task automatic id_check(input string what);
+    logic [31:0] flags;
+    id_expect(what);
+    reg_write(ID, 32'hFFFF_FFFF);
+    id_expect({what, ", write of all ones"});
+    reg_write(ID, 32'h0000_0000);
+    id_expect({what, ", write of all zeros"});
+    reg_read(IRQ_STATUS, flags);
+    if ((flags & IRQ_WRITE_IGNORED) != 0) begin
+      report($sformatf("ID %s: writes to ID set WRITE_IGNORED, IRQ_STATUS 0x%08h", what, flags));
+      reg_write(IRQ_STATUS, IRQ_WRITE_IGNORED);
+    end
+  endtask
+
+  // The block is enabled with a frame in flight, where a write to an RW*
+  // register would be ignored with the flag.
+  task automatic id_in_operation(input int index);
+    if (index == 0) begin
+      wait_beats(64, "id");
+      reg_expect(STATUS, STATUS_BUSY | STATUS_RECEIVING, STATUS_BUSY | STATUS_RECEIVING, "STATUS while receiving");
+      id_check("while receiving");
+    end else if (index == 1) begin
+      id_check("after a frame");
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1643,6 +1704,16 @@ module efov_tb;
       "regs": begin
         regs_reset_values();
         regs_while_disabled();
+      end
+
+      "id": begin
+        id_check("after power-up");
+        compute_reset(RESET_CLK_MIN);
+        id_check("after rst_n");
+        register_reset(RESET_RCLK_MIN);
+        id_check("after rrst_n");
+        both_reset();
+        id_check("after rst_n and rrst_n together");
       end
 
       "reset_compute": begin

@@ -42,7 +42,15 @@
 
   logic         armed;
 
+  // The revision is given to the RTL top only, because a netlist has no
+  // parameters left and sign-off builds the bench with the design's own.
+`ifdef EFOV_TB_DUT_REVISION
+  efov #(
+    .REVISION (`EFOV_TB_DUT_REVISION)
+  ) dut (
+`else
   efov dut (
+`endif
     .clk            (clk),
     .rst_n          (rst_n),
     .rclk           (rclk),

@@ -29,12 +29,16 @@ TB_FILES       := $(TB_MODELS) $(TB_RTL) $(TB_SOURCES)
 
 # The bench takes the lane count from the default of the top's LANES, the
 # value that the design is built with. TB_LANES_BIND = 1 binds a check of
-# that value into the RTL top, which a netlist bench cannot have.
+# that value into the RTL top and hands TB_DUT_REVISION to its REVISION,
+# which a netlist bench cannot have.
 ifeq ($(origin TB_LANES),undefined)
 TB_LANES       := $(shell sed -n 's/^ *parameter int LANES *= *\([0-9][0-9]*\).*/\1/p' $(TB_RTL_DIR)/efov.sv)
 endif
 TB_LANES_BIND  ?= 1
-TB_DEFINES     := +define+EFOV_LANES=$(TB_LANES) $(if $(filter 1,$(TB_LANES_BIND)),+define+EFOV_TB_RTL)
+TB_REVISION    ?= 8'h01
+TB_DUT_REVISION ?= $(TB_REVISION)
+TB_DEFINES     := +define+EFOV_LANES=$(TB_LANES) "+define+EFOV_REVISION=$(TB_REVISION)" \
+                  $(if $(filter 1,$(TB_LANES_BIND)),+define+EFOV_TB_RTL "+define+EFOV_TB_DUT_REVISION=$(TB_DUT_REVISION)")
 
 # Every run of the bench, with its plusargs joined by commas
 TB_RUNS        := test=workload \
@@ -47,6 +51,7 @@ TB_RUNS        := test=workload \
                   test=ties \
                   test=reads_ahead \
                   test=enable_midframe \
+                  test=id \
                   test=reset_compute \
                   test=reset_register \
                   test=reset_both$(comma)seed=1 \
