@@ -19,6 +19,7 @@ ci-function:
 	$(MAKE) --no-print-directory tb-search-selftest
 	$(MAKE) --no-print-directory tb-reset-selftest
 	$(MAKE) --no-print-directory tb-enable-take-selftest
+	$(MAKE) --no-print-directory tb-id-selftest
 	$(MAKE) --no-print-directory equiv-prepare-selftest
 	$(MAKE) --no-print-directory reset-four-state
 	$(MAKE) --no-print-directory unit-skid unit-frame-store unit-store-rules

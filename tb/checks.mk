@@ -1,6 +1,6 @@
 # ============================================================================
 # tb/checks.mk
-# Scan shift and four-state reset checks
+# Scan shift, four-state reset and ID register checks
 # ============================================================================
 
 # Included from the top Makefile, and run from the project root. The
@@ -186,3 +186,50 @@ reset-four-state-selftest:
 	done; \
 	if [ $$missed -eq 0 ]; then echo "RESET FOUR-STATE SELFTEST PASS" | tee -a $(RESET_SELFTEST); \
 	else echo "RESET FOUR-STATE SELFTEST FAIL: $$missed bad inputs not caught" | tee -a $(RESET_SELFTEST); exit 1; fi
+
+# ----------------------------------------------------------------------------
+# ID register
+# ----------------------------------------------------------------------------
+
+# The id run is built twice with the bench expecting revision 8'h02. With
+# the block left at 8'h01 it must end with BENCH FAIL and with ID failures
+# alone. With 8'h02 handed to the block it must pass, which shows that the
+# parameter reaches the register.
+TB_ID_SELFTEST_DIR      := $(TB_BUILD)/id-selftest
+TB_ID_SELFTEST_SUMMARY  := $(TB_BUILD)/id_selftest.txt
+TB_ID_SELFTEST_RUN      := test=id
+TB_ID_FAILURE           := FAIL ID
+
+.PHONY: tb-id-selftest
+
+tb-id-selftest:
+	@rm -rf $(TB_ID_SELFTEST_DIR) $(TB_ID_SELFTEST_SUMMARY)
+	@missed=0; \
+	for input in block_01 block_02; do \
+	  folder=$(TB_ID_SELFTEST_DIR)/$$input; mkdir -p $$folder; \
+	  case $$input in \
+	    block_01) block="8'h01" ;; \
+	    block_02) block="8'h02" ;; \
+	  esac; \
+	  status=0; \
+	  $(CHECKS_MAKE) tb-run TB_BUILD=$$folder TB_RUNS=$(TB_ID_SELFTEST_RUN) TB_THREADS=$(TB_THREADS) \
+	    TB_LANES=$(TB_LANES) "TB_REVISION=8'h02" "TB_DUT_REVISION=$$block" \
+	    > $$folder/check.log 2>&1 || status=$$?; \
+	  log=$$folder/logs/$(TB_ID_SELFTEST_RUN).log; \
+	  line=$$( { grep -m 1 "$(TB_ID_FAILURE) " $$log 2>/dev/null || true; } | sed 's/^\[[0-9]*\] //'); \
+	  found=$$(grep -c "$(TB_ID_FAILURE) " $$log 2>/dev/null || true); \
+	  errors=$$(sed -n 's/^RUN .* errors=\([0-9]*\)$$/\1/p' $$log 2>/dev/null || true); \
+	  if [ $$input = block_01 ]; then \
+	    if [ $$status -ne 0 ] && [ -n "$$line" ] && [ "$$errors" = "$$found" ] \
+	       && grep -q '^BENCH FAIL$$' $$log; then verdict=caught; \
+	    else verdict=MISSED; missed=$$((missed + 1)); fi; \
+	  else \
+	    if [ $$status -eq 0 ] && [ "$$errors" = 0 ] && grep -q '^BENCH PASS$$' $$log; then \
+	      verdict=passed; line="revision 8'h02 read from the block"; \
+	    else verdict=MISSED; missed=$$((missed + 1)); fi; \
+	  fi; \
+	  printf '%-9s %-7s %s\n' $$input $$verdict "$${line:-no ID failure alone, see $$folder/check.log}" \
+	    | tee -a $(TB_ID_SELFTEST_SUMMARY); \
+	done; \
+	if [ $$missed -eq 0 ]; then echo "TB ID SELFTEST PASS" | tee -a $(TB_ID_SELFTEST_SUMMARY); \
+	else echo "TB ID SELFTEST FAIL: $$missed inputs not judged as expected" | tee -a $(TB_ID_SELFTEST_SUMMARY); exit 1; fi
