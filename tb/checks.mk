@@ -193,35 +193,44 @@ reset-four-state-selftest:
 # ID register
 # ----------------------------------------------------------------------------
 
-# The id run is built twice with the bench expecting revision 8'h02. With
-# the block left at 8'h01 it must end with BENCH FAIL and with ID failures
-# alone. With 8'h02 handed to the block it must pass, which shows that the
-# parameter reaches the register.
+# Inputs of the id run, each built in its own folder:
+#   block_01    the bench expects revision 8'h02, the block keeps 8'h01
+#   write_flag  an RTL copy with tests/cases/id_write_flag.patch, whose
+#               writes to ID while enabled set WRITE_IGNORED
+#   block_02    8'h02 on both sides, which must pass and so shows that the
+#               parameter reaches the register
+# A bad input counts as caught only when the run ended with BENCH FAIL and
+# every error it counted is an ID failure.
 TB_ID_SELFTEST_DIR      := $(TB_BUILD)/id-selftest
 TB_ID_SELFTEST_SUMMARY  := $(TB_BUILD)/id_selftest.txt
 TB_ID_SELFTEST_RUN      := test=id
+TB_ID_SELFTEST_PATCH    := tests/cases/id_write_flag.patch
 TB_ID_FAILURE           := FAIL ID
 
 .PHONY: tb-id-selftest
 
 tb-id-selftest:
 	@rm -rf $(TB_ID_SELFTEST_DIR) $(TB_ID_SELFTEST_SUMMARY)
+	@mkdir -p $(TB_ID_SELFTEST_DIR)/write_flag
+	@cp -r $(TB_RTL_DIR) $(TB_ID_SELFTEST_DIR)/write_flag/rtl
+	@patch --quiet -p1 -d $(TB_ID_SELFTEST_DIR)/write_flag < $(TB_ID_SELFTEST_PATCH) \
+	  || { echo "$(TB_ID_SELFTEST_PATCH) does not apply" | tee $(TB_ID_SELFTEST_SUMMARY); exit 1; }
 	@missed=0; \
-	for input in block_01 block_02; do \
+	for input in block_01 write_flag block_02; do \
 	  folder=$(TB_ID_SELFTEST_DIR)/$$input; mkdir -p $$folder; \
 	  case $$input in \
-	    block_01) block="8'h01" ;; \
-	    block_02) block="8'h02" ;; \
+	    block_01)   settings="TB_REVISION=8'h02 TB_DUT_REVISION=8'h01 TB_RTL_DIR=$(TB_RTL_DIR)" ;; \
+	    write_flag) settings="TB_REVISION=8'h01 TB_DUT_REVISION=8'h01 TB_RTL_DIR=$$folder/rtl" ;; \
+	    block_02)   settings="TB_REVISION=8'h02 TB_DUT_REVISION=8'h02 TB_RTL_DIR=$(TB_RTL_DIR)" ;; \
 	  esac; \
 	  status=0; \
 	  $(CHECKS_MAKE) tb-run TB_BUILD=$$folder TB_RUNS=$(TB_ID_SELFTEST_RUN) TB_THREADS=$(TB_THREADS) \
-	    TB_LANES=$(TB_LANES) "TB_REVISION=8'h02" "TB_DUT_REVISION=$$block" \
-	    > $$folder/check.log 2>&1 || status=$$?; \
+	    TB_LANES=$(TB_LANES) $$settings > $$folder/check.log 2>&1 || status=$$?; \
 	  log=$$folder/logs/$(TB_ID_SELFTEST_RUN).log; \
 	  line=$$( { grep -m 1 "$(TB_ID_FAILURE) " $$log 2>/dev/null || true; } | sed 's/^\[[0-9]*\] //'); \
 	  found=$$(grep -c "$(TB_ID_FAILURE) " $$log 2>/dev/null || true); \
 	  errors=$$(sed -n 's/^RUN .* errors=\([0-9]*\)$$/\1/p' $$log 2>/dev/null || true); \
-	  if [ $$input = block_01 ]; then \
+	  if [ $$input != block_02 ]; then \
 	    if [ $$status -ne 0 ] && [ -n "$$line" ] && [ "$$errors" = "$$found" ] \
 	       && grep -q '^BENCH FAIL$$' $$log; then verdict=caught; \
 	    else verdict=MISSED; missed=$$((missed + 1)); fi; \
@@ -230,7 +239,7 @@ tb-id-selftest:
 	      verdict=passed; line="revision 8'h02 read from the block"; \
 	    else verdict=MISSED; missed=$$((missed + 1)); fi; \
 	  fi; \
-	  printf '%-9s %-7s %s\n' $$input $$verdict "$${line:-no ID failure alone, see $$folder/check.log}" \
+	  printf '%-11s %-7s %s\n' $$input $$verdict "$${line:-not judged as expected, see $$folder/check.log}" \
 	    | tee -a $(TB_ID_SELFTEST_SUMMARY); \
 	done; \
 	if [ $$missed -eq 0 ]; then echo "TB ID SELFTEST PASS" | tee -a $(TB_ID_SELFTEST_SUMMARY); \
