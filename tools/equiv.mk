@@ -11,6 +11,11 @@ EQUIV_THREADS        ?= 4
 EQUIV_WALL_S         ?= 300
 EQUIV_LIBS            = $(strip $(SYNTH_LIBS) $(MACRO_LIBS))
 
+# Revision of the reference, the RTL's default unless given, such as
+# EQUIV_REVISION=8'h02 for a netlist whose bit nets were moved in metal
+EQUIV_REVISION       ?= $(shell sed -n "s/^ *parameter bit \[7:0\] REVISION *= *\([0-9]*'h[0-9A-Fa-f]*\).*/\1/p" rtl/efov.sv)
+EQUIV_PARAMETERS     := -G "REVISION=$(EQUIV_REVISION)"
+
 # Layout cells without logic, dropped from the final netlist's copy
 EQUIV_PHYSICAL_CELLS ?= TAPCELL_* FILLER_* FILLERxp5_* DECAPx*
 
@@ -27,13 +32,15 @@ equiv: equiv-synth equiv-final
 define equiv_stamp
 $(EQUIV_DIR)/$(1).sha256: equiv-force
 	@mkdir -p $$(@D)
+	@test -n "$(EQUIV_REVISION)" || { echo "no REVISION default in rtl/efov.sv and no EQUIV_REVISION"; exit 1; }
 	@{ sha256sum $(2); printf '%s\n' '$(3)' | sha256sum; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call equiv_stamp,reference,$(RTL_FILES) tools/equiv.mk,$(EQUIV_LIBS)))
+$(eval $(call equiv_stamp,reference,$(RTL_FILES) tools/equiv.mk,$(EQUIV_LIBS) $(subst ',,$(EQUIV_REVISION))))
 $(eval $(call equiv_stamp,stages,$(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk \
-  tools/equiv/synth_stages.tcl,$(SYNTH_VERSION) $(EQUIV_LIBS) $(EFOV_DONT_USE) $(SYNTH_SDC)))
+  tools/equiv/synth_stages.tcl,$(SYNTH_VERSION) $(EQUIV_LIBS) $(EFOV_DONT_USE) $(SYNTH_SDC) \
+  $(subst ',,$(EQUIV_REVISION))))
 
 # ----------------------------------------------------------------------------
 # Synthesized netlist against the RTL
@@ -44,18 +51,19 @@ EQUIV_SYNTH          := $(EQUIV_DIR)/synth
 
 $(EQUIV_SYNTH)/in/ref.v: $(EQUIV_DIR)/reference.sha256
 	@mkdir -p $(@D)
-	$(SYNTH_TOOL) ref --top efov $(addprefix --lib ,$(EQUIV_LIBS)) --threads $(EQUIV_THREADS) \
+	$(SYNTH_TOOL) ref --top efov $(EQUIV_PARAMETERS) $(addprefix --lib ,$(EQUIV_LIBS)) --threads $(EQUIV_THREADS) \
 	  --findings $(EQUIV_SYNTH)/findings.txt -o $@ $(RTL_FILES) > $(EQUIV_SYNTH)/ref.log 2>&1 \
 	  || { cat $(EQUIV_SYNTH)/ref.log; exit 1; }
 
 # A second run of the synthesis script writes the stages that guide both
-# proofs. Its netlist equals the flow's byte for byte when the inputs agree.
+# proofs, at EQUIV_REVISION, so that their names match the reference. Its
+# netlist equals the flow's byte for byte when the inputs agree.
 $(EQUIV_SYNTH)/in/stages/ladder.txt: $(EQUIV_DIR)/stages.sha256
 	@rm -rf $(@D) $(EQUIV_SYNTH)/gatesyn
 	@mkdir -p $(@D) $(EQUIV_SYNTH)/gatesyn
 	$(SYNTH_TOOL) tools/equiv/synth_stages.tcl $(@D) $(EQUIV_THREADS) $(EQUIV_SYNTH)/gatesyn \
 	  $(SYNTH_SDC) "$(strip $(SYNTH_LIBS))" "$(MACRO_LIBS)" "$(strip $(EFOV_DONT_USE))" \
-	  "$(RTL_FILES)" > $(EQUIV_SYNTH)/stages.log 2>&1 \
+	  "$(RTL_FILES)" "REVISION=$(EQUIV_REVISION)" > $(EQUIV_SYNTH)/stages.log 2>&1 \
 	  || { tail -20 $(EQUIV_SYNTH)/stages.log; exit 1; }
 
 equiv-synth: $(EQUIV_SYNTH)/in/ref.v $(EQUIV_SYNTH)/in/stages/ladder.txt $(EQUIV_SYNTH_NETLIST)
@@ -86,7 +94,7 @@ $(EQUIV_FINAL)/layout/efov.v: $(EQUIV_FINAL_DEF)
 # off both designs because the stitched chains now drive them.
 $(EQUIV_FINAL)/in/ref.v: $(EQUIV_DIR)/reference.sha256
 	@mkdir -p $(@D)
-	$(SYNTH_TOOL) ref --top efov $(addprefix --lib ,$(EQUIV_LIBS)) --threads $(EQUIV_THREADS) \
+	$(SYNTH_TOOL) ref --top efov $(EQUIV_PARAMETERS) $(addprefix --lib ,$(EQUIV_LIBS)) --threads $(EQUIV_THREADS) \
 	  --remove-port scan_out --findings $(EQUIV_FINAL)/findings.txt -o $@ $(RTL_FILES) \
 	  > $(EQUIV_FINAL)/ref.log 2>&1 || { cat $(EQUIV_FINAL)/ref.log; exit 1; }
 
