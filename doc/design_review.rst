@@ -306,14 +306,22 @@ table.
 |      | lost if the gate opens a cycle |          |                                | back-pressure); make |
 |      | late.                          |          |                                | unit-skid-selftest   |
 +------+--------------------------------+----------+--------------------------------+----------------------+
-| R25  | The ID register (0x11) of      | medium   | Each bit is a pair of tie      | id run (a read of ID |
-|      | release 1.2 must read CODE     |          | cells in efov_revision_bit,    | after each reset,    |
-|      | 0xEF0A and the revision after  |          | and the read multiplexer reads | and a write that     |
-|      | every reset and ignore writes. |          | the bit nets. Synthesis and    | must not change it); |
-|      | If synthesis or the floorplan  |          | the floorplan hook keep both   | make revision-ties;  |
-|      | folds or replaces the revision |          | ties and the bit nets under    | make revision-ties-  |
-|      | ties, a metal-only change can  |          | dont_touch (Specification,     | selftest; make       |
-|      | no longer flip a bit.          |          | section 10).                   | equiv-synth at       |
+| R25  | The ID register (0x11) of      | medium   | Each bit is a pair of tie      | id run (ID after     |
+|      | release 1.2 must read CODE     |          | cells in efov_revision_bit,    | power-up, after each |
+|      | 0xEF0A and the revision after  |          | and the read multiplexer reads | of the three resets, |
+|      | every reset and ignore writes. |          | the bit nets. Synthesis and    | while receiving,     |
+|      | If synthesis or the floorplan  |          | the floorplan hook keep both   | after a frame and    |
+|      | folds or replaces the revision |          | ties and the bit nets under    | after the case, each |
+|      | ties, a metal-only change can  |          | dont_touch (Specification,     | time with writes of  |
+|      | no longer flip a bit.          |          | section 10).                   | all ones and all     |
+|      |                                |          |                                | zeros that must      |
+|      |                                |          |                                | leave it and set no  |
+|      |                                |          |                                | WRITE_IGNORED); make |
+|      |                                |          |                                | tb-id-selftest; make |
+|      |                                |          |                                | revision-ties; make  |
+|      |                                |          |                                | revision-ties-       |
+|      |                                |          |                                | selftest; make       |
+|      |                                |          |                                | equiv-synth at       |
 |      |                                |          |                                | REVISION 8'h01       |
 +------+--------------------------------+----------+--------------------------------+----------------------+
 
@@ -341,10 +349,13 @@ by the frame store's assertion ``a_write_alone``, and the netlist
 testbench runs carry none of these assertions.
 
 Row R25 comes from the ID register that release 1.2 adds. Its
-testbench run, ``id``, is part of the bench's work for release 1.2 and was
-not run by the record of the sixth freeze. Until that run exists, the
-``regs`` run still expects address 0x11 to read 0, as the unmapped address
-it was, and fails on the new RTL.
+testbench run, ``id``, is an extra bench of the sign-off command, because
+the design's own list holds twelve runs, so it counts for coverage and
+mutants only outside a release. The ``regs`` run reads ID at 0x11 in its
+sweeps of every address and writes it as a read-only register, and takes
+0x12 and 0x3F as unmapped addresses. The project's own simulator runs hand
+the bench's revision to the block's ``REVISION``. Sign-off builds the bench
+without that override, so there the block and the bench both keep 8'h01.
 
 R16 and R18 changed the RTL (runs/rtl_freeze.rst, third and fourth
 freeze). The other rows changed the documents only, because the RTL already
