@@ -231,3 +231,11 @@ where no read was unknown. The bench was not changed
 here. The ``id`` run and the change of the ``regs`` sweep belong to the
 bench's work for release 1.2, and until then the bench fails. Coverage,
 mutants and the layout stages after placement were not run on this RTL.
+
+The bench then took ID into its ``regs`` sweeps and gained the ``id`` run
+(an extra bench in ``signoff/efov.toml``). On the same RTL the sign-off
+command's lock, design and bench groups passed 2, 14 and 16 of 16 items,
+coverage read 99.33% of lines and 98.92% of branches, and 29 of 30 mutants
+were caught (control 20 of 20). The sign-off command's bench group runs the
+design's own twelve runs, so it checks ID through the ``regs`` run, and the
+``id`` run counts in coverage and mutants.
