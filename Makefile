@@ -303,6 +303,107 @@ $(FINAL)/efov.def: $(STAMPS)/finish.sha256 $(BUILD)/efov_eco.txt
 	  > $(BUILD)/efov_final_scan.txt || { grep -v '^PASS' $(BUILD)/efov_final_scan.txt; exit 1; }
 
 # ----------------------------------------------------------------------------
+# Metal-only ECO on the final layout
+# ----------------------------------------------------------------------------
+
+# make eco-metal ECO_EDITS=FILE moves pins between nets of the final
+# database and routes the touched nets again, with every instance fixed.
+# The results stay in their own folder, so the final layout is kept as the
+# reference of the instance and base-layer checks.
+ECO_METAL       := $(BUILD)/eco_metal
+ECO_EDITS       ?=
+KLAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: eco-metal gds-base-check gds-base-selftest eco-metal-selftest
+
+# $(1) is the edit list and $(2) the output folder
+eco_metal_layout = SLOW_LIBS="$(strip $(call views_libs,SS))" FAST_LIBS="$(strip $(call views_libs,FF))" \
+  ECO_EDITS=$(1) ODB_IN=$(FINAL)/efov.odb ODB_OUT=$(2)/efov.odb \
+  DEF_OUT=$(2)/6_final.def NETLIST_OUT=$(2)/efov.v \
+  SPEF_OUT=$(2)/efov.spef RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  SDC=$(SYNTH_SDC) MIN_CLK_ROUTING_LAYER=$(ECO_CLOCK_LAYER) \
+  DRC_REPORT=$(2)/drc.rpt REPORT=$(2)/report.txt \
+  $(PNR_TOOL) -no_splash -threads $(THREADS) -exit flow/eco_metal.tcl
+
+eco-metal: $(FINAL)/efov.def
+	@test -n "$(ECO_EDITS)" || { echo "eco-metal: give ECO_EDITS=FILE"; exit 1; }
+	@test -f "$(ECO_EDITS)" || { echo "eco-metal: cannot read $(ECO_EDITS)"; exit 1; }
+	@rm -rf $(ECO_METAL) && mkdir -p $(ECO_METAL)
+	cp $(ECO_EDITS) $(ECO_METAL)/edits.txt
+	@start=$$(date +%s); \
+	$(call eco_metal_layout,$(ECO_EDITS),$(ECO_METAL)) > $(ECO_METAL)/eco_metal.log 2>&1 \
+	  || { tail -5 $(ECO_METAL)/eco_metal.log; cat $(ECO_METAL)/report.txt; exit 1; }; \
+	echo "layout stage $$(( $$(date +%s) - start )) s" >> $(ECO_METAL)/report.txt
+	@start=$$(date +%s); \
+	python3 flow/lyt_paths.py $(ORFS_RESULTS) $(WORK_HOME)/objects/asap7/efov/base/klayout.lyt \
+	  > $(ECO_METAL)/klayout.lyt; \
+	$(FLOW_RUN) RESULTS_DIR=$(abspath $(ECO_METAL)) LOG_DIR=$(abspath $(ECO_METAL)) \
+	  OBJECTS_DIR=$(abspath $(ECO_METAL)) do-gds-merged > $(ECO_METAL)/gds.log 2>&1 \
+	  || { tail -5 $(ECO_METAL)/gds.log; exit 1; }; \
+	echo "GDS merge $$(( $$(date +%s) - start )) s" >> $(ECO_METAL)/report.txt
+	mv $(ECO_METAL)/6_final.def $(ECO_METAL)/efov.def
+	mv $(ECO_METAL)/6_1_merged.gds $(ECO_METAL)/efov.gds
+	python3 flow/compare_instances.py $(FINAL)/efov.def $(ECO_METAL)/efov.def \
+	  | tee -a $(ECO_METAL)/report.txt
+	$(MAKE) --no-print-directory gds-base-check GDS=$(FINAL)/efov.gds B=$(ECO_METAL)/efov.gds \
+	  | tee -a $(ECO_METAL)/report.txt
+	@cat $(ECO_METAL)/report.txt
+
+# Every bad edit list must be refused with its line and reason, and a
+# moved cell must fail the instance compare.
+ECO_SELFTEST    := $(BUILD)/eco_metal_selftest
+
+eco-metal-selftest: $(FINAL)/efov.def
+	@rm -rf $(ECO_SELFTEST) && mkdir -p $(ECO_SELFTEST)
+	@for case in "resize:line 7 is refused, only disconnect and connect" \
+	             "unparsed:line 7 is refused, wrong number of words" \
+	             "unknown:line 6 is refused, no such instance" \
+	             "open_input:line 6 is refused, the input is left open"; do \
+	  name=$${case%%:*}; reason=$${case#*:}; \
+	  if $(call eco_metal_layout,tests/cases/eco_metal_$$name.txt,$(ECO_SELFTEST)) \
+	       > $(ECO_SELFTEST)/$$name.log 2>&1; then \
+	    echo "eco metal selftest: eco_metal_$$name.txt was accepted"; exit 1; fi; \
+	  grep -q "$$reason" $(ECO_SELFTEST)/$$name.log \
+	    || { echo "eco metal selftest: eco_metal_$$name.txt lacks '$$reason'"; \
+	         tail -3 $(ECO_SELFTEST)/$$name.log; exit 1; }; \
+	  echo "eco metal selftest: refused as expected, eco_metal_$$name.txt"; \
+	done
+	@if python3 flow/compare_instances.py tests/cases/revision_ties.def tests/cases/revision_ties_moved.def \
+	     > $(ECO_SELFTEST)/instances.txt; then \
+	  echo "eco metal selftest: the moved cell was accepted"; exit 1; fi
+	@grep -q "^FAIL instances: 1 differ" $(ECO_SELFTEST)/instances.txt \
+	  || { echo "eco metal selftest: the moved cell failed for another reason"; exit 1; }
+	@echo "eco metal selftest: refused as expected, revision_ties_moved.def"
+
+# Base layers of two GDS files, GDS=A B=B
+gds-base-check:
+	@test -n "$(GDS)" -a -n "$(B)" || { echo "gds-base-check: give GDS=A B=B"; exit 1; }
+	$(KLAYOUT_PYTHON) flow/gds_base_layers.py $(GDS) $(B)
+
+# The compare must refuse a missing file, an empty or malformed layer list,
+# a layer that one file lacks, and the final GDS with one cell moved by a
+# site, naming the layer.
+GDS_SELFTEST    := $(BUILD)/gds_base_selftest
+
+gds-base-selftest: $(FINAL)/efov.def
+	@mkdir -p $(GDS_SELFTEST)
+	$(KLAYOUT_PYTHON) flow/gds_base_selftest.py $(FINAL)/efov.gds --moved $(GDS_SELFTEST)/moved.gds \
+	  --without $(GDS_SELFTEST)/without_sdt.gds --layer 88/0 > $(GDS_SELFTEST)/make.log
+	@for case in "$(FINAL)/efov.gds $(GDS_SELFTEST)/absent.gds:cannot read $(GDS_SELFTEST)/absent.gds" \
+	             "$(FINAL)/efov.gds $(FINAL)/efov.gds --layers tests/cases/gds_base_layers_empty.txt:lists no layer" \
+	             "$(FINAL)/efov.gds $(FINAL)/efov.gds --layers tests/cases/gds_base_layers_unparsed.txt:line 7 is not understood" \
+	             "$(FINAL)/efov.gds $(GDS_SELFTEST)/without_sdt.gds:FAIL SDT 88/0: only in" \
+	             "$(FINAL)/efov.gds $(GDS_SELFTEST)/moved.gds:shapes differ"; do \
+	  arguments=$${case%%:*}; reason=$${case#*:}; \
+	  if $(KLAYOUT_PYTHON) flow/gds_base_layers.py $$arguments > $(GDS_SELFTEST)/check.txt 2>&1; then \
+	    echo "gds base selftest: accepted $$arguments"; exit 1; fi; \
+	  grep -q "$$reason" $(GDS_SELFTEST)/check.txt \
+	    || { echo "gds base selftest: $$arguments refused without '$$reason'"; cat $(GDS_SELFTEST)/check.txt; exit 1; }; \
+	  echo "gds base selftest: refused as expected, $$arguments"; \
+	  grep '^FAIL' $(GDS_SELFTEST)/check.txt | sed 's/^/  /'; \
+	done
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -375,4 +476,4 @@ include tools/equiv.mk
 include ci.mk
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/efov_* $(BUILD)/final $(BUILD)/scan_chains.txt
+	rm -rf $(BUILD)/eco_metal $(BUILD)/synth $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/efov_* $(BUILD)/final $(BUILD)/scan_chains.txt
