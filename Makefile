@@ -314,7 +314,7 @@ ECO_METAL       := $(BUILD)/eco_metal
 ECO_EDITS       ?=
 KLAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: eco-metal gds-base-check gds-base-selftest eco-metal-selftest
+.PHONY: eco-metal gds-base-check gds-base-selftest eco-metal-selftest revision-edits
 
 # $(1) is the edit list and $(2) the output folder
 eco_metal_layout = SLOW_LIBS="$(strip $(call views_libs,SS))" FAST_LIBS="$(strip $(call views_libs,FF))" \
@@ -349,8 +349,18 @@ eco-metal: $(FINAL)/efov.def
 	  | tee -a $(ECO_METAL)/report.txt
 	@cat $(ECO_METAL)/report.txt
 
-# Every bad edit list must be refused with its line and reason, and a
-# moved cell must fail the instance compare.
+# Edits that take REVISION from FROM to TO in the final DEF
+REVISION_FROM   ?= 0x01
+REVISION_TO     ?= 0x02
+
+revision-edits: $(FINAL)/efov.def
+	python3 flow/revision_edits.py --def $(FINAL)/efov.def --from $(REVISION_FROM) --to $(REVISION_TO) \
+	  > $(BUILD)/revision_edits.txt
+	@cat $(BUILD)/revision_edits.txt
+
+# Every bad edit list must be refused with its line and reason, a moved
+# cell must fail the instance compare, and the revision edits of the
+# hand-made DEF must match their expected list.
 ECO_SELFTEST    := $(BUILD)/eco_metal_selftest
 
 eco-metal-selftest: $(FINAL)/efov.def
@@ -374,6 +384,14 @@ eco-metal-selftest: $(FINAL)/efov.def
 	@grep -q "^FAIL instances: 1 differ" $(ECO_SELFTEST)/instances.txt \
 	  || { echo "eco metal selftest: the moved cell failed for another reason"; exit 1; }
 	@echo "eco metal selftest: refused as expected, revision_ties_moved.def"
+	@if python3 flow/revision_edits.py --def tests/cases/revision_ties.def --from 0x03 --to 0x02 \
+	     > $(ECO_SELFTEST)/revision.txt 2>&1; then \
+	  echo "eco metal selftest: a wrong starting REVISION was accepted"; exit 1; fi
+	@grep -q "bit 1 reads 0" $(ECO_SELFTEST)/revision.txt \
+	  || { echo "eco metal selftest: the wrong REVISION failed for another reason"; exit 1; }
+	@echo "eco metal selftest: refused as expected, REVISION 0x03 on revision_ties.def"
+	python3 flow/revision_edits.py --def tests/cases/revision_ties.def --from 0x01 --to 0x02 \
+	  | diff - tests/cases/revision_edits_01_02.txt
 
 # Base layers of two GDS files, GDS=A B=B
 gds-base-check:
