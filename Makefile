@@ -345,7 +345,7 @@ eco-metal: $(FINAL)/efov.def
 	mv $(ECO_METAL)/6_1_merged.gds $(ECO_METAL)/efov.gds
 	python3 flow/compare_instances.py $(FINAL)/efov.def $(ECO_METAL)/efov.def \
 	  | tee -a $(ECO_METAL)/report.txt
-	$(MAKE) --no-print-directory gds-base-check GDS=$(FINAL)/efov.gds B=$(ECO_METAL)/efov.gds \
+	$(MAKE) -s --no-print-directory gds-base-check GDS=$(FINAL)/efov.gds B=$(ECO_METAL)/efov.gds \
 	  | tee -a $(ECO_METAL)/report.txt
 	@cat $(ECO_METAL)/report.txt
 
