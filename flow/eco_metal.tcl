@@ -117,6 +117,18 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# The revision ties and their bit nets are dont_touch, which also bars
+# odb from moving their pins. It is lifted for each edit and set again
+# once all edits are in.
+set kept {}
+proc lift_dont_touch {object} {
+  global kept
+  if {$object ne "NULL" && [$object isDoNotTouch]} {
+    $object setDoNotTouch 0
+    lappend kept $object
+  }
+}
+
 set touched {}
 foreach edit $edits {
   lassign $edit number text verb inst_name pin_name net_name
@@ -132,6 +144,8 @@ foreach edit $edits {
     refuse $number $text "supply pins stay on their grid"
   }
   set old [$iterm getNet]
+  lift_dont_touch $inst
+  lift_dont_touch $old
   if {$verb eq "disconnect"} {
     if {$old eq "NULL"} {
       refuse $number $text "the pin is on no net"
@@ -149,10 +163,17 @@ foreach edit $edits {
     if {$old ne "NULL"} {
       refuse $number $text "the pin is on [$old getName], disconnect it first"
     }
+    lift_dont_touch $net
     $iterm connect $net
     dict set touched $net_name $net
   }
   puts $report "applied line $number: $text"
+}
+foreach object $kept {
+  $object setDoNotTouch 1
+}
+if {[llength $kept] > 0} {
+  puts $report "dont_touch lifted for the edits and set again on [llength [lsort -unique $kept]] objects"
 }
 
 # A touched net keeps one driver, and no input is left open
