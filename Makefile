@@ -378,19 +378,19 @@ eco-metal-selftest: $(FINAL)/efov.def
 	         tail -3 $(ECO_SELFTEST)/$$name.log; exit 1; }; \
 	  echo "eco metal selftest: refused as expected, eco_metal_$$name.txt"; \
 	done
-	@if python3 flow/compare_instances.py tests/cases/revision_ties.def tests/cases/revision_ties_moved.def \
+	@if python3 flow/compare_instances.py tests/cases/revision_edits_ties.def tests/cases/revision_edits_moved.def \
 	     > $(ECO_SELFTEST)/instances.txt; then \
 	  echo "eco metal selftest: the moved cell was accepted"; exit 1; fi
 	@grep -q "^FAIL instances: 1 differ" $(ECO_SELFTEST)/instances.txt \
 	  || { echo "eco metal selftest: the moved cell failed for another reason"; exit 1; }
-	@echo "eco metal selftest: refused as expected, revision_ties_moved.def"
-	@if python3 flow/revision_edits.py --def tests/cases/revision_ties.def --from 0x03 --to 0x02 \
+	@echo "eco metal selftest: refused as expected, revision_edits_moved.def"
+	@if python3 flow/revision_edits.py --def tests/cases/revision_edits_ties.def --from 0x03 --to 0x02 \
 	     > $(ECO_SELFTEST)/revision.txt 2>&1; then \
 	  echo "eco metal selftest: a wrong starting REVISION was accepted"; exit 1; fi
 	@grep -q "bit 1 reads 0" $(ECO_SELFTEST)/revision.txt \
 	  || { echo "eco metal selftest: the wrong REVISION failed for another reason"; exit 1; }
-	@echo "eco metal selftest: refused as expected, REVISION 0x03 on revision_ties.def"
-	python3 flow/revision_edits.py --def tests/cases/revision_ties.def --from 0x01 --to 0x02 \
+	@echo "eco metal selftest: refused as expected, REVISION 0x03 on revision_edits_ties.def"
+	python3 flow/revision_edits.py --def tests/cases/revision_edits_ties.def --from 0x01 --to 0x02 \
 	  | diff - tests/cases/revision_edits_01_02.txt
 
 # Base layers of two GDS files, GDS=A B=B

@@ -143,7 +143,7 @@ The self-tests refused every bad input with its own reason. The stage
 refused a ``replace_cell`` line and a ``connect`` without a net (line 7
 in both, before the layout is read), an instance that the layout lacks
 and a disconnected flop input (line 6, after it is read). The instance
-compare failed on ``tests/cases/revision_ties_moved.def``, where one
+compare failed on ``tests/cases/revision_edits_moved.def``, where one
 cell stands one site east. The base-layer compare failed on a missing
 GDS, an empty and a malformed layer list, the final GDS without SDT
 (``FAIL SDT 88/0: only in build/flow/final/efov.gds``) and the final GDS
@@ -166,7 +166,7 @@ takes the tie whose output has loads as the bit's present value, and
 swaps the nets of the two tie outputs for each bit that changes. It
 fails when a bit lacks a tie, when a tie is of the wrong kind, when not
 exactly one tie of a bit has loads, and when the DEF does not hold the
-starting value. It was run on the hand-made ``tests/cases/revision_ties.def``
+starting value. It was run on the hand-made ``tests/cases/revision_edits_ties.def``
 only, where its list for 0x01 to 0x02 is kept as the expected output.
 On the release 1.1 DEF it stops with "bit 0 has no high tie cell", as
 it must.
