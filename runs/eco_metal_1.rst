@@ -8,7 +8,8 @@ of pin moves to the final routed database, routes the touched nets again
 with every instance fixed, and checks that the instances and the base
 layers of the GDS are those of the final layout. This record gives the
 first runs of the stage on the release 1.1 layout, with an edit that
-changes no function, and the self-tests of its checks.
+changes no function, the self-tests of its checks, and a drill that
+changed ``REVISION`` from 0x01 to 0x02 on a layout with the ID register.
 
 1. Stage
 ========
@@ -68,10 +69,11 @@ identical all the same (section 4).
 3. Runs
 =======
 
-Every run used the build of release 1.1 (``build/flow/final/``, 93,545
-placed standard cells and 231,618 components with taps and fillers),
-with ``THREADS=4`` and no other layout run of this clone at the same
-time. The edit list was ``tests/cases/eco_metal_tie_swap.txt``. It moves
+Every run used ``THREADS=4``, with no other layout run of this clone at
+the same time. The runs up to gds-base-st used the build of release 1.1
+(``build/flow/final/``, 93,545 placed standard cells and 231,618
+components with taps and fillers), and the drill runs used the build of
+section 5. The edit list of runs eco-metal-1a and eco-metal-1 was ``tests/cases/eco_metal_tie_swap.txt``. It moves
 the D pin of ``u_search_engine.u_corr.prod_pp[33]`` from its own TIELO
 cell to the TIELO cell beside it (0.16 um away), whose net already
 feeds ``prod_pp[17]``, so the first tie's output is left unloaded, as
@@ -90,6 +92,15 @@ eco-metal-1a-eq   ``make equiv-final`` with ``EQUIV_FINAL_DEF`` set    1 min 40 
 eco-metal-1       ``make eco-metal`` with the committed list           4 min 4 s
 eco-metal-st      ``make eco-metal-selftest``                          59 s
 gds-base-st       ``make gds-base-selftest``                           5 min 38 s
+drill-build       ``make finish`` with the ID register (section 5)     14 min 35 s
+eco-metal-2a      ``make eco-metal`` with the drill's list, stopped    21 s
+                  at line 3 by dont_touch
+eco-metal-2       ``make eco-metal`` with the drill's list             4 min 4 s
+eco-metal-2-eq    ``make equiv-final`` on eco-metal-2 at REVISION 2,   5 min 39 s
+                  300 s budget
+eco-metal-2-eq2   as eco-metal-2-eq with a 600 s budget                9 min 55 s
+drill-eq          ``make equiv-final`` on the unedited final layout    1 min
+                  of drill-build at REVISION 1, 300 s budget
 ================  ===================================================  ==========
 
 In run eco-metal-1a the layout stage took 56 s, the GDS merge 38 s, the
@@ -157,32 +168,103 @@ with one ``INVx1_ASAP7_75t_R`` moved one site east, from 113.562 um to
 5. Revision drill
 =================
 
-The drill needs the ID register and the revision tie cells, which were
-not in any routed build when these runs were made, so it was not run.
-Only its edit list writer exists. ``flow/revision_edits.py`` (``make
-revision-edits REVISION_FROM=0x01 REVISION_TO=0x02``) reads the final
+The drill took ``REVISION`` from 0x01 to 0x02 in metal alone, on a
+layout that holds the ID register and its revision ties. The RTL,
+synthesis script and floorplan hook were those of commit 2fae734 (the ID
+register, with both ties of every bit and the bit nets kept under
+dont_touch), merged with this stage on a scratch branch that is not
+part of this one. ``make finish THREADS=4`` ran from synthesis to GDS on a copy
+of the release 1.1 build in 14 min 35 s (run drill-build). Its final
+layout has 230,826 components, of which 92,608 are placed standard cells
+with the 16 revision ties. It closed with +10.33 ps of setup at SS after
+five threshold swaps, +7.67 ps of hold at FF, ten hold buffers on the
+routed layout and no global route overflow on the third seed.
+
+``make revision-edits REVISION_FROM=0x01 REVISION_TO=0x02`` wrote the
+following list from the final DEF. Bit 0 goes from the high tie to the
+low one and bit 1 the other way, and each unused tie takes the dangling
+net of its twin::
+
+   disconnect u_regs.gen_revision\[0\].u_bit.u_tie_high H
+   disconnect u_regs.gen_revision\[0\].u_bit.u_tie_low L
+   connect u_regs.gen_revision\[0\].u_bit.u_tie_low L u_regs.gen_revision\[0\].u_bit.value
+   connect u_regs.gen_revision\[0\].u_bit.u_tie_high H _023434_
+   disconnect u_regs.gen_revision\[1\].u_bit.u_tie_low L
+   disconnect u_regs.gen_revision\[1\].u_bit.u_tie_high H
+   connect u_regs.gen_revision\[1\].u_bit.u_tie_high H u_regs.gen_revision\[1\].u_bit.value
+   connect u_regs.gen_revision\[1\].u_bit.u_tie_low L _029847_
+
+The first try of the stage on this list (run eco-metal-2a) stopped at
+its line 3, because the database refuses to move a pin of a dont_touch
+instance. The stage now lifts dont_touch from each instance and net that
+an edit names and sets it again once all edits are in. Run eco-metal-2
+then applied the list. Its results are given in the following table.
+
+============================  ==============  ==============
+Figure                        drill-build     eco-metal-2
+============================  ==============  ==============
+Setup slack, SS               +10.33 ps       +10.33 ps
+Hold slack, SS                +22.16 ps       +22.16 ps
+Setup slack, FF               +201.17 ps      +201.18 ps
+Hold slack, FF                +7.67 ps        +7.67 ps
+Router DRC violations         0               0
+Components                    230,826         230,826, none changed
+Base layers                   (reference)     15 identical, 5 in neither
+Layout stage, GDS merge       (none)          37 s, 31 s
+Whole ``make eco-metal``      (none)          4 min 4 s
+============================  ==============  ==============
+
+The revision tie check of commit 2fae734, run by hand on the netlists,
+passed the final netlist of drill-build at 0x01 and the netlist of
+eco-metal-2 at 0x02, and failed the latter at 0x01 on bits 0 and 1.
+
+The equivalence of the edited netlist with the RTL at ``REVISION =
+8'h02`` was not proved. Run eco-metal-2-eq ended undecided when its
+300 s budget ran out, and run eco-metal-2-eq2 ended undecided after
+600 s, with no relation found between the registers of the two designs
+and 55 registers of the reference without a partner. An undecided proof
+counts as a failure, so this part of the drill stays open. The unedited
+final netlist of drill-build was proved equivalent to the RTL at
+``REVISION = 8'h01`` in 47 s (run drill-eq), which points at the edit
+or the second revision rather than at the ID register as such. Both proofs
+took their stages from synthesis at the RTL's default revision, which
+may no longer match the edited netlist well. This was not tried further.
+
+The two ties of a bit were not placed side by side in this layout. Those
+of bit 0 stand at (103.6, 28.1) um and (116.3, 197.4) um, and those of
+bit 1 at (113.3, 200.3) um and (92.9, 21.1) um, so each flipped bit net
+now crosses most of the die. The wire carries a constant, so no slack
+moved, but a later placement of the ties should keep each pair together.
+
+The edit list comes from ``flow/revision_edits.py``. It reads the final
 DEF, finds the two tie cells of each bit by ``gen_revision[i].u_bit``,
 takes the tie whose output has loads as the bit's present value, and
 swaps the nets of the two tie outputs for each bit that changes. It
 fails when a bit lacks a tie, when a tie is of the wrong kind, when not
 exactly one tie of a bit has loads, and when the DEF does not hold the
-starting value. It was run on the hand-made ``tests/cases/revision_edits_ties.def``
-only, where its list for 0x01 to 0x02 is kept as the expected output.
-On the release 1.1 DEF it stops with "bit 0 has no high tie cell", as
-it must.
+starting value. Its self-test runs on the hand-made
+``tests/cases/revision_edits_ties.def``, and on the release 1.1 DEF it
+stops with "bit 0 has no high tie cell", as it must.
 
 6. Not done and open
 ====================
 
-- The drill itself (REVISION 1 to 2 in metal, equivalence with the RTL
-  at ``REVISION = 2``, base layers, router DRC, setup and hold) is open
-  until a routed build with the revision ties exists.
+- The drill's netlist is not proved equivalent to the RTL at
+  ``REVISION = 8'h02`` (section 5). The base layers, the instances, the
+  router check, the revision tie check and slack at SS and FF passed.
+- The drill ran on a layout of commit 2fae734 merged with this stage
+  outside the branch, not on a build of a merged release 1.2 candidate.
+  Its build was not kept, and it had no spare cells.
 - The edit list writer assumes the flat names
   ``...gen_revision\[i\].u_bit.u_tie_high`` and ``u_tie_low`` and the
-  output pins H and L. It has not been tried on a synthesized DEF.
+  output pins H and L, as the drill's synthesis gave them.
 - The stage times with the flow's constraints at SS and FF only. The
   functional constraints, the TT corner, the sign-off command, the
-  KLayout DRC deck and LVS were not run on the edited layout.
+  KLayout DRC deck and LVS were not run on either edited layout.
+- ``make eco-metal-selftest`` was last run before the stage learned to
+  lift dont_touch and before its hand-made cases were renamed. After
+  both changes only its DEF-only steps (instance compare, edit writer)
+  were run again by hand.
 - The equivalence proof was made on the output of run eco-metal-1a. The
   DEF and netlist of run eco-metal-1 are byte for byte the same (SHA-256
   compared), and only the GDS files differ in bytes.

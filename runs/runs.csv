@@ -42,3 +42,4 @@ release-11b,whole sign-off from a clean checkout of 79badbd (record failed on th
 release-11c,whole sign-off from a clean checkout of 77863d5 (SIGNOFF PASS; 13 of 13 own checks pass),93545,17.26,0.00,7.81,0 (seed 3),0,15150,,release_1_1.rst
 release-11r,release run of the sign-off command on the build of release-11c (SIGNOFF PASS; nothing open),93545,17.26,0.00,7.81,0 (seed 3),0,15150,,release_1_1.rst
 eco-metal-1,metal-only ECO on the final layout of release 1.1 (two D pins moved between TIELO nets; instances and base layers identical),93545,21.26,,8.10,,0,,,eco_metal_1.rst
+eco-metal-2,metal-only ECO taking REVISION from 0x01 to 0x02 on a layout with the ID register (instances and base layers identical; equivalence at REVISION 2 undecided),92608,10.33,,7.67,,0,,,eco_metal_1.rst
