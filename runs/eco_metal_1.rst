@@ -101,6 +101,8 @@ eco-metal-2-eq    ``make equiv-final`` on eco-metal-2 at REVISION 2,   5 min 39 
 eco-metal-2-eq2   as eco-metal-2-eq with a 600 s budget                9 min 55 s
 drill-eq          ``make equiv-final`` on the unedited final layout    1 min
                   of drill-build at REVISION 1, 300 s budget
+eco-metal-st2     ``make eco-metal-selftest`` after the drill, with    11 min 40 s
+                  the layout rebuilt first (section 6)
 ================  ===================================================  ==========
 
 In run eco-metal-1a the layout stage took 56 s, the GDS merge 38 s, the
@@ -261,10 +263,13 @@ stops with "bit 0 has no high tie cell", as it must.
 - The stage times with the flow's constraints at SS and FF only. The
   functional constraints, the TT corner, the sign-off command, the
   KLayout DRC deck and LVS were not run on either edited layout.
-- ``make eco-metal-selftest`` was last run before the stage learned to
-  lift dont_touch and before its hand-made cases were renamed. After
-  both changes only its DEF-only steps (instance compare, edit writer)
-  were run again by hand.
+- ``make eco-metal-selftest`` was run again after the stage learned to
+  lift dont_touch and its hand-made cases were renamed (run
+  eco-metal-st2), and every case was refused as expected. Its cases need
+  the final database, so make first rebuilt the layout from synthesis at
+  the release 1.1 RTL (11 min 40 s in all), and the build now holds that
+  layout, not the one of drill-build. The metal-only ECO stage was not
+  run on that rebuilt layout.
 - The equivalence proof was made on the output of run eco-metal-1a. The
   DEF and netlist of run eco-metal-1 are byte for byte the same (SHA-256
   compared), and only the GDS files differ in bytes.
