@@ -44,3 +44,5 @@ release-11r,release run of the sign-off command on the build of release-11c (SIG
 spares-1a,tree stage (FLW-0942: no ungated clock net reaches bank 2's pin; 96 spare clusters),,,,,,,,,spares_1.rst
 spares-1,final (GDS; 71 spare clusters of 16 and 16 revision ties; 1543 hold buffers; 10 ECO swaps),92268,10.03,0.00,7.04,0 (seed 1),0,,,spares_1.rst
 so-struct,sign-off command on spares-1 with --only lock design structure (SIGNOFF PARTIAL; 3 of 3 passed),92268,,,,,,,,spares_1.rst
+eco-metal-1,metal-only ECO on the final layout of release 1.1 (two D pins moved between TIELO nets; instances and base layers identical),93545,21.26,,8.10,,0,,,eco_metal_1.rst
+eco-metal-2,metal-only ECO taking REVISION from 0x01 to 0x02 on a layout with the ID register (instances and base layers identical; equivalence at REVISION 2 undecided),92608,10.33,,7.67,,0,,,eco_metal_1.rst
