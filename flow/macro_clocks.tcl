@@ -25,10 +25,15 @@ read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
-if {$::env(STAGE) eq "grt"} {
-  estimate_parasitics -global_routing
-} else {
-  estimate_parasitics -placement
+switch $::env(STAGE) {
+  grt   { estimate_parasitics -global_routing }
+  route {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $::env(SPEF)
+    }
+  }
+  cts   { estimate_parasitics -placement }
+  default { error "Unknown stage $::env(STAGE), expected cts, grt or route." }
 }
 
 # ----------------------------------------------------------------------------
