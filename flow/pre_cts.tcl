@@ -188,7 +188,7 @@ detailed_placement
 # A macro with a clock gate of its own (a frame bank) would have the gate
 # as a leaf of the tree and its chain behind it, a gate and a chain late.
 # Such a gate is taken off the clock with the macro, and post_cts.tcl
-# makes it the last stage of the macro's chain, beside the pin.
+# places it at the head of the macro's chain, at its tap on the tree.
 proc own_gate {net} {
   set driver NULL
   set loads 0
