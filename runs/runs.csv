@@ -41,3 +41,7 @@ hold-3,final (GDS; leaf-net scan chains with the candidate macro clock chains; 2
 release-11b,whole sign-off from a clean checkout of 79badbd (record failed on the workload power; views-check failed on two arcs),95362,27.23,0.00,5.44,0 (seed 1),0,15253,,release_1_1.rst
 release-11c,whole sign-off from a clean checkout of 77863d5 (SIGNOFF PASS; 13 of 13 own checks pass),93545,17.26,0.00,7.81,0 (seed 3),0,15150,,release_1_1.rst
 release-11r,release run of the sign-off command on the build of release-11c (SIGNOFF PASS; nothing open),93545,17.26,0.00,7.81,0 (seed 3),0,15150,,release_1_1.rst
+bank-clocks-2a,global route (tree and global-route stages of the release 1.1 placement; gate-headed macro clock chains in three passes timed on global routes),,5.56,0.00,8.32,0 (seed 1),not routed,,,bank_clocks_2.rst
+bank-clocks-2b,global route (as bank-clocks-2a with six passes that keep chains within 8 ps),,17.02,0.00,8.34,0 (seed 2),not routed,,,bank_clocks_2.rst
+bank-clocks-2c,final (GDS; as bank-clocks-2b within 6 ps and with SLVT or LVT chain buffers; 1948 hold buffers; tile buffer 1 16.1 ps after its aim),93181,10.26,0.00,7.55,0 (seed 1),,,,bank_clocks_2.rst
+bank-clocks-2d,final (GDS; as bank-clocks-2c with no tile buffer chain on the mosaic gate's output; 1973 hold buffers; frame bank 0 15.5 ps after its aim),92598,24.59,0.00,8.20,0 (seed 3),0,,,bank_clocks_2.rst
