@@ -6,8 +6,8 @@ The SLVT share of the final netlist rose from 12.10% at release 1.0.1 to
 19.93% at release 1.1, and the global route of release 1.1 needed its
 third seed to end free of overflow. This record gives what the stage logs
 of the release 1.1 build and of runs bank-clocks-2a to 2d
-(``runs/bank_clocks_2.rst``) show about both. No flow change was made for
-either.
+(``runs/bank_clocks_2.rst``) show about both, and one trial of a
+conditional repair. No flow change was kept for either.
 
 1. SLVT cells by stage
 ======================
@@ -121,16 +121,39 @@ south-east gcell above and a second one at (54.72, 117.42) to (55.29,
 117.99) um, which touches the south-west corner of the same bank. Every
 overflow seen lies on the lower edge of frame bank 4, one track over.
 
-4. Not done
+4. Trial of a conditional repair
+================================
+
+Run slvt-1 repeated the tree and global-route stages with the release 1.1
+chains (``make THREADS=4 cts grt``), with the setup repair of
+``flow/post_grt.tcl`` run only when the worst setup slack is negative.
+Its figures at global route are given in the following table.
+
+==================================  ===========  ======
+Figure                              release-11c  slvt-1
+==================================  ===========  ======
+SLVT cells                          18,645       12,516
+worst setup slack, flow (ps)        +11.20       +3.18
+worst hold slack, flow (ps)         +8.59        +8.32
+hold buffers, total                 2,312        2,308
+hold buffers on macro inputs        772          770
+free of overflow at seed            3            1
+==================================  ===========  ======
+
+The condition removes about 6,100 SLVT cells and the route was free of
+overflow at its first seed, but it gives up 8 ps of setup slack at
+global route, and slvt-1 was not routed. The change was therefore taken
+out again, and the flow runs the repair as before.
+
+5. Not done
 ===========
 
-- No change was made for the SLVT share. A setup repair in
-  ``flow/post_grt.tcl`` that runs only when an endpoint fails follows from
-  section 1, and a buffer between the last flop and the scan-out buffer
-  in the restitch from section 2. Neither was tried.
+- The conditional repair of section 4 was not routed, so its cost after
+  routing and the setup ECO is not known. A buffer between the last flop
+  and the scan-out buffer in the restitch, which follows from section 2,
+  was not tried.
 - The swapped cells were not split by path group.
-- No change was made for the route seeds, since the one overflowing edge
-  could not be reproduced outside the stage. The target of a route free
-  of overflow at its first seed was met in bank-clocks-2a and 2c, whose
-  chains differ from release 1.1, so the release 1.1 flow still misses
-  it.
+- No change was made for the route seeds. The one overflowing edge could
+  not be reproduced outside the stage, and the first seed was free of
+  overflow in 2a, 2c and slvt-1 only, so the release 1.1 flow still
+  misses that target.
