@@ -46,3 +46,8 @@ spares-1,final (GDS; 71 spare clusters of 16 and 16 revision ties; 1543 hold buf
 so-struct,sign-off command on spares-1 with --only lock design structure (SIGNOFF PARTIAL; 3 of 3 passed),92268,,,,,,,,spares_1.rst
 eco-metal-1,metal-only ECO on the final layout of release 1.1 (two D pins moved between TIELO nets; instances and base layers identical),93545,21.26,,8.10,,0,,,eco_metal_1.rst
 eco-metal-2,metal-only ECO taking REVISION from 0x01 to 0x02 on a layout with the ID register (instances and base layers identical; equivalence at REVISION 2 undecided),92608,10.33,,7.67,,0,,,eco_metal_1.rst
+bank-clocks-2a,global route (tree and global-route stages of the release 1.1 placement; gate-headed macro clock chains in three passes timed on global routes),,5.56,0.00,8.32,0 (seed 1),not routed,,,bank_clocks_2.rst
+bank-clocks-2b,global route (as bank-clocks-2a with six passes that keep chains within 8 ps),,17.02,0.00,8.34,0 (seed 2),not routed,,,bank_clocks_2.rst
+bank-clocks-2c,final (GDS; as bank-clocks-2b within 6 ps and with SLVT or LVT chain buffers; 1948 hold buffers; tile buffer 1 16.1 ps after its aim),93181,10.26,0.00,7.55,0 (seed 1),,,,bank_clocks_2.rst
+bank-clocks-2d,final (GDS; as bank-clocks-2c with no tile buffer chain on the mosaic gate's output; 1973 hold buffers; frame bank 0 15.5 ps after its aim),92598,24.59,0.00,8.20,0 (seed 3),0,,,bank_clocks_2.rst
+slvt-1,global route (release 1.1 chains; setup repair after global route only with a failing endpoint; not kept),,3.18,0.00,8.32,0 (seed 1),not routed,,,slvt_seeds_1.rst
