@@ -1,0 +1,75 @@
+==============================
+Integration 1: release 1.2 RTL
+==============================
+
+The ID register, the spare cells and revision tie sites, the bench's
+``id`` run, the metal-only ECO stage, the abstract's wide-metal cut-outs
+and the derated clock tree arcs were brought together on the main line and
+built once as a whole. This record gives the two layout runs of that
+build. Neither is a release run.
+
+1. Runs
+=======
+
+Both runs took the main line's flow inputs at 8 threads
+(``make finish THREADS=8``), starting from the floorplan of run spares-1,
+which has the same RTL, spare plan and revision tie sites.
+
+========  ==========================================================
+Run       What it built
+========  ==========================================================
+m22       placement to GDS with the spare cells and the ID register
+m22b      the same after placement holds the signal port nets
+          (commit 5e11450)
+========  ==========================================================
+
+2. Port buffer lost at global route
+===================================
+
+In run m22 the sign-off command's electrical group
+(``signoff run signoff/efov.toml --only slack,electrical``) failed one
+item::
+
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: frm_tvalid
+
+The placed and tree databases had ``frm_tvalid`` on one buffer. The setup
+repair after global route removed it, and the port then drove an AND and
+an OR gate. At release 1.1 the same repair left an inverter there, so the
+rule held by chance. Placement now sets dont_touch on every signal port
+net other than ``clk`` and ``rclk`` before its setup repair
+(``flow/place.tcl``), so no later repair can take a port's buffer away.
+Run m22b keeps a buffer on ``frm_tvalid`` and on every other port.
+
+3. Results
+==========
+
+The figures of both runs are given in the following table, beside those of
+release-11c. Setup and hold are the flow checks' figures from the final
+layout, and the sign-off columns come from its slack group.
+
+==================================  ==============  ============  ============
+Figure                              release-11c     m22           m22b
+==================================  ==============  ============  ============
+Setup slack, SS (flow checks)       +21.26 ps       +10.03 ps     +13.10 ps
+Hold slack, FF (flow checks)        +8.10 ps        +7.04 ps      +6.33 ps
+Setup / hold, sign-off slack group  +17.3 / +7.8    +14.4 / +6.8  see below
+Port buffer rule                    pass            fail          see below
+Global route free of overflow       third seed      first seed    first seed
+Functional setup ECO                0 swaps         10 swaps      0 swaps
+Functional placed cells             93,545          92,268        92,934
+SLVT share                          19.93%          11.50%        10.27%
+Spare cells, revision ties          none            1,136, 16     1,136, 16
+Equivalence, final netlist to RTL   proved          proved        not run
+Revision ties, spare reach          none            pass          not run
+==================================  ==============  ============  ============
+
+On m22 the final netlist was proved equivalent to the RTL with 7 clock
+gate copies merged (55 s), the revision tie check found every bit on its
+tie for 0x01, and every cell lay within 19.5 um of a spare of each kind.
+
+4. Not run
+==========
+
+``make signoff``, the release run, ``make views``, ``make views-read``,
+the power windows (and so the idle power with the spare cells), gate-level
+simulation and CI were not run on either layout.
