@@ -51,3 +51,5 @@ bank-clocks-2b,global route (as bank-clocks-2a with six passes that keep chains 
 bank-clocks-2c,final (GDS; as bank-clocks-2b within 6 ps and with SLVT or LVT chain buffers; 1948 hold buffers; tile buffer 1 16.1 ps after its aim),93181,10.26,0.00,7.55,0 (seed 1),,,,bank_clocks_2.rst
 bank-clocks-2d,final (GDS; as bank-clocks-2c with no tile buffer chain on the mosaic gate's output; 1973 hold buffers; frame bank 0 15.5 ps after its aim),92598,24.59,0.00,8.20,0 (seed 3),0,,,bank_clocks_2.rst
 slvt-1,global route (release 1.1 chains; setup repair after global route only with a failing endpoint; not kept),,3.18,0.00,8.32,0 (seed 1),not routed,,,slvt_seeds_1.rst
+m22,final (GDS; ID register and spare cells; sign-off electrical failed on the frm_tvalid port buffer; 10 ECO swaps),92268,10.03,0.00,7.04,0 (seed 1),0,,,integration_1.rst
+m22b,final (GDS; as m22 with the signal port nets held from placement; 0 ECO swaps),92934,13.10,0.00,6.33,0 (seed 1),0,,,integration_1.rst
