@@ -12,7 +12,29 @@ a clean checkout with a new, empty build folder and by the release run of
 the sign-off command on that build. The run records in ``runs/`` hold the
 verdicts and figures, and this document states what each release changed.
 
-1. Release 1.1
+1. Release 1.2, in preparation
+==============================
+
+Release 1.2 is not yet signed off. It prepares the block for revisions made
+in metal alone and for integration against its abstract, and the main line
+holds its changes:
+
+- a read-only ``ID`` register at 0x11 with the block code 0xEF0A and an
+  8-bit revision, 0x01, whose bits come from pairs of tie cells placed at
+  known sites (sixth RTL freeze, Koblenz-EFOV Interface section 5.1,
+  Design Review row R25), and the bench's ``id`` run;
+- 1,136 spare cells in 71 clusters on a 25 um grid, outside the functional
+  cell count (Koblenz-EFOV Specification, section 18);
+- a metal-only ECO stage (``make eco-metal``) that refuses any edit that
+  adds, removes, moves or resizes an instance, a base-layer compare of two
+  GDS files and the revision edit writer (``runs/eco_metal_1.rst``);
+- obstructions in the abstract cut back by the wide-metal spacing, tried
+  by a router from a test die's edge, and clock tree arcs in the timing
+  models with the constraints' derates (``runs/views_3.rst``);
+- signal port nets held from placement on, so that setup repair keeps
+  each port's buffer (``runs/integration_1.rst``).
+
+2. Release 1.1
 ==============
 
 Release 1.1 is commit 77863d5. It gives each frame bank and each data
@@ -55,7 +77,7 @@ against the targets are those of the README. An earlier candidate,
 commit 9a176d2 with 4,609 hold buffers, was not released: its run
 release-11b failed the sign-off record and the model arc check.
 
-2. Release 1.0.1
+3. Release 1.0.1
 ================
 
 Release 1.0.1 is commit cd07fad. It changes the layout of release 1.0 in
@@ -97,7 +119,7 @@ Mutants caught, all and control    96.7% and 95.0%
 Views read back, SS and FF         +10.19 ps setup, +10.30 ps hold
 =================================  ==========================
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 is commit 169de7c, signed off by run release-1
