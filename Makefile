@@ -140,6 +140,12 @@ SPARE_REACH_DEF ?= $(BUILD)/efov_place.def
 SPARE_REACH_GUIDE ?=
 SPARE_LEFS      := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 
+# Revision ties and spare reach of the final layout, for make signoff
+.PHONY: spares-final
+spares-final:
+	$(MAKE) --no-print-directory revision-ties REVISION_NETLIST=$(FINAL)/efov.v
+	$(MAKE) --no-print-directory spare-reach SPARE_REACH_DEF=$(FINAL)/efov.def
+
 .PHONY: spare-reach spare-reach-selftest
 spare-reach:
 	python3 flow/spare_reach.py --def $(SPARE_REACH_DEF) --lef $(SPARE_LEFS) \
@@ -490,7 +496,7 @@ gds-base-selftest: $(FINAL)/efov.def
 SIGNOFF_THREADS ?= 8
 SIGNOFF_ARGS    ?=
 OWN_CHECKS      := flow-checks vt-share utilization clock-tree stage-slack views-check views-clock-arcs \
-                   abstract-route scan-flush reset-four-state power-windows warp-latency-final \
+                   abstract-route spares-final scan-flush reset-four-state power-windows warp-latency-final \
                    unit-skid unit-frame-store unit-store-rules
 
 .PHONY: thread-counts
