@@ -52,8 +52,9 @@ Figure                              release-11c     m22           m22b
 ==================================  ==============  ============  ============
 Setup slack, SS (flow checks)       +21.26 ps       +10.03 ps     +13.10 ps
 Hold slack, FF (flow checks)        +8.10 ps        +7.04 ps      +6.33 ps
-Setup / hold, sign-off slack group  +17.3 / +7.8    +14.4 / +6.8  see below
-Port buffer rule                    pass            fail          see below
+Setup / hold, sign-off slack group  +17.3 / +7.8    +14.4 / +6.8  +15.5 / +6.3
+Port buffer rule                    pass            fail          pass
+Slew at SS, sign-off                pass            pass          4 pins over
 Global route free of overflow       third seed      first seed    first seed
 Functional setup ECO                0 swaps         10 swaps      0 swaps
 Functional placed cells             93,545          92,268        92,934
@@ -66,6 +67,21 @@ Revision ties, spare reach          none            pass          not run
 On m22 the final netlist was proved equivalent to the RTL with 7 clock
 gate copies merged (55 s), the revision tie check found every bit on its
 tie for 0x01, and every cell lay within 19.5 um of a spare of each kind.
+
+On m22b the sign-off command's slack group passed 36 of 36 items, and
+its electrical group passed 11 of 13: the port buffer rule now holds, but
+four scan enable pins end over the 0.32 ns slew limit at SS in both
+modes::
+
+   fail slew/func/SS: 4 pins over; worst u_frame_writer.u_gate.u_icg_region1/SE 0.3273 ns (at most 0.32)
+
+The worst pin hangs on a scan enable branch of 16 loads driven by one
+repair buffer (``rebuffer7128``). The flow repairs slew to the Liberty
+limit with no margin, so a branch that the extraction after routing puts a
+few picoseconds slower passes the flow and fails sign-off. The ports' hold
+of section 2 leaves this net alone (the ``scan_en`` port net ends on its
+port buffer), and run m22 passed the same items. A slew margin in the
+repair or a resize on the routed database is the next step.
 
 4. Not run
 ==========
