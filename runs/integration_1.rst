@@ -83,6 +83,18 @@ of section 2 leaves this net alone (the ``scan_en`` port net ends on its
 port buffer), and run m22 passed the same items. A slew margin in the
 repair or a resize on the routed database is the next step.
 
+A trial run, m22c, set ``SLEW_MARGIN`` and ``CAP_MARGIN`` to 5 in
+``flow/config.mk`` and rebuilt from the floorplan at 4 threads. It stopped
+at global route with one gcell edge over capacity on every one of the six
+seeds::
+
+   comment: capacity:13 usage:13 congestion:1
+   bbox = (88.3500, 117.4200) - (88.9200, 117.9900) on Layer -
+
+This is the gcell on the lower edge of frame bank 4 where every overflow
+of run record SLVT and Seeds 1 lay, so that spot, not the margin, stops
+the route. The margin is not kept, and the slew failure stays open.
+
 4. Not run
 ==========
 
