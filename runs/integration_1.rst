@@ -95,9 +95,15 @@ This is the gcell on the lower edge of frame bank 4 where every overflow
 of run record SLVT and Seeds 1 lay, so that spot, not the margin, stops
 the route. The margin is not kept, and the slew failure stays open.
 
+CI (``.ci/run``) ran on a clean clone of commit c2a5f94 with an empty
+``HOME`` (run ci-22) and passed in 2,866 s. Its own flow from synthesis
+proved the final netlist equivalent to the RTL with 7 clock gate copies
+merged, and its early constraint check passed on the placed design. Later
+commits of this record change records and the README only.
+
 4. Not run
 ==========
 
 ``make signoff``, the release run, ``make views``, ``make views-read``,
-the power windows (and so the idle power with the spare cells), gate-level
-simulation and CI were not run on either layout.
+the power windows (and so the idle power with the spare cells) and
+gate-level simulation were not run on either layout.

@@ -54,3 +54,4 @@ slvt-1,global route (release 1.1 chains; setup repair after global route only wi
 m22,final (GDS; ID register and spare cells; sign-off electrical failed on the frm_tvalid port buffer; 10 ECO swaps),92268,10.03,0.00,7.04,0 (seed 1),0,,,integration_1.rst
 m22b,final (GDS; as m22 with the signal port nets held from placement; 0 ECO swaps),92934,13.10,0.00,6.33,0 (seed 1),0,,,integration_1.rst
 m22c,global route (as m22b with SLEW_MARGIN and CAP_MARGIN 5; one gcell edge over capacity at the lower edge of frame bank 4 on all six seeds; not kept),,,,,1 edge (seeds 1 to 6),,,,integration_1.rst
+ci-22,CI from a clean clone of c2a5f94 with an empty HOME (passed; flow from synthesis; equivalence proved),,,,,,,,,integration_1.rst
