@@ -305,15 +305,16 @@ $(BUILD)/efov_hold.txt: $(STAMPS)/eco_hold.sha256 $(BUILD)/efov_route.def
 	mv $@.part $@
 
 # ----------------------------------------------------------------------------
-# Functional setup ECO on the routed layout
+# Slew and functional setup ECO on the routed layout
 # ----------------------------------------------------------------------------
 
 # The stage starts from the database that the hold repair wrote, and hands
 # its result to the final stage in place of the router's own.
 ECO_INPUTS      := $(STAMPS)/eco_hold.sha256 flow/eco.tcl $(CONSTRAINTS)
 ECO_SETUP_TARGET := 10
+ECO_SLEW_TARGET  := 300
 
-$(eval $(call content_stamp,eco,$(ECO_INPUTS),$(PNR_VERSION) $(ECO_SETUP_TARGET) $(SYNTH_LIBS) $(MACRO_LIBS)))
+$(eval $(call content_stamp,eco,$(ECO_INPUTS),$(PNR_VERSION) $(ECO_SETUP_TARGET) $(ECO_SLEW_TARGET) $(SYNTH_LIBS) $(MACRO_LIBS)))
 
 eco: $(BUILD)/efov_eco.txt
 
@@ -321,7 +322,7 @@ $(BUILD)/efov_eco.txt: $(STAMPS)/eco.sha256 $(BUILD)/efov_hold.txt
 	LIBS="$(strip $(SYNTH_LIBS) $(MACRO_LIBS))" ODB_IN=$(BUILD)/efov_hold.odb \
 	  ODB_OUT=$(ORFS_RESULTS)/5_route.odb SPEF_OUT=$(BUILD)/efov_eco.spef \
 	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules SDC=constraints/efov_func.sdc \
-	  SETUP_TARGET=$(ECO_SETUP_TARGET) REPORT=$@.part \
+	  SETUP_TARGET=$(ECO_SETUP_TARGET) SLEW_TARGET=$(ECO_SLEW_TARGET) REPORT=$@.part \
 	  $(PNR_TOOL) -no_splash -threads $(THREADS) -exit flow/eco.tcl > $(BUILD)/efov_eco.log 2>&1 \
 	  || { tail -5 $(BUILD)/efov_eco.log; cat $@.part; exit 1; }
 	rm $(BUILD)/efov_eco.spef

@@ -1,6 +1,6 @@
 # ============================================================================
 # eco.tcl
-# Threshold swaps on the routed layout for functional setup
+# Threshold swaps on the routed layout for slew and functional setup
 # ============================================================================
 
 # The layout steps time the block with scan_en free (efov_flow.sdc), where
@@ -31,12 +31,97 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
-# Swaps
+# Report and the cells that keep their threshold
+# ----------------------------------------------------------------------------
+
+set report  [open $::env(REPORT) w]
+set fixed   {^(SDF|DFF|ICG|DHL|DLL|fakeram)}
+
+# ----------------------------------------------------------------------------
+# Slew
+# ----------------------------------------------------------------------------
+
+# Sign-off judges every standard cell input against the Liberty limit of
+# 320 ps at the slow corner, in each mode, on its own extraction, which
+# read 1.6% slower than this stage's on one scan enable pin (run m22b:
+# 327.3 against 322.2 ps). The layout steps repair slew to the limit with
+# no margin, and routing can leave a pin a few picoseconds over it. Here
+# the driver of each pin over SLEW_TARGET swaps to its SLVT twin, and a
+# pin that stays over the Liberty limit stops the flow. The scan enable
+# tree is timed with scan_en free, as sign-off reads its slews.
+
+unset_case_analysis [get_ports scan_en]
+
+proc slew_over {limit} {
+  set over {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[regexp {^fakeram} $master]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew > $limit} {
+      lappend over [list [get_full_name $pin] $slew]
+    }
+  }
+  return $over
+}
+
+set slew_target $::env(SLEW_TARGET)
+set slew_swaps 0
+puts $report [format "slew target %.1f ps" $slew_target]
+for {set round 1} {$round <= 5} {incr round} {
+  set over [slew_over $slew_target]
+  set chosen {}
+  foreach entry $over {
+    lassign $entry name slew
+    set net [get_nets -of_objects [get_pins $name]]
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    set cell [expr {[llength $driver] == 1 ? [get_cells -quiet -of_objects $driver] : ""}]
+    set swap ""
+    if {$cell ne ""} {
+      set master [get_property $cell ref_name]
+      set twin [regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL}]
+      if {![regexp $fixed $master] && $twin ne $master && [llength [get_lib_cells */$twin]] > 0} {
+        set swap [get_full_name $cell]
+      }
+    }
+    puts $report [format "slew round %d  %-60s %7.2f ps  %s" $round $name $slew \
+      [expr {$swap eq "" ? "no swap" : $swap}]]
+    if {$swap ne "" && $swap ni $chosen} {
+      lappend chosen $swap
+    }
+  }
+  if {[llength $chosen] == 0} {
+    break
+  }
+  foreach name $chosen {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    set twin [regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL}]
+    replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+    puts $report [format "slew swap %-56s %s -> %s" $name $master $twin]
+    incr slew_swaps
+  }
+}
+
+set slew_left [slew_over $slew_target]
+set slew_hard [sta::max_slew_violation_count]
+puts $report [format "slew after %d swaps: %d pins over the target, %d over the Liberty limit" \
+  $slew_swaps [llength $slew_left] $slew_hard]
+if {$slew_hard > 0} {
+  error "$slew_hard pins stay over their Liberty slew limit"
+}
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Setup swaps
 # ----------------------------------------------------------------------------
 
 set target  $::env(SETUP_TARGET)
-set report  [open $::env(REPORT) w]
-set fixed   {^(SDF|DFF|ICG|DHL|DLL|fakeram)}
 
 proc worst_setup {} {
   return [sta::worst_slack -max]
