@@ -5,13 +5,13 @@ Integration 1: release 1.2 RTL
 The ID register, the spare cells and revision tie sites, the bench's
 ``id`` run, the metal-only ECO stage, the abstract's wide-metal cut-outs
 and the derated clock tree arcs were brought together on the main line and
-built once as a whole. This record gives the two layout runs of that
-build. Neither is a release run.
+built once as a whole. This record gives the layout runs of that
+build. None is a release run.
 
 1. Runs
 =======
 
-Both runs took the main line's flow inputs at 8 threads
+The runs took the main line's flow inputs at 8 threads
 (``make finish THREADS=8``), starting from the floorplan of run spares-1,
 which has the same RTL, spare plan and revision tie sites.
 
@@ -21,6 +21,8 @@ Run       What it built
 m22       placement to GDS with the spare cells and the ID register
 m22b      the same after placement holds the signal port nets
           (commit 5e11450)
+m23a      the tree stage to GDS of m22b again, with the slew swaps of
+          the routed ECO stage (commit 8e4186a)
 ========  ==========================================================
 
 2. Port buffer lost at global route
@@ -101,9 +103,48 @@ proved the final netlist equivalent to the RTL with 7 clock gate copies
 merged, and its early constraint check passed on the placed design. Later
 commits of this record change records and the README only.
 
-4. Not run
+4. Slew repair on the routed layout
+===================================
+
+Timed by the layout tool at SS on the routed layout of m22b with the
+flow's constraints (``scan_en`` free), the scan enable net of repair
+inverter ``rebuffer7128`` (INVx2, RVT) reached its 17 loads at 315 to
+322 ps, two of them over the 320 ps limit, so the flow's own extraction
+saw the miss too. Sign-off read the same pin 1.6% slower. The net runs
+from the frame writer to flops of the normalizer, the warp unit and the
+search hub. The routed ECO stage (``flow/eco.tcl``) now swaps the driver
+of every standard cell input over 300 ps at SS to its SLVT twin, with
+``scan_en`` free for the purpose, and stops the flow on any pin left over
+its Liberty limit. The twin has the same footprint and pins, so no wire
+moves and the sign-off command's frozen check still holds.
+
+Run m23a rebuilt the layout of m22b from the tree stage on with this
+change (7 min 16 s at 8 threads; the tree stage ran again because a
+comment in its hook had changed) and gave the same figures as m22b, with
+one swap::
+
+   slew swap rebuffer7128                                             INVx2_ASAP7_75t_R -> INVx2_ASAP7_75t_SL
+   slew after 1 swaps: 0 pins over the target, 0 over the Liberty limit
+
+A whole run of the sign-off command on m23a (``signoff run
+signoff/efov.toml -j 8``, before the views were written, so ``rebuilt``
+had no file to compare) passed the electrical group with 13 of 13 items,
+and every other group it had ended by the time of writing.
+``make -j 2 power-windows`` on m23a gave the idle power with the spare
+cells in place (25 min 52 s)::
+
+   idle cells                  0.8685 mW   (total 2.1575 mW less 10 macros 1.2890 mW)
+   full cells                 19.0201 mW   (total 36.1164 mW less 10 macros 17.0963 mW)
+   idle / full                   4.57 %
+   idle macro clocks                0 of 10 toggling
+
+The idle cell power is lower than at release 1.1 (1.19 mW), mostly from
+leakage, since the SLVT share fell from 19.93% to 10.28%. The spare
+cells' inputs are tied and nothing in them toggles.
+
+5. Not run
 ==========
 
-``make signoff``, the release run, ``make views``, ``make views-read``,
-the power windows (and so the idle power with the spare cells) and
-gate-level simulation were not run on either layout.
+Gate-level simulation of m22 and m22b, ``make views`` and ``make
+views-read`` on m22 and m22b were not run. The release runs of release
+1.2 are given in ``runs/release_1_2.rst``.
