@@ -142,3 +142,41 @@ equiv-prepare-selftest:
 	  || { cat $(EQUIV_SELFTEST)/clone_and.log; echo "EQUIV PREPARE SELFTEST FAIL: no enable message"; exit 1; }
 	@cat $(EQUIV_SELFTEST)/clone_and.log
 	@echo "EQUIV PREPARE SELFTEST PASS"
+
+# ----------------------------------------------------------------------------
+# Metal-only revision change against the RTL
+# ----------------------------------------------------------------------------
+
+# The edited netlist of make eco-metal must prove at REVISION_TO and fail
+# at REVISION_FROM. Only a difference on a read data bit counts as that
+# failure, because an undecided proof or a crash says nothing about the
+# bits. The stages follow EQUIV_REVISION in both proofs, since stages of
+# another revision left the read data bits undecided.
+EQUIV_ECO_DEF        ?= $(ECO_METAL)/efov.def
+
+# A DEF that make can build, such as build/flow/final/efov.def, is brought
+# up to date before the proof. Give its full path to take it as it stands.
+EQUIV_ECO_TO          = $(shell printf "8'h%02x" $(REVISION_TO))
+EQUIV_ECO_FROM        = $(shell printf "8'h%02x" $(REVISION_FROM))
+
+# The refusal gets a longer budget, because on the spares-1 layout it found
+# the bits after 239 s in one run and was still open at 300 s in the next.
+EQUIV_ECO_FROM_WALL_S ?= 900
+
+.PHONY: equiv-eco-metal
+equiv-eco-metal:
+	@test -f $(EQUIV_ECO_DEF) || { echo "equiv-eco-metal: no $(EQUIV_ECO_DEF), run make eco-metal first"; exit 1; }
+	@mkdir -p $(EQUIV_DIR)/eco_metal
+	$(MAKE) --no-print-directory equiv-final EQUIV_FINAL_DEF=$(EQUIV_ECO_DEF) "EQUIV_REVISION=$(EQUIV_ECO_TO)" \
+	  | tee $(EQUIV_DIR)/eco_metal/to.log
+	cp $(EQUIV_FINAL)/eqcheck.out $(EQUIV_DIR)/eco_metal/to_eqcheck.out
+	@if $(MAKE) --no-print-directory equiv-final EQUIV_FINAL_DEF=$(EQUIV_ECO_DEF) "EQUIV_REVISION=$(EQUIV_ECO_FROM)" \
+	  EQUIV_WALL_S=$(EQUIV_ECO_FROM_WALL_S) > $(EQUIV_DIR)/eco_metal/from.log 2>&1; then \
+	  echo "equiv-eco-metal: FAIL, the edited netlist also proved at $(EQUIV_ECO_FROM)"; exit 1; fi
+	@cp $(EQUIV_FINAL)/eqcheck.out $(EQUIV_DIR)/eco_metal/from_eqcheck.out
+	@grep -q '^Verdict: NOT-EQUIVALENT' $(EQUIV_FINAL)/summary.txt \
+	  && grep -q 'Found difference for PO: reg_rdata\[[0-7]\]' $(EQUIV_FINAL)/eqcheck.out \
+	  || { tail -5 $(EQUIV_DIR)/eco_metal/from.log; \
+	       echo "equiv-eco-metal: FAIL, the proof at $(EQUIV_ECO_FROM) did not end on a read data bit"; exit 1; }
+	@grep -h 'Found difference for PO' $(EQUIV_FINAL)/eqcheck.out | sed 's/^\[[^]]*\] \[[^]]*\] \[eqcheck\] //'
+	@echo "equiv-eco-metal: PASS, equivalent at $(EQUIV_ECO_TO) and refused at $(EQUIV_ECO_FROM)"
