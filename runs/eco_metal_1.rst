@@ -254,6 +254,8 @@ stops with "bit 0 has no high tie cell", as it must.
 - The drill's netlist is not proved equivalent to the RTL at
   ``REVISION = 8'h02`` (section 5). The base layers, the instances, the
   router check, the revision tie check and slack at SS and FF passed.
+  The cause, stages synthesized at 8'h01, and a repeat of the drill that
+  proves are given in the record Metal ECO 2.
 - The drill ran on a layout of commit 2fae734 merged with this stage
   outside the branch, not on a build of a merged release 1.2 candidate.
   Its build was not kept, and it had no spare cells.

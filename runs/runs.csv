@@ -55,3 +55,12 @@ m22,final (GDS; ID register and spare cells; sign-off electrical failed on the f
 m22b,final (GDS; as m22 with the signal port nets held from placement; 0 ECO swaps),92934,13.10,0.00,6.33,0 (seed 1),0,,,integration_1.rst
 m22c,global route (as m22b with SLEW_MARGIN and CAP_MARGIN 5; one gcell edge over capacity at the lower edge of frame bank 4 on all six seeds; not kept),,,,,1 edge (seeds 1 to 6),,,,integration_1.rst
 ci-22,CI from a clean clone of c2a5f94 with an empty HOME (passed; flow from synthesis; equivalence proved),,,,,,,,,integration_1.rst
+eco-metal-3,metal-only ECO taking REVISION from 0x01 to 0x02 on the spares-1 layout (instances and base layers identical; slack unchanged),92268,10.03,,7.04,,0,,,eco_metal_2.rst
+eco-metal-3-eq2,equivalence of the eco-metal-3 netlist at REVISION 8'h02 with stages at 8'h02 (equivalent in 38 s),,,,,,,,,eco_metal_2.rst
+eco-metal-3-eq1,equivalence of the eco-metal-3 netlist at REVISION 8'h01 (not equivalent in 239 s; first difference reg_rdata[0]),,,,,,,,,eco_metal_2.rst
+eco-metal-3-cause,equivalence of the eco-metal-3 netlist at 8'h02 with stages at 8'h01 (undecided at 300 s; read_hold bits 0 and 1 not decided),,,,,,,,,eco_metal_2.rst
+eco-metal-3-drill,make equiv-eco-metal with 300 s for both proofs (failed; equivalent at 8'h02 in 53 s and undecided at 8'h01),,,,,,,,,eco_metal_2.rst
+eco-metal-3-drill2,make equiv-eco-metal with 900 s at 8'h01 (passed; equivalent at 8'h02 in 55 s and not equivalent at 8'h01 in 270 s),,,,,,,,,eco_metal_2.rst
+eco-metal-3-base,make equiv-final on the unedited spares-1 final layout at the default revision (equivalent in 38 s),,,,,,,,,eco_metal_2.rst
+eco-metal-3-synth,make equiv-synth at the default revision (equivalent in 34 s),,,,,,,,,eco_metal_2.rst
+eco-metal-3-bad,make equiv-eco-metal on the unedited final DEF (failed as it must; undecided at 8'h02 after 300 s),,,,,,,,,eco_metal_2.rst
