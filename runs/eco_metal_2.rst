@@ -20,11 +20,13 @@ The drill's proofs ran on a scratch branch made from commit 2fae734,
 before the stage synthesis took ``EQUIV_REVISION`` (commit eb1c11d). Their
 reference was read at 8'h02 and their stages at 8'h01, the RTL's default.
 
-Under 8'h01 stages the ladder builds bits 0 and 1 of the bridge's read
-hold register (``u_bridge.read_hold``, cell ``_8577_`` of the reference)
-from revision bits that read 1 and 0. The reference at 8'h02 gives them 0
-and 1, so these two compare points cannot be closed along the ladder, and
-the unguided search that follows did not end within the budget. Run
+Stages at 8'h01 are built from revision bits 0 and 1 that read 1 and 0,
+where the reference at 8'h02 reads 0 and 1. The two points that the
+ladder then leaves open are bits 0 and 1 of the bridge's read hold
+register (``u_bridge.read_hold``, cell ``_8577_`` of the reference), which
+take these bits on a read of ID, and the proof did not close them within
+its budget. This is read from the report below and was not traced further
+inside the prover. Run
 eco-metal-3-cause repeated this with the stages of run eco-metal-3-eq1
 (8'h01) and the reference of run eco-metal-3-eq2 (8'h02) on the same
 edited netlist, with the proof script run by hand in a folder of its own
