@@ -7,16 +7,16 @@ efov,bench_ingest_cycles,2048
 efov,bench_mosaic_cycles,52848
 efov,bench_search_cycles,16367
 efov,bench_warp_latency_cycles,17
-efov,cell_area_um2,15073.3
+efov,cell_area_um2,15216.5
 efov,core_area_um2,60047.4
 efov,die_area_um2,62226.9
 efov,excepted_endpoints,316
 efov,exceptions,8
-efov,hold_slack_ns,0.007851
+efov,hold_slack_ns,0.006317
 efov,max_delays_ns,10.727
 efov,period_ns,0.727
-efov,power_mw,66.1854
-efov,setup_slack_ns,0.028042
-efov,synth_cells,80802
-efov,timed_endpoints,85692
-efov,wire_length_um,866168
+efov,power_mw,65.4983
+efov,setup_slack_ns,0.015516
+efov,synth_cells,80698
+efov,timed_endpoints,85694
+efov,wire_length_um,888360
