@@ -64,3 +64,7 @@ eco-metal-3-drill2,make equiv-eco-metal with 900 s at 8'h01 (passed; equivalent 
 eco-metal-3-base,make equiv-final on the unedited spares-1 final layout at the default revision (equivalent in 38 s),,,,,,,,,eco_metal_2.rst
 eco-metal-3-synth,make equiv-synth at the default revision (equivalent in 34 s),,,,,,,,,eco_metal_2.rst
 eco-metal-3-bad,make equiv-eco-metal on the unedited final DEF (failed as it must; undecided at 8'h02 after 300 s),,,,,,,,,eco_metal_2.rst
+m23a,final (GDS; m22b from the tree stage with the routed slew swap; 1 slew swap; sign-off failed only rebuilt and record before the views and record were written),92934,15.52,0.00,6.32,0 (seed 1),0,15216,65.20,integration_1.rst
+cl23,final (GDS; clean build of 8e4186a from synthesis; final DEF byte-identical to m23a),92934,13.10,0.00,6.33,0 (seed 1),0,,,release_1_2.rst
+release-12c,whole sign-off from a clean checkout of 4cd4402 (SIGNOFF PASS; 16 of 16 own checks pass),92934,15.52,0.00,6.32,0 (seed 1),0,15216,65.20,release_1_2.rst
+release-12v,views of release-12c read back at SS TT and FF in both modes (no negative slack; +13.10 ps setup SS and +6.33 ps hold FF),,,,,,,,,release_1_2.rst
