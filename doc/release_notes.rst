@@ -12,27 +12,40 @@ a clean checkout with a new, empty build folder and by the release run of
 the sign-off command on that build. The run records in ``runs/`` hold the
 verdicts and figures, and this document states what each release changed.
 
-1. Release 1.2, in preparation
-==============================
+1. Release 1.2
+==============
 
-Release 1.2 is not yet signed off. It prepares the block for revisions made
-in metal alone and for integration against its abstract, and the main line
-holds its changes:
+Release 1.2 is commit 4cd4402. It prepares the block for revisions made in
+metal alone and for integration against its abstract:
 
 - a read-only ``ID`` register at 0x11 with the block code 0xEF0A and an
   8-bit revision, 0x01, whose bits come from pairs of tie cells placed at
   known sites (sixth RTL freeze, Koblenz-EFOV Interface section 5.1,
   Design Review row R25), and the bench's ``id`` run;
 - 1,136 spare cells in 71 clusters on a 25 um grid, outside the functional
-  cell count (Koblenz-EFOV Specification, section 18);
+  cell count, with every cell within 19.6 um of a spare of each kind
+  (Koblenz-EFOV Specification, section 18);
 - a metal-only ECO stage (``make eco-metal``) that refuses any edit that
   adds, removes, moves or resizes an instance, a base-layer compare of two
-  GDS files and the revision edit writer (``runs/eco_metal_1.rst``);
+  GDS files and the revision edit writer (``runs/eco_metal_1.rst``,
+  ``runs/eco_metal_2.rst``);
 - obstructions in the abstract cut back by the wide-metal spacing, tried
   by a router from a test die's edge, and clock tree arcs in the timing
   models with the constraints' derates (``runs/views_3.rst``);
 - signal port nets held from placement on, so that setup repair keeps
-  each port's buffer (``runs/integration_1.rst``).
+  each port's buffer, and a slew swap in the routed ECO stage that moves
+  the driver of any input over 300 ps at SS to its SLVT twin
+  (``runs/integration_1.rst``).
+
+Run release-12c, ``make signoff`` from a clean checkout of 4cd4402 with a
+new, empty build folder at the Makefile's thread counts, gave SIGNOFF
+PASS with all 16 own checks passing in 90 minutes. Run release-12r, the
+release run on its build, gave SIGNOFF PASS with the release bars and
+nothing open, run release-12v read the views back at SS, TT and FF in
+both modes with no negative slack, and CI passed on a clean clone of the
+release commit (run ci-23, ``runs/release_1_2.rst``). The
+gate-headed bank clock chains missed their 15 ps window after routing
+by 0.5 ps and are not in the flow (``runs/bank_clocks_2.rst``).
 
 2. Release 1.1
 ==============

@@ -46,13 +46,13 @@ Run            Command                               Verdict                    
 release-12c    ``make signoff``, clean clone,        SIGNOFF PASS, 31 passed; 16 of 16   90 min in all,
                empty build                           own checks pass                     sign-off command
                                                                                          4,511 s
-release-12r    ``signoff run signoff/efov.toml       not ended at the time of this record                     -
-               --release -j 8 --out
+release-12r    ``signoff run signoff/efov.toml       SIGNOFF PASS, 31 passed, release    81 min
+               --release -j 8 --out                  bars, nothing open
                build/signoff/release``
 release-12v    ``make views-read``                   every corner and mode read, no      43 s
                                                      negative slack
-ci-23          ``.ci/run``, clean clone, empty       not ended at the time of this record                          -
-               ``HOME``
+ci-23          ``.ci/run``, clean clone, empty       passed (exit 0); the final netlist  3,247 s
+               ``HOME``                              proved equivalent to the RTL
 =============  ====================================  ==================================  =================
 
 The final DEF of release-12c is byte-identical to that of run m23a
@@ -101,7 +101,32 @@ the checks alone. The two power simulations had been built beside the
 sign-off command (started 20:03, 26 min), and the router trial of the
 abstract ran within ``make views``.
 
-The release run and CI had not ended when this record was written.
+The release run, release-12r, gave the following lines (excerpts)::
+
+   PASS  coverage     3 of 3 items passed, 547 s
+   PASS  rtl          7 of 7 items passed, 2907 s
+   PASS  power        4 of 4 items passed, 2939 s
+   PASS  ir           2 of 2 items passed, 3621 s
+   PASS  gatesim      24 of 24 items passed, 4493 s
+   PASS  drc          3 of 3 items passed, 4779 s
+   PASS  mutants      2 of 2 items passed, 4848 s
+     note: survivor 0 (all): rtl/efov_frame_store.sv:49: '|search_prev_re' stuck at 0, in the logic of u_frame_store.any_read
+     note: survivor 106 (control): rtl/efov_tile_port.sv:75: u_mosaic.u_port.drain_buffer stuck at 0 in 'drain_buffer == fill_buffer', in the logic of u_mosaic.u_port.fill_blocked
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS efov: 31 passed; not applicable: antenna, levels, faults
+
+At the release, where the design's own bench counts alone, the two
+survivors of release 1.1 remain (96.7% of all mutants and 95.0% of the
+control group caught). ``signoff/pending`` lists nothing, so nothing is
+open.
+
+CI (run ci-23) ran ``.ci/run`` on a clean clone of 4cd4402 with an
+empty ``HOME`` and passed in 3,247 s. Its flow from synthesis proved the
+final netlist equivalent to the RTL with 7 clock gate copies merged
+(51 s), and its early constraint check passed on the placed design::
+
+   equiv-final: PASS (exit 0, EQUIVALENT) in 51 s
+   SIGNOFF PARTIAL efov (not signed off): 5 passed; not run: design, bench, coverage, mutants, gatesim, ...
 
 3. Figures
 ==========
@@ -135,7 +160,8 @@ macros in the idle window                   1.29 mW (leakage)               1.29
 macro clock pins toggling in idle           0 of 10                         0 of 10
 SLVT share of cells                         19.93%                          10.28%
 global route free of overflow               third seed                      first seed
-mutants caught, all and control             96.7% and 100%                  96.7% and 100%
+mutants caught, all and control             96.7% and 100%;                 96.7% and 100%;
+                                            96.7% and 95.0% (release-11r)   96.7% and 95.0% (release-12r)
 coverage, lines and branches                99.33% and 98.91%               99.33% and 98.92%
 warp-blend latency, RTL and final netlist   17 and 17                       17 and 17
 search and longest pass, cycles             16,367 and 52,848               16,367 and 52,848
@@ -147,18 +173,19 @@ abstract routed from a test die's edge      not tried                       589 
 spare reach, worst kind                     none                            19.6 um (limit 25 um)
 views read back, SS func setup              +12.46 ps                       +13.10 ps (release-12v)
 views read back, worst hold (FF)            +8.10 ps                        +6.33 ps (release-12v)
-CI of the release commit                    failed                          not ended
+CI of the release commit                    failed                          passed (ci-23, 3,247 s)
 ==========================================  ==============================  ==============================
 
 The worst setup path at SS runs from the input ``frm_tlast`` to
-``u_frame_writer.in_count[7]``, and the worst hold path at FF is a shift
-link in the ``tlo_`` skid buffer, as at release 1.1. The SLVT share fell
+``u_frame_writer.in_count[7]`` (from ``frm_tuser`` at release 1.1), and the
+worst hold path at FF is a shift link in the ``tlo_`` skid buffer, as at
+release 1.1. The SLVT share fell
 with nothing in the flow changed for it (``runs/slvt_seeds_1.rst`` names
 the setup repair after global route as its main source), and the idle
 cell power fell with the leakage. The spare cells' inputs are tied, so
-they add leakage only. The worst slew pin at SS is now a hold buffer's output, since the
-routed ECO stage moved the scan enable inverter ``rebuffer7128`` to its
-SLVT twin (``runs/integration_1.rst``, section 4).
+they add leakage only. The worst slew pin at SS is now a hold buffer's
+output, since the routed ECO stage moved the scan enable inverter
+``rebuffer7128`` to its SLVT twin (``runs/integration_1.rst``, section 4).
 
 4. Not met or not checked
 =========================

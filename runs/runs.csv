@@ -68,3 +68,5 @@ m23a,final (GDS; m22b from the tree stage with the routed slew swap; 1 slew swap
 cl23,final (GDS; clean build of 8e4186a from synthesis; final DEF byte-identical to m23a),92934,13.10,0.00,6.33,0 (seed 1),0,,,release_1_2.rst
 release-12c,whole sign-off from a clean checkout of 4cd4402 (SIGNOFF PASS; 16 of 16 own checks pass),92934,15.52,0.00,6.32,0 (seed 1),0,15216,65.20,release_1_2.rst
 release-12v,views of release-12c read back at SS TT and FF in both modes (no negative slack; +13.10 ps setup SS and +6.33 ps hold FF),,,,,,,,,release_1_2.rst
+ci-23,CI from a clean clone of release commit 4cd4402 with an empty HOME (passed in 3247 s; flow from synthesis; equivalence proved with 7 clock gate copies merged),,,,,,,,,release_1_2.rst
+release-12r,release run of the sign-off command on the build of release-12c (SIGNOFF PASS; release bars; nothing open; mutants 96.7% and 95.0%),92934,15.52,0.00,6.32,0 (seed 1),0,15216,65.20,release_1_2.rst
