@@ -128,8 +128,13 @@ one swap::
 
 A whole run of the sign-off command on m23a (``signoff run
 signoff/efov.toml -j 8``, before the views were written, so ``rebuilt``
-had no file to compare) passed the electrical group with 13 of 13 items,
-and every other group it had ended by the time of writing.
+had no file to compare) passed the electrical group with 13 of 13 items
+and every other group but two, in 61 minutes. ``rebuilt`` found no views
+in the build, and ``record`` found the wire length 2.6% over release
+1.1's 866,168 um (888,360 um). Both were mended by the commit that wrote
+the views and the record from m23a (4cd4402)::
+
+   SIGNOFF FAIL efov (not signed off): 29 passed; failed: rebuilt, record; not applicable: antenna, levels, faults
 ``make -j 2 power-windows`` on m23a gave the idle power with the spare
 cells in place (25 min 52 s)::
 
