@@ -32,26 +32,26 @@ against the block's registers.
 
 The insertion delay from each clock pin to the block's register clock pins,
 for the SoC's clock balancing, is given in the following table. It was
-measured by ``make clock-tree`` on the final layout of run release-11c
-(release 1.1), with extracted parasitics and without derates.
+measured by ``make clock-tree`` on the final layout of run release-12c
+(release 1.2), with extracted parasitics and without derates.
 
 ======  ========  =============  ===========  ===========
 Corner  Clock     Earliest (ps)  Latest (ps)  Spread (ps)
 ======  ========  =============  ===========  ===========
-SS      ``clk``   215.8          246.5        30.7
-SS      ``rclk``  81.2           82.7         1.5
-TT      ``clk``   161.7          186.5        24.8
-TT      ``rclk``  59.5           62.1         2.6
-FF      ``clk``   132.3          153.8        21.5
-FF      ``rclk``  46.9           50.7         3.8
+SS      ``clk``   210.2          238.5        28.3
+SS      ``rclk``  89.1           90.2         1.1
+TT      ``clk``   158.6          182.6        24.0
+TT      ``rclk``  65.1           68.4         3.3
+FF      ``clk``   129.2          153.2        24.0
+FF      ``rclk``  51.6           56.3         4.7
 ======  ========  =============  ===========  ===========
 
 The port budgets count from the mean arrival at the registers as the
-sign-off command computes it, 223.1, 168.4 and 139.0 ps for ``clk`` and
-79.2, 58.4 and 46.5 ps for ``rclk`` at SS, TT and FF (run release-11c).
+sign-off command computes it, 217.0, 164.7 and 136.6 ps for ``clk`` and
+85.7, 63.4 and 51.0 ps for ``rclk`` at SS, TT and FF (run release-12c).
 
 The ten SRAM clock pins hang on the ``clk`` tree and arrive at
-189.9 to 255.0 ps at SS. They are not balanced with the registers, and the
+179.7 to 246.3 ps at SS (run release-12c). They are not balanced with the registers, and the
 paths to and from them are timed with these arrivals. Each tile buffer is
 clocked from the mosaic's clock gate itself, never from a region copy of
 it.
@@ -176,17 +176,21 @@ budget. A longer wire between the block and its neighbour must be counted
 inside the neighbour's share of the period.
 
 The Liberty models give the port timing at each corner, as summarized in the
-following table (``make views-check`` in run release-11c). The clock-to-output
+following table (``make views-check`` in run release-12c). The clock-to-output
 arcs count from the clock pin, so they include the insertion delay of
 section 1, and each output has an early and a late arc.
 
 ======  =============================  ==========================
 Corner  Clock-to-output, outputs (ps)  Minimum period, ``clk``
 ======  =============================  ==========================
-SS      180.0 to 843.4                 714.5 ps
-TT      125.6 to 554.4                 509.3 ps
-FF      94.3 to 412.8                  412.8 ps
+SS      183.7 to 963.3                 713.9 ps
+TT      128.3 to 634.5                 515.9 ps
+FF      96.9 to 444.9                  417.0 ps
 ======  =============================  ==========================
+
+The largest entry at SS belongs to ``scan_out[0]`` (963.3 ps), which only
+shift uses. The largest entry of a functional output is 790.9 ps
+(``tlo_tdata[96]``), read from the SS model's tables.
 
 The views are written from constraints without a driving cell on any
 port, so their arcs hold for the transition that the chip's own clock tree
@@ -201,13 +205,13 @@ The models' setup, hold and clock-to-output arcs read at most 3 ps better
 and at most 5 ps worse than the routed timing of the same ports, which
 ``make views-check`` checks on sample ports of every group at SS, TT and
 FF, at clock and data transitions of 0 and 30 ps and loads of 0 and 5 fF.
-In run release-11c the largest difference was 2.67 ps better (setup at
-FF), and no arc read worse. At the tables' index
+In run release-12c the largest differences were 2.98 ps (setup) and
+0.31 ps (hold), as ``make views-check`` reports them. At the tables' index
 points the clock-to-output arcs agree within 0.01 ps, and the rest is the
 linear interpolation of the tables. The clock-to-output arcs carry the
 derates of the constraints (``runs/views_2.rst``, section 3). Within the
-block, the registers at the ports are clocked within 14.2 ps of the
-mean arrival at SS, TT and FF (port skew, run release-11c). Hold inside a
+block, the registers at the ports are clocked within 14.4 ps of the
+mean arrival at SS, TT and FF (port skew, run release-12c). Hold inside a
 block read 4 to 6 ps worse in flat timing than alone on other ASAP7
 designs, so a chip-level check of hold at the block's ports should use
 flat timing with the block's netlist and SPEF.
@@ -252,7 +256,7 @@ Net        First bump (um)       x pitch    y pitch   Bumps over the block
 ========== ===================== ========== ========= ====================
 
 The power and the static IR drop of the final layout are given in the
-following table (run release-11c and its ``make power-windows``). The
+following table (run release-12c and its ``make power-windows``). The
 workload is the testbench's sustained run at TT. The drop rests on the
 sign-off command's power of that workload, whose macro share comes from the
 macros' Liberty views, well above the 4 mW a frame bank and 1.5 mW a tile
@@ -263,15 +267,15 @@ macro clock pin toggles and the macros take their leakage alone.
 ============================================  ===============================================
 Figure                                        Value
 ============================================  ===============================================
-power over the whole workload                 65.9 mW
+power over the whole workload                 65.5 mW
 current of each rail, mean over the workload  94 mA at 0.7 V
-mean current a bump                           6.3 mA (VDD, 15 bumps), 7.8 mA (VSS, 12 bumps)
-full-load standard-cell power                 19.49 mW
-idle standard-cell power                      1.19 mW (6.10% of full load)
+mean current a bump                           6.2 mA (VDD, 15 bumps), 7.8 mA (VSS, 12 bumps)
+full-load standard-cell power                 19.02 mW
+idle standard-cell power                      0.87 mW (4.57% of full load)
 macros in the idle window                     1.29 mW (leakage), no clock pin toggling
 unknown activity, full and idle window        0.00% and 0.00%
-static IR drop, VDD                           1.51% (10.5 mV)
-static IR drop, VSS                           1.95% (13.6 mV)
+static IR drop, VDD                           1.48% (10.4 mV)
+static IR drop, VSS                           2.06% (14.4 mV)
 ============================================  ===============================================
 
 The 3% limit of the specification is the block's share of the chip's drop
@@ -307,7 +311,7 @@ Chains   Clock        Flops a chain                   Ports
 ======== ============ =============================== ========================
 
 ``make scan-flush`` shifts a pattern through every chain of the final
-netlist (0 failures, 24 chains, 20,169 registers, run release-11c).
+netlist (0 failures, 24 chains, 20,169 registers, run release-12c).
 
 8. Hand-off views
 =================
@@ -359,9 +363,10 @@ a VDD and a VSS strap is left open.
 ``make abstract-route`` places the block from its LEF in a test top 40 um
 larger on every side, joins each of the 589 signal pins to a pin on the
 die edge and routes the top on M2 to M7 with the router of the flow. On
-the LEF of ``views/``, written from the release 1.1 database, every net
-was routed with 0 design rule violations, where the cut-outs of the
-minimum spacing left 1,586 (run record Views 3, section 2). No supply
+the LEF of ``views/``, written from the release 1.2 database, every net
+was routed with 0 design rule violations in run release-12c, where the
+cut-outs of the minimum spacing left 1,586 on the release 1.1 database
+(run record Views 3, section 2). No supply
 connection to the straps was routed, so the cut-outs on M8 and M9 rest on
 the spacing table alone.
 
@@ -371,9 +376,9 @@ latest arrival at the register and SRAM clock pins with the derates of the
 constraints, as the clock-to-output arcs do. The min arc carries the early
 cell and net derate and the max arc the late one, so a chip-level timer
 must not derate the block's arcs again. ``make views-clock-arcs`` compares
-them with the derated routed tree at SS, TT and FF. In run clock-arcs-2,
-on the release 1.1 database, they agreed within 0.18 ps at every corner,
-clock, edge and port transition (run record Views 3, section 4).
+them with the derated routed tree at SS, TT and FF. In run release-12c
+all 72 arcs agreed within 0.28 ps at every corner, clock, edge and port
+transition.
 
 9. Spare cells and revision ties
 ================================
@@ -410,24 +415,25 @@ of the tie it uses to the output of the other tie of the same pair
 ====================
 
 The figures that depend on the implementation are listed in the following
-table, from the final layout of run release-11c (release 1.1, commit
-77863d5), made by ``make signoff`` from a clean checkout
-(``runs/release_1_1.rst``).
+table, from the final layout of run release-12c (release 1.2, commit
+4cd4402), made by ``make signoff`` from a clean checkout
+(``runs/release_1_2.rst``).
 
 ==========================================  ===================================
 Figure                                      Value
 ==========================================  ===================================
 core outline                                300.13 x 200.07 um
 die outline and area                        304.452 x 204.390 um, 62,226.9 um^2
-synthesized cells, registers                80,802 and 20,169
-placed standard cells, hold buffers         93,545 and 2,357
-setup slack at SS, func and shift           +17.3 ps and +5,500 ps
-hold slack, worst corner                    +7.8 ps (FF)
-clock insertion delay, clk at SS            246.47 ps, spread 30.65 ps
-port skew at SS, clock pin slew at TT       14.2 ps and 30.6 ps
-idle and full-load standard-cell power, TT  1.19 and 19.49 mW (6.10%)
-static IR drop, VDD and VSS                 1.51% (10.5 mV) and 1.95% (13.6 mV)
-SLVT share of cells                         19.93%
+synthesized cells, registers                80,698 and 20,169
+placed standard cells, hold buffers         92,934 and 1,770
+spare cells, revision tie cells             1,136 and 16
+setup slack at SS, func and shift           +15.5 ps and +5,287 ps
+hold slack, worst corner                    +6.3 ps (FF)
+clock insertion delay, clk at SS            238.46 ps, spread 28.28 ps
+port skew at SS, clock pin slew at TT       14.4 ps and 29.3 ps
+idle and full-load standard-cell power, TT  0.87 and 19.02 mW (4.57%)
+static IR drop, VDD and VSS                 1.48% (10.4 mV) and 2.06% (14.4 mV)
+SLVT share of cells                         10.28%
 warp-blend latency, RTL and final netlist   17 and 17 cycles
 search and longest pass, in cycles          16,367 and 52,848 (51 tiles)
 ==========================================  ===================================
@@ -439,7 +445,7 @@ The macros inside the block have a typical-only Liberty view and no layout.
 Every figure that depends on them is therefore an estimate: the timing of
 paths to and from the frame banks and tile buffers at SS and FF, the
 block's SS and FF timing models, the macros' share of the workload's
-65.9 mW, the rail currents and the static IR drop. The
+65.5 mW, the rail currents and the static IR drop. The
 standard-cell power comes from a simulation without cell delays, so it
 leaves glitch power out. The merged GDS holds the macros as empty cells,
 which chip integration must replace with the macros' layout.
@@ -447,15 +453,17 @@ which chip integration must replace with the macros' layout.
 12. Open points
 ===============
 
-The following points stay open at release 1.1, each recorded in the
+The following points stay open at release 1.2, each recorded in the
 runs named.
 
-- The LEF's cut-outs beside the M8 and M9 straps were not tried by a
-  router (run record Views 3, section 2).
+- The LEF's cut-outs beside the M8 and M9 straps rest on the spacing
+  table, since no supply connection to the straps was routed (run record
+  Views 3, section 2).
 - The bench bounds the first register request after ``rrst_n`` through
   ``reg_ack``, so a take one or two ``rclk`` edges past the fifth edge is
   not seen (Koblenz-EFOV Design Review, row R21).
-- Four frame banks' clock pins arrive 60 to 80 ps after their aim, and
-  810 hold buffers sit on macro inputs (``runs/hold_2.rst``).
+- The frame banks' clock pins are not at their aim, and 342 hold
+  buffers sit on macro inputs (``runs/bank_clocks_2.rst``,
+  ``runs/release_1_2.rst``).
 - At a release, where the design's own bench counts alone, the frame
-  store's read-enable OR survives as a mutant (``runs/release_1_1.rst``).
+  store's read-enable OR survives as a mutant (``runs/release_1_2.rst``).
