@@ -1,0 +1,115 @@
+# ============================================================================
+# edits.txt
+# Metal-only edits of REVISION 0x02 on release 1.2
+# ============================================================================
+
+# Write-ignored flag for the read-only registers. The set term is
+# reg_write & read_only, where read_only is the address in 0x01, 0x0B to
+# 0x11. It is ORed into the next state of IRQ_STATUS[3] and, with
+# IRQ_ENABLE[3], into that of the interrupt level. reg_write already holds
+# !rst, so the synchronous reset of both flops is kept.
+
+# ---------------------------------------------------------------- cluster c02_00, beside the address registers
+
+# y = a2 | a1 & a0, from ~a1 (net18569), ~a0 (_002113_) and ~a2 (_002115_)
+create_net eco_ro_y
+disconnect spare_c02_00_oai21_1 A1
+disconnect spare_c02_00_oai21_1 A2
+disconnect spare_c02_00_oai21_1 B
+connect    spare_c02_00_oai21_1 A1 net18569
+connect    spare_c02_00_oai21_1 A2 _002113_
+connect    spare_c02_00_oai21_1 B  _002115_
+connect    spare_c02_00_oai21_1 Y  eco_ro_y
+
+# p = ~a1 & a0, from a1 (net8000) and ~a0
+create_net eco_ro_p
+disconnect spare_c02_00_nor2_1 A
+disconnect spare_c02_00_nor2_1 B
+connect    spare_c02_00_nor2_1 A net8000
+connect    spare_c02_00_nor2_1 B _002113_
+connect    spare_c02_00_nor2_1 Y eco_ro_p
+
+# low nibble in 0x1, 0xB to 0xF: ~a3 & ~a2 (_061266_) & p | a3 (net8012) & y
+create_net eco_ro_low
+disconnect spare_c02_00_ao32_1 A1
+disconnect spare_c02_00_ao32_1 A2
+disconnect spare_c02_00_ao32_1 A3
+disconnect spare_c02_00_ao32_1 B1
+disconnect spare_c02_00_ao32_1 B2
+connect    spare_c02_00_ao32_1 A1 _061266_
+connect    spare_c02_00_ao32_1 A2 eco_ro_p
+connect    spare_c02_00_ao32_1 A3 eco_ro_p
+connect    spare_c02_00_ao32_1 B1 net8012
+connect    spare_c02_00_ao32_1 B2 eco_ro_y
+connect    spare_c02_00_ao32_1 Y  eco_ro_low
+
+# ---------------------------------------------------------------- cluster c03_00, below the register file
+
+# ~(address in 0x01, 0x0B to 0x0F, 0x11): upper nibble zero (net9035) and
+# the low nibble, or address 0x11 (_061495_)
+create_net eco_ro_q
+disconnect spare_c03_00_aoi21_1 A1
+disconnect spare_c03_00_aoi21_1 A2
+disconnect spare_c03_00_aoi21_1 B
+connect    spare_c03_00_aoi21_1 A1 net9035
+connect    spare_c03_00_aoi21_1 A2 eco_ro_low
+connect    spare_c03_00_aoi21_1 B  _061495_
+connect    spare_c03_00_aoi21_1 Y  eco_ro_q
+
+# read_only: the above, or address 0x10 (~0x10 on _061278_)
+create_net eco_read_only
+disconnect spare_c03_00_nand2_1 A
+disconnect spare_c03_00_nand2_1 B
+connect    spare_c03_00_nand2_1 A eco_ro_q
+connect    spare_c03_00_nand2_1 B _061278_
+connect    spare_c03_00_nand2_1 Y eco_read_only
+
+# IRQ_STATUS[3] next state: the old one (_085462_), or reg_write (net4442)
+# to a read-only address
+create_net eco_status3_next
+disconnect spare_c03_00_ao32_1 A1
+disconnect spare_c03_00_ao32_1 A2
+disconnect spare_c03_00_ao32_1 A3
+disconnect spare_c03_00_ao32_1 B1
+disconnect spare_c03_00_ao32_1 B2
+connect    spare_c03_00_ao32_1 A1 net4442
+connect    spare_c03_00_ao32_1 A2 eco_read_only
+connect    spare_c03_00_ao32_1 A3 eco_read_only
+connect    spare_c03_00_ao32_1 B1 _085462_
+connect    spare_c03_00_ao32_1 B2 _085462_
+connect    spare_c03_00_ao32_1 Y  eco_status3_next
+disconnect u_regs.irq_status\[3\]$_SDFF_PP0_ D
+connect    u_regs.irq_status\[3\]$_SDFF_PP0_ D eco_status3_next
+
+# ---------------------------------------------------------------- cluster c03_01, above the register file
+
+# Interrupt level next state: the old one (_087930_), or the same write
+# with IRQ_ENABLE[3] set (_045045_)
+create_net eco_level_next
+disconnect spare_c03_01_ao32_1 A1
+disconnect spare_c03_01_ao32_1 A2
+disconnect spare_c03_01_ao32_1 A3
+disconnect spare_c03_01_ao32_1 B1
+disconnect spare_c03_01_ao32_1 B2
+connect    spare_c03_01_ao32_1 A1 net4442
+connect    spare_c03_01_ao32_1 A2 eco_read_only
+connect    spare_c03_01_ao32_1 A3 _045045_
+connect    spare_c03_01_ao32_1 B1 _087930_
+connect    spare_c03_01_ao32_1 B2 _087930_
+connect    spare_c03_01_ao32_1 Y  eco_level_next
+disconnect u_regs.irq_level$_SDFF_PP0_ D
+connect    u_regs.irq_level$_SDFF_PP0_ D eco_level_next
+
+# ---------------------------------------------------------------- revision ties
+
+# REVISION 0x01 to 0x02 (flow/revision_edits.py on release 1.2's final DEF)
+# bit 0 from 1 to 0: the bit net to the low tie, the high tie takes the spare net
+disconnect u_regs.gen_revision\[0\].u_bit.u_tie_high H
+disconnect u_regs.gen_revision\[0\].u_bit.u_tie_low L
+connect    u_regs.gen_revision\[0\].u_bit.u_tie_low L u_regs.gen_revision\[0\].u_bit.value
+connect    u_regs.gen_revision\[0\].u_bit.u_tie_high H _023434_
+# bit 1 from 0 to 1: the bit net to the high tie, the low tie takes the spare net
+disconnect u_regs.gen_revision\[1\].u_bit.u_tie_low L
+disconnect u_regs.gen_revision\[1\].u_bit.u_tie_high H
+connect    u_regs.gen_revision\[1\].u_bit.u_tie_high H u_regs.gen_revision\[1\].u_bit.value
+connect    u_regs.gen_revision\[1\].u_bit.u_tie_low L _029847_
