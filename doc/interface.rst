@@ -324,8 +324,10 @@ tile, and ``FRAME_COUNT`` wraps at 2^32.
 ``REVISION`` is set by a pair of tie cells for each bit, and a metal-only
 change flips a bit by moving its net from one tie to the other, so a
 metal-only release can carry a new revision. ``REVISION`` reads 0x01 at
-release 1.2. ``ID`` is a constant that reset does not affect, and a write to
-it is ignored without a flag.
+release 1.2 and 0x02 at release 1.2.1, so ``ID`` reads 0xEF0A0001 or
+0xEF0A0002. ``ID`` is a constant that reset does not affect, and a write
+never changes it. Whether such a write sets ``WRITE_IGNORED`` depends on
+the revision (section 5.4).
 
 5.2 Status and interrupt bits
 -----------------------------
@@ -354,7 +356,7 @@ Bit Name              Set when
 0   ``FRAME_DONE``    a frame's mosaic pass ends
 1   ``FRAME_ERROR``   a malformed event occurs (section 2.3)
 2   ``FIT_SHORT``     a fit finds fewer than three usable patches
-3   ``WRITE_IGNORED`` a write to an RW* register is ignored
+3   ``WRITE_IGNORED`` a write is ignored as listed in section 5.4
 4   ``TILE_CLIPPED``  a touched tile lies outside ``MOSAIC_SIZE``
 === ================= ========================================================
 
@@ -364,11 +366,62 @@ Bit Name              Set when
 An RW* register is written only while ``CTRL.ENABLE`` is 0 and
 ``STATUS.BUSY`` is 0. A write at any other time is ignored and sets
 ``WRITE_IGNORED``. RW* registers and the decay table can be read at any time.
-Writing 1 to an ``IRQ_STATUS`` bit clears it, and writing 0 leaves it. Writes
-to RO registers and to unmapped addresses are ignored without a flag, and
-unmapped addresses read 0. Clearing ``ENABLE`` stops the acceptance of new
-frames only, and a frame in flight completes with its pass. Setting ``ENABLE``
-from 0 to 1 clears ``PREV_VALID``, so the next frame is a first frame.
+Writing 1 to an ``IRQ_STATUS`` bit clears it, and writing 0 leaves it.
+``CTRL`` and ``IRQ_ENABLE`` take every write. A write to an RO register is
+ignored in every state. At revision 0x01 it sets no flag, and at revision
+0x02 it sets ``WRITE_IGNORED`` (section 5.4). Writes to the unmapped
+addresses 0x12 to 0x3F and 0x80 to 0xFF are ignored without a flag at
+every revision, and unmapped addresses read 0. Clearing ``ENABLE`` stops the
+acceptance of new frames only, and a frame in flight completes with its
+pass. Setting ``ENABLE`` from 0 to 1 clears ``PREV_VALID``, so the next
+frame is a first frame.
+
+5.4 Revisions
+-------------
+
+Revisions 0x01 and 0x02 differ only in the writes that set
+``WRITE_IGNORED`` and in the value of ``ID``, as given in the following
+table. Every other register, field, reset value and timing is the same.
+
++----------------------------------------+----------------------------------+----------------------------------+
+| Access                                 | REVISION 0x01 (release 1.2)      | REVISION 0x02 (release 1.2.1)    |
++========================================+==================================+==================================+
+| write to an RW* register, with         | written, no flag                 | written, no flag                 |
+| ``ENABLE`` = 0 and ``BUSY`` = 0        |                                  |                                  |
++----------------------------------------+----------------------------------+----------------------------------+
+| write to an RW* register, with         | ignored, ``WRITE_IGNORED`` set   | ignored, ``WRITE_IGNORED`` set   |
+| ``ENABLE`` = 1 or ``BUSY`` = 1         |                                  |                                  |
++----------------------------------------+----------------------------------+----------------------------------+
+| write to an RO register (0x01, 0x0B to | ignored, no flag                 | ignored, ``WRITE_IGNORED`` set   |
+| 0x11), in any state                    |                                  |                                  |
++----------------------------------------+----------------------------------+----------------------------------+
+| write to ``CTRL``, ``IRQ_STATUS`` or   | as in section 5.3, no flag       | as in section 5.3, no flag       |
+| ``IRQ_ENABLE``                         |                                  |                                  |
++----------------------------------------+----------------------------------+----------------------------------+
+| write to an unmapped address (0x12 to  | ignored, no flag                 | ignored, no flag                 |
+| 0x3F, 0x80 to 0xFF)                    |                                  |                                  |
++----------------------------------------+----------------------------------+----------------------------------+
+| read of ``ID`` (0x11)                  | 0xEF0A0001                       | 0xEF0A0002                       |
++----------------------------------------+----------------------------------+----------------------------------+
+
+The RO registers are ``STATUS``, ``FIT_COUNT``, ``ELEV_SUM``,
+``SEARCH_CYCLES``, ``PASS_CYCLES``, ``WARP_LATENCY``, ``FRAME_COUNT`` and
+``ID``. At revision 0x02 a write to one of them sets ``WRITE_IGNORED``
+whatever ``ENABLE`` and ``BUSY`` are, and ``irq_frame_done`` follows
+``IRQ_ENABLE`` bit 3 as for every other event (section 6). The other rules
+of ``IRQ_STATUS`` are unchanged, and an event that sets a bit in the cycle of
+a write of 1 to that bit still wins (section 7.1).
+
+Software tells the revisions apart by reading ``ID``. Bits [31:16] read
+0xEF0A at both revisions, and bits [7:0] read 0x01 or 0x02. Software
+written for revision 0x01 runs unchanged at 0x02 as long as it writes no
+RO register. Software that does write RO registers with ``IRQ_ENABLE``
+bit 3 set gets an interrupt at 0x02 for each such write, and must clear
+it by writing 1 to ``IRQ_STATUS`` bit 3. Software written for 0x02 that
+takes ``WRITE_IGNORED`` as the sign of a write to a wrong address must
+read ``REVISION`` first, because revision 0x01 sets no flag for a write
+to an RO register. At both revisions, a write to an unmapped address
+sets no flag.
 
 6. Interrupt
 ============
@@ -392,6 +445,9 @@ given in the following table.
 +==============================================+==============================================+
 | write to an RW* register while ``ENABLE`` =  | ignored, ``WRITE_IGNORED`` set               |
 | 1 or ``BUSY`` = 1                            |                                              |
++----------------------------------------------+----------------------------------------------+
+| write to an RO register, whatever            | ignored, ``WRITE_IGNORED`` set at revision   |
+| ``ENABLE`` and ``BUSY``                      | 0x02 and not at 0x01 (section 5.4)           |
 +----------------------------------------------+----------------------------------------------+
 | write to ``CTRL`` while a frame is in flight | ``ENABLE`` changes at once, and the frame    |
 |                                              | completes                                    |

@@ -603,10 +603,10 @@ once it has seen the request level low, so a level left over from before an
 
 The read-only ``ID`` register (word address 0x11) holds no flip-flop. Its
 ``CODE`` field, 0xEF0A, is fixed in logic, and its ``REVISION`` field comes
-from the top parameter ``REVISION`` (8 bits, 8'h01 at release 1.2), which
-``efov`` passes to ``efov_regs``. Each of the eight bits is an instance of
-``efov_revision_bit`` (``u_regs.gen_revision[i].u_bit``), which holds a
-tie-high cell (``TIEHIx1_ASAP7_75t_R``, ``u_tie_high``) and a tie-low cell
+from the top parameter ``REVISION`` (8 bits, 8'h01 at release 1.2 and
+8'h02 at release 1.2.1), which ``efov`` passes to ``efov_regs``. Each of
+the eight bits is an instance of ``efov_revision_bit``
+(``u_regs.gen_revision[i].u_bit``), which holds a tie-high cell (``TIEHIx1_ASAP7_75t_R``, ``u_tie_high``) and a tie-low cell
 (``TIELOx1_ASAP7_75t_R``, ``u_tie_low``). The parameter selects which tie
 drives the bit net ``value``, and the other tie stays in the netlist and the
 layout with its output unloaded. The read multiplexer reads the bit nets,
@@ -617,6 +617,22 @@ floorplan hook puts them under dont_touch again before the flow's tie fanout
 repair, which otherwise replaces every tie with new ones. ``make revision-ties`` checks a netlist for this
 structure. The revision tie cells are not counted among the functional
 placed cells.
+
+The write decode of ``efov_regs`` sets ``IRQ_STATUS.WRITE_IGNORED`` for a
+write that it refuses. At revision 0x01 that is a write to a restricted
+(RW*) register while ``CTRL.ENABLE`` or ``STATUS.BUSY`` is set. Revision
+0x02 adds a decode of the read-only addresses (0x01 and 0x0B to 0x11), and
+every write to one of them sets the flag, whatever ``ENABLE`` and ``BUSY``
+are. The read-only registers themselves are never written. A write to an unmapped
+address sets no flag at either revision. The rules as software sees them
+are given in the Koblenz-EFOV Interface, sections 5.3 and 5.4.
+
+Release 1.2.1 carries revision 0x02 as a change in the metal and via
+layers alone on the layout of release 1.2. Its RTL is that of release 1.2
+with the patch ``eco/rtl.patch``, which adds the read-only decode and sets
+``REVISION`` to 8'h02, while ``rtl/`` keeps release 1.2. The layout makes
+the added decode from spare cells (section 18.1) and moves the nets of
+revision bits 0 and 1 to their other ties (section 18.2).
 
 11. Memories
 ============
@@ -1116,7 +1132,10 @@ placement.
 
 The functional placed-cell count, its limit of 95,760 and the SLVT share
 of at most 28% exclude the spare cells and the revision ties, which the
-checks report apart. A spare in SLVT fails the SLVT share check.
+checks report apart. A spare in SLVT fails the SLVT share check. A spare
+whose output drives a load has been wired into the logic by an edit and
+counts as a functional cell from then on. It is told apart by its
+connections, not by its name, which keeps the ``spare_`` prefix.
 
 The spare flops are plain DFFHQNx1 flops. They are made after the scan
 swap, so they are not scan flops, are on no chain and are not counted by
@@ -1136,4 +1155,23 @@ dont_touch from the floorplan on, ahead of the tie fanout repair, which
 would otherwise replace them. The 16 ties stand side by side in one row,
 fixed at the free run nearest to (109.5, 26.5) um, the centre of the
 register file's cells in the placement of release 1.1. The flow writes
-their sites to ``build/flow/efov_revision_sites.txt``.
+their sites to ``build/flow/efov_revision_sites.txt``. In the layout of
+release 1.2 they stand at y = 26.46 um from x = 108.216 to 110.808 um, in
+bit order, each bit's TIEHI to the west of its TIELO (run spares-1), so a
+bit net moved to the other tie of its pair changes only next to that row.
+
+The bit nets of each revision are given in the following table.
+
+========  ===========  ===========================  ==================================
+Revision  ``ID``       Release                      Bit nets
+========  ===========  ===========================  ==================================
+0x01      0xEF0A0001   1.2                          bit 0 on its TIEHI, bits 1 to 7 on
+                                                    their TIELO
+0x02      0xEF0A0002   1.2.1 (metal-only change)    bit 1 on its TIEHI, bits 0 and 2
+                                                    to 7 on their TIELO
+========  ===========  ===========================  ==================================
+
+Going from 0x01 to 0x02 moves the net of bit 0 from its TIEHI to its
+TIELO and the net of bit 1 from its TIELO to its TIEHI, and each tie that
+is left unused takes the open output net of its twin. Software reads the
+revision in ``ID`` bits [7:0] (Koblenz-EFOV Interface, section 5.4).
