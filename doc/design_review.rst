@@ -362,3 +362,97 @@ freeze). The other rows changed the documents only, because the RTL already
 behaved as the corrected text says. The bound of R21 is judged by
 ``reg_ack``, which the Interface lets rise up to 5 cycles after the take,
 so a take one or two edges past the bound is not seen.
+
+5. Revision 0x02
+================
+
+Release 1.2.1 makes revision 0x02 as a metal-only change of the release
+1.2 layout (Koblenz-EFOV Specification, section 10). Row R26 names the
+change. Rows R27 to R32 are findings on the flow, the checks and the
+documents of release 1.2 on which the change rests. They were drawn from
+the run records Metal ECO 1, Metal ECO 2, Spares 1 and Release 1.2 and
+from the flow's scripts, with nothing run. As above, the last column
+names the test or run that is to cover each fix. None of them had been
+made when these rows were written, and their results go in run record
+Release 1.2.1. The rows are listed in the following table.
+
++------+--------------------------------+----------+--------------------------------+----------------------+
+| No.  | Failing case                   | Severity | Fix or reason for none         | Covering test or run |
++======+================================+==========+================================+======================+
+| R26  | Software cannot see that a     | medium   | At revision 0x02 a write to    | the bench items of   |
+|      | write to a read-only register  |          | STATUS, FIT_COUNT, ELEV_SUM,   | eco/tb.patch on the  |
+|      | was lost, because at revision  |          | SEARCH_CYCLES, PASS_CYCLES,    | patched RTL (regs    |
+|      | 0x01 it sets no flag. Software |          | WARP_LATENCY, FRAME_COUNT or   | and id runs, with    |
+|      | must also be able to tell a    |          | ID leaves the register and     | writes to every      |
+|      | revision 0x02 part from a 0x01 |          | sets WRITE_IGNORED whatever    | read-only register   |
+|      | part.                          |          | ENABLE and BUSY, unmapped      | while idle, enabled  |
+|      |                                |          | writes set no flag, and ID     | and busy, writes to  |
+|      |                                |          | reads 0xEF0A0002 (Interface,   | unmapped addresses,  |
+|      |                                |          | section 5.4). The RTL change   | and ID read as       |
+|      |                                |          | is eco/rtl.patch, applied to   | 0xEF0A0002); line    |
+|      |                                |          | copies by make eco-sources,    | and branch coverage  |
+|      |                                |          | and rtl/ and tb/ stay as       | and mutants of the   |
+|      |                                |          | released.                      | patched RTL          |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| R27  | No spare gate had been wired   | high     | The ECO stage takes edits that | make eco-rev2 with   |
+|      | into logic, and no sign-off    |          | create a net. The change is    | eco/edits.txt; the   |
+|      | run had been made on a         |          | written as the edit list       | efov_rev2 sign-off   |
+|      | metal-edited layout. The ECO   |          | eco/edits.txt and applied to   | on the edited        |
+|      | stage only moves pins between  |          | the final database of release  | layout; run record   |
+|      | nets that exist, so it cannot  |          | 1.2 by make eco-rev2, which    | Release 1.2.1        |
+|      | create the net that a spare    |          | writes build/flow/rev2/.       |                      |
+|      | gate's output needs.           |          |                                |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| R28  | The equivalence flow, its      | high     | One RTL folder variable serves | make equiv-eco-metal |
+|      | guiding synthesis and the      |          | synthesis, both halves of the  | on the edited layout |
+|      | revision tie check read rtl/   |          | proof, the REVISION default    | (proof at 8'h02      |
+|      | and took REVISION from         |          | and the tie check, and names   | against the patched  |
+|      | rtl/efov.sv, so a patched copy |          | the patched copies for release | RTL, refusal on the  |
+|      | would have been proved against |          | 1.2.1. The refusal proof is    | new behaviour); make |
+|      | release 1.2's RTL. The refusal |          | made on the new behaviour with | revision-ties at     |
+|      | proof expected a difference on |          | a stated wall budget, and an   | 0x02; run record     |
+|      | reg_rdata[7:0] and once did    |          | undecided proof fails.         | Release 1.2.1        |
+|      | not end within 300 s.          |          |                                |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| R29  | The sign-off command judges a  | medium   | The compare leaves the         | the [frozen] section |
+|      | metal-only change itself,      |          | verdicts and make signoff and  | of the efov_rev2     |
+|      | through the [frozen] section   |          | becomes a report of the masks  | configuration in its |
+|      | of its configuration (keep     |          | that changed. The router works | sign-off; make gds-  |
+|      | base_layers, layers). The      |          | by the held-nets method, so    | base-check as a      |
+|      | project's own base-layer       |          | the masks that no edit touches | mask-change report;  |
+|      | compare of two GDS files       |          | stay as they were.             | run record Release   |
+|      | copied that check.             |          |                                | 1.2.1                |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| R30  | The README and the release 1.2 | low      | Both documents are corrected.  | run spares-1 (tie    |
+|      | record said that the two ties  |          | The 16 ties stand side by side | sites); the README,  |
+|      | of a revision bit stand far    |          | in one row near the register   | section 3, and run   |
+|      | apart, so that a flipped bit   |          | file, at y = 26.46 um from x = | record Release 1.2,  |
+|      | net crosses most of the die.   |          | 108.216 to 110.808 um.         | section 4            |
+|      | That came from the drill       |          |                                |                      |
+|      | layout of the record Metal ECO |          |                                |                      |
+|      | 1 and is wrong for release     |          |                                |                      |
+|      | 1.2.                           |          |                                |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| R31  | Spares were recognised by      | medium   | A spare counts as functional   | the own checks that  |
+|      | their names alone, so a spare  |          | once its output drives a load, | count spares, on the |
+|      | wired into logic would still   |          | found by connectivity          | edited layout; run   |
+|      | be left out of the functional  |          | (Specification, section 18.1). | record Release 1.2.1 |
+|      | cell count and the SLVT share  |          |                                |                      |
+|      | and taken as free by the spare |          |                                |                      |
+|      | reach.                         |          |                                |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| R32  | CI of release 1.2 took 3,247 s | low      | None in the design. The CI     | run record Release   |
+|      | (run ci-23) against the        |          | time and the bank clock        | 1.2.1                |
+|      | 30-minute aim, with its parts  |          | arrivals are given with the    |                      |
+|      | in series. The frame bank      |          | runs of release 1.2.1.         |                      |
+|      | clock aims were not measured   |          |                                |                      |
+|      | again on the layout of release |          |                                |                      |
+|      | 1.2.                           |          |                                |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+
+Row R26 is the only change of function. Its RTL lives in patches under
+``eco/``, because ``rtl/`` and ``tb/`` stay as released at release 1.2
+(run record RTL freeze, section "Change after freeze for revision 0x02").
+Rows R27 to R31 change the flow, the checks or the documents and leave
+the design as it is. Row R32 changes nothing and is answered by
+measurement.
