@@ -239,3 +239,42 @@ coverage read 99.33% of lines and 98.92% of branches, and 29 of 30 mutants
 were caught (control 20 of 20). The sign-off command's bench group runs the
 design's own twelve runs, so it checks ID through the ``regs`` run, and the
 ``id`` run counts in coverage and mutants.
+
+
+Change after freeze for revision 0x02
+=====================================
+
+Release 1.2.1 changes the function of release 1.2 (commit 4cd4402) after
+its freeze, in two points:
+
+- A write over the register port to a read-only register (``STATUS``,
+  ``FIT_COUNT``, ``ELEV_SUM``, ``SEARCH_CYCLES``, ``PASS_CYCLES``,
+  ``WARP_LATENCY``, ``FRAME_COUNT`` or ``ID``) leaves the register
+  unchanged and sets ``IRQ_STATUS.WRITE_IGNORED``, whatever
+  ``CTRL.ENABLE`` and ``BUSY`` are. Writes to unmapped addresses still
+  set no flag, and the other registers keep their rules.
+- ``REVISION`` becomes 8'h02, so ``ID`` reads 0xEF0A0002.
+
+At revision 0x01 a write to a read-only register is lost without a
+trace, so software cannot see that it wrote to a wrong address. Software
+must also tell a revision 0x02 part from a 0x01 part, which it does by
+reading ``ID`` bits [7:0] (Koblenz-EFOV Interface, section 5.4).
+
+The change is made in the metal and via layers alone, on the layout of
+release 1.2. The added decode is built from spare gates and the two
+revision bits that change are moved to their other ties, so the base
+layers stay those of release 1.2 (Koblenz-EFOV Specification, sections
+10 and 18).
+
+``rtl/`` and ``tb/`` stay exactly as released at 4cd4402, and ``make``
+still rebuilds release 1.2 from them. The change lives in patches under
+``eco/``, applied with ``patch -p1`` to copies in ``build/eco/src/`` by
+``make eco-sources``. ``eco/rtl.patch`` adds a decode of the read-only
+addresses to ``efov_regs`` and ORs it into ``write_ignored``, and sets
+the default of ``REVISION`` to 8'h02 in ``efov`` and ``efov_regs``. The
+reference model and the bench take their changes from ``eco/model.patch``
+and ``eco/tb.patch`` in the same way.
+
+No synthesis, bench, coverage, mutant or equivalence run was made on the
+patched RTL for this record. Those figures, and the layout and sign-off of
+the change, are given in run record Release 1.2.1.
