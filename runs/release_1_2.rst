@@ -211,6 +211,8 @@ output, since the routed ECO stage moved the scan enable inverter
   equivalent to the RTL at REVISION 8'h02 and not equivalent at 8'h01,
   with base layers identical and 0 router violations
   (``runs/eco_metal_2.rst``). Its proof at 8'h01 needs 239 to 270 s to
-  find the difference. The two tie cells of a revision bit stand far
-  apart, so a flipped bit net crosses most of the die.
+  find the difference. The drill layout of the record Metal ECO 1 had
+  the two tie cells of a revision bit far apart, but release 1.2 places
+  all 16 side by side in one row near the register file, at y = 26.46 um
+  from x = 108.216 to 110.808 um (run spares-1).
 - No sign-off run, KLayout DRC or LVS was made on a metal-edited layout.
