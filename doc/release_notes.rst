@@ -12,7 +12,42 @@ a clean checkout with a new, empty build folder and by the release run of
 the sign-off command on that build. The run records in ``runs/`` hold the
 verdicts and figures, and this document states what each release changed.
 
-1. Release 1.2
+1. Release 1.2.1, in preparation
+================================
+
+Release 1.2.1 is not yet signed off. It is a change of release 1.2
+(commit 4cd4402) in the metal and via layers alone, and it carries
+revision 0x02. Software sees the following changes:
+
+- a write over the register port to a read-only register (``STATUS``,
+  ``FIT_COUNT``, ``ELEV_SUM``, ``SEARCH_CYCLES``, ``PASS_CYCLES``,
+  ``WARP_LATENCY``, ``FRAME_COUNT`` or ``ID``) leaves the register
+  unchanged and sets ``IRQ_STATUS.WRITE_IGNORED`` whatever
+  ``CTRL.ENABLE`` and ``BUSY`` are, and ``irq_frame_done`` follows
+  ``IRQ_ENABLE`` as for every other event (Koblenz-EFOV Interface,
+  section 5.4, Design Review row R26);
+- ``ID`` reads 0xEF0A0002, where release 1.2 reads 0xEF0A0001.
+
+Writes to unmapped addresses still set no flag, and ``CTRL``,
+``IRQ_STATUS``, ``IRQ_ENABLE`` and the RW* registers keep their rules.
+Software tells the two releases apart by reading ``ID`` at 0x11, whose
+bits [7:0] hold the revision. Software written for release 1.2 runs
+unchanged on release 1.2.1 as long as it writes no read-only register.
+Software that takes ``WRITE_IGNORED`` as the sign of a write to a
+read-only register must check for revision 0x02 first.
+
+The added decode is built from spare gates and revision bits 0 and 1 are
+moved to their other ties, on the base layers of release 1.2. ``rtl/``
+and ``tb/`` stay as released, and the changes of the RTL, the reference
+model and the bench are patches under ``eco/`` (record RTL freeze). The
+ECO stage takes edits that create nets, the proofs and the revision tie
+check read the patched RTL, the base-layer compare becomes a report of
+changed masks, and a spare that drives a load counts as functional
+(Design Review rows R27 to R31). The sign-off configuration of the
+release is ``efov_rev2``. Its runs and figures will be added from run
+record Release 1.2.1.
+
+2. Release 1.2
 ==============
 
 Release 1.2 is commit 4cd4402. It prepares the block for revisions made in
@@ -47,7 +82,7 @@ release commit (run ci-23, ``runs/release_1_2.rst``). The
 gate-headed bank clock chains missed their 15 ps window after routing
 by 0.5 ps and are not in the flow (``runs/bank_clocks_2.rst``).
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 is commit 77863d5. It gives each frame bank and each data
@@ -90,7 +125,7 @@ against the targets are those of the README. An earlier candidate,
 commit 9a176d2 with 4,609 hold buffers, was not released: its run
 release-11b failed the sign-off record and the model arc check.
 
-3. Release 1.0.1
+4. Release 1.0.1
 ================
 
 Release 1.0.1 is commit cd07fad. It changes the layout of release 1.0 in
@@ -132,7 +167,7 @@ Mutants caught, all and control    96.7% and 95.0%
 Views read back, SS and FF         +10.19 ps setup, +10.30 ps hold
 =================================  ==========================
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 is commit 169de7c, signed off by run release-1
