@@ -153,19 +153,27 @@ spare-reach:
 	  || { cat $(BUILD)/efov_spare_reach.txt; exit 1; }
 	@cat $(BUILD)/efov_spare_reach.txt
 
-# A DEF without spares and one with a kind missing and the rest too far
+# A DEF without spares, one with a kind missing and the rest too far, one
+# without nets, and one whose only flop spare drives a cell
 spare-reach-selftest:
 	@mkdir -p $(BUILD)/selftest
-	@for case in "none:no spare cell" "far:no spare of kind dff"; do \
-	  file=tests/cases/spare_reach_$${case%%:*}.def; reason=$${case#*:}; \
-	  if python3 flow/spare_reach.py --def $$file --lef $(SPARE_LEFS) > $(BUILD)/selftest/spare_reach.txt 2>&1; then \
+	@for case in "none:no spare cell" "far:no spare of kind dff" "no_nets:no complete NETS section" \
+	  "used:no spare of kind dff"; do \
+	  name=$${case%%:*}; file=tests/cases/spare_reach_$$name.def; reason=$${case#*:}; \
+	  if python3 flow/spare_reach.py --def $$file --lef $(SPARE_LEFS) > $(BUILD)/selftest/spare_reach_$$name.txt 2>&1; then \
 	    echo "spare reach selftest: $$file was accepted"; exit 1; fi; \
-	  grep -q "$$reason" $(BUILD)/selftest/spare_reach.txt \
+	  grep -q "$$reason" $(BUILD)/selftest/spare_reach_$$name.txt \
 	    || { echo "spare reach selftest: $$file lacks '$$reason'"; exit 1; }; \
 	  echo "spare reach selftest: refused as expected, $$file"; \
 	done
-	@grep -q "^FAIL reach:" $(BUILD)/selftest/spare_reach.txt \
+	@grep -q "^FAIL reach:" $(BUILD)/selftest/spare_reach_far.txt \
 	  || { echo "spare reach selftest: tests/cases/spare_reach_far.def passed the reach limit"; exit 1; }
+	@grep -q "^INFO cells: 5 functional" $(BUILD)/selftest/spare_reach_used.txt \
+	  && grep -q "^INFO spares: 10 in 1 clusters (3 used by an ECO, counted as functional)" $(BUILD)/selftest/spare_reach_used.txt \
+	  && grep -q "^nand2  *1 " $(BUILD)/selftest/spare_reach_used.txt \
+	  && ! grep -q "^FAIL reach:" $(BUILD)/selftest/spare_reach_used.txt \
+	  || { echo "spare reach selftest: the used spares of tests/cases/spare_reach_used.def stay in the table"; exit 1; }
+	@echo "spare reach selftest: used spares counted as functional, tests/cases/spare_reach_used.def"
 
 # ----------------------------------------------------------------------------
 # Shift link hold

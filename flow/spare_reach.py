@@ -5,12 +5,16 @@
 # ============================================================================
 
 import argparse
+import os
 import re
 import sys
 
 import numpy as np
 
 from congestion_map import LAYERS, read_guides
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
+from check_common import read_pin_directions, used_spares  # noqa: E402
 
 KINDS = ("inv", "buf", "nand2", "nor2", "aoi21", "oai21", "oai22", "ao32", "dff", "tiehi", "tielo")
 SPARE_NAME = re.compile(r"^spare_c(\d+)_(\d+)_([a-z0-9]+?)(?:_\d+)?$")
@@ -133,7 +137,9 @@ def main():
     try:
         sizes = read_lef_widths(args.lef)
         units, components = read_components(args.def_file)
-    except OSError as error:
+        masters = {name: master for name, master, _ in components}
+        used = used_spares(args.def_file, masters, read_pin_directions(args.lef))
+    except (OSError, ValueError) as error:
         fail(str(error))
 
     cells = []
@@ -151,7 +157,7 @@ def main():
             continue
         width, height = sizes[master]
         centre = (position[0] / units + width / 2, position[1] / units + height / 2)
-        if name.startswith("spare_"):
+        if name.startswith("spare_") and name not in used:
             match = SPARE_NAME.match(name)
             if not match or match.group(3) not in spares:
                 fail(f"spare {name} has no known kind")
@@ -169,13 +175,15 @@ def main():
         fail("no standard cell in the DEF")
     spare_count = sum(len(found) for found in spares.values())
     if spare_count == 0:
-        fail("no spare cell (spare_*) in the DEF")
+        fail(f"no spare cell (spare_*) in the DEF that an ECO has not used ({len(used)} used)")
 
     points = np.array(cells)
     print(f"INFO def: {args.def_file}")
     print(f"INFO cells: {len(cells)} functional standard cells, {revision} revision ties")
-    print(f"INFO spares: {spare_count} in {len(clusters)} clusters, "
-          f"{100 * spare_count / (len(cells) + spare_count + revision):.2f}% of the placed standard cells")
+    print(f"INFO spares: {spare_count} in {len(clusters)} clusters ({len(used)} used by an ECO, counted as "
+          f"functional), {100 * spare_count / (len(cells) + spare_count + revision):.2f}% of the placed standard cells")
+    for name, load in sorted(used.items())[:5]:
+        print(f"INFO used spare: {name} drives {load}")
     print(f"{'kind':8} {'spares':>7} {'largest_um':>11} {'p99_um':>8}")
     worst = {}
     for kind in KINDS:

@@ -6,7 +6,7 @@
 
 import argparse
 
-from check_common import Summary, metal_fix_kind, read_components
+from check_common import Summary, metal_fix_kind, read_components, read_pin_directions, used_spares
 
 UTILIZATION_TARGET = 63.0
 UTILIZATION_TOLERANCE = 0.5
@@ -32,7 +32,7 @@ def read_lef_sizes(paths):
     return sizes
 
 
-def read_def(path):
+def read_def(path, directions):
     design = {"rows": [], "names": []}
 
     def header(words):
@@ -47,6 +47,7 @@ def read_def(path):
         raise ValueError("UNITS or ROW statements missing")
     if len(design["masters"]) != declared:
         raise ValueError(f"COMPONENTS declares {declared} entries, {len(design['masters'])} read")
+    design["used"] = used_spares(path, dict(zip(design["names"], design["masters"])), directions)
     return design
 
 
@@ -71,8 +72,8 @@ def areas(design, sizes):
             kind = "taps"
         elif master.startswith(("FILLER", "DECAP")):
             kind = "fillers"
-        elif metal_fix_kind(name):
-            kind = metal_fix_kind(name)
+        elif metal_fix_kind(name, design["used"]):
+            kind = metal_fix_kind(name, design["used"])
         elif "_ASAP7_75t_" in master:
             kind = "cells"
         else:
@@ -81,12 +82,13 @@ def areas(design, sizes):
     return total
 
 
-# Core size and areas of one DEF. A DEF that can't be read ends the check.
-def measure(path, sizes):
+# Core size, areas and used spares of one DEF. A DEF that can't be read
+# ends the check.
+def measure(path, sizes, directions):
     try:
-        design = read_def(path)
+        design = read_def(path, directions)
         width, height = core_of(design)
-        return width, height, areas(design, sizes)
+        return width, height, areas(design, sizes), len(design["used"])
     except (OSError, ValueError) as error:
         summary.report("FAIL", "input", f"{path}: {error}")
         summary.finish(arguments.out)
@@ -102,6 +104,7 @@ summary = Summary("utilization")
 
 try:
     sizes = read_lef_sizes(arguments.lef)
+    directions = read_pin_directions(arguments.lef)
 except OSError as error:
     summary.report("FAIL", "input", str(error))
     summary.finish(arguments.out)
@@ -110,7 +113,7 @@ except OSError as error:
 # Starting utilization and aspect ratio
 # ----------------------------------------------------------------------------
 
-width, height, start = measure(arguments.floorplan_def, sizes)
+width, height, start, start_used = measure(arguments.floorplan_def, sizes, directions)
 core = width * height
 aspect = width / height
 utilization = 100 * (start["cells"] + start["macros"]) / core
@@ -118,8 +121,8 @@ with_taps = 100 * (start["cells"] + start["macros"] + start["taps"]) / core
 
 summary.report("INFO", "core", f"{width:.3f} x {height:.3f} um = {core:.1f} um2, from the rows of the floorplan DEF")
 summary.report("INFO", "floorplan_area", f"cells {start['cells']:.1f} um2, macros {start['macros']:.1f} um2, "
-               f"taps {start['taps']:.1f} um2, spares {start['spares']:.1f} um2 and revision ties "
-               f"{start['revision_ties']:.1f} um2 (the last three not counted)")
+               f"taps {start['taps']:.1f} um2, spares {start['spares']:.1f} um2 ({start_used} used by an ECO, "
+               f"counted as cells) and revision ties {start['revision_ties']:.1f} um2, the last three not counted")
 summary.report("PASS" if abs(aspect / ASPECT_TARGET - 1) <= ASPECT_TOLERANCE else "FAIL", "aspect_ratio",
                f"{aspect:.4f}, target {ASPECT_TARGET:.2f} within {100 * ASPECT_TOLERANCE:.0f}%")
 summary.report("PASS" if abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE else "FAIL",
@@ -131,7 +134,7 @@ summary.report("PASS" if abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TO
 # Final utilization, reported only
 # ----------------------------------------------------------------------------
 
-final_width, final_height, end = measure(arguments.final_def, sizes)
+final_width, final_height, end, end_used = measure(arguments.final_def, sizes, directions)
 final_core = final_width * final_height
 if abs(final_core - core) > 1e-3 * core:
     summary.report("FAIL", "final_core", f"{final_width:.3f} x {final_height:.3f} um differs from the floorplan core")
@@ -139,6 +142,7 @@ kept = end["cells"] + end["taps"] + end["spares"] + end["revision_ties"]
 summary.report("INFO", "final_utilization",
                f"{100 * (kept + end['macros']) / final_core:.2f}% (cells, taps, spares and revision ties "
                f"{kept:.1f} um2, of them spares {end['spares']:.1f} um2, and macros {end['macros']:.1f} um2, "
-               "no FILLER or DECAP), reported with no limit")
+               f"no FILLER or DECAP), {end_used} spare{'s' * (end_used != 1)} used by an ECO counted as cells, "
+               "reported with no limit")
 
 summary.finish(arguments.out)

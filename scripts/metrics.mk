@@ -55,17 +55,23 @@ metrics-selftest: vt-share-selftest utilization-selftest clock-tree-selftest flo
 
 vt-share:
 	@mkdir -p $(METRICS)
-	python3 scripts/check_vt_share.py --def $(METRIC_DEF) --out $(METRICS)/vt_share.txt
+	python3 scripts/check_vt_share.py --def $(METRIC_DEF) --lef $(METRIC_LEFS) --out $(METRICS)/vt_share.txt
 
 vt-share-selftest:
 	@mkdir -p $(METRIC_SELFTEST)
 	$(call metric_refuses,python3 scripts/check_vt_share.py --def $(METRIC_CASES)_vt_share_over.def \
-	  --out $(METRIC_SELFTEST)/vt_share_over.txt,$(METRIC_SELFTEST)/vt_share_over.txt,slvt_share)
+	  --lef $(METRIC_LEFS) --out $(METRIC_SELFTEST)/vt_share_over.txt,$(METRIC_SELFTEST)/vt_share_over.txt,slvt_share)
 	$(call metric_refuses,python3 scripts/check_vt_share.py --def $(METRIC_CASES)_missing.def \
-	  --out $(METRIC_SELFTEST)/vt_share_missing.txt,$(METRIC_SELFTEST)/vt_share_missing.txt,input)
+	  --lef $(METRIC_LEFS) --out $(METRIC_SELFTEST)/vt_share_missing.txt,$(METRIC_SELFTEST)/vt_share_missing.txt,input)
 	$(call metric_refuses,python3 scripts/check_vt_share.py --def $(METRIC_CASES)_vt_share_spare_slvt.def \
-	  --max-cells 2 --out $(METRIC_SELFTEST)/vt_share_spare_slvt.txt,$(METRIC_SELFTEST)/vt_share_spare_slvt.txt,\
+	  --lef $(METRIC_LEFS) --max-cells 2 --out $(METRIC_SELFTEST)/vt_share_spare_slvt.txt,$(METRIC_SELFTEST)/vt_share_spare_slvt.txt,\
 	  spare_slvt placed_cells)
+	$(call metric_refuses,python3 scripts/check_vt_share.py --def $(METRIC_CASES)_vt_share_used_spare.def \
+	  --lef $(METRIC_LEFS) --max-cells 3 \
+	  --out $(METRIC_SELFTEST)/vt_share_used_spare.txt,$(METRIC_SELFTEST)/vt_share_used_spare.txt,placed_cells)
+	@grep -q '^INFO spares: 2 cells, .* (2 used by an ECO, counted as functional)$$' $(METRIC_SELFTEST)/vt_share_used_spare.txt \
+	  && grep -q '^FAIL placed_cells: 5 functional' $(METRIC_SELFTEST)/vt_share_used_spare.txt \
+	  || { echo "metrics selftest: the used spares of $(METRIC_CASES)_vt_share_used_spare.def are not functional"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Utilization
@@ -84,6 +90,12 @@ utilization-selftest:
 	$(call metric_refuses,python3 scripts/check_utilization.py --floorplan-def $(METRIC_CASES)_utilization_off.def \
 	  --final-def $(METRIC_CASES)_vt_share_over.def --lef $(METRIC_LEFS) \
 	  --out $(METRIC_SELFTEST)/utilization_no_rows.txt,$(METRIC_SELFTEST)/utilization_no_rows.txt,input)
+	$(call metric_refuses,python3 scripts/check_utilization.py --floorplan-def $(METRIC_CASES)_utilization_used_spare.def \
+	  --final-def $(METRIC_CASES)_utilization_used_spare.def --lef $(METRIC_LEFS) \
+	  --out $(METRIC_SELFTEST)/utilization_used_spare.txt,$(METRIC_SELFTEST)/utilization_used_spare.txt,starting_utilization)
+	@grep -q '(1 used by an ECO, counted as cells)' $(METRIC_SELFTEST)/utilization_used_spare.txt \
+	  && grep -q '^FAIL starting_utilization: 65.83%' $(METRIC_SELFTEST)/utilization_used_spare.txt \
+	  || { echo "metrics selftest: the used spare of $(METRIC_CASES)_utilization_used_spare.def is not a cell"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -13,4 +13,8 @@ COMPONENTS 7 ;
     - spare_c00_00_tielo TIELOx1_ASAP7_75t_R + FIXED ( 21242 44000 ) N ;
     - u_regs.gen_revision\[0\].u_bit.u_tie_low TIELOx1_ASAP7_75t_R + FIXED ( 21404 44000 ) N ;
 END COMPONENTS
+NETS 2 ;
+    - spare_c00_00_low ( spare_c00_00_tielo L ) ( spare_c00_00_inv_1 A ) + USE SIGNAL ;
+    - u_regs.gen_revision\[0\].u_bit.value ( u_regs.gen_revision\[0\].u_bit.u_tie_low L ) ( nand_0 B ) + USE SIGNAL ;
+END NETS
 END DESIGN

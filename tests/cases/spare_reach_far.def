@@ -17,4 +17,13 @@ COMPONENTS 11 ;
     - spare_c00_00_tiehi TIEHIx1_ASAP7_75t_R + FIXED ( 6960 2160 ) N ;
     - spare_c00_00_tielo TIELOx1_ASAP7_75t_R + FIXED ( 7560 2160 ) N ;
 END COMPONENTS
+NETS 2 ;
+    - spare_c00_00_high ( spare_c00_00_tiehi H ) + USE SIGNAL ;
+    - spare_c00_00_low ( spare_c00_00_tielo L ) ( spare_c00_00_inv_1 A ) ( spare_c00_00_buf_1 A )
+      ( spare_c00_00_nand2_1 A ) ( spare_c00_00_nand2_1 B ) ( spare_c00_00_nor2_1 A ) ( spare_c00_00_nor2_1 B )
+      ( spare_c00_00_aoi21_1 A1 ) ( spare_c00_00_aoi21_1 A2 ) ( spare_c00_00_aoi21_1 B ) ( spare_c00_00_oai21_1 A1 )
+      ( spare_c00_00_oai21_1 A2 ) ( spare_c00_00_oai21_1 B ) ( spare_c00_00_oai22_1 A1 ) ( spare_c00_00_oai22_1 A2 )
+      ( spare_c00_00_oai22_1 B1 ) ( spare_c00_00_oai22_1 B2 ) ( spare_c00_00_ao32_1 A1 ) ( spare_c00_00_ao32_1 A2 )
+      ( spare_c00_00_ao32_1 A3 ) ( spare_c00_00_ao32_1 B1 ) ( spare_c00_00_ao32_1 B2 ) + USE SIGNAL ;
+END NETS
 END DESIGN
