@@ -221,8 +221,6 @@ def used_spares(path, masters, directions):
                    if instance.startswith(SPARE_PREFIX) and direction(instance, pin) == "OUTPUT"]
         for driver in drivers:
             for instance, pin in pairs:
-                if instance == driver:
-                    continue
                 kind = direction(instance, pin)
                 if instance == "PIN" and kind in ("OUTPUT", "INOUT"):
                     used.setdefault(driver, f"port {pin}")

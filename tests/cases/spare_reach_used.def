@@ -38,7 +38,8 @@ NETS 7 ;
       NEW M1 ( 6876 2295 ) VIA12
       NEW M1 ( 12042 2295 ) VIA12 ;
     - eco_nand_inv ( spare_c00_00_nand2_2 Y ) ( spare_c00_00_inv_2 A ) + USE SIGNAL ;
-    - eco_out ( PIN eco_out ) ( spare_c00_00_inv_2 Y ) + USE SIGNAL ;
+    - eco_out ( spare_c00_00_inv_2 Y )
+      ( PIN eco_out ) + USE SIGNAL ;
     - n_func ( nand_0 Y ) ( spare_c00_00_nand2_2 A ) ( spare_c00_00_nand2_2 B ) ( spare_c00_00_nor2_1 A )
       ( spare_c00_00_dff_1 D ) + USE SIGNAL ;
     - spare_c00_00_high ( spare_c00_00_tiehi H ) + USE SIGNAL ;
