@@ -43,7 +43,13 @@ endef
 # Synthesis
 # ----------------------------------------------------------------------------
 
-RTL_FILES       ?= rtl/efov_pkg.sv $(filter-out rtl/efov_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# RTL_DIR=build/eco/src/rtl takes the patched sources of the metal-only
+# ECO, which synthesize into their own folder. The layout stages read the
+# netlist of rtl/ alone.
+RTL_DIR         ?= rtl
+ECO_DIR         := build/eco
+ECO_RTL         := $(ECO_DIR)/src/rtl
+RTL_FILES       ?= $(RTL_DIR)/efov_pkg.sv $(filter-out $(RTL_DIR)/efov_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 SYNTH_SDC       := constraints/efov_flow.sdc
 CONSTRAINTS     := $(wildcard constraints/*.sdc constraints/*.tcl)
 
@@ -56,24 +62,38 @@ SYNTH_LIBS      := $(foreach vt,$(ASAP7_USE_VT), \
                      $(LIBRARY_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
 MACRO_LIBS      := $(LIBRARY_DIR)/fakeram7_256x256.lib $(LIBRARY_DIR)/fakeram_256x64.lib
 
-$(eval $(call content_stamp,synth,$(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_VERSION) $(ASAP7_USE_VT) $(EFOV_DONT_USE)))
+ifeq ($(RTL_DIR),rtl)
+SYNTH_DIR       := $(BUILD)/synth
+SYNTH_STAMP     := synth
+else ifeq ($(RTL_DIR),$(ECO_RTL))
+SYNTH_DIR       := $(ECO_DIR)/synth
+SYNTH_STAMP     := eco_synth
+endif
 
-synth: $(BUILD)/synth/efov.v
+ifneq ($(SYNTH_DIR),)
+$(eval $(call content_stamp,$(SYNTH_STAMP),$(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_VERSION) $(ASAP7_USE_VT) $(EFOV_DONT_USE)))
 
-$(BUILD)/synth/efov.v: $(STAMPS)/synth.sha256
+synth: $(SYNTH_DIR)/efov.v
+
+$(SYNTH_DIR)/efov.v: $(STAMPS)/$(SYNTH_STAMP).sha256
 	@mkdir -p $(@D)
 	$(SYNTH_TOOL) $(SYNTH_SCRIPT) $(@D) $(SYNTH_SDC) \
 	  "$(strip $(SYNTH_LIBS))" "$(MACRO_LIBS)" "$(strip $(EFOV_DONT_USE))" "$(RTL_FILES)" \
 	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/results.txt $(@D)/vt_mix.txt
+else
+synth:
+	@echo "synth: RTL_DIR is rtl or $(ECO_RTL), not $(RTL_DIR)"; exit 1
+endif
 
 # Both ties of every revision bit, each bit net on the tie that REVISION
 # selects and read by the ID logic, the other tie unloaded
 REVISION_NETLIST ?= $(BUILD)/synth/efov.v
-REVISION         ?= $(shell sed -n "s/^ *parameter bit \[7:0\] REVISION *= *[0-9]*'h\([0-9A-Fa-f]*\).*/0x\1/p" rtl/efov.sv)
+REVISION         ?= $(shell sed -n "s/^ *parameter bit \[7:0\] REVISION *= *[0-9]*'h\([0-9A-Fa-f]*\).*/0x\1/p" $(RTL_DIR)/efov.sv)
 
 .PHONY: revision-ties revision-ties-selftest
 revision-ties: $(REVISION_NETLIST)
+	@test -n "$(REVISION)" || { echo "revision-ties: no REVISION default in $(RTL_DIR)/efov.sv"; exit 1; }
 	python3 scripts/check_revision_ties.py $(REVISION_NETLIST) --revision $(REVISION)
 
 revision-ties-selftest:
@@ -84,6 +104,48 @@ revision-ties-selftest:
 	@grep -q 'unused tie .*gen_revision\[3\].* drives read_3/A' $(BUILD)/revision_ties_selftest.txt \
 	  || { cat $(BUILD)/revision_ties_selftest.txt; echo "REVISION TIES SELFTEST FAIL: refused for another reason"; exit 1; }
 	@echo "REVISION TIES SELFTEST PASS"
+
+# ----------------------------------------------------------------------------
+# Patched sources of the metal-only ECO
+# ----------------------------------------------------------------------------
+
+# rtl/, tb/ and model/ stay as released. Each patch of eco/ is applied with
+# -p1 to a copy of its folder in build/eco/src. A patch that is missing,
+# or whose hunks need fuzz or an offset, stops the target.
+ECO_SRC         := $(ECO_DIR)/src
+ECO_PATCHES     := eco/rtl.patch eco/model.patch eco/tb.patch
+ECO_SOURCES     := $(shell find rtl tb model -type f -not -name '*.pyc' -not -path '*/__pycache__/*' | sort)
+
+$(eval $(call content_stamp,eco_sources,$(ECO_SOURCES) $(ECO_PATCHES),$(ECO_PATCHES)))
+
+.PHONY: eco-sources eco-synth revision-ties-rev2
+eco-sources: $(ECO_SRC)/applied.txt
+
+$(ECO_PATCHES):
+	@echo "eco-sources: $@ is missing"; exit 1
+
+$(ECO_SRC)/applied.txt: $(STAMPS)/eco_sources.sha256
+	@rm -rf $(ECO_SRC) $(ECO_SRC).new && mkdir -p $(ECO_SRC).new
+	@tar cf - $(ECO_SOURCES) | tar xf - -C $(ECO_SRC).new
+	@for patch_file in $(ECO_PATCHES); do \
+	  patch --batch --fuzz=0 --no-backup-if-mismatch -p1 -d $(ECO_SRC).new < $$patch_file \
+	    > $(ECO_SRC).new/patch.log 2>&1 \
+	    && ! grep -q '^Hunk #' $(ECO_SRC).new/patch.log \
+	    || { cat $(ECO_SRC).new/patch.log >&2; echo "eco-sources: $$patch_file does not apply cleanly" >&2; exit 1; }; \
+	  changed=$$(sed -n 's/^patching file //p' $(ECO_SRC).new/patch.log | paste -sd ' '); \
+	  printf '%s  %s\n' "$$(sha256sum < $$patch_file | cut -c1-16)" "$$patch_file: $${changed:-no file changed}"; \
+	done > $(ECO_SRC).new/applied.txt
+	@rm $(ECO_SRC).new/patch.log
+	@rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC)
+	@cat $@
+
+# Patched RTL through the base's synthesis script and libraries
+eco-synth: eco-sources
+	$(MAKE) --no-print-directory synth RTL_DIR=$(ECO_RTL)
+
+# Revision ties of the edited layout's netlist at the patched REVISION
+revision-ties-rev2: eco-sources
+	$(MAKE) --no-print-directory revision-ties RTL_DIR=$(ECO_RTL) REVISION_NETLIST=$(BUILD)/rev2/efov.v
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -541,6 +603,11 @@ signoff: finish views
 cases:
 	python3 model/gen_cases.py
 
+# The benches and RTL checks read RTL_DIR unless given their own folder.
+TB_RTL_DIR      ?= $(RTL_DIR)
+RESET_RTL_DIR   ?= $(RTL_DIR)
+UNITS_RTL_DIR   ?= $(RTL_DIR)
+
 include tb/sim.mk
 include tb/checks.mk
 include tests/units/units.mk
@@ -553,4 +620,4 @@ include tools/equiv.mk
 include ci.mk
 
 clean:
-	rm -rf $(BUILD)/eco_metal $(BUILD)/synth $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/efov_* $(BUILD)/final $(BUILD)/scan_chains.txt
+	rm -rf $(ECO_DIR) $(BUILD)/eco_metal $(BUILD)/synth $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/efov_* $(BUILD)/final $(BUILD)/scan_chains.txt

@@ -156,7 +156,7 @@ views: $(VIEWS_DIR)/manifest.txt
 $(VIEWS_DIR)/manifest.txt: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES))
 	cd $(VIEWS_DIR) && sha256sum $(VIEWS_FILES) > manifest.txt
 
-VIEWS_CHECK      = python3 scripts/check_views.py --rtl rtl/efov.sv --tech-lef $(VIEWS_TECH_LEF)
+VIEWS_CHECK      = python3 scripts/check_views.py --rtl $(RTL_DIR)/efov.sv --tech-lef $(VIEWS_TECH_LEF)
 
 views-check: views $(VIEWS_DIR)/arcs_ss.txt $(VIEWS_DIR)/arcs_tt.txt $(VIEWS_DIR)/arcs_ff.txt
 	$(VIEWS_CHECK) --lef $(VIEWS_DIR)/efov.lef --netlist $(VIEWS_DIR)/efov.v \
