@@ -422,6 +422,40 @@ $(FINAL)/efov.def: $(STAMPS)/finish.sha256 $(BUILD)/efov_eco.txt
 	  > $(BUILD)/efov_final_scan.txt || { grep -v '^PASS' $(BUILD)/efov_final_scan.txt; exit 1; }
 
 # ----------------------------------------------------------------------------
+# Base of the metal-only ECO
+# ----------------------------------------------------------------------------
+
+# The final DEF must be release 1.2's, byte for byte, before an ECO is made
+# on it. eco/base.sha256 is written by make base-digest. The DEF is never a
+# prerequisite here, so that a check cannot start a layout run.
+BASE_DEF        ?= $(FINAL)/efov.def
+BASE_DIGEST     ?= eco/base.sha256
+BASE_RUN        ?= release-12c
+
+.PHONY: base-digest base-check base-check-selftest
+base-digest:
+	python3 scripts/base_digest.py write --def $(BASE_DEF) --run $(BASE_RUN) --out $(BASE_DIGEST)
+
+base-check:
+	python3 scripts/base_digest.py check --def $(BASE_DEF) --digest $(BASE_DIGEST)
+
+# A small DEF, a missing DEF, a missing digest file and one with a garbled
+# line must each be refused with its own message.
+base-check-selftest:
+	@mkdir -p $(BUILD)/selftest
+	@for case in "tests/cases/base_check_small.def $(BASE_DIGEST):FAIL base: tests/cases/base_check_small.def differs" \
+	             "$(BUILD)/selftest/absent.def $(BASE_DIGEST):FAIL cannot read $(BUILD)/selftest/absent.def" \
+	             "$(BASE_DEF) $(BUILD)/selftest/absent.sha256:FAIL cannot read $(BUILD)/selftest/absent.sha256" \
+	             "tests/cases/base_check_small.def tests/cases/base_check_garbled.sha256:line 2 is not understood"; do \
+	  inputs=$${case%%:*}; reason=$${case#*:}; set -- $$inputs; \
+	  if python3 scripts/base_digest.py check --def $$1 --digest $$2 > $(BUILD)/selftest/base_check.txt 2>&1; then \
+	    echo "base check selftest: $$1 with $$2 was accepted"; exit 1; fi; \
+	  grep -q "$$reason" $(BUILD)/selftest/base_check.txt \
+	    || { cat $(BUILD)/selftest/base_check.txt; echo "base check selftest: $$1 with $$2 lacks '$$reason'"; exit 1; }; \
+	  echo "base check selftest: refused as expected, $$1 with $$2"; \
+	done
+
+# ----------------------------------------------------------------------------
 # Metal-only ECO on the final layout
 # ----------------------------------------------------------------------------
 
