@@ -204,9 +204,11 @@ SPARE_LEFS      := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$
 
 # Revision ties and spare reach of the final layout, for make signoff
 .PHONY: spares-final
+SPARES_LAYOUT   ?= $(FINAL)
+
 spares-final:
-	$(MAKE) --no-print-directory revision-ties REVISION_NETLIST=$(FINAL)/efov.v
-	$(MAKE) --no-print-directory spare-reach SPARE_REACH_DEF=$(FINAL)/efov.def
+	$(MAKE) --no-print-directory revision-ties REVISION_NETLIST=$(SPARES_LAYOUT)/efov.v
+	$(MAKE) --no-print-directory spare-reach SPARE_REACH_DEF=$(SPARES_LAYOUT)/efov.def
 
 .PHONY: spare-reach spare-reach-selftest
 spare-reach:
@@ -586,11 +588,16 @@ gds-base-selftest: $(FINAL)/efov.def
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The sign-off command runs first, then every check of the project's own,
-# each one even when an earlier one failed. build/signoff/own/checks.txt
-# lists them with their verdicts and durations, and
-# build/signoff/own/threads.txt the thread count of every step. A run is
-# recorded only when the caller gives SIGNOFF_ARGS=--record.
+# The release is REVISION 0x02, the metal-only ECO on release 1.2's
+# layout. make signoff rebuilds release 1.2's database from rtl/, shows
+# that it is release 1.2's, applies the ECO's edit list to it, writes the
+# views from the edited layout, and then runs the sign-off command on the
+# ECO's configuration and every check of the project's own, each one even
+# when an earlier one failed. The checks read the edited layout and the
+# patched sources through ECO_SETTINGS. build/signoff/own/checks.txt lists
+# them with their verdicts and durations, and build/signoff/own/threads.txt
+# the thread count of every step. A run is recorded only when the caller
+# gives SIGNOFF_ARGS=--record.
 #
 # Thread counts are pinned here and in the tool settings, so that a run
 # repeats: the layout steps and views take THREADS and VIEWS_THREADS, the
@@ -600,11 +607,24 @@ gds-base-selftest: $(FINAL)/efov.def
 # its record must say so.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_ARGS    ?=
-OWN_CHECKS      := flow-checks vt-share utilization clock-tree stage-slack views-check views-clock-arcs \
-                   abstract-route spares-final scan-flush reset-four-state power-windows warp-latency-final \
-                   unit-skid unit-frame-store unit-store-rules
+SIGNOFF_RELEASE := signoff/efov_rev2.toml
+ECO_LAYOUT      := $(BUILD)/rev2
+ECO_TB          := $(ECO_DIR)/src/tb
+ECO_SETTINGS    := RTL_DIR=$(ECO_RTL) "TB_REVISION=8'h02" POWER_TB_DIR=$(ECO_TB) \
+                   "TB_SOURCES=$(addprefix $(ECO_TB)/,efov_tb_reg_master.sv efov_tb_frame_source.sv \
+                     efov_tb_tile_adapter.sv efov_tb.sv)" TB_INCLUDES=$(ECO_TB)/efov_tb_dut.svh \
+                   VIEWS_ODB=$(ECO_LAYOUT)/efov.odb VIEWS_SPEF=$(ECO_LAYOUT)/efov.spef \
+                   VIEWS_GDS=$(ECO_LAYOUT)/efov.gds VIEWS_NETLIST=$(ECO_LAYOUT)/efov.v \
+                   METRIC_ODB=$(ECO_LAYOUT)/efov.odb METRIC_DEF=$(ECO_LAYOUT)/efov.def \
+                   METRIC_SPEF=$(ECO_LAYOUT)/efov.spef POWER_NETLIST=$(ECO_LAYOUT)/efov.v \
+                   POWER_ODB=$(ECO_LAYOUT)/efov.odb POWER_DEF=$(ECO_LAYOUT)/efov.def \
+                   POWER_SPEF=$(ECO_LAYOUT)/efov.spef POWER_SDC=$(ECO_LAYOUT)/efov.sdc \
+                   SCAN_NETLIST=$(ECO_LAYOUT)/efov.v SPARES_LAYOUT=$(ECO_LAYOUT)
+OWN_CHECKS      := base-check equiv-rev2 flow-checks vt-share utilization clock-tree stage-slack \
+                   views-check views-clock-arcs abstract-route spares-final scan-flush reset-four-state \
+                   power-windows warp-latency-final unit-skid unit-frame-store unit-store-rules
 
-.PHONY: thread-counts
+.PHONY: thread-counts signoff-inputs
 thread-counts:
 	@printf '%-28s %s\n' \
 	  'layout steps (THREADS)' '$(THREADS)' \
@@ -616,18 +636,27 @@ thread-counts:
 	  'power windows' '$(POWER_SIM_THREADS) and $(POWER_PNR_THREADS), two at once' \
 	  'equivalence (EQUIV_THREADS)' '$(EQUIV_THREADS)'
 
-signoff: finish views
+# The base, the patched sources and their netlist, the edited layout and
+# its views
+signoff-inputs:
+	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory base-check
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory eco-rev2
+	$(MAKE) --no-print-directory views $(ECO_SETTINGS)
+
+signoff: signoff-inputs
 	@mkdir -p build/signoff/own
 	@rm -f build/signoff/own/checks.txt
 	@$(MAKE) --no-print-directory thread-counts | tee build/signoff/own/threads.txt
 	@status=0; \
 	start=$$(date +%s); \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_RELEASE) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	printf '%-24s %s %6d s\n' sign-off-command $$([ $$status = 0 ] && echo PASS || echo FAIL) \
 	  $$(( $$(date +%s) - start )) | tee -a build/signoff/own/checks.txt; \
 	for check in $(OWN_CHECKS); do \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$check > build/signoff/own/$$check.log 2>&1; then \
+	  if $(MAKE) --no-print-directory $$check $(ECO_SETTINGS) > build/signoff/own/$$check.log 2>&1; then \
 	    verdict=PASS; \
 	  else \
 	    verdict=FAIL; status=1; \

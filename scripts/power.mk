@@ -66,12 +66,14 @@ POWER_LAYOUT_FILES   := $(POWER_DEF)
 POWER_LAYOUT_ENV     := POWER_ODB= POWER_LEFS="$(strip $(POWER_LEFS))" POWER_DEF=$(POWER_DEF)
 endif
 
+# POWER_TB_DIR names a patched copy of the bench, such as the ECO's
+POWER_TB_DIR         ?= tb
 POWER_BENCH_FILES    := tb/models/fakeram7_256x256.sv \
                         tb/models/fakeram_256x64.sv \
-                        tb/efov_tb_reg_master.sv \
-                        tb/efov_tb_frame_source.sv \
-                        tb/efov_tb_tile_adapter.sv \
-                        tb/efov_tb.sv \
+                        $(POWER_TB_DIR)/efov_tb_reg_master.sv \
+                        $(POWER_TB_DIR)/efov_tb_frame_source.sv \
+                        $(POWER_TB_DIR)/efov_tb_tile_adapter.sv \
+                        $(POWER_TB_DIR)/efov_tb.sv \
                         tb/gate/efov_power_window.sv
 POWER_TOPS           := efov_tb efov_power_window
 # The macro models hold their last read data between reads and start from
@@ -92,7 +94,7 @@ $(POWER_STAMPS)/$(1).sha256: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call power_stamp,power_run,$(POWER_NETLIST) $(POWER_BENCH_FILES) tb/efov_tb_dut.svh \
+$(eval $(call power_stamp,power_run,$(POWER_NETLIST) $(POWER_BENCH_FILES) $(POWER_TB_DIR)/efov_tb_dut.svh \
   tb/gate/gate_files.py $(wildcard tests/cases/workload/*) scripts/power.mk tools/checks_power.mk, \
   $(POWER_PLATFORM) $(POWER_VT) $(POWER_TOPS) $(POWER_PLUSARGS)))
 $(eval $(call power_stamp,power_report,$(POWER_LAYOUT_FILES) $(POWER_SPEF) $(POWER_SDC) \
