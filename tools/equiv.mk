@@ -11,9 +11,8 @@ EQUIV_THREADS        ?= 4
 EQUIV_WALL_S         ?= 300
 EQUIV_LIBS            = $(strip $(SYNTH_LIBS) $(MACRO_LIBS))
 
-# Revision of the reference, the RTL's default unless given, such as
-# EQUIV_REVISION=8'h02 for a netlist whose bit nets were moved in metal
-EQUIV_REVISION       ?= $(shell sed -n "s/^ *parameter bit \[7:0\] REVISION *= *\([0-9]*'h[0-9A-Fa-f]*\).*/\1/p" rtl/efov.sv)
+# Revision of the reference, the default of RTL_DIR's top unless given
+EQUIV_REVISION       ?= $(shell sed -n "s/^ *parameter bit \[7:0\] REVISION *= *\([0-9]*'h[0-9A-Fa-f]*\).*/\1/p" $(RTL_DIR)/efov.sv)
 EQUIV_PARAMETERS     := -G "REVISION=$(EQUIV_REVISION)"
 
 # Layout cells without logic, dropped from the final netlist's copy
@@ -32,7 +31,7 @@ equiv: equiv-synth equiv-final
 define equiv_stamp
 $(EQUIV_DIR)/$(1).sha256: equiv-force
 	@mkdir -p $$(@D)
-	@test -n "$(EQUIV_REVISION)" || { echo "no REVISION default in rtl/efov.sv and no EQUIV_REVISION"; exit 1; }
+	@test -n "$(EQUIV_REVISION)" || { echo "no REVISION default in $(RTL_DIR)/efov.sv and no EQUIV_REVISION"; exit 1; }
 	@{ sha256sum $(2); printf '%s\n' '$(3)' | sha256sum; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
@@ -46,7 +45,7 @@ $(eval $(call equiv_stamp,stages,$(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) too
 # Synthesized netlist against the RTL
 # ----------------------------------------------------------------------------
 
-EQUIV_SYNTH_NETLIST  ?= $(BUILD)/synth/efov.v
+EQUIV_SYNTH_NETLIST  ?= $(SYNTH_DIR)/efov.v
 EQUIV_SYNTH          := $(EQUIV_DIR)/synth
 
 $(EQUIV_SYNTH)/in/ref.v: $(EQUIV_DIR)/reference.sha256
@@ -144,39 +143,49 @@ equiv-prepare-selftest:
 	@echo "EQUIV PREPARE SELFTEST PASS"
 
 # ----------------------------------------------------------------------------
-# Metal-only revision change against the RTL
+# REVISION 0x02 against the patched and the released RTL
 # ----------------------------------------------------------------------------
 
-# The edited netlist of make eco-metal must prove at REVISION_TO and fail
-# at REVISION_FROM. Only a difference on a read data bit counts as that
-# failure, because an undecided proof or a crash says nothing about the
-# bits. The stages follow EQUIV_REVISION in both proofs, since stages of
-# another revision left the read data bits undecided.
-EQUIV_ECO_DEF        ?= $(ECO_METAL)/efov.def
+# Proofs of the patched RTL run in a folder of their own, with the reference
+# and the stages both read from build/eco/src/rtl at its REVISION, so that
+# they never take the stamps or stages of rtl/.
+EQUIV_REV2_DIR       := $(EQUIV_DIR)/rev2
+# A DEF that make can build is brought up to date before the proof. Give
+# its full path to take it as it stands.
+EQUIV_REV2_DEF       ?= $(BUILD)/rev2/efov.def
+# A netlist given here stands in for the one written from the DEF.
+EQUIV_REV2_NETLIST   ?=
+EQUIV_REV2_MAKE       = $(MAKE) --no-print-directory EQUIV_FINAL_DEF=$(EQUIV_REV2_DEF) \
+                        $(if $(EQUIV_REV2_NETLIST),EQUIV_FINAL_NETLIST=$(EQUIV_REV2_NETLIST))
 
-# A DEF that make can build, such as build/flow/final/efov.def, is brought
-# up to date before the proof. Give its full path to take it as it stands.
-EQUIV_ECO_TO          = $(shell printf "8'h%02x" $(REVISION_TO))
-EQUIV_ECO_FROM        = $(shell printf "8'h%02x" $(REVISION_FROM))
+# The edited netlist against release 1.2's RTL must end NOT-EQUIVALENT, and
+# every difference that eqcheck names must lie on the changed behaviour:
+# the next state of WRITE_IGNORED (irq_status[3]) or of the interrupt
+# level, the bridge's read hold of ID bits 0 and 1, or read data bits 0, 1
+# and 3, which carry those ID bits and the flag. eqcheck names a register
+# by its cell in the reference, which differences.py maps to the RTL name.
+EQUIV_REV2_CHANGED   := u_regs\.irq_status\[3\]|u_regs\.irq_level|u_bridge\.read_hold\[[01]\]|reg_rdata\[[013]\]
 
-# The refusal gets a longer budget, because on the spares-1 layout it found
-# the bits after 239 s in one run and was still open at 300 s in the next.
-EQUIV_ECO_FROM_WALL_S ?= 900
+# The refusal of the patched synthesized netlist ended after 239 s and
+# 243 s, about as long as the revision drill of release 1.2 (239 to 270 s,
+# and once still open at 300 s), so it gets 900 s.
+EQUIV_REV2_REFUSAL_WALL_S ?= 900
 
-.PHONY: equiv-eco-metal
-equiv-eco-metal:
-	@test -f $(EQUIV_ECO_DEF) || { echo "equiv-eco-metal: no $(EQUIV_ECO_DEF), run make eco-metal first"; exit 1; }
-	@mkdir -p $(EQUIV_DIR)/eco_metal
-	$(MAKE) --no-print-directory equiv-final EQUIV_FINAL_DEF=$(EQUIV_ECO_DEF) "EQUIV_REVISION=$(EQUIV_ECO_TO)" \
-	  | tee $(EQUIV_DIR)/eco_metal/to.log
-	cp $(EQUIV_FINAL)/eqcheck.out $(EQUIV_DIR)/eco_metal/to_eqcheck.out
-	@if $(MAKE) --no-print-directory equiv-final EQUIV_FINAL_DEF=$(EQUIV_ECO_DEF) "EQUIV_REVISION=$(EQUIV_ECO_FROM)" \
-	  EQUIV_WALL_S=$(EQUIV_ECO_FROM_WALL_S) > $(EQUIV_DIR)/eco_metal/from.log 2>&1; then \
-	  echo "equiv-eco-metal: FAIL, the edited netlist also proved at $(EQUIV_ECO_FROM)"; exit 1; fi
-	@cp $(EQUIV_FINAL)/eqcheck.out $(EQUIV_DIR)/eco_metal/from_eqcheck.out
-	@grep -q '^Verdict: NOT-EQUIVALENT' $(EQUIV_FINAL)/summary.txt \
-	  && grep -q 'Found difference for PO: reg_rdata\[[0-7]\]' $(EQUIV_FINAL)/eqcheck.out \
-	  || { tail -5 $(EQUIV_DIR)/eco_metal/from.log; \
-	       echo "equiv-eco-metal: FAIL, the proof at $(EQUIV_ECO_FROM) did not end on a read data bit"; exit 1; }
-	@grep -h 'Found difference for PO' $(EQUIV_FINAL)/eqcheck.out | sed 's/^\[[^]]*\] \[[^]]*\] \[eqcheck\] //'
-	@echo "equiv-eco-metal: PASS, equivalent at $(EQUIV_ECO_TO) and refused at $(EQUIV_ECO_FROM)"
+.PHONY: equiv-rev2 equiv-eco-synth
+equiv-rev2:
+	@test -f $(EQUIV_REV2_DEF) || { echo "equiv-rev2: FAIL, no $(EQUIV_REV2_DEF)"; exit 1; }
+	@$(MAKE) --no-print-directory eco-sources
+	@mkdir -p $(EQUIV_REV2_DIR)
+	$(EQUIV_REV2_MAKE) equiv-final RTL_DIR=$(ECO_RTL) EQUIV_DIR=$(EQUIV_REV2_DIR) \
+	  | tee $(EQUIV_REV2_DIR)/patched.log
+	@if $(EQUIV_REV2_MAKE) equiv-final RTL_DIR=rtl EQUIV_FINAL=$(EQUIV_DIR)/rev2_release \
+	  EQUIV_WALL_S=$(EQUIV_REV2_REFUSAL_WALL_S) > $(EQUIV_REV2_DIR)/release.log 2>&1; then \
+	  tail -3 $(EQUIV_REV2_DIR)/release.log; \
+	  echo "equiv-rev2: FAIL, the edited netlist also proves equivalent to release 1.2's RTL"; exit 1; fi
+	@python3 tools/equiv/differences.py $(EQUIV_DIR)/rev2_release --changed '$(EQUIV_REV2_CHANGED)' \
+	  || { tail -5 $(EQUIV_REV2_DIR)/release.log; exit 1; }
+	@echo "equiv-rev2: PASS, equivalent to the patched RTL and refused by release 1.2's RTL on the changed behaviour"
+
+equiv-eco-synth:
+	@$(MAKE) --no-print-directory eco-sources
+	$(MAKE) --no-print-directory equiv-synth RTL_DIR=$(ECO_RTL) EQUIV_DIR=$(EQUIV_REV2_DIR)
