@@ -9,9 +9,6 @@ import json
 import re
 import sys
 
-PREFIX = re.compile(r'^\[[^]]*\] \[[^]]*\] \[eqcheck\] ')
-OUTPUT = re.compile(r'^Found difference for PO: (\S+)')
-POINTS = re.compile(r'^diagnosis: points that differ, with registers paired by name or behaviour \((\d+)\): (.*)$')
 POINT = re.compile(r'^(_\d+_)\[(\d+)\]:data$')
 REGISTER = re.compile(r'\)\s+(_\d+_)\s+\((.*?)\);', re.S)
 WIDTH = re.compile(r'\.WIDTH\(32\'d(\d+)\)\s*\)\s*(_\d+_)\s*\(')
@@ -23,14 +20,11 @@ def fail(message):
     sys.exit(1)
 
 
-def read(path):
+def register_names(path):
     try:
-        return open(path).read()
+        reference = open(path).read()
     except OSError as error:
         fail(f'cannot read {path}: {error.strerror}')
-
-
-def register_names(reference):
     widths = {cell: int(width) for width, cell in WIDTH.findall(reference)}
     names = {}
     for cell, body in REGISTER.findall(reference):
@@ -42,6 +36,8 @@ def register_names(reference):
     return names
 
 
+# eqcheck names a register point by the cell of the reference that holds it,
+# such as _8583_[3]:data, which is turned into the RTL name.
 def point_name(point, names):
     match = POINT.match(point)
     if not match or match.group(1) not in names:
@@ -60,40 +56,37 @@ def main():
     changed = re.compile(args.changed)
 
     try:
-        verdict = json.load(open(f'{args.folder}/report.json'))['verdict']
-    except (OSError, ValueError, KeyError) as error:
-        fail(f'no verdict in {args.folder}/report.json ({error})')
-    if verdict != 'NOT-EQUIVALENT':
-        fail(f'the verdict is {verdict}, not NOT-EQUIVALENT')
+        report = json.load(open(f'{args.folder}/report.json'))
+        verdict = report['verdict']
+        if verdict != 'NOT-EQUIVALENT':
+            fail(f'the verdict is {verdict}, not NOT-EQUIVALENT')
+        outputs = [difference['golden'] for difference in report['comparison']['differences']]
+        failing = report['diagnosis']['failing']
+        failing_found = report['diagnosis']['failing_found']
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        fail(f'{args.folder}/report.json is not understood ({error!r})')
 
-    names = register_names(read(f'{args.folder}/in/ref.v'))
-    found = []
-    for line in read(f'{args.folder}/eqcheck.out').splitlines():
-        line = PREFIX.sub('', line)
-        match = OUTPUT.match(line)
-        if match:
-            found.append(('output', match.group(1)))
-            continue
-        match = POINTS.match(line)
-        if match:
-            points = [point.strip() for point in match.group(2).split(',')]
-            if len(points) != int(match.group(1)):
-                fail(f'{match.group(1)} points announced and {len(points)} listed: {line[:200]}')
-            for point in points:
-                name = point_name(point, names)
-                if name is None:
-                    fail(f'point {point} has no register of the reference')
-                found.append(('register', name))
-    if not found:
-        fail('NOT-EQUIVALENT without a named difference')
+    names = register_names(f'{args.folder}/in/ref.v')
+    found = [('output', name, name) for name in outputs]
+    for point in failing:
+        name = point_name(point.get('golden', ''), names)
+        if name is None:
+            fail(f'point {point.get("golden")} has no register of the reference')
+        found.append(('register', name, point.get('candidate', '')))
+    # A read data bit alone can come from any register that is read, so a
+    # refusal counts only with a register point named.
+    if not failing:
+        fail('no differing register point is named, and outputs alone do not place the difference')
 
     elsewhere = 0
-    for kind, name in found:
+    for kind, name, candidate in found:
         verdict = 'changed' if changed.fullmatch(name) else 'ELSEWHERE'
         elsewhere += verdict == 'ELSEWHERE'
-        print(f'{kind:<9} {name:<28} {verdict}')
+        print(f'{kind:<9} {name:<28} {verdict:<10} {candidate}')
     if elsewhere:
         fail(f'{elsewhere} of {len(found)} differences lie outside the changed behaviour')
+    if len(failing) != failing_found:
+        fail(f'{failing_found} differing points found and only {len(failing)} listed by name')
     print(f'PASS differences: {len(found)}, each on the changed behaviour')
     return 0
 
