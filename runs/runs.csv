@@ -70,3 +70,9 @@ release-12c,whole sign-off from a clean checkout of 4cd4402 (SIGNOFF PASS; 16 of
 release-12v,views of release-12c read back at SS TT and FF in both modes (no negative slack; +13.10 ps setup SS and +6.33 ps hold FF),,,,,,,,,release_1_2.rst
 ci-23,CI from a clean clone of release commit 4cd4402 with an empty HOME (passed in 3247 s; flow from synthesis; equivalence proved with 7 clock gate copies merged),,,,,,,,,release_1_2.rst
 release-12r,release run of the sign-off command on the build of release-12c (SIGNOFF PASS; release bars; nothing open; mutants 96.7% and 95.0%),92934,15.52,0.00,6.32,0 (seed 1),0,15216,65.20,release_1_2.rst
+rev2-synth,synthesis of the patched RTL of REVISION 0x02 (make eco-synth),80678,,,,,,35952.0,,eco_rev2_1.rst
+rev2-eq-synth,equivalence of the patched synthesized netlist and the patched RTL (equivalent in 45 s),,,,,,,,,eco_rev2_1.rst
+rev2-eq2,make equiv-rev2 on the patched synthesized netlist as stand-in (equivalent in 49 s; refused by release 1.2's RTL in 243 s on 5 differences of the changed behaviour),,,,,,,,,eco_rev2_1.rst
+rev2-eq-base,make equiv-rev2 on release 1.2's final DEF (failed; patched proof undecided at 300 s),,,,,,,,,eco_rev2_1.rst
+rev2-eq-elsewhere,refusal step of make equiv-rev2 on a stand-in with one frame_count gate changed (failed; 16 of 17 differences elsewhere),,,,,,,,,eco_rev2_1.rst
+ci-rev2-1,make ci-part-function-rev2 with empty bench and model patches (lock and design pass; bench fails test=regs on ID 0xef0a0002),,,,,,,,,eco_rev2_1.rst
