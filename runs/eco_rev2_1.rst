@@ -1,6 +1,6 @@
-=================================================
+===================================================
 REVISION 0x02 1: patched sources, synthesis, proofs
-=================================================
+===================================================
 
 Release 1.2.1 changes the block by patches in ``eco/`` over the released
 ``rtl/``, ``tb/`` and ``model/``. This record covers the build of the
