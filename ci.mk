@@ -16,7 +16,7 @@ CI_REV2_THREADS     ?= 3
 CI_PARTS        := function function-rev2 flow early
 CI_LOGS         := build/ci
 CI_AIM_S        := 1800
-CI_MAKE          = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+CI_MAKEFILE      = $(firstword $(MAKEFILE_LIST))
 
 .PHONY: ci ci-function ci-function-rev2 ci-flow ci-early
 
@@ -30,7 +30,7 @@ ci-part-$(1):
 	@mkdir -p $(CI_LOGS)
 	@echo "ci-$(1): started, log $(CI_LOGS)/$(1).log"
 	@start=$$$$(date +%s); status=0; \
-	$(CI_MAKE) -j1 -S ci-$(1) > $(CI_LOGS)/$(1).log 2>&1 || status=$$$$?; \
+	$(MAKE) --no-print-directory -f $(CI_MAKEFILE) -j1 -S ci-$(1) > $(CI_LOGS)/$(1).log 2>&1 || status=$$$$?; \
 	verdict=$$$$([ $$$$status -eq 0 ] && echo PASS || echo FAIL); \
 	echo "$$$$verdict $$$$(( $$$$(date +%s) - start ))" > $(CI_LOGS)/$(1).result; \
 	echo "ci-$(1): $$$$verdict after $$$$(( $$$$(date +%s) - start )) s"; \
@@ -46,7 +46,7 @@ ci-part-early: ci-part-flow
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
 	@start=$$(date +%s); status=0; \
-	$(CI_MAKE) -k -j $(words $(CI_PARTS)) $(addprefix ci-part-,$(filter-out flow,$(CI_PARTS))) \
+	$(MAKE) --no-print-directory -f $(CI_MAKEFILE) -k -j $(words $(CI_PARTS)) $(addprefix ci-part-,$(filter-out flow,$(CI_PARTS))) \
 	  || status=1; \
 	total=$$(( $$(date +%s) - start )); \
 	echo; printf '%-20s %-8s %8s\n' part verdict seconds; \
