@@ -166,11 +166,14 @@ EQUIV_REV2_MAKE       = $(MAKE) --no-print-directory EQUIV_FINAL_DEF=$(EQUIV_REV
 # by its cell in the reference, which differences.py maps to the RTL name.
 EQUIV_REV2_CHANGED   := u_regs\.irq_status\[3\]|u_regs\.irq_level|u_bridge\.read_hold\[[01]\]|reg_rdata\[[013]\]
 
-# The refusal of the patched synthesized netlist ended after 239 s and
-# 243 s, about as long as the revision drill of release 1.2 (239 to 270 s,
-# and once still open at 300 s), so it gets 900 s.
+# The refusal ended after 239 to 251 s on the patched synthesized netlist
+# (runs rev2-eq1 to rev2-eq3 and rev2-eq-elsewhere), about as long as in the
+# revision drill of release 1.2 (239 to 270 s, and once still open at
+# 300 s), so it gets 900 s.
 EQUIV_REV2_REFUSAL_WALL_S ?= 900
 
+# The refusal's report is removed first, so that a step that fails before
+# the proof cannot leave an earlier report to be judged.
 .PHONY: equiv-rev2 equiv-eco-synth
 equiv-rev2:
 	@test -f $(EQUIV_REV2_DEF) || { echo "equiv-rev2: FAIL, no $(EQUIV_REV2_DEF)"; exit 1; }
@@ -178,6 +181,7 @@ equiv-rev2:
 	@mkdir -p $(EQUIV_REV2_DIR)
 	$(EQUIV_REV2_MAKE) equiv-final RTL_DIR=$(ECO_RTL) EQUIV_DIR=$(EQUIV_REV2_DIR) \
 	  | tee $(EQUIV_REV2_DIR)/patched.log
+	@rm -f $(EQUIV_DIR)/rev2_release/report.json $(EQUIV_DIR)/rev2_release/eqcheck.out
 	@if $(EQUIV_REV2_MAKE) equiv-final RTL_DIR=rtl EQUIV_FINAL=$(EQUIV_DIR)/rev2_release \
 	  EQUIV_WALL_S=$(EQUIV_REV2_REFUSAL_WALL_S) > $(EQUIV_REV2_DIR)/release.log 2>&1; then \
 	  tail -3 $(EQUIV_REV2_DIR)/release.log; \
