@@ -57,6 +57,8 @@ rev2-eq1            ``make equiv-rev2`` on the stand-in,     5 min 30 s  patched
                     before the difference check existed                  release: refused in 239 s
 rev2-eq2            as rev2-eq1                              5 min 2 s   passed, equivalent in 49 s,
                                                                          refused in 243 s
+rev2-eq3            as rev2-eq2, with the refusal's report   5 min 15 s  passed, equivalent in 52 s,
+                    removed before the refusal                           refused in 251 s
 rev2-eq-base        ``make equiv-rev2`` on release 1.2's     5 min 17 s  failed, patched proof
                     final DEF (full path)                                undecided at 300 s
 rev2-eq-elsewhere   the refusal step on the stand-in with    4 min 12 s  refused in 247 s, then failed
@@ -76,8 +78,10 @@ behaviour::
 The equivalence checker names a register point by its cell in the
 reference, so the check maps it back to the RTL name. In rev2-eq-elsewhere the first output difference
 was again ``reg_rdata[0]``, which any register read can reach, so the
-check passes only with a register point named. The refusal took 239 to
-247 s in three runs, and its budget is 900 s.
+check passes only with a register point named. Run rev2-eq3 named three
+of the same differences (``reg_rdata[0]``, ``u_regs.irq_level`` and
+``u_regs.irq_status[3]``), so the list can change from run to run. The
+refusal took 239 to 251 s in four runs, and its budget is 900 s.
 
 3. Base digest
 ==============

@@ -73,6 +73,7 @@ release-12r,release run of the sign-off command on the build of release-12c (SIG
 rev2-synth,synthesis of the patched RTL of REVISION 0x02 (make eco-synth),80678,,,,,,35952.0,,eco_rev2_1.rst
 rev2-eq-synth,equivalence of the patched synthesized netlist and the patched RTL (equivalent in 45 s),,,,,,,,,eco_rev2_1.rst
 rev2-eq2,make equiv-rev2 on the patched synthesized netlist as stand-in (equivalent in 49 s; refused by release 1.2's RTL in 243 s on 5 differences of the changed behaviour),,,,,,,,,eco_rev2_1.rst
+rev2-eq3,make equiv-rev2 as rev2-eq2 with the refusal's report removed first (equivalent in 52 s; refused in 251 s on 3 differences of the changed behaviour),,,,,,,,,eco_rev2_1.rst
 rev2-eq-base,make equiv-rev2 on release 1.2's final DEF (failed; patched proof undecided at 300 s),,,,,,,,,eco_rev2_1.rst
 rev2-eq-elsewhere,refusal step of make equiv-rev2 on a stand-in with one frame_count gate changed (failed; 16 of 17 differences elsewhere),,,,,,,,,eco_rev2_1.rst
 ci-rev2-1,make ci-part-function-rev2 with empty bench and model patches (lock and design pass; bench fails test=regs on ID 0xef0a0002),,,,,,,,,eco_rev2_1.rst
