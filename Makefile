@@ -363,48 +363,90 @@ $(FINAL)/efov.def: $(STAMPS)/finish.sha256 $(BUILD)/efov_eco.txt
 # Metal-only ECO on the final layout
 # ----------------------------------------------------------------------------
 
-# make eco-metal ECO_EDITS=FILE moves pins between nets of the final
-# database and routes the touched nets again, with every instance fixed.
-# The results stay in their own folder, so the final layout is kept as the
-# reference of the instance and base-layer checks.
-ECO_METAL       := $(BUILD)/eco_metal
-ECO_EDITS       ?=
-KLAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+# The edits move pins between nets of the final database and may create
+# nets. Three router sessions follow: the edits, a route of the touched
+# nets in a scratch session where every other net is held as special
+# wiring, and the checks on the DEF that splices their new wiring into the
+# patched one. make eco-metal ECO_EDITS=FILE writes to build/flow/eco_metal
+# and make eco-rev2 takes eco/edits.txt to build/flow/rev2.
+ECO_METAL          := $(BUILD)/eco_metal
+ECO_EDITS          ?=
+ECO_REV2           := $(BUILD)/rev2
+REVISION_NET_LIMIT := 12
+KLAYOUT_PYTHON     ?= $(or $(PYTHON_EXE),python3)
+ECO_METAL_SCRIPTS  := flow/eco_metal.tcl flow/eco_timing.tcl flow/eco_route.tcl flow/eco_check.tcl \
+                      flow/eco_nets.py flow/pre_grt.tcl flow/lyt_paths.py flow/compare_instances.py \
+                      constraints/efov_func.sdc constraints/efov_shift.sdc constraints/efov_common.tcl
+ECO_LEFS           := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                      $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                      $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
-.PHONY: eco-metal gds-base-check gds-base-selftest eco-metal-selftest revision-edits
+.PHONY: eco-metal eco-rev2 eco-metal-selftest revision-edits mask-changes mask-changes-selftest
+
+eco_metal_env = SLOW_LIBS="$(strip $(call views_libs,SS))" TYP_LIBS="$(strip $(call views_libs,TT))" \
+  FAST_LIBS="$(strip $(call views_libs,FF))" RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  SET_RC=$(PLATFORM_DIR)/setRC.tcl LEFS="$(ECO_LEFS)" MIN_CLK_ROUTING_LAYER=$(ECO_CLOCK_LAYER) REVISION_NET_LIMIT=$(REVISION_NET_LIMIT)
+
+# Edit session alone, $(1) the edit list and $(2) the output folder
+eco_metal_edit = $(eco_metal_env) ECO_EDITS=$(1) ODB_IN=$(FINAL)/efov.odb REPORT=$(2)/report.part \
+  SPEF_OUT=$(2)/before.spef DONT_TOUCH_OUT=$(2)/dont_touch.txt TOUCHED_OUT=$(2)/touched.txt \
+  DEF_OUT=$(2)/patched.def $(PNR_TOOL) -no_splash -threads $(THREADS) -exit flow/eco_metal.tcl
 
 # $(1) is the edit list and $(2) the output folder
-eco_metal_layout = SLOW_LIBS="$(strip $(call views_libs,SS))" FAST_LIBS="$(strip $(call views_libs,FF))" \
-  ECO_EDITS=$(1) ODB_IN=$(FINAL)/efov.odb ODB_OUT=$(2)/efov.odb \
-  DEF_OUT=$(2)/6_final.def NETLIST_OUT=$(2)/efov.v \
-  SPEF_OUT=$(2)/efov.spef RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-  SDC=$(SYNTH_SDC) MIN_CLK_ROUTING_LAYER=$(ECO_CLOCK_LAYER) \
-  DRC_REPORT=$(2)/drc.rpt REPORT=$(2)/report.txt \
-  $(PNR_TOOL) -no_splash -threads $(THREADS) -exit flow/eco_metal.tcl
+define eco_metal_stage
+	@rm -rf $(2) && mkdir -p $(2)
+	cp $(1) $(2)/edits.txt
+	@start=$$(date +%s); \
+	$(call eco_metal_edit,$(1),$(2)) > $(2)/edit.log 2>&1 \
+	  || { tail -3 $(2)/edit.log; cat $(2)/report.part; exit 1; }; \
+	echo "edit session $$(( $$(date +%s) - start )) s" >> $(2)/report.part
+	@start=$$(date +%s); \
+	$(eco_metal_env) DEF_IN=$(2)/patched.def TOUCHED=$(2)/touched.txt REPORT=$(2)/report.part \
+	  DEF_OUT=$(2)/routed.def $(PNR_TOOL) -no_splash -threads $(THREADS) -exit flow/eco_route.tcl \
+	  > $(2)/route.log 2>&1 || { tail -3 $(2)/route.log; cat $(2)/report.part; exit 1; }; \
+	echo "route session $$(( $$(date +%s) - start )) s" >> $(2)/report.part
+	python3 flow/eco_nets.py splice --patched $(2)/patched.def --routed $(2)/routed.def \
+	  --touched $(2)/touched.txt --out $(2)/spliced.def | tee -a $(2)/report.part
+	@start=$$(date +%s); \
+	$(eco_metal_env) DEF_IN=$(2)/spliced.def TOUCHED=$(2)/touched.txt DONT_TOUCH=$(2)/dont_touch.txt \
+	  REPORT=$(2)/report.part DRC_REPORT=$(2)/drc.rpt SPEF_OUT=$(2)/efov.spef ODB_OUT=$(2)/efov.odb \
+	  DEF_OUT=$(2)/6_final.def NETLIST_OUT=$(2)/efov.v \
+	  $(PNR_TOOL) -no_splash -threads $(THREADS) -exit flow/eco_check.tcl > $(2)/check.log 2>&1 \
+	  || { tail -3 $(2)/check.log; cat $(2)/report.part; exit 1; }; \
+	echo "check session $$(( $$(date +%s) - start )) s" >> $(2)/report.part
+	python3 flow/eco_nets.py held --reference $(FINAL)/efov.def --edited $(2)/6_final.def \
+	  --touched $(2)/touched.txt | tee -a $(2)/report.part
+	@start=$$(date +%s); \
+	python3 flow/lyt_paths.py $(ORFS_RESULTS) $(WORK_HOME)/objects/asap7/efov/base/klayout.lyt \
+	  > $(2)/klayout.lyt; \
+	$(FLOW_RUN) RESULTS_DIR=$(abspath $(2)) LOG_DIR=$(abspath $(2)) \
+	  OBJECTS_DIR=$(abspath $(2)) do-gds-merged > $(2)/gds.log 2>&1 \
+	  || { tail -5 $(2)/gds.log; exit 1; }; \
+	echo "GDS merge $$(( $$(date +%s) - start )) s" >> $(2)/report.part
+	mv $(2)/6_final.def $(2)/efov.def
+	mv $(2)/6_1_merged.gds $(2)/efov.gds
+	cp $(FINAL)/efov.sdc $(2)/efov.sdc
+	python3 flow/compare_instances.py $(FINAL)/efov.def $(2)/efov.def | tee -a $(2)/report.part
+	rm -f $(2)/before.spef $(2)/patched.def $(2)/routed.def $(2)/spliced.def
+	mv $(2)/report.part $(2)/report.txt
+	@cat $(2)/report.txt
+endef
 
 eco-metal: $(FINAL)/efov.def
 	@test -n "$(ECO_EDITS)" || { echo "eco-metal: give ECO_EDITS=FILE"; exit 1; }
 	@test -f "$(ECO_EDITS)" || { echo "eco-metal: cannot read $(ECO_EDITS)"; exit 1; }
-	@rm -rf $(ECO_METAL) && mkdir -p $(ECO_METAL)
-	cp $(ECO_EDITS) $(ECO_METAL)/edits.txt
-	@start=$$(date +%s); \
-	$(call eco_metal_layout,$(ECO_EDITS),$(ECO_METAL)) > $(ECO_METAL)/eco_metal.log 2>&1 \
-	  || { tail -5 $(ECO_METAL)/eco_metal.log; cat $(ECO_METAL)/report.txt; exit 1; }; \
-	echo "layout stage $$(( $$(date +%s) - start )) s" >> $(ECO_METAL)/report.txt
-	@start=$$(date +%s); \
-	python3 flow/lyt_paths.py $(ORFS_RESULTS) $(WORK_HOME)/objects/asap7/efov/base/klayout.lyt \
-	  > $(ECO_METAL)/klayout.lyt; \
-	$(FLOW_RUN) RESULTS_DIR=$(abspath $(ECO_METAL)) LOG_DIR=$(abspath $(ECO_METAL)) \
-	  OBJECTS_DIR=$(abspath $(ECO_METAL)) do-gds-merged > $(ECO_METAL)/gds.log 2>&1 \
-	  || { tail -5 $(ECO_METAL)/gds.log; exit 1; }; \
-	echo "GDS merge $$(( $$(date +%s) - start )) s" >> $(ECO_METAL)/report.txt
-	mv $(ECO_METAL)/6_final.def $(ECO_METAL)/efov.def
-	mv $(ECO_METAL)/6_1_merged.gds $(ECO_METAL)/efov.gds
-	python3 flow/compare_instances.py $(FINAL)/efov.def $(ECO_METAL)/efov.def \
-	  | tee -a $(ECO_METAL)/report.txt
-	$(MAKE) -s --no-print-directory gds-base-check GDS=$(FINAL)/efov.gds B=$(ECO_METAL)/efov.gds \
-	  | tee -a $(ECO_METAL)/report.txt
-	@cat $(ECO_METAL)/report.txt
+	$(call eco_metal_stage,$(ECO_EDITS),$(ECO_METAL))
+
+# The layout of REVISION 0x02, from release 1.2's final database
+ECO_REV2_INPUTS := $(STAMPS)/finish.sha256 eco/edits.txt $(ECO_METAL_SCRIPTS)
+
+$(eval $(call content_stamp,eco_rev2,$(ECO_REV2_INPUTS),$(PNR_VERSION) $(ECO_CLOCK_LAYER) \
+  $(REVISION_NET_LIMIT) $(ECO_LEFS) $(PLATFORM_DIR)/setRC.tcl $(call views_libs,SS) $(call views_libs,TT) $(call views_libs,FF)))
+
+eco-rev2: $(ECO_REV2)/report.txt
+
+$(ECO_REV2)/report.txt: $(STAMPS)/eco_rev2.sha256 $(FINAL)/efov.def
+	$(call eco_metal_stage,eco/edits.txt,$(ECO_REV2))
 
 # Edits that take REVISION from FROM to TO in the final DEF
 REVISION_FROM   ?= 0x01
@@ -422,12 +464,17 @@ ECO_SELFTEST    := $(BUILD)/eco_metal_selftest
 
 eco-metal-selftest: $(FINAL)/efov.def
 	@rm -rf $(ECO_SELFTEST) && mkdir -p $(ECO_SELFTEST)
-	@for case in "resize:line 7 is refused, only disconnect and connect" \
+	@for case in "add:line 6 is refused, it adds an instance" \
+	             "remove:line 6 is refused, it removes an instance" \
+	             "move:line 6 is refused, it moves an instance" \
+	             "resize:line 7 is refused, it resizes an instance" \
+	             "verb:line 6 is refused, it is not understood" \
 	             "unparsed:line 7 is refused, wrong number of words" \
 	             "unknown:line 6 is refused, no such instance" \
-	             "open_input:line 6 is refused, the input is left open"; do \
+	             "open_input:line 6 is refused, the input is left open" \
+	             "no_load:line 6 is refused, the created net ends with 1 drivers and 0 loads"; do \
 	  name=$${case%%:*}; reason=$${case#*:}; \
-	  if $(call eco_metal_layout,tests/cases/eco_metal_$$name.txt,$(ECO_SELFTEST)) \
+	  if $(call eco_metal_edit,tests/cases/eco_metal_$$name.txt,$(ECO_SELFTEST)) \
 	       > $(ECO_SELFTEST)/$$name.log 2>&1; then \
 	    echo "eco metal selftest: eco_metal_$$name.txt was accepted"; exit 1; fi; \
 	  grep -q "$$reason" $(ECO_SELFTEST)/$$name.log \
@@ -435,6 +482,13 @@ eco-metal-selftest: $(FINAL)/efov.def
 	         tail -3 $(ECO_SELFTEST)/$$name.log; exit 1; }; \
 	  echo "eco metal selftest: refused as expected, eco_metal_$$name.txt"; \
 	done
+	@if python3 flow/eco_nets.py held --reference tests/cases/eco_metal_held_reference.def \
+	     --edited tests/cases/eco_metal_held_moved.def --touched tests/cases/eco_metal_held_touched.txt \
+	     > $(ECO_SELFTEST)/held.txt; then \
+	  echo "eco metal selftest: a held net on another track was accepted"; exit 1; fi
+	@grep -q "^  kept: wiring or connections differ" $(ECO_SELFTEST)/held.txt \
+	  || { echo "eco metal selftest: the held nets failed for another reason"; exit 1; }
+	@echo "eco metal selftest: refused as expected, eco_metal_held_moved.def"
 	@if python3 flow/compare_instances.py tests/cases/revision_edits_ties.def tests/cases/revision_edits_moved.def \
 	     > $(ECO_SELFTEST)/instances.txt; then \
 	  echo "eco metal selftest: the moved cell was accepted"; exit 1; fi
@@ -450,32 +504,33 @@ eco-metal-selftest: $(FINAL)/efov.def
 	python3 flow/revision_edits.py --def tests/cases/revision_edits_ties.def --from 0x01 --to 0x02 \
 	  | diff - tests/cases/revision_edits_01_02.txt
 
-# Base layers of two GDS files, GDS=A B=B
-gds-base-check:
-	@test -n "$(GDS)" -a -n "$(B)" || { echo "gds-base-check: give GDS=A B=B"; exit 1; }
-	$(KLAYOUT_PYTHON) flow/gds_base_layers.py $(GDS) $(B)
+# Shapes that differ on each layer of two GDS files, a report with no
+# verdict. The sign-off command's frozen check judges the base layers.
+MASK_FROM       ?= $(FINAL)/efov.gds
+MASK_TO         ?= $(ECO_REV2)/efov.gds
+MASK_LAYER_MAP  := $(PLATFORM_DIR)/KLayout/asap7.lyp
 
-# The compare must refuse a missing file, an empty or malformed layer list,
-# a layer that one file lacks, and the final GDS with one cell moved by a
-# site, naming the layer.
-GDS_SELFTEST    := $(BUILD)/gds_base_selftest
+mask-changes:
+	$(KLAYOUT_PYTHON) flow/mask_changes.py $(MASK_FROM) $(MASK_TO) --layer-map $(MASK_LAYER_MAP) \
+	  > $(BUILD)/mask_changes.txt || { cat $(BUILD)/mask_changes.txt; exit 1; }
+	@cat $(BUILD)/mask_changes.txt
 
-gds-base-selftest: $(FINAL)/efov.def
-	@mkdir -p $(GDS_SELFTEST)
-	$(KLAYOUT_PYTHON) flow/gds_base_selftest.py $(FINAL)/efov.gds --moved $(GDS_SELFTEST)/moved.gds \
-	  --without $(GDS_SELFTEST)/without_sdt.gds --layer 88/0 > $(GDS_SELFTEST)/make.log
-	@for case in "$(FINAL)/efov.gds $(GDS_SELFTEST)/absent.gds:cannot read $(GDS_SELFTEST)/absent.gds" \
-	             "$(FINAL)/efov.gds $(FINAL)/efov.gds --layers tests/cases/gds_base_layers_empty.txt:lists no layer" \
-	             "$(FINAL)/efov.gds $(FINAL)/efov.gds --layers tests/cases/gds_base_layers_unparsed.txt:line 7 is not understood" \
-	             "$(FINAL)/efov.gds $(GDS_SELFTEST)/without_sdt.gds:FAIL SDT 88/0: only in" \
-	             "$(FINAL)/efov.gds $(GDS_SELFTEST)/moved.gds:shapes differ"; do \
+# The report must stop on a missing file and on a layer map that it
+# cannot read.
+MASK_SELFTEST   := $(BUILD)/mask_changes_selftest
+
+mask-changes-selftest:
+	@mkdir -p $(MASK_SELFTEST)
+	@for case in "$(MASK_FROM) $(MASK_SELFTEST)/absent.gds --layer-map $(MASK_LAYER_MAP):cannot read $(MASK_SELFTEST)/absent.gds" \
+	             "$(MASK_FROM) $(MASK_FROM) --layer-map tests/cases/mask_changes_empty.lyp:names no layer" \
+	             "$(MASK_FROM) $(MASK_FROM) --layer-map tests/cases/mask_changes_unparsed.lyp:cannot read the layer map"; do \
 	  arguments=$${case%%:*}; reason=$${case#*:}; \
-	  if $(KLAYOUT_PYTHON) flow/gds_base_layers.py $$arguments > $(GDS_SELFTEST)/check.txt 2>&1; then \
-	    echo "gds base selftest: accepted $$arguments"; exit 1; fi; \
-	  grep -q "$$reason" $(GDS_SELFTEST)/check.txt \
-	    || { echo "gds base selftest: $$arguments refused without '$$reason'"; cat $(GDS_SELFTEST)/check.txt; exit 1; }; \
-	  echo "gds base selftest: refused as expected, $$arguments"; \
-	  grep '^FAIL' $(GDS_SELFTEST)/check.txt | sed 's/^/  /'; \
+	  if $(KLAYOUT_PYTHON) flow/mask_changes.py $$arguments > $(MASK_SELFTEST)/report.txt 2>&1; then \
+	    echo "mask changes selftest: accepted $$arguments"; exit 1; fi; \
+	  grep -q "$$reason" $(MASK_SELFTEST)/report.txt \
+	    || { echo "mask changes selftest: $$arguments stopped without '$$reason'"; \
+	         cat $(MASK_SELFTEST)/report.txt; exit 1; }; \
+	  echo "mask changes selftest: refused as expected, $$arguments"; \
 	done
 
 # ----------------------------------------------------------------------------

@@ -1,12 +1,11 @@
 # ============================================================================
 # eco_metal.tcl
-# Metal-only netlist edits on the final routed layout
+# Metal-only netlist edits on the final database
 # ============================================================================
 
-# Only pins move between nets. Every instance is fixed where it stands
-# (FIRM, written as FIXED in the DEF) and the router rewires the nets that
-# the edits touch, so the base layers of the GDS must come out unchanged
-# (flow/gds_base_layers.py checks that).
+# Only pins move between nets, and new signal nets may be made for them.
+# The touched nets lose their wires here and are routed again by
+# flow/eco_route.tcl, with every other net held as it is.
 
 set report [open $::env(REPORT) w]
 
@@ -21,8 +20,23 @@ proc refuse {number text reason} {
 # Edit list
 # ----------------------------------------------------------------------------
 
-# Each line is split into words before the layout is read, so that a
-# malformed list stops the stage at once.
+# The list is read in full before the layout, so that a malformed or
+# placement-changing line stops the stage at once.
+set placement_verbs {
+  add_instance    "it adds an instance"
+  create_instance "it adds an instance"
+  insert_buffer   "it adds an instance"
+  remove_instance "it removes an instance"
+  delete_instance "it removes an instance"
+  remove_buffer   "it removes an instance"
+  move_instance   "it moves an instance"
+  place_instance  "it moves an instance"
+  resize_instance "it resizes an instance"
+  replace_cell    "it resizes an instance"
+  swap_master     "it resizes an instance"
+}
+set word_counts {disconnect 3 connect 4 create_net 2}
+
 set edits {}
 set channel [open $::env(ECO_EDITS)]
 set number 0
@@ -32,20 +46,18 @@ while {[gets $channel line] >= 0} {
   if {$text eq ""} {
     continue
   }
-  if {![string is list $text]} {
-    refuse $number $text "it is not understood"
-  }
   set words [regexp -all -inline {\S+} $text]
   set verb [lindex $words 0]
-  if {$verb eq "disconnect" && [llength $words] == 3} {
-    lappend edits [list $number $text {*}$words]
-  } elseif {$verb eq "connect" && [llength $words] == 4} {
-    lappend edits [list $number $text {*}$words]
-  } elseif {$verb in {disconnect connect}} {
-    refuse $number $text "wrong number of words"
-  } else {
-    refuse $number $text "only disconnect and connect are metal-only edits"
+  if {[dict exists $placement_verbs $verb]} {
+    refuse $number $text [dict get $placement_verbs $verb]
   }
+  if {![dict exists $word_counts $verb]} {
+    refuse $number $text "it is not understood"
+  }
+  if {[llength $words] != [dict get $word_counts $verb]} {
+    refuse $number $text "wrong number of words"
+  }
+  lappend edits [list $number $text {*}$words]
 }
 close $channel
 if {[llength $edits] == 0} {
@@ -53,73 +65,38 @@ if {[llength $edits] == 0} {
 }
 
 # ----------------------------------------------------------------------------
-# Libraries and layout
+# Layout and timing before the edits
 # ----------------------------------------------------------------------------
 
-define_corners slow fast
-foreach lib $::env(SLOW_LIBS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIBS) {
-  read_liberty -corner fast $lib
-}
+source flow/eco_timing.tcl
+eco_read_libraries
 read_db $::env(ODB_IN)
 set block [ord::get_db_block]
 
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+eco_timing before $report
 
-define_process_corner -ext_model_index 0 X
-
-proc corner_slack {corner delay} {
-  set worst ""
-  foreach path [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1] {
-    set slack [get_property $path slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-
-proc timing_line {label} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(SPEF_OUT)
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(SPEF_OUT)
-  }
-  return [format "%-7s setup SS %7.2f ps  hold SS %7.2f ps  setup FF %7.2f ps  hold FF %7.2f ps" \
-    $label [corner_slack slow max] [corner_slack slow min] \
-    [corner_slack fast max] [corner_slack fast min]]
-}
-
-puts $report [timing_line before]
-
-set placed {}
+# DEF carries no dont_touch, so the router and check sessions set it again
+# from this list.
+set kept_list [open $::env(DONT_TOUCH_OUT) w]
 foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [[$inst getMaster] getName] \
-    {*}[$inst getLocation] [$inst getOrient]]
+  if {[$inst isDoNotTouch]} {
+    puts $kept_list "instance [$inst getName]"
+  }
 }
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    puts $kept_list "net [$net getName]"
+  }
+}
+close $kept_list
 
 # ----------------------------------------------------------------------------
 # Edits
 # ----------------------------------------------------------------------------
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-source flow/pre_grt.tcl
-unset_case_analysis [get_ports scan_en]
-
-foreach inst [$block getInsts] {
-  $inst setPlacementStatus FIRM
-}
-
-global_route -start_incremental
-
-# The revision ties and their bit nets are dont_touch, which also bars
-# odb from moving their pins. It is lifted for each edit and set again
-# once all edits are in.
+# The revision ties, the spares and their nets are dont_touch, which also
+# bars odb from moving their pins. It is lifted for each edit and set
+# again once all edits are in.
 set kept {}
 proc lift_dont_touch {object} {
   global kept
@@ -130,9 +107,23 @@ proc lift_dont_touch {object} {
 }
 
 set touched {}
+set created {}
 foreach edit $edits {
-  lassign $edit number text verb inst_name pin_name net_name
-  set inst [$block findInst $inst_name]
+  lassign $edit number text verb name pin_name net_name
+
+  if {$verb eq "create_net"} {
+    if {[$block findNet $name] ne "NULL"} {
+      refuse $number $text "a net of that name exists"
+    }
+    set net [odb::dbNet_create $block $name]
+    $net setSigType SIGNAL
+    dict set touched $name $net
+    dict set created $name $number
+    puts $report "applied line $number: $text"
+    continue
+  }
+
+  set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     refuse $number $text "no such instance"
   }
@@ -146,6 +137,7 @@ foreach edit $edits {
   set old [$iterm getNet]
   lift_dont_touch $inst
   lift_dont_touch $old
+
   if {$verb eq "disconnect"} {
     if {$old eq "NULL"} {
       refuse $number $text "the pin is on no net"
@@ -155,7 +147,7 @@ foreach edit $edits {
   } else {
     set net [$block findNet $net_name]
     if {$net eq "NULL"} {
-      refuse $number $text "no such net, and no net is added"
+      refuse $number $text "no such net, and create_net must come first"
     }
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
       refuse $number $text "supply nets are not edited"
@@ -176,98 +168,72 @@ if {[llength $kept] > 0} {
   puts $report "dont_touch lifted for the edits and set again on [llength [lsort -unique $kept]] objects"
 }
 
-# A touched net keeps one driver, and no input is left open
-dict for {name net} $touched {
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+proc count_pins {net} {
   set drivers 0
+  set loads 0
   foreach iterm [$net getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
     if {[$iterm isOutputSignal]} {
       incr drivers
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
     }
   }
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] eq "INPUT"} {
       incr drivers
+    } else {
+      incr loads
     }
   }
-  if {$drivers > 1} {
+  return [list $drivers $loads]
+}
+
+dict for {name net} $touched {
+  lassign [count_pins $net] drivers loads
+  if {[dict exists $created $name]} {
+    if {$drivers != 1 || $loads < 1} {
+      refuse [dict get $created $name] "create_net $name" \
+        "the created net ends with $drivers drivers and $loads loads, not one driver and a load"
+    }
+  } elseif {$drivers > 1} {
     refuse - $name "the edits leave $drivers drivers on the net"
   }
 }
 foreach edit $edits {
-  lassign $edit number text verb inst_name pin_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign $edit number text verb name pin_name
+  if {$verb eq "create_net"} {
+    continue
+  }
+  set iterm [[$block findInst $name] findITerm $pin_name]
   if {[$iterm getNet] eq "NULL" && [$iterm isInputSignal]} {
     refuse $number $text "the input is left open"
   }
 }
 
+# ----------------------------------------------------------------------------
+# Patched layout
+# ----------------------------------------------------------------------------
+
+set names [open $::env(TOUCHED_OUT) w]
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  puts $names $name
 }
-global_route -end_incremental
+close $names
 puts $report "touched nets [dict size $touched]: [join [dict keys $touched] { }]"
-
-# ----------------------------------------------------------------------------
-# Route
-# ----------------------------------------------------------------------------
-
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-global_connect
-
-set unrouted 0
-dict for {name net} $touched {
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
-    puts $report "unrouted net $name"
-    incr unrouted
-  }
+if {[dict size $created] > 0} {
+  puts $report "created nets [dict size $created]: [join [dict keys $created] { }]"
 }
-
-drt::check_drc -output_file $::env(DRC_REPORT) -marker_name eco_metal
-set category [$block findMarkerCategory eco_metal]
-if {$category eq "NULL"} {
-  utl::error FLW 971 "The router's check left no marker category."
-}
-set violations [$category getMarkerCount]
-puts $report "router DRC violations $violations"
-
-# ----------------------------------------------------------------------------
-# Instances and timing
-# ----------------------------------------------------------------------------
-
-set moved 0
-set count 0
-foreach inst [$block getInsts] {
-  incr count
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {![dict exists $placed $name] || [dict get $placed $name] ne $now} {
-    incr moved
-  }
-}
-puts $report "instances $count against [dict size $placed], changed $moved"
-
-set after [timing_line after]
-puts $report $after
 close $report
 
-write_db $::env(ODB_OUT)
 write_def $::env(DEF_OUT)
-write_verilog $::env(NETLIST_OUT)
-
-if {$moved > 0 || $count != [dict size $placed]} {
-  utl::error FLW 972 "The instances differ from the input database."
-}
-if {$unrouted > 0 || $violations > 0} {
-  utl::error FLW 973 "$unrouted touched nets unrouted and $violations router violations."
-}
-regexp {setup SS +(\S+) ps +hold SS +(\S+) ps +setup FF +(\S+) ps +hold FF +(\S+) ps} $after \
-  - setup_slow hold_slow setup_fast hold_fast
-foreach slack [list $setup_slow $hold_slow $setup_fast $hold_fast] {
-  if {$slack < 0} {
-    utl::error FLW 974 "Negative slack after the edits: $after"
-  }
-}
