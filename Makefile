@@ -588,6 +588,19 @@ eco-metal-selftest: $(FINAL)/efov.def
 	         tail -3 $(ECO_SELFTEST)/$$name.log; exit 1; }; \
 	  echo "eco metal selftest: refused as expected, eco_metal_$$name.txt"; \
 	done
+	@python3 tests/cases/eco_metal_bad_wiring.py $(FINAL)/efov.def $(ECO_SELFTEST)/bad_wiring.def
+	@printf '%s\n' _000001_ _000002_ > $(ECO_SELFTEST)/bad_wiring_touched.txt
+	@if $(eco_metal_env) DEF_IN=$(ECO_SELFTEST)/bad_wiring.def TOUCHED=$(ECO_SELFTEST)/bad_wiring_touched.txt \
+	     DONT_TOUCH=/dev/null REPORT=$(ECO_SELFTEST)/bad_wiring.txt DRC_REPORT=$(ECO_SELFTEST)/bad_wiring.rpt \
+	     SPEF_OUT=$(ECO_SELFTEST)/bad_wiring.spef ODB_OUT=$(ECO_SELFTEST)/bad_wiring.odb \
+	     DEF_OUT=$(ECO_SELFTEST)/bad_wiring_out.def NETLIST_OUT=$(ECO_SELFTEST)/bad_wiring.v \
+	     $(PNR_TOOL) -no_splash -threads $(THREADS) -exit flow/eco_check.tcl > $(ECO_SELFTEST)/bad_wiring.log 2>&1; then \
+	  echo "eco metal selftest: the unrouted and shorted nets were accepted"; exit 1; fi
+	@grep -q "The ECO layout fails before timing: 1 touched nets unrouted;.* [1-9][0-9]* router DRC violations" \
+	     $(ECO_SELFTEST)/bad_wiring.log \
+	  || { echo "eco metal selftest: the bad wiring failed for another reason"; \
+	       grep FLW $(ECO_SELFTEST)/bad_wiring.log; exit 1; }
+	@echo "eco metal selftest: refused as expected, eco_metal_bad_wiring.py (unrouted net and short)"
 	@if python3 flow/eco_nets.py held --reference tests/cases/eco_metal_held_reference.def \
 	     --edited tests/cases/eco_metal_held_moved.def --touched tests/cases/eco_metal_held_touched.txt \
 	     > $(ECO_SELFTEST)/held.txt; then \

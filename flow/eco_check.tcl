@@ -140,6 +140,14 @@ if {$violations > 0} {
   lappend failures "$violations router DRC violations"
 }
 
+# Extraction refuses opens and shorts, so a layout with them stops here
+# and is written for a look, untimed.
+if {$unrouted > 0 || $violations > 0} {
+  close $report
+  write_def $::env(DEF_OUT)
+  utl::error FLW 979 "The ECO layout fails before timing: [join $failures {; }]."
+}
+
 # ----------------------------------------------------------------------------
 # Timing and views
 # ----------------------------------------------------------------------------
