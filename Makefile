@@ -518,7 +518,13 @@ define eco_metal_stage
 	  REPORT=$(2)/report.part DRC_REPORT=$(2)/drc.rpt SPEF_OUT=$(2)/efov.spef ODB_OUT=$(2)/efov.odb \
 	  DEF_OUT=$(2)/6_final.def NETLIST_OUT=$(2)/efov.v \
 	  $(PNR_TOOL) -no_splash -threads $(THREADS) -exit flow/eco_check.tcl > $(2)/check.log 2>&1 \
-	  || { tail -3 $(2)/check.log; cat $(2)/report.part; exit 1; }; \
+	  || { grep -h 'ERROR' $(2)/check.log | tee -a $(2)/report.part || true; \
+	       if [ -f $(2)/6_final.def ]; then \
+	         python3 flow/eco_nets.py held --reference $(FINAL)/efov.def --edited $(2)/6_final.def \
+	           --touched $(2)/touched.txt >> $(2)/report.part || true; \
+	         python3 flow/compare_instances.py $(FINAL)/efov.def $(2)/6_final.def >> $(2)/report.part || true; \
+	       fi; \
+	       cat $(2)/report.part; exit 1; }; \
 	echo "check session $$(( $$(date +%s) - start )) s" >> $(2)/report.part
 	python3 flow/eco_nets.py held --reference $(FINAL)/efov.def --edited $(2)/6_final.def \
 	  --touched $(2)/touched.txt | tee -a $(2)/report.part
