@@ -612,6 +612,7 @@ eco-metal-selftest: $(FINAL)/efov.def
 	     > $(ECO_SELFTEST)/held.txt; then \
 	  echo "eco metal selftest: a held net on another track was accepted"; exit 1; fi
 	@grep -q "^  kept: wiring or connections differ" $(ECO_SELFTEST)/held.txt \
+	  && grep -q "^  SPECIALNETS: the supply wiring differs" $(ECO_SELFTEST)/held.txt \
 	  || { echo "eco metal selftest: the held nets failed for another reason"; exit 1; }
 	@echo "eco metal selftest: refused as expected, eco_metal_held_moved.def"
 	@if python3 flow/compare_instances.py tests/cases/revision_edits_ties.def tests/cases/revision_edits_moved.def \

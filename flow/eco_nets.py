@@ -53,6 +53,16 @@ def nets_section(lines, path):
     return start, end, entries
 
 
+def special_section(lines):
+    """Lines of the SPECIALNETS section, or None where the file has none."""
+    start = next((number for number, line in enumerate(lines) if line.startswith("SPECIALNETS ")), None)
+    if start is None:
+        return None
+    end = next((number for number in range(start, len(lines)) if lines[number].startswith("END SPECIALNETS")),
+               len(lines))
+    return lines[start:end + 1]
+
+
 def pins(text):
     """Connections of an entry, read up to its first option."""
     head = text.split(" + ", 1)[0]
@@ -124,14 +134,17 @@ def held(arguments):
     for name in missing:
         differ.append(f"{name}: touched but not in {arguments.edited}")
 
+    if special_section(reference) != special_section(edited):
+        differ.append("SPECIALNETS: the supply wiring differs")
+
     held_count = len(set(reference_entries) - touched)
     if differ:
-        print(f"FAIL held nets: {len(differ)} of {held_count} differ")
+        print(f"FAIL held nets: {len(differ)} differences over {held_count} held nets and SPECIALNETS")
         print("\n".join(f"  {line}" for line in differ[:20]))
         sys.exit(1)
     routed = sum(1 for name in touched if "+ ROUTED" in
                  "\n".join(edited[edited_entries[name][0]:edited_entries[name][1]]))
-    print(f"PASS held nets: {held_count} with identical NETS text")
+    print(f"PASS held nets: {held_count} with identical NETS text, and identical SPECIALNETS")
     print(f"nets rerouted {routed} of {len(touched)} touched")
 
 

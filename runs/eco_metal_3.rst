@@ -36,7 +36,7 @@ them.
    writes the database, DEF, netlist (without taps and fillers) and SPEF.
 5. ``flow/eco_nets.py held`` compares the NETS entry of every untouched
    net in release 1.2's final DEF with the one in the written DEF, text
-   for text. The GDS is merged by the flow's merge step as before, the
+   for text, and the SPECIALNETS section as a whole. The GDS is merged by the flow's merge step as before, the
    constraints are the base's ``efov.sdc``, and
    ``flow/compare_instances.py`` compares every component with the base.
 
@@ -117,7 +117,7 @@ redo). The runs are listed in the following table.
 =================  ========================================================  ===========  ==========================
 Run                Command                                                   Wall time    Result
 =================  ========================================================  ===========  ==========================
-eco-metal-st4      ``make eco-metal-selftest``                               1 min 38 s   every case refused
+eco-metal-st5      ``make eco-metal-selftest``                               2 min 18 s   every case refused
 mask-st1           ``make mask-changes-selftest``                            under 5 s    every case refused
 eco-metal-4a       ``make eco-metal ECO_EDITS=build/flow/trial_edits.txt``   1 min 49 s   failed, revision nets
 eco-metal-4        as eco-metal-4a with ``REVISION_NET_LIMIT=20``            2 min 26 s   passed
@@ -137,6 +137,10 @@ revision-edits`` (0x01 to 0x02). The spare pair gives the open output of
 of ``spare_c04_01_inv_2`` from the cluster's low tie to it. Cluster c04_01
 stands about 13 um from the revision ties.
 
+The SPECIALNETS compare was added after runs eco-metal-4 and rev2-2. It
+was then run by hand on the DEF of each and found the supply wiring
+identical to release 1.2's.
+
 Run eco-metal-4 passed only because its revision net limit was raised to
 20 um, to see the rest of the stage work on a list whose only failure is
 section 4.1. It was repeated once with the committed scripts, with the
@@ -148,13 +152,13 @@ same figures. The DEF of rev2-2 is byte for byte that of rev2-1.
 3.1 Self-tests
 --------------
 
-Run eco-metal-st4 refused the lists of the following table, each with its
+Run eco-metal-st5 refused the lists of the following table, each with its
 own message. It also failed the check session on a final DEF with the
 wiring of ``_000001_`` removed and a copy of an M4 segment of ``_000003_``
 added to ``_000002_`` (``tests/cases/eco_metal_bad_wiring.py``), with "1
 touched nets unrouted" and 5 router DRC violations, and the held-net
 compare on ``tests/cases/eco_metal_held_moved.def`` ("kept: wiring or
-connections differ"). The instance compare and revision edit cases of the
+connections differ" and "SPECIALNETS: the supply wiring differs"). The instance compare and revision edit cases of the
 record Metal ECO 1 passed as before.
 
 ==============================  ==================================================
@@ -286,7 +290,7 @@ Four bit nets of ``REVISION`` are longer than the 12 um that the stage
 allows. Bits 2, 3 and 4 are not touched by the edits, and the held-net
 compare shows their wiring to be release 1.2's own, so release 1.2's
 layout already has them at 17.96, 14.62 and 18.82 um. Bit 1 was 17.34 um
-on its low tie in release 1.2 (self-test DEF of run eco-metal-st4) and is
+on its low tie in release 1.2 (self-test DEF of run eco-metal-st5) and is
 17.53 um on its high tie after the edits. Bits 0, 5, 6 and 7 are 1.48 to
 3.02 um. The ties stand side by side at y = 26.46 um, and in the layout
 of the record Spares 1 their loads in the ID logic stood up to 18.1 um

@@ -6,6 +6,10 @@
 VERSION 5.8 ;
 DESIGN held ;
 UNITS DISTANCE MICRONS 1000 ;
+SPECIALNETS 1 ;
+    - VDD ( * VDD ) + USE POWER
+      + ROUTED M1 18 + SHAPE FOLLOWPIN ( 0 270 ) ( 10000 270 ) ;
+END SPECIALNETS
 NETS 2 ;
     - kept ( u_one Y ) ( u_two A ) + USE SIGNAL
       + ROUTED M2 ( 1008 2025 ) ( 3024 * )
