@@ -491,7 +491,8 @@ ECO_LEFS           := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 eco_metal_env = SLOW_LIBS="$(strip $(call views_libs,SS))" TYP_LIBS="$(strip $(call views_libs,TT))" \
   FAST_LIBS="$(strip $(call views_libs,FF))" RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-  SET_RC=$(PLATFORM_DIR)/setRC.tcl LEFS="$(ECO_LEFS)" MIN_CLK_ROUTING_LAYER=$(ECO_CLOCK_LAYER) REVISION_NET_LIMIT=$(REVISION_NET_LIMIT)
+  SET_RC=$(PLATFORM_DIR)/setRC.tcl LEFS="$(ECO_LEFS)" MIN_CLK_ROUTING_LAYER=$(ECO_CLOCK_LAYER) \
+  REVISION_NET_LIMIT=$(REVISION_NET_LIMIT)
 
 # Edit session alone, $(1) the edit list and $(2) the output folder
 eco_metal_edit = $(eco_metal_env) ECO_EDITS=$(1) ODB_IN=$(FINAL)/efov.odb REPORT=$(2)/report.part \

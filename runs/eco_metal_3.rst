@@ -329,3 +329,6 @@ not changed. At TT and FF the worst setup slack stays above +131 ps.
 - The sign-off command, the equivalence proof, the KLayout DRC deck and
   LVS were not run on either edited layout.
 - The netlist was compared with the final one only for the trial.
+- The 12 um bound on revision nets is not yet in the Koblenz-EFOV
+  Specification, whose section 18.2 places the ties but bounds no bit
+  net.
