@@ -478,7 +478,9 @@ base-check-selftest:
 ECO_METAL          := $(BUILD)/eco_metal
 ECO_EDITS          ?=
 ECO_REV2           := $(BUILD)/rev2
-REVISION_NET_LIMIT := 12
+# Release 1.2's own revision bit nets run up to 18.8 um from the tie row to
+# their loads in the ID read logic; a swap within the row adds under 1 um.
+REVISION_NET_LIMIT := 25
 KLAYOUT_PYTHON     ?= $(or $(PYTHON_EXE),python3)
 ECO_METAL_SCRIPTS  := flow/eco_metal.tcl flow/eco_timing.tcl flow/eco_route.tcl flow/eco_check.tcl \
                       flow/eco_nets.py flow/pre_grt.tcl flow/lyt_paths.py flow/compare_instances.py \

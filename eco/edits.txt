@@ -5,9 +5,9 @@
 
 # Write-ignored flag for the read-only registers. The set term is
 # reg_write & read_only, where read_only is the address in 0x01, 0x0B to
-# 0x11. It is ORed into the next state of IRQ_STATUS[3] and, with
-# IRQ_ENABLE[3], into that of the interrupt level. reg_write already holds
-# !rst, so the synchronous reset of both flops is kept.
+# 0x11. It is ORed into the next state of IRQ_STATUS[3], which the
+# interrupt level reads with IRQ_ENABLE[3]. reg_write already holds !rst,
+# so the synchronous reset of both flops is kept.
 
 # ---------------------------------------------------------------- cluster c02_00, beside the address registers
 
@@ -64,41 +64,33 @@ connect    spare_c03_00_nand2_1 A eco_ro_q
 connect    spare_c03_00_nand2_1 B _061278_
 connect    spare_c03_00_nand2_1 Y eco_read_only
 
-# IRQ_STATUS[3] next state: the old one (_085462_), or reg_write (net4442)
-# to a read-only address
+# ~(reg_write & read_only), with reg_write on net4442
+create_net eco_read_only_write_n
+disconnect spare_c03_00_nand2_2 A
+disconnect spare_c03_00_nand2_2 B
+connect    spare_c03_00_nand2_2 A net4442
+connect    spare_c03_00_nand2_2 B eco_read_only
+connect    spare_c03_00_nand2_2 Y eco_read_only_write_n
+
+# IRQ_STATUS[3] next state. The NOR2 _145995_ formed it from net9275 and
+# _085461_; the spare OAI21 forms the same NOR with the read-only write ORed
+# in. It feeds the flop and, through the AO332 _148408_ with IRQ_ENABLE[3]'s
+# next state on C1, the interrupt level, so the level needs no gate after
+# the AO332 (the critical path of the level runs through its A inputs).
+# The NOR2 is left with its output open, as a spare's.
 create_net eco_status3_next
-disconnect spare_c03_00_ao32_1 A1
-disconnect spare_c03_00_ao32_1 A2
-disconnect spare_c03_00_ao32_1 A3
-disconnect spare_c03_00_ao32_1 B1
-disconnect spare_c03_00_ao32_1 B2
-connect    spare_c03_00_ao32_1 A1 net4442
-connect    spare_c03_00_ao32_1 A2 eco_read_only
-connect    spare_c03_00_ao32_1 A3 eco_read_only
-connect    spare_c03_00_ao32_1 B1 _085462_
-connect    spare_c03_00_ao32_1 B2 _085462_
-connect    spare_c03_00_ao32_1 Y  eco_status3_next
+disconnect spare_c03_00_oai21_1 A1
+disconnect spare_c03_00_oai21_1 A2
+disconnect spare_c03_00_oai21_1 B
+connect    spare_c03_00_oai21_1 A1 net9275
+connect    spare_c03_00_oai21_1 A2 _085461_
+connect    spare_c03_00_oai21_1 B  eco_read_only_write_n
+connect    spare_c03_00_oai21_1 Y  eco_status3_next
 disconnect u_regs.irq_status\[3\]$_SDFF_PP0_ D
 connect    u_regs.irq_status\[3\]$_SDFF_PP0_ D eco_status3_next
-
-# ---------------------------------------------------------------- cluster c03_01, above the register file
-
-# Interrupt level next state: the old one (_087930_), or the same write
-# with IRQ_ENABLE[3] set (_045045_)
-create_net eco_level_next
-disconnect spare_c03_01_ao32_1 A1
-disconnect spare_c03_01_ao32_1 A2
-disconnect spare_c03_01_ao32_1 A3
-disconnect spare_c03_01_ao32_1 B1
-disconnect spare_c03_01_ao32_1 B2
-connect    spare_c03_01_ao32_1 A1 net4442
-connect    spare_c03_01_ao32_1 A2 eco_read_only
-connect    spare_c03_01_ao32_1 A3 _045045_
-connect    spare_c03_01_ao32_1 B1 _087930_
-connect    spare_c03_01_ao32_1 B2 _087930_
-connect    spare_c03_01_ao32_1 Y  eco_level_next
-disconnect u_regs.irq_level$_SDFF_PP0_ D
-connect    u_regs.irq_level$_SDFF_PP0_ D eco_level_next
+disconnect _148408_ C2
+connect    _148408_ C2 eco_status3_next
+disconnect _145995_ Y
 
 # ---------------------------------------------------------------- revision ties
 
