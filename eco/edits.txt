@@ -43,26 +43,39 @@ connect    spare_c02_00_ao32_1 B1 net8012
 connect    spare_c02_00_ao32_1 B2 eco_ro_y
 connect    spare_c02_00_ao32_1 Y  eco_ro_low
 
+# ~(low nibble in 0x0, 0x1): ~(~a3 & ~a2 & ~a1), from _061266_ and ~a1
+create_net eco_ro_hn
+disconnect spare_c02_00_nand2_1 A
+disconnect spare_c02_00_nand2_1 B
+connect    spare_c02_00_nand2_1 A _061266_
+connect    spare_c02_00_nand2_1 B net18569
+connect    spare_c02_00_nand2_1 Y eco_ro_hn
+
 # ---------------------------------------------------------------- cluster c03_00, below the register file
 
-# ~(address in 0x01, 0x0B to 0x0F, 0x11): upper nibble zero (net9035) and
-# the low nibble, or address 0x11 (_061495_)
-create_net eco_ro_q
-disconnect spare_c03_00_aoi21_1 A1
-disconnect spare_c03_00_aoi21_1 A2
-disconnect spare_c03_00_aoi21_1 B
-connect    spare_c03_00_aoi21_1 A1 net9035
-connect    spare_c03_00_aoi21_1 A2 eco_ro_low
-connect    spare_c03_00_aoi21_1 B  _061495_
-connect    spare_c03_00_aoi21_1 Y  eco_ro_q
-
-# read_only: the above, or address 0x10 (~0x10 on _061278_)
-create_net eco_read_only
+# ~(address in 0x01, 0x0B to 0x0F): upper nibble zero (net9035) and the
+# low nibble
+create_net eco_ro_w
 disconnect spare_c03_00_nand2_1 A
 disconnect spare_c03_00_nand2_1 B
-connect    spare_c03_00_nand2_1 A eco_ro_q
-connect    spare_c03_00_nand2_1 B _061278_
-connect    spare_c03_00_nand2_1 Y eco_read_only
+connect    spare_c03_00_nand2_1 A net9035
+connect    spare_c03_00_nand2_1 B eco_ro_low
+connect    spare_c03_00_nand2_1 Y eco_ro_w
+
+# read_only: the above, or upper nibble one (~ on _061275_) with the low
+# nibble 0x0 or 0x1. The decodes of 0x10 and 0x11 that the read logic
+# uses stay unloaded, because ID bit 1 now reads its high tie and so times
+# the path through the 0x11 decode.
+create_net eco_read_only
+disconnect spare_c03_00_oai22_1 A1
+disconnect spare_c03_00_oai22_1 A2
+disconnect spare_c03_00_oai22_1 B1
+disconnect spare_c03_00_oai22_1 B2
+connect    spare_c03_00_oai22_1 A1 _061275_
+connect    spare_c03_00_oai22_1 A2 eco_ro_hn
+connect    spare_c03_00_oai22_1 B1 eco_ro_w
+connect    spare_c03_00_oai22_1 B2 eco_ro_w
+connect    spare_c03_00_oai22_1 Y  eco_read_only
 
 # ~(reg_write & read_only), with reg_write on net4442
 create_net eco_read_only_write_n
