@@ -492,7 +492,7 @@ ECO_LEFS           := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 eco_metal_env = SLOW_LIBS="$(strip $(call views_libs,SS))" TYP_LIBS="$(strip $(call views_libs,TT))" \
   FAST_LIBS="$(strip $(call views_libs,FF))" RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
   SET_RC=$(PLATFORM_DIR)/setRC.tcl LEFS="$(ECO_LEFS)" MIN_CLK_ROUTING_LAYER=$(ECO_CLOCK_LAYER) \
-  REVISION_NET_LIMIT=$(REVISION_NET_LIMIT)
+  REVISION_NET_LIMIT=$(REVISION_NET_LIMIT) FUNC_SDC=constraints/efov_func.sdc SHIFT_SDC=constraints/efov_shift.sdc
 
 # Edit session alone, $(1) the edit list and $(2) the output folder
 eco_metal_edit = $(eco_metal_env) ECO_EDITS=$(1) ODB_IN=$(FINAL)/efov.odb REPORT=$(2)/report.part \
@@ -608,6 +608,20 @@ eco-metal-selftest: $(FINAL)/efov.def
 	  || { echo "eco metal selftest: the bad wiring failed for another reason"; \
 	       grep FLW $(ECO_SELFTEST)/bad_wiring.log; exit 1; }
 	@echo "eco metal selftest: refused as expected, eco_metal_bad_wiring.py (unrouted net and short)"
+	@printf '%s\n' _000003_ > $(ECO_SELFTEST)/tight_touched.txt
+	@if $(eco_metal_env) FUNC_SDC=tests/cases/eco_metal_tight_func.sdc SHIFT_SDC=tests/cases/eco_metal_tight_shift.sdc \
+	     DEF_IN=$(FINAL)/efov.def TOUCHED=$(ECO_SELFTEST)/tight_touched.txt DONT_TOUCH=/dev/null \
+	     REPORT=$(ECO_SELFTEST)/tight.txt DRC_REPORT=$(ECO_SELFTEST)/tight.rpt SPEF_OUT=$(ECO_SELFTEST)/tight.spef \
+	     ODB_OUT=$(ECO_SELFTEST)/tight.odb DEF_OUT=$(ECO_SELFTEST)/tight.def NETLIST_OUT=$(ECO_SELFTEST)/tight.v \
+	     $(PNR_TOOL) -no_splash -threads $(THREADS) -exit flow/eco_check.tcl > $(ECO_SELFTEST)/tight.log 2>&1; then \
+	  echo "eco metal selftest: the final layout passed the tight constraints"; exit 1; fi
+	@grep FLW-0973 $(ECO_SELFTEST)/tight.log > $(ECO_SELFTEST)/tight_error.txt
+	@for reason in "func hold at SS -" "func hold at FF -" "shift hold at TT -" "pins over their slew limit (func)" \
+	               "pins over their load limit (shift)" "pins over their slew limit (scan_en free)"; do \
+	  grep -qF "$$reason" $(ECO_SELFTEST)/tight_error.txt \
+	    || { echo "eco metal selftest: the tight constraints did not fail with '$$reason'"; exit 1; }; \
+	done
+	@echo "eco metal selftest: refused as expected, eco_metal_tight_func.sdc and eco_metal_tight_shift.sdc"
 	@if python3 flow/eco_nets.py held --reference tests/cases/eco_metal_held_reference.def \
 	     --edited tests/cases/eco_metal_held_moved.def --touched tests/cases/eco_metal_held_touched.txt \
 	     > $(ECO_SELFTEST)/held.txt; then \

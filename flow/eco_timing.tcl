@@ -41,7 +41,7 @@ proc eco_timing {label report} {
 
   # Functional mode
   set ::clock_tree_built 1
-  read_sdc constraints/efov_func.sdc
+  read_sdc $::env(FUNC_SDC)
   set_propagated_clock [all_clocks]
   set setup {}
   set hold {}
@@ -63,7 +63,7 @@ proc eco_timing {label report} {
   }
 
   # Shift mode, hold only
-  read_sdc -mode shift constraints/efov_shift.sdc
+  read_sdc -mode shift $::env(SHIFT_SDC)
   set_mode shift
   set_propagated_clock [all_clocks]
   set hold {}
@@ -90,7 +90,7 @@ proc eco_timing {label report} {
                                shift $load_shift load "scan_en free" $slew_free slew \
                                "scan_en free" $load_free load] {
     if {$count > 0} {
-      lappend failures "$count pins over their Liberty $kind limit ($mode)"
+      lappend failures "$count pins over their $kind limit ($mode)"
     }
   }
   flush $report

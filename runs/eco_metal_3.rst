@@ -117,7 +117,7 @@ redo). The runs are listed in the following table.
 =================  ========================================================  ===========  ==========================
 Run                Command                                                   Wall time    Result
 =================  ========================================================  ===========  ==========================
-eco-metal-st5      ``make eco-metal-selftest``                               2 min 18 s   every case refused
+eco-metal-st7      ``make eco-metal-selftest``                               3 min 11 s   every case refused
 mask-st1           ``make mask-changes-selftest``                            under 5 s    every case refused
 eco-metal-4a       ``make eco-metal ECO_EDITS=build/flow/trial_edits.txt``   1 min 49 s   failed, revision nets
 eco-metal-4        as eco-metal-4a with ``REVISION_NET_LIMIT=20``            2 min 26 s   passed
@@ -125,6 +125,7 @@ mask-4             ``flow/mask_changes.py`` on the GDS of eco-metal-4's      1 m
                    first run
 rev2-1             ``make eco-rev2``                                         1 min 57 s   failed
 rev2-2             ``make eco-rev2`` after the report change of section 1.3  1 min 38 s   failed, same figures
+rev2-3             ``make eco-rev2`` with the committed scripts              2 min 17 s   failed, same figures
 rev2-diag          held-net compare, GDS merge and instance compare by       about 40 s   passed
                    hand on the DEF of rev2-1
 mask-rev2          ``make mask-changes MASK_TO=`` the GDS of rev2-diag       1 min 24 s   report
@@ -138,13 +139,14 @@ of ``spare_c04_01_inv_2`` from the cluster's low tie to it. Cluster c04_01
 stands about 13 um from the revision ties.
 
 The SPECIALNETS compare was added after runs eco-metal-4 and rev2-2. It
-was then run by hand on the DEF of each and found the supply wiring
-identical to release 1.2's.
+was run by hand on the DEF of eco-metal-4, and run rev2-3 ran it in the
+stage, and both found the supply wiring identical to release 1.2's.
 
 Run eco-metal-4 passed only because its revision net limit was raised to
 20 um, to see the rest of the stage work on a list whose only failure is
 section 4.1. It was repeated once with the committed scripts, with the
-same figures. The DEF of rev2-2 is byte for byte that of rev2-1.
+same figures. The DEFs of rev2-2 and rev2-3 are byte for byte that of
+rev2-1.
 
 3. Results
 ==========
@@ -152,13 +154,19 @@ same figures. The DEF of rev2-2 is byte for byte that of rev2-1.
 3.1 Self-tests
 --------------
 
-Run eco-metal-st5 refused the lists of the following table, each with its
+Run eco-metal-st7 refused the lists of the following table, each with its
 own message. It also failed the check session on a final DEF with the
 wiring of ``_000001_`` removed and a copy of an M4 segment of ``_000003_``
 added to ``_000002_`` (``tests/cases/eco_metal_bad_wiring.py``), with "1
 touched nets unrouted" and 5 router DRC violations, and the held-net
 compare on ``tests/cases/eco_metal_held_moved.def`` ("kept: wiring or
-connections differ" and "SPECIALNETS: the supply wiring differs"). The instance compare and revision edit cases of the
+connections differ" and "SPECIALNETS: the supply wiring differs"). With
+``tests/cases/eco_metal_tight_func.sdc`` and ``eco_metal_tight_shift.sdc``,
+which add 500 ps of hold uncertainty, a 1 ps slew limit and a 0.01 fF load
+limit to the two modes, the check session failed the unedited final layout
+on hold at every corner in both modes (-472.24 ps at SS) and on 381,586
+pins over the slew limit and 101,029 over the load limit. The constraint
+files of the stage are set by ``FUNC_SDC`` and ``SHIFT_SDC`` for this case. The instance compare and revision edit cases of the
 record Metal ECO 1 passed as before.
 
 ==============================  ==================================================
@@ -290,7 +298,7 @@ Four bit nets of ``REVISION`` are longer than the 12 um that the stage
 allows. Bits 2, 3 and 4 are not touched by the edits, and the held-net
 compare shows their wiring to be release 1.2's own, so release 1.2's
 layout already has them at 17.96, 14.62 and 18.82 um. Bit 1 was 17.34 um
-on its low tie in release 1.2 (self-test DEF of run eco-metal-st5) and is
+on its low tie in release 1.2 (self-test DEF of run eco-metal-st7) and is
 17.53 um on its high tie after the edits. Bits 0, 5, 6 and 7 are 1.48 to
 3.02 um. The ties stand side by side at y = 26.46 um, and in the layout
 of the record Spares 1 their loads in the ID logic stood up to 18.1 um
@@ -316,10 +324,10 @@ not changed. At TT and FF the worst setup slack stays above +131 ps.
   ``report.txt``, and ``make mask-changes`` stops with "cannot read
   build/flow/rev2/efov.gds". The mask figures of section 3.3 are from the
   hand merge of run rev2-diag.
-- The failure branches for negative hold and for slew or load over the
-  Liberty limits were not seen to fail on a bad input. Negative setup and
-  long revision nets were seen on real runs, and unrouted nets and router
-  violations in the self-test.
+- Negative setup and long revision nets were seen to fail the stage on
+  real runs, and the other failure branches only in the self-test. The
+  slew and load branches were seen with limits set in the constraints,
+  not with those of the Liberty files.
 - Touched nets are routed whole. A spare cluster's tie net that loses one
   load (``spare_c02_00_low`` with 21 pins, for example) is routed again in
   full, and counts among the rerouted nets.
