@@ -121,6 +121,7 @@ eco-metal-st7      ``make eco-metal-selftest``                               3 m
 mask-st1           ``make mask-changes-selftest``                            under 5 s    every case refused
 eco-metal-4a       ``make eco-metal ECO_EDITS=build/flow/trial_edits.txt``   1 min 49 s   failed, revision nets
 eco-metal-4        as eco-metal-4a with ``REVISION_NET_LIMIT=20``            2 min 26 s   passed
+eco-metal-4r       eco-metal-4 with the committed scripts                    2 min 52 s   passed, same figures
 mask-4             ``flow/mask_changes.py`` on the GDS of eco-metal-4's      1 min 43 s   report
                    first run
 rev2-1             ``make eco-rev2``                                         1 min 57 s   failed
@@ -139,13 +140,13 @@ of ``spare_c04_01_inv_2`` from the cluster's low tie to it. Cluster c04_01
 stands about 13 um from the revision ties.
 
 The SPECIALNETS compare was added after runs eco-metal-4 and rev2-2. It
-was run by hand on the DEF of eco-metal-4, and run rev2-3 ran it in the
-stage, and both found the supply wiring identical to release 1.2's.
+ran in runs eco-metal-4r and rev2-3, and both found the supply wiring
+identical to release 1.2's.
 
 Run eco-metal-4 passed only because its revision net limit was raised to
 20 um, to see the rest of the stage work on a list whose only failure is
-section 4.1. It was repeated once with the committed scripts, with the
-same figures. The DEFs of rev2-2 and rev2-3 are byte for byte that of
+section 4.1. Run eco-metal-4r repeated it with the committed scripts and
+gave the same figures. The DEFs of rev2-2 and rev2-3 are byte for byte that of
 rev2-1.
 
 3. Results
