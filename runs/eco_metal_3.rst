@@ -14,8 +14,7 @@ for the reasons given in section 4.
 1. Stage
 ========
 
-The stage runs in three router sessions, with two text steps between
-them.
+The stage runs in three router sessions and two text steps.
 
 1. The edit session reads release 1.2's final database, times it
    (section 1.2), applies the edit list, removes the wiring of every
@@ -36,9 +35,10 @@ them.
    writes the database, DEF, netlist (without taps and fillers) and SPEF.
 5. ``flow/eco_nets.py held`` compares the NETS entry of every untouched
    net in release 1.2's final DEF with the one in the written DEF, text
-   for text, and the SPECIALNETS section as a whole. The GDS is merged by the flow's merge step as before, the
-   constraints are the base's ``efov.sdc``, and
-   ``flow/compare_instances.py`` compares every component with the base.
+   for text, and the SPECIALNETS section as a whole. The GDS is merged
+   by the flow's merge step as before, the constraints are the base's
+   ``efov.sdc``, and ``flow/compare_instances.py`` compares every
+   component with the base.
 
 ``make eco-metal ECO_EDITS=FILE`` writes to ``build/flow/eco_metal/`` and
 ``make eco-rev2`` takes ``eco/edits.txt`` to ``build/flow/rev2/``. Both use
@@ -86,7 +86,8 @@ session equal the flow's final report (setup +13.10 ps at SS, hold
 The check session fails on an unrouted touched net or a router DRC
 violation, on a net driven by a revision tie longer than 12 um, on
 negative setup at SS or negative hold at SS, TT or FF in either mode, and
-on any pin over its Liberty slew or load limit. An unrouted net or a
+on any pin over its slew or load limit, which is the Liberty one where the
+constraints set none. An unrouted net or a
 violation stops it before timing, because extraction refuses opens and
 shorts. The recipe then fails on a held net whose NETS text differs and on
 a changed component. A failed check session still writes its errors, the
@@ -146,8 +147,8 @@ identical to release 1.2's.
 Run eco-metal-4 passed only because its revision net limit was raised to
 20 um, to see the rest of the stage work on a list whose only failure is
 section 4.1. Run eco-metal-4r repeated it with the committed scripts and
-gave the same figures. The DEFs of rev2-2 and rev2-3 are byte for byte that of
-rev2-1.
+gave the same figures. The DEFs of rev2-2 and rev2-3 are byte for byte
+that of rev2-1.
 
 3. Results
 ==========
@@ -167,8 +168,9 @@ which add 500 ps of hold uncertainty, a 1 ps slew limit and a 0.01 fF load
 limit to the two modes, the check session failed the unedited final layout
 on hold at every corner in both modes (-472.24 ps at SS) and on 381,586
 pins over the slew limit and 101,029 over the load limit. The constraint
-files of the stage are set by ``FUNC_SDC`` and ``SHIFT_SDC`` for this case. The instance compare and revision edit cases of the
-record Metal ECO 1 passed as before.
+files of the stage are set by ``FUNC_SDC`` and ``SHIFT_SDC`` for this
+case. The instance compare and revision edit cases of the record Metal
+ECO 1 passed as before.
 
 ==============================  ==================================================
 Case                            Refused with
@@ -207,7 +209,8 @@ are the unused tie outputs, which keep a single pin. Its report gives::
 
 The slack lines before and after were the same at every corner and in
 both modes. The netlist differs from the final one only in the six edited
-instances and in the order of its wire declarations. Run mask-4 found no
+instances, the wire of the new net and the order of its wire
+declarations. Run mask-4 found no
 differing shape on any layer up to V0, and 21 on M1, 58 on M2, 21 on V1,
 11 on V2, 26 on M3, 6 on V3, 15 on M4, 4 on V4, 11 on M5, 2 on V5 and 4 on
 M6.
@@ -329,9 +332,9 @@ not changed. At TT and FF the worst setup slack stays above +131 ps.
   real runs, and the other failure branches only in the self-test. The
   slew and load branches were seen with limits set in the constraints,
   not with those of the Liberty files.
-- Touched nets are routed whole. A spare cluster's tie net that loses one
-  load (``spare_c02_00_low`` with 21 pins, for example) is routed again in
-  full, and counts among the rerouted nets.
+- Touched nets are routed whole. A spare cluster's tie net that loses
+  loads (``spare_c02_00_low`` with 21 pins left, for example) is routed
+  again in full, and counts among the rerouted nets.
 - The database written from the DEF is 137 MB against the base's 214 MB.
   What it lacks beyond dont_touch and the layer values that are set again
   was not looked into.
