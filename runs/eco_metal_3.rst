@@ -273,7 +273,10 @@ Run rev2-2 added the compares of the failed run to its report::
    PASS instances: 231034 with identical masters, locations and orientations
 
 The number of nets rerouted, the figure that the sign-off configuration
-will bound, is 25.
+will bound, is 25 by the stage's count. It holds the 7 created nets and
+18 existing ones, and leaves out the two unused tie outputs, which lost
+their wire and got none. How the sign-off command's frozen check counts
+them was not tried.
 
 The GDS of the failed stage was merged by hand (run rev2-diag), and run
 mask-rev2 compared it with the final GDS. No shape differs on any layer
