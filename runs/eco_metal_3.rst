@@ -14,8 +14,7 @@ for the reasons given in section 4.
 1. Stage
 ========
 
-The stage runs in three router sessions, with two text steps between
-them.
+The stage runs in three router sessions and two text steps.
 
 1. The edit session reads release 1.2's final database, times it
    (section 1.2), applies the edit list, removes the wiring of every
@@ -36,9 +35,10 @@ them.
    writes the database, DEF, netlist (without taps and fillers) and SPEF.
 5. ``flow/eco_nets.py held`` compares the NETS entry of every untouched
    net in release 1.2's final DEF with the one in the written DEF, text
-   for text, and the SPECIALNETS section as a whole. The GDS is merged by the flow's merge step as before, the
-   constraints are the base's ``efov.sdc``, and
-   ``flow/compare_instances.py`` compares every component with the base.
+   for text, and the SPECIALNETS section as a whole. The GDS is merged
+   by the flow's merge step as before, the constraints are the base's
+   ``efov.sdc``, and ``flow/compare_instances.py`` compares every
+   component with the base.
 
 ``make eco-metal ECO_EDITS=FILE`` writes to ``build/flow/eco_metal/`` and
 ``make eco-rev2`` takes ``eco/edits.txt`` to ``build/flow/rev2/``. Both use
@@ -86,7 +86,8 @@ session equal the flow's final report (setup +13.10 ps at SS, hold
 The check session fails on an unrouted touched net or a router DRC
 violation, on a net driven by a revision tie longer than 12 um, on
 negative setup at SS or negative hold at SS, TT or FF in either mode, and
-on any pin over its Liberty slew or load limit. An unrouted net or a
+on any pin over its slew or load limit, which is the Liberty one where the
+constraints set none. An unrouted net or a
 violation stops it before timing, because extraction refuses opens and
 shorts. The recipe then fails on a held net whose NETS text differs and on
 a changed component. A failed check session still writes its errors, the
@@ -117,14 +118,16 @@ redo). The runs are listed in the following table.
 =================  ========================================================  ===========  ==========================
 Run                Command                                                   Wall time    Result
 =================  ========================================================  ===========  ==========================
-eco-metal-st5      ``make eco-metal-selftest``                               2 min 18 s   every case refused
+eco-metal-st7      ``make eco-metal-selftest``                               3 min 11 s   every case refused
 mask-st1           ``make mask-changes-selftest``                            under 5 s    every case refused
 eco-metal-4a       ``make eco-metal ECO_EDITS=build/flow/trial_edits.txt``   1 min 49 s   failed, revision nets
 eco-metal-4        as eco-metal-4a with ``REVISION_NET_LIMIT=20``            2 min 26 s   passed
+eco-metal-4r       eco-metal-4 with the committed scripts                    2 min 52 s   passed, same figures
 mask-4             ``flow/mask_changes.py`` on the GDS of eco-metal-4's      1 min 43 s   report
                    first run
 rev2-1             ``make eco-rev2``                                         1 min 57 s   failed
 rev2-2             ``make eco-rev2`` after the report change of section 1.3  1 min 38 s   failed, same figures
+rev2-3             ``make eco-rev2`` with the committed scripts              2 min 17 s   failed, same figures
 rev2-diag          held-net compare, GDS merge and instance compare by       about 40 s   passed
                    hand on the DEF of rev2-1
 mask-rev2          ``make mask-changes MASK_TO=`` the GDS of rev2-diag       1 min 24 s   report
@@ -138,13 +141,14 @@ of ``spare_c04_01_inv_2`` from the cluster's low tie to it. Cluster c04_01
 stands about 13 um from the revision ties.
 
 The SPECIALNETS compare was added after runs eco-metal-4 and rev2-2. It
-was then run by hand on the DEF of each and found the supply wiring
+ran in runs eco-metal-4r and rev2-3, and both found the supply wiring
 identical to release 1.2's.
 
 Run eco-metal-4 passed only because its revision net limit was raised to
 20 um, to see the rest of the stage work on a list whose only failure is
-section 4.1. It was repeated once with the committed scripts, with the
-same figures. The DEF of rev2-2 is byte for byte that of rev2-1.
+section 4.1. Run eco-metal-4r repeated it with the committed scripts and
+gave the same figures. The DEFs of rev2-2 and rev2-3 are byte for byte
+that of rev2-1.
 
 3. Results
 ==========
@@ -152,14 +156,21 @@ same figures. The DEF of rev2-2 is byte for byte that of rev2-1.
 3.1 Self-tests
 --------------
 
-Run eco-metal-st5 refused the lists of the following table, each with its
+Run eco-metal-st7 refused the lists of the following table, each with its
 own message. It also failed the check session on a final DEF with the
 wiring of ``_000001_`` removed and a copy of an M4 segment of ``_000003_``
 added to ``_000002_`` (``tests/cases/eco_metal_bad_wiring.py``), with "1
 touched nets unrouted" and 5 router DRC violations, and the held-net
 compare on ``tests/cases/eco_metal_held_moved.def`` ("kept: wiring or
-connections differ" and "SPECIALNETS: the supply wiring differs"). The instance compare and revision edit cases of the
-record Metal ECO 1 passed as before.
+connections differ" and "SPECIALNETS: the supply wiring differs"). With
+``tests/cases/eco_metal_tight_func.sdc`` and ``eco_metal_tight_shift.sdc``,
+which add 500 ps of hold uncertainty, a 1 ps slew limit and a 0.01 fF load
+limit to the two modes, the check session failed the unedited final layout
+on hold at every corner in both modes (-472.24 ps at SS) and on 381,586
+pins over the slew limit and 101,029 over the load limit. The constraint
+files of the stage are set by ``FUNC_SDC`` and ``SHIFT_SDC`` for this
+case. The instance compare and revision edit cases of the record Metal
+ECO 1 passed as before.
 
 ==============================  ==================================================
 Case                            Refused with
@@ -198,7 +209,8 @@ are the unused tie outputs, which keep a single pin. Its report gives::
 
 The slack lines before and after were the same at every corner and in
 both modes. The netlist differs from the final one only in the six edited
-instances and in the order of its wire declarations. Run mask-4 found no
+instances, the wire of the new net and the order of its wire
+declarations. Run mask-4 found no
 differing shape on any layer up to V0, and 21 on M1, 58 on M2, 21 on V1,
 11 on V2, 26 on M3, 6 on V3, 15 on M4, 4 on V4, 11 on M5, 2 on V5 and 4 on
 M6.
@@ -261,7 +273,10 @@ Run rev2-2 added the compares of the failed run to its report::
    PASS instances: 231034 with identical masters, locations and orientations
 
 The number of nets rerouted, the figure that the sign-off configuration
-will bound, is 25.
+will bound, is 25 by the stage's count. It holds the 7 created nets and
+18 existing ones, and leaves out the two unused tie outputs, which lost
+their wire and got none. How the sign-off command's frozen check counts
+them was not tried.
 
 The GDS of the failed stage was merged by hand (run rev2-diag), and run
 mask-rev2 compared it with the final GDS. No shape differs on any layer
@@ -290,7 +305,7 @@ Four bit nets of ``REVISION`` are longer than the 12 um that the stage
 allows. Bits 2, 3 and 4 are not touched by the edits, and the held-net
 compare shows their wiring to be release 1.2's own, so release 1.2's
 layout already has them at 17.96, 14.62 and 18.82 um. Bit 1 was 17.34 um
-on its low tie in release 1.2 (self-test DEF of run eco-metal-st5) and is
+on its low tie in release 1.2 (self-test DEF of run eco-metal-st7) and is
 17.53 um on its high tie after the edits. Bits 0, 5, 6 and 7 are 1.48 to
 3.02 um. The ties stand side by side at y = 26.46 um, and in the layout
 of the record Spares 1 their loads in the ID logic stood up to 18.1 um
@@ -316,13 +331,13 @@ not changed. At TT and FF the worst setup slack stays above +131 ps.
   ``report.txt``, and ``make mask-changes`` stops with "cannot read
   build/flow/rev2/efov.gds". The mask figures of section 3.3 are from the
   hand merge of run rev2-diag.
-- The failure branches for negative hold and for slew or load over the
-  Liberty limits were not seen to fail on a bad input. Negative setup and
-  long revision nets were seen on real runs, and unrouted nets and router
-  violations in the self-test.
-- Touched nets are routed whole. A spare cluster's tie net that loses one
-  load (``spare_c02_00_low`` with 21 pins, for example) is routed again in
-  full, and counts among the rerouted nets.
+- Negative setup and long revision nets were seen to fail the stage on
+  real runs, and the other failure branches only in the self-test. The
+  slew and load branches were seen with limits set in the constraints,
+  not with those of the Liberty files.
+- Touched nets are routed whole. A spare cluster's tie net that loses
+  loads (``spare_c02_00_low`` with 21 pins left, for example) is routed
+  again in full, and counts among the rerouted nets.
 - The database written from the DEF is 137 MB against the base's 214 MB.
   What it lacks beyond dont_touch and the layer values that are set again
   was not looked into.
