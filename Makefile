@@ -543,6 +543,7 @@ cases:
 
 include tb/sim.mk
 include tb/checks.mk
+include eco/bench.mk
 include tests/units/units.mk
 include scripts/metrics.mk
 include flow/views.mk

@@ -70,3 +70,6 @@ release-12c,whole sign-off from a clean checkout of 4cd4402 (SIGNOFF PASS; 16 of
 release-12v,views of release-12c read back at SS TT and FF in both modes (no negative slack; +13.10 ps setup SS and +6.33 ps hold FF),,,,,,,,,release_1_2.rst
 ci-23,CI from a clean clone of release commit 4cd4402 with an empty HOME (passed in 3247 s; flow from synthesis; equivalence proved with 7 clock gate copies merged),,,,,,,,,release_1_2.rst
 release-12r,release run of the sign-off command on the build of release-12c (SIGNOFF PASS; release bars; nothing open; mutants 96.7% and 95.0%),92934,15.52,0.00,6.32,0 (seed 1),0,15216,65.20,release_1_2.rst
+rev2-bench-3,patched bench on the RTL of release 1.2 (regs and id fail with 29 and 14 missing flags),,,,,,,,,eco_bench_1.rst
+t26,function groups of the sign-off command on efov_rev2 (lock design bench coverage mutants pass; lines 99.3% branches 98.9%; mutants 96.7% and 95.0%),,,,,,,,,eco_bench_1.rst
+rev2-bench-4,make eco-bench-selftest (release 1.2 RTL and five decode mutants all caught),,,,,,,,,eco_bench_1.rst
