@@ -43,7 +43,13 @@ endef
 # Synthesis
 # ----------------------------------------------------------------------------
 
-RTL_FILES       ?= rtl/efov_pkg.sv $(filter-out rtl/efov_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# RTL_DIR=build/eco/src/rtl takes the patched sources of the metal-only
+# ECO, which synthesize into their own folder. The layout stages read the
+# netlist of rtl/ alone.
+RTL_DIR         ?= rtl
+ECO_DIR         := build/eco
+ECO_RTL         := $(ECO_DIR)/src/rtl
+RTL_FILES       ?= $(RTL_DIR)/efov_pkg.sv $(filter-out $(RTL_DIR)/efov_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 SYNTH_SDC       := constraints/efov_flow.sdc
 CONSTRAINTS     := $(wildcard constraints/*.sdc constraints/*.tcl)
 
@@ -56,24 +62,38 @@ SYNTH_LIBS      := $(foreach vt,$(ASAP7_USE_VT), \
                      $(LIBRARY_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
 MACRO_LIBS      := $(LIBRARY_DIR)/fakeram7_256x256.lib $(LIBRARY_DIR)/fakeram_256x64.lib
 
-$(eval $(call content_stamp,synth,$(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_VERSION) $(ASAP7_USE_VT) $(EFOV_DONT_USE)))
+ifeq ($(RTL_DIR),rtl)
+SYNTH_DIR       := $(BUILD)/synth
+SYNTH_STAMP     := synth
+else ifeq ($(RTL_DIR),$(ECO_RTL))
+SYNTH_DIR       := $(ECO_DIR)/synth
+SYNTH_STAMP     := eco_synth
+endif
 
-synth: $(BUILD)/synth/efov.v
+ifneq ($(SYNTH_DIR),)
+$(eval $(call content_stamp,$(SYNTH_STAMP),$(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_VERSION) $(ASAP7_USE_VT) $(EFOV_DONT_USE)))
 
-$(BUILD)/synth/efov.v: $(STAMPS)/synth.sha256
+synth: $(SYNTH_DIR)/efov.v
+
+$(SYNTH_DIR)/efov.v: $(STAMPS)/$(SYNTH_STAMP).sha256
 	@mkdir -p $(@D)
 	$(SYNTH_TOOL) $(SYNTH_SCRIPT) $(@D) $(SYNTH_SDC) \
 	  "$(strip $(SYNTH_LIBS))" "$(MACRO_LIBS)" "$(strip $(EFOV_DONT_USE))" "$(RTL_FILES)" \
 	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/results.txt $(@D)/vt_mix.txt
+else
+synth:
+	@echo "synth: RTL_DIR is rtl or $(ECO_RTL), not $(RTL_DIR)"; exit 1
+endif
 
 # Both ties of every revision bit, each bit net on the tie that REVISION
 # selects and read by the ID logic, the other tie unloaded
 REVISION_NETLIST ?= $(BUILD)/synth/efov.v
-REVISION         ?= $(shell sed -n "s/^ *parameter bit \[7:0\] REVISION *= *[0-9]*'h\([0-9A-Fa-f]*\).*/0x\1/p" rtl/efov.sv)
+REVISION         ?= $(shell sed -n "s/^ *parameter bit \[7:0\] REVISION *= *[0-9]*'h\([0-9A-Fa-f]*\).*/0x\1/p" $(RTL_DIR)/efov.sv)
 
 .PHONY: revision-ties revision-ties-selftest
 revision-ties: $(REVISION_NETLIST)
+	@test -n "$(REVISION)" || { echo "revision-ties: no REVISION default in $(RTL_DIR)/efov.sv"; exit 1; }
 	python3 scripts/check_revision_ties.py $(REVISION_NETLIST) --revision $(REVISION)
 
 revision-ties-selftest:
@@ -84,6 +104,48 @@ revision-ties-selftest:
 	@grep -q 'unused tie .*gen_revision\[3\].* drives read_3/A' $(BUILD)/revision_ties_selftest.txt \
 	  || { cat $(BUILD)/revision_ties_selftest.txt; echo "REVISION TIES SELFTEST FAIL: refused for another reason"; exit 1; }
 	@echo "REVISION TIES SELFTEST PASS"
+
+# ----------------------------------------------------------------------------
+# Patched sources of the metal-only ECO
+# ----------------------------------------------------------------------------
+
+# rtl/, tb/ and model/ stay as released. Each patch of eco/ is applied with
+# -p1 to a copy of its folder in build/eco/src. A patch that is missing,
+# or whose hunks need fuzz or an offset, stops the target.
+ECO_SRC         := $(ECO_DIR)/src
+ECO_PATCHES     := eco/rtl.patch eco/model.patch eco/tb.patch
+ECO_SOURCES     := $(shell find rtl tb model -type f -not -name '*.pyc' -not -path '*/__pycache__/*' | sort)
+
+$(eval $(call content_stamp,eco_sources,$(ECO_SOURCES) $(ECO_PATCHES),$(ECO_PATCHES)))
+
+.PHONY: eco-sources eco-synth revision-ties-rev2
+eco-sources: $(ECO_SRC)/applied.txt
+
+$(ECO_PATCHES):
+	@echo "eco-sources: $@ is missing"; exit 1
+
+$(ECO_SRC)/applied.txt: $(STAMPS)/eco_sources.sha256
+	@rm -rf $(ECO_SRC) $(ECO_SRC).new && mkdir -p $(ECO_SRC).new
+	@tar cf - $(ECO_SOURCES) | tar xf - -C $(ECO_SRC).new
+	@for patch_file in $(ECO_PATCHES); do \
+	  patch --batch --fuzz=0 --no-backup-if-mismatch -p1 -d $(ECO_SRC).new < $$patch_file \
+	    > $(ECO_SRC).new/patch.log 2>&1 \
+	    && ! grep -q '^Hunk #' $(ECO_SRC).new/patch.log \
+	    || { cat $(ECO_SRC).new/patch.log >&2; echo "eco-sources: $$patch_file does not apply cleanly" >&2; exit 1; }; \
+	  changed=$$(sed -n 's/^patching file //p' $(ECO_SRC).new/patch.log | paste -sd ' '); \
+	  printf '%s  %s\n' "$$(sha256sum < $$patch_file | cut -c1-16)" "$$patch_file: $${changed:-no file changed}"; \
+	done > $(ECO_SRC).new/applied.txt
+	@rm $(ECO_SRC).new/patch.log
+	@rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC)
+	@cat $@
+
+# Patched RTL through the base's synthesis script and libraries
+eco-synth: eco-sources
+	$(MAKE) --no-print-directory synth RTL_DIR=$(ECO_RTL)
+
+# Revision ties of the edited layout's netlist at the patched REVISION
+revision-ties-rev2: eco-sources
+	$(MAKE) --no-print-directory revision-ties RTL_DIR=$(ECO_RTL) REVISION_NETLIST=$(BUILD)/rev2/efov.v
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -142,9 +204,11 @@ SPARE_LEFS      := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$
 
 # Revision ties and spare reach of the final layout, for make signoff
 .PHONY: spares-final
+SPARES_LAYOUT   ?= $(FINAL)
+
 spares-final:
-	$(MAKE) --no-print-directory revision-ties REVISION_NETLIST=$(FINAL)/efov.v
-	$(MAKE) --no-print-directory spare-reach SPARE_REACH_DEF=$(FINAL)/efov.def
+	$(MAKE) --no-print-directory revision-ties REVISION_NETLIST=$(SPARES_LAYOUT)/efov.v
+	$(MAKE) --no-print-directory spare-reach SPARE_REACH_DEF=$(SPARES_LAYOUT)/efov.def
 
 .PHONY: spare-reach spare-reach-selftest
 spare-reach:
@@ -153,19 +217,27 @@ spare-reach:
 	  || { cat $(BUILD)/efov_spare_reach.txt; exit 1; }
 	@cat $(BUILD)/efov_spare_reach.txt
 
-# A DEF without spares and one with a kind missing and the rest too far
+# A DEF without spares, one with a kind missing and the rest too far, one
+# without nets, and one whose only flop spare drives a cell
 spare-reach-selftest:
 	@mkdir -p $(BUILD)/selftest
-	@for case in "none:no spare cell" "far:no spare of kind dff"; do \
-	  file=tests/cases/spare_reach_$${case%%:*}.def; reason=$${case#*:}; \
-	  if python3 flow/spare_reach.py --def $$file --lef $(SPARE_LEFS) > $(BUILD)/selftest/spare_reach.txt 2>&1; then \
+	@for case in "none:no spare cell" "far:no spare of kind dff" "no_nets:no complete NETS section" \
+	  "used:no spare of kind dff"; do \
+	  name=$${case%%:*}; file=tests/cases/spare_reach_$$name.def; reason=$${case#*:}; \
+	  if python3 flow/spare_reach.py --def $$file --lef $(SPARE_LEFS) > $(BUILD)/selftest/spare_reach_$$name.txt 2>&1; then \
 	    echo "spare reach selftest: $$file was accepted"; exit 1; fi; \
-	  grep -q "$$reason" $(BUILD)/selftest/spare_reach.txt \
+	  grep -q "$$reason" $(BUILD)/selftest/spare_reach_$$name.txt \
 	    || { echo "spare reach selftest: $$file lacks '$$reason'"; exit 1; }; \
 	  echo "spare reach selftest: refused as expected, $$file"; \
 	done
-	@grep -q "^FAIL reach:" $(BUILD)/selftest/spare_reach.txt \
+	@grep -q "^FAIL reach:" $(BUILD)/selftest/spare_reach_far.txt \
 	  || { echo "spare reach selftest: tests/cases/spare_reach_far.def passed the reach limit"; exit 1; }
+	@grep -q "^INFO cells: 5 functional" $(BUILD)/selftest/spare_reach_used.txt \
+	  && grep -q "^INFO spares: 10 in 1 clusters (3 used by an ECO, counted as functional)" $(BUILD)/selftest/spare_reach_used.txt \
+	  && grep -q "^nand2  *1 " $(BUILD)/selftest/spare_reach_used.txt \
+	  && ! grep -q "^FAIL reach:" $(BUILD)/selftest/spare_reach_used.txt \
+	  || { echo "spare reach selftest: the used spares of tests/cases/spare_reach_used.def stay in the table"; exit 1; }
+	@echo "spare reach selftest: used spares counted as functional, tests/cases/spare_reach_used.def"
 
 # ----------------------------------------------------------------------------
 # Shift link hold
@@ -360,51 +432,136 @@ $(FINAL)/efov.def: $(STAMPS)/finish.sha256 $(BUILD)/efov_eco.txt
 	  > $(BUILD)/efov_final_scan.txt || { grep -v '^PASS' $(BUILD)/efov_final_scan.txt; exit 1; }
 
 # ----------------------------------------------------------------------------
+# Base of the metal-only ECO
+# ----------------------------------------------------------------------------
+
+# The final DEF must be release 1.2's, byte for byte, before an ECO is made
+# on it. eco/base.sha256 is written by make base-digest. The DEF is never a
+# prerequisite here, so that a check cannot start a layout run.
+BASE_DEF        ?= $(FINAL)/efov.def
+BASE_DIGEST     ?= eco/base.sha256
+BASE_RUN        ?= release-12c
+
+.PHONY: base-digest base-check base-check-selftest
+base-digest:
+	python3 scripts/base_digest.py write --def $(BASE_DEF) --run $(BASE_RUN) --out $(BASE_DIGEST)
+
+base-check:
+	python3 scripts/base_digest.py check --def $(BASE_DEF) --digest $(BASE_DIGEST)
+
+# A small DEF, a missing DEF, a missing digest file and one with a garbled
+# line must each be refused with its own message.
+base-check-selftest:
+	@mkdir -p $(BUILD)/selftest
+	@for case in "tests/cases/base_check_small.def $(BASE_DIGEST):FAIL base: tests/cases/base_check_small.def differs" \
+	             "$(BUILD)/selftest/absent.def $(BASE_DIGEST):FAIL cannot read $(BUILD)/selftest/absent.def" \
+	             "$(BASE_DEF) $(BUILD)/selftest/absent.sha256:FAIL cannot read $(BUILD)/selftest/absent.sha256" \
+	             "tests/cases/base_check_small.def tests/cases/base_check_garbled.sha256:line 2 is not understood"; do \
+	  inputs=$${case%%:*}; reason=$${case#*:}; set -- $$inputs; \
+	  if python3 scripts/base_digest.py check --def $$1 --digest $$2 > $(BUILD)/selftest/base_check.txt 2>&1; then \
+	    echo "base check selftest: $$1 with $$2 was accepted"; exit 1; fi; \
+	  grep -q "$$reason" $(BUILD)/selftest/base_check.txt \
+	    || { cat $(BUILD)/selftest/base_check.txt; echo "base check selftest: $$1 with $$2 lacks '$$reason'"; exit 1; }; \
+	  echo "base check selftest: refused as expected, $$1 with $$2"; \
+	done
+
+# ----------------------------------------------------------------------------
 # Metal-only ECO on the final layout
 # ----------------------------------------------------------------------------
 
-# make eco-metal ECO_EDITS=FILE moves pins between nets of the final
-# database and routes the touched nets again, with every instance fixed.
-# The results stay in their own folder, so the final layout is kept as the
-# reference of the instance and base-layer checks.
-ECO_METAL       := $(BUILD)/eco_metal
-ECO_EDITS       ?=
-KLAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+# The edits move pins between nets of the final database and may create
+# nets. Three router sessions follow: the edits, a route of the touched
+# nets in a scratch session where every other net is held as special
+# wiring, and the checks on the DEF that splices their new wiring into the
+# patched one. make eco-metal ECO_EDITS=FILE writes to build/flow/eco_metal
+# and make eco-rev2 takes eco/edits.txt to build/flow/rev2.
+ECO_METAL          := $(BUILD)/eco_metal
+ECO_EDITS          ?=
+ECO_REV2           := $(BUILD)/rev2
+# Release 1.2's own revision bit nets run up to 18.8 um from the tie row to
+# their loads in the ID read logic; a swap within the row adds under 1 um.
+REVISION_NET_LIMIT := 25
+KLAYOUT_PYTHON     ?= $(or $(PYTHON_EXE),python3)
+ECO_METAL_SCRIPTS  := flow/eco_metal.tcl flow/eco_timing.tcl flow/eco_route.tcl flow/eco_check.tcl \
+                      flow/eco_nets.py flow/pre_grt.tcl flow/lyt_paths.py flow/compare_instances.py \
+                      constraints/efov_func.sdc constraints/efov_shift.sdc constraints/efov_common.tcl
+ECO_LEFS           := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                      $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                      $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
-.PHONY: eco-metal gds-base-check gds-base-selftest eco-metal-selftest revision-edits
+.PHONY: eco-metal eco-rev2 eco-metal-selftest revision-edits mask-changes mask-changes-selftest
+
+eco_metal_env = SLOW_LIBS="$(strip $(call views_libs,SS))" TYP_LIBS="$(strip $(call views_libs,TT))" \
+  FAST_LIBS="$(strip $(call views_libs,FF))" RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  SET_RC=$(PLATFORM_DIR)/setRC.tcl LEFS="$(ECO_LEFS)" MIN_CLK_ROUTING_LAYER=$(ECO_CLOCK_LAYER) \
+  REVISION_NET_LIMIT=$(REVISION_NET_LIMIT) FUNC_SDC=constraints/efov_func.sdc SHIFT_SDC=constraints/efov_shift.sdc
+
+# Edit session alone, $(1) the edit list and $(2) the output folder
+eco_metal_edit = $(eco_metal_env) ECO_EDITS=$(1) ODB_IN=$(FINAL)/efov.odb REPORT=$(2)/report.part \
+  SPEF_OUT=$(2)/before.spef DONT_TOUCH_OUT=$(2)/dont_touch.txt TOUCHED_OUT=$(2)/touched.txt \
+  DEF_OUT=$(2)/patched.def $(PNR_TOOL) -no_splash -threads $(THREADS) -exit flow/eco_metal.tcl
 
 # $(1) is the edit list and $(2) the output folder
-eco_metal_layout = SLOW_LIBS="$(strip $(call views_libs,SS))" FAST_LIBS="$(strip $(call views_libs,FF))" \
-  ECO_EDITS=$(1) ODB_IN=$(FINAL)/efov.odb ODB_OUT=$(2)/efov.odb \
-  DEF_OUT=$(2)/6_final.def NETLIST_OUT=$(2)/efov.v \
-  SPEF_OUT=$(2)/efov.spef RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-  SDC=$(SYNTH_SDC) MIN_CLK_ROUTING_LAYER=$(ECO_CLOCK_LAYER) \
-  DRC_REPORT=$(2)/drc.rpt REPORT=$(2)/report.txt \
-  $(PNR_TOOL) -no_splash -threads $(THREADS) -exit flow/eco_metal.tcl
+define eco_metal_stage
+	@rm -rf $(2) && mkdir -p $(2)
+	cp $(1) $(2)/edits.txt
+	@start=$$(date +%s); \
+	$(call eco_metal_edit,$(1),$(2)) > $(2)/edit.log 2>&1 \
+	  || { tail -3 $(2)/edit.log; cat $(2)/report.part; exit 1; }; \
+	echo "edit session $$(( $$(date +%s) - start )) s" >> $(2)/report.part
+	@start=$$(date +%s); \
+	$(eco_metal_env) DEF_IN=$(2)/patched.def TOUCHED=$(2)/touched.txt REPORT=$(2)/report.part \
+	  DEF_OUT=$(2)/routed.def $(PNR_TOOL) -no_splash -threads $(THREADS) -exit flow/eco_route.tcl \
+	  > $(2)/route.log 2>&1 || { tail -3 $(2)/route.log; cat $(2)/report.part; exit 1; }; \
+	echo "route session $$(( $$(date +%s) - start )) s" >> $(2)/report.part
+	python3 flow/eco_nets.py splice --patched $(2)/patched.def --routed $(2)/routed.def \
+	  --touched $(2)/touched.txt --out $(2)/spliced.def | tee -a $(2)/report.part
+	@start=$$(date +%s); \
+	$(eco_metal_env) DEF_IN=$(2)/spliced.def TOUCHED=$(2)/touched.txt DONT_TOUCH=$(2)/dont_touch.txt \
+	  REPORT=$(2)/report.part DRC_REPORT=$(2)/drc.rpt SPEF_OUT=$(2)/efov.spef ODB_OUT=$(2)/efov.odb \
+	  DEF_OUT=$(2)/6_final.def NETLIST_OUT=$(2)/efov.v \
+	  $(PNR_TOOL) -no_splash -threads $(THREADS) -exit flow/eco_check.tcl > $(2)/check.log 2>&1 \
+	  || { grep -h 'ERROR' $(2)/check.log | tee -a $(2)/report.part || true; \
+	       if [ -f $(2)/6_final.def ]; then \
+	         python3 flow/eco_nets.py held --reference $(FINAL)/efov.def --edited $(2)/6_final.def \
+	           --touched $(2)/touched.txt >> $(2)/report.part || true; \
+	         python3 flow/compare_instances.py $(FINAL)/efov.def $(2)/6_final.def >> $(2)/report.part || true; \
+	       fi; \
+	       cat $(2)/report.part; exit 1; }; \
+	echo "check session $$(( $$(date +%s) - start )) s" >> $(2)/report.part
+	python3 flow/eco_nets.py held --reference $(FINAL)/efov.def --edited $(2)/6_final.def \
+	  --touched $(2)/touched.txt | tee -a $(2)/report.part
+	@start=$$(date +%s); \
+	python3 flow/lyt_paths.py $(ORFS_RESULTS) $(WORK_HOME)/objects/asap7/efov/base/klayout.lyt \
+	  > $(2)/klayout.lyt; \
+	$(FLOW_RUN) RESULTS_DIR=$(abspath $(2)) LOG_DIR=$(abspath $(2)) \
+	  OBJECTS_DIR=$(abspath $(2)) do-gds-merged > $(2)/gds.log 2>&1 \
+	  || { tail -5 $(2)/gds.log; exit 1; }; \
+	echo "GDS merge $$(( $$(date +%s) - start )) s" >> $(2)/report.part
+	mv $(2)/6_final.def $(2)/efov.def
+	mv $(2)/6_1_merged.gds $(2)/efov.gds
+	cp $(FINAL)/efov.sdc $(2)/efov.sdc
+	python3 flow/compare_instances.py $(FINAL)/efov.def $(2)/efov.def | tee -a $(2)/report.part
+	rm -f $(2)/before.spef $(2)/patched.def $(2)/routed.def $(2)/spliced.def
+	mv $(2)/report.part $(2)/report.txt
+	@cat $(2)/report.txt
+endef
 
 eco-metal: $(FINAL)/efov.def
 	@test -n "$(ECO_EDITS)" || { echo "eco-metal: give ECO_EDITS=FILE"; exit 1; }
 	@test -f "$(ECO_EDITS)" || { echo "eco-metal: cannot read $(ECO_EDITS)"; exit 1; }
-	@rm -rf $(ECO_METAL) && mkdir -p $(ECO_METAL)
-	cp $(ECO_EDITS) $(ECO_METAL)/edits.txt
-	@start=$$(date +%s); \
-	$(call eco_metal_layout,$(ECO_EDITS),$(ECO_METAL)) > $(ECO_METAL)/eco_metal.log 2>&1 \
-	  || { tail -5 $(ECO_METAL)/eco_metal.log; cat $(ECO_METAL)/report.txt; exit 1; }; \
-	echo "layout stage $$(( $$(date +%s) - start )) s" >> $(ECO_METAL)/report.txt
-	@start=$$(date +%s); \
-	python3 flow/lyt_paths.py $(ORFS_RESULTS) $(WORK_HOME)/objects/asap7/efov/base/klayout.lyt \
-	  > $(ECO_METAL)/klayout.lyt; \
-	$(FLOW_RUN) RESULTS_DIR=$(abspath $(ECO_METAL)) LOG_DIR=$(abspath $(ECO_METAL)) \
-	  OBJECTS_DIR=$(abspath $(ECO_METAL)) do-gds-merged > $(ECO_METAL)/gds.log 2>&1 \
-	  || { tail -5 $(ECO_METAL)/gds.log; exit 1; }; \
-	echo "GDS merge $$(( $$(date +%s) - start )) s" >> $(ECO_METAL)/report.txt
-	mv $(ECO_METAL)/6_final.def $(ECO_METAL)/efov.def
-	mv $(ECO_METAL)/6_1_merged.gds $(ECO_METAL)/efov.gds
-	python3 flow/compare_instances.py $(FINAL)/efov.def $(ECO_METAL)/efov.def \
-	  | tee -a $(ECO_METAL)/report.txt
-	$(MAKE) -s --no-print-directory gds-base-check GDS=$(FINAL)/efov.gds B=$(ECO_METAL)/efov.gds \
-	  | tee -a $(ECO_METAL)/report.txt
-	@cat $(ECO_METAL)/report.txt
+	$(call eco_metal_stage,$(ECO_EDITS),$(ECO_METAL))
+
+# The layout of REVISION 0x02, from release 1.2's final database
+ECO_REV2_INPUTS := $(STAMPS)/finish.sha256 eco/edits.txt $(ECO_METAL_SCRIPTS)
+
+$(eval $(call content_stamp,eco_rev2,$(ECO_REV2_INPUTS),$(PNR_VERSION) $(ECO_CLOCK_LAYER) \
+  $(REVISION_NET_LIMIT) $(ECO_LEFS) $(PLATFORM_DIR)/setRC.tcl $(call views_libs,SS) $(call views_libs,TT) $(call views_libs,FF)))
+
+eco-rev2: $(ECO_REV2)/report.txt
+
+$(ECO_REV2)/report.txt: $(STAMPS)/eco_rev2.sha256 $(FINAL)/efov.def
+	$(call eco_metal_stage,eco/edits.txt,$(ECO_REV2))
 
 # Edits that take REVISION from FROM to TO in the final DEF
 REVISION_FROM   ?= 0x01
@@ -422,12 +579,17 @@ ECO_SELFTEST    := $(BUILD)/eco_metal_selftest
 
 eco-metal-selftest: $(FINAL)/efov.def
 	@rm -rf $(ECO_SELFTEST) && mkdir -p $(ECO_SELFTEST)
-	@for case in "resize:line 7 is refused, only disconnect and connect" \
+	@for case in "add:line 6 is refused, it adds an instance" \
+	             "remove:line 6 is refused, it removes an instance" \
+	             "move:line 6 is refused, it moves an instance" \
+	             "resize:line 7 is refused, it resizes an instance" \
+	             "verb:line 6 is refused, it is not understood" \
 	             "unparsed:line 7 is refused, wrong number of words" \
 	             "unknown:line 6 is refused, no such instance" \
-	             "open_input:line 6 is refused, the input is left open"; do \
+	             "open_input:line 6 is refused, the input is left open" \
+	             "no_load:line 6 is refused, the created net ends with 1 drivers and 0 loads"; do \
 	  name=$${case%%:*}; reason=$${case#*:}; \
-	  if $(call eco_metal_layout,tests/cases/eco_metal_$$name.txt,$(ECO_SELFTEST)) \
+	  if $(call eco_metal_edit,tests/cases/eco_metal_$$name.txt,$(ECO_SELFTEST)) \
 	       > $(ECO_SELFTEST)/$$name.log 2>&1; then \
 	    echo "eco metal selftest: eco_metal_$$name.txt was accepted"; exit 1; fi; \
 	  grep -q "$$reason" $(ECO_SELFTEST)/$$name.log \
@@ -435,6 +597,41 @@ eco-metal-selftest: $(FINAL)/efov.def
 	         tail -3 $(ECO_SELFTEST)/$$name.log; exit 1; }; \
 	  echo "eco metal selftest: refused as expected, eco_metal_$$name.txt"; \
 	done
+	@python3 tests/cases/eco_metal_bad_wiring.py $(FINAL)/efov.def $(ECO_SELFTEST)/bad_wiring.def
+	@printf '%s\n' _000001_ _000002_ > $(ECO_SELFTEST)/bad_wiring_touched.txt
+	@if $(eco_metal_env) DEF_IN=$(ECO_SELFTEST)/bad_wiring.def TOUCHED=$(ECO_SELFTEST)/bad_wiring_touched.txt \
+	     DONT_TOUCH=/dev/null REPORT=$(ECO_SELFTEST)/bad_wiring.txt DRC_REPORT=$(ECO_SELFTEST)/bad_wiring.rpt \
+	     SPEF_OUT=$(ECO_SELFTEST)/bad_wiring.spef ODB_OUT=$(ECO_SELFTEST)/bad_wiring.odb \
+	     DEF_OUT=$(ECO_SELFTEST)/bad_wiring_out.def NETLIST_OUT=$(ECO_SELFTEST)/bad_wiring.v \
+	     $(PNR_TOOL) -no_splash -threads $(THREADS) -exit flow/eco_check.tcl > $(ECO_SELFTEST)/bad_wiring.log 2>&1; then \
+	  echo "eco metal selftest: the unrouted and shorted nets were accepted"; exit 1; fi
+	@grep -q "The ECO layout fails before timing: 1 touched nets unrouted;.* [1-9][0-9]* router DRC violations" \
+	     $(ECO_SELFTEST)/bad_wiring.log \
+	  || { echo "eco metal selftest: the bad wiring failed for another reason"; \
+	       grep FLW $(ECO_SELFTEST)/bad_wiring.log; exit 1; }
+	@echo "eco metal selftest: refused as expected, eco_metal_bad_wiring.py (unrouted net and short)"
+	@printf '%s\n' _000003_ > $(ECO_SELFTEST)/tight_touched.txt
+	@if $(eco_metal_env) FUNC_SDC=tests/cases/eco_metal_tight_func.sdc SHIFT_SDC=tests/cases/eco_metal_tight_shift.sdc \
+	     DEF_IN=$(FINAL)/efov.def TOUCHED=$(ECO_SELFTEST)/tight_touched.txt DONT_TOUCH=/dev/null \
+	     REPORT=$(ECO_SELFTEST)/tight.txt DRC_REPORT=$(ECO_SELFTEST)/tight.rpt SPEF_OUT=$(ECO_SELFTEST)/tight.spef \
+	     ODB_OUT=$(ECO_SELFTEST)/tight.odb DEF_OUT=$(ECO_SELFTEST)/tight.def NETLIST_OUT=$(ECO_SELFTEST)/tight.v \
+	     $(PNR_TOOL) -no_splash -threads $(THREADS) -exit flow/eco_check.tcl > $(ECO_SELFTEST)/tight.log 2>&1; then \
+	  echo "eco metal selftest: the final layout passed the tight constraints"; exit 1; fi
+	@grep FLW-0973 $(ECO_SELFTEST)/tight.log > $(ECO_SELFTEST)/tight_error.txt
+	@for reason in "func hold at SS -" "func hold at FF -" "shift hold at TT -" "pins over their slew limit (func)" \
+	               "pins over their load limit (shift)" "pins over their slew limit (scan_en free)"; do \
+	  grep -qF "$$reason" $(ECO_SELFTEST)/tight_error.txt \
+	    || { echo "eco metal selftest: the tight constraints did not fail with '$$reason'"; exit 1; }; \
+	done
+	@echo "eco metal selftest: refused as expected, eco_metal_tight_func.sdc and eco_metal_tight_shift.sdc"
+	@if python3 flow/eco_nets.py held --reference tests/cases/eco_metal_held_reference.def \
+	     --edited tests/cases/eco_metal_held_moved.def --touched tests/cases/eco_metal_held_touched.txt \
+	     > $(ECO_SELFTEST)/held.txt; then \
+	  echo "eco metal selftest: a held net on another track was accepted"; exit 1; fi
+	@grep -q "^  kept: wiring or connections differ" $(ECO_SELFTEST)/held.txt \
+	  && grep -q "^  SPECIALNETS: the supply wiring differs" $(ECO_SELFTEST)/held.txt \
+	  || { echo "eco metal selftest: the held nets failed for another reason"; exit 1; }
+	@echo "eco metal selftest: refused as expected, eco_metal_held_moved.def"
 	@if python3 flow/compare_instances.py tests/cases/revision_edits_ties.def tests/cases/revision_edits_moved.def \
 	     > $(ECO_SELFTEST)/instances.txt; then \
 	  echo "eco metal selftest: the moved cell was accepted"; exit 1; fi
@@ -450,43 +647,49 @@ eco-metal-selftest: $(FINAL)/efov.def
 	python3 flow/revision_edits.py --def tests/cases/revision_edits_ties.def --from 0x01 --to 0x02 \
 	  | diff - tests/cases/revision_edits_01_02.txt
 
-# Base layers of two GDS files, GDS=A B=B
-gds-base-check:
-	@test -n "$(GDS)" -a -n "$(B)" || { echo "gds-base-check: give GDS=A B=B"; exit 1; }
-	$(KLAYOUT_PYTHON) flow/gds_base_layers.py $(GDS) $(B)
+# Shapes that differ on each layer of two GDS files, a report with no
+# verdict. The sign-off command's frozen check judges the base layers.
+MASK_FROM       ?= $(FINAL)/efov.gds
+MASK_TO         ?= $(ECO_REV2)/efov.gds
+MASK_LAYER_MAP  := $(PLATFORM_DIR)/KLayout/asap7.lyp
 
-# The compare must refuse a missing file, an empty or malformed layer list,
-# a layer that one file lacks, and the final GDS with one cell moved by a
-# site, naming the layer.
-GDS_SELFTEST    := $(BUILD)/gds_base_selftest
+mask-changes:
+	$(KLAYOUT_PYTHON) flow/mask_changes.py $(MASK_FROM) $(MASK_TO) --layer-map $(MASK_LAYER_MAP) \
+	  > $(BUILD)/mask_changes.txt || { cat $(BUILD)/mask_changes.txt; exit 1; }
+	@cat $(BUILD)/mask_changes.txt
 
-gds-base-selftest: $(FINAL)/efov.def
-	@mkdir -p $(GDS_SELFTEST)
-	$(KLAYOUT_PYTHON) flow/gds_base_selftest.py $(FINAL)/efov.gds --moved $(GDS_SELFTEST)/moved.gds \
-	  --without $(GDS_SELFTEST)/without_sdt.gds --layer 88/0 > $(GDS_SELFTEST)/make.log
-	@for case in "$(FINAL)/efov.gds $(GDS_SELFTEST)/absent.gds:cannot read $(GDS_SELFTEST)/absent.gds" \
-	             "$(FINAL)/efov.gds $(FINAL)/efov.gds --layers tests/cases/gds_base_layers_empty.txt:lists no layer" \
-	             "$(FINAL)/efov.gds $(FINAL)/efov.gds --layers tests/cases/gds_base_layers_unparsed.txt:line 7 is not understood" \
-	             "$(FINAL)/efov.gds $(GDS_SELFTEST)/without_sdt.gds:FAIL SDT 88/0: only in" \
-	             "$(FINAL)/efov.gds $(GDS_SELFTEST)/moved.gds:shapes differ"; do \
+# The report must stop on a missing file and on a layer map that it
+# cannot read.
+MASK_SELFTEST   := $(BUILD)/mask_changes_selftest
+
+mask-changes-selftest:
+	@mkdir -p $(MASK_SELFTEST)
+	@for case in "$(MASK_FROM) $(MASK_SELFTEST)/absent.gds --layer-map $(MASK_LAYER_MAP):cannot read $(MASK_SELFTEST)/absent.gds" \
+	             "$(MASK_FROM) $(MASK_FROM) --layer-map tests/cases/mask_changes_empty.lyp:names no layer" \
+	             "$(MASK_FROM) $(MASK_FROM) --layer-map tests/cases/mask_changes_unparsed.lyp:cannot read the layer map"; do \
 	  arguments=$${case%%:*}; reason=$${case#*:}; \
-	  if $(KLAYOUT_PYTHON) flow/gds_base_layers.py $$arguments > $(GDS_SELFTEST)/check.txt 2>&1; then \
-	    echo "gds base selftest: accepted $$arguments"; exit 1; fi; \
-	  grep -q "$$reason" $(GDS_SELFTEST)/check.txt \
-	    || { echo "gds base selftest: $$arguments refused without '$$reason'"; cat $(GDS_SELFTEST)/check.txt; exit 1; }; \
-	  echo "gds base selftest: refused as expected, $$arguments"; \
-	  grep '^FAIL' $(GDS_SELFTEST)/check.txt | sed 's/^/  /'; \
+	  if $(KLAYOUT_PYTHON) flow/mask_changes.py $$arguments > $(MASK_SELFTEST)/report.txt 2>&1; then \
+	    echo "mask changes selftest: accepted $$arguments"; exit 1; fi; \
+	  grep -q "$$reason" $(MASK_SELFTEST)/report.txt \
+	    || { echo "mask changes selftest: $$arguments stopped without '$$reason'"; \
+	         cat $(MASK_SELFTEST)/report.txt; exit 1; }; \
+	  echo "mask changes selftest: refused as expected, $$arguments"; \
 	done
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The sign-off command runs first, then every check of the project's own,
-# each one even when an earlier one failed. build/signoff/own/checks.txt
-# lists them with their verdicts and durations, and
-# build/signoff/own/threads.txt the thread count of every step. A run is
-# recorded only when the caller gives SIGNOFF_ARGS=--record.
+# The release is REVISION 0x02, the metal-only ECO on release 1.2's
+# layout. make signoff rebuilds release 1.2's database from rtl/, shows
+# that it is release 1.2's, applies the ECO's edit list to it, writes the
+# views from the edited layout, and then runs the sign-off command on the
+# ECO's configuration and every check of the project's own, each one even
+# when an earlier one failed. The checks read the edited layout and the
+# patched sources through ECO_SETTINGS. build/signoff/own/checks.txt lists
+# them with their verdicts and durations, and build/signoff/own/threads.txt
+# the thread count of every step. A run is recorded only when the caller
+# gives SIGNOFF_ARGS=--record.
 #
 # Thread counts are pinned here and in the tool settings, so that a run
 # repeats: the layout steps and views take THREADS and VIEWS_THREADS, the
@@ -496,11 +699,24 @@ gds-base-selftest: $(FINAL)/efov.def
 # its record must say so.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_ARGS    ?=
-OWN_CHECKS      := flow-checks vt-share utilization clock-tree stage-slack views-check views-clock-arcs \
-                   abstract-route spares-final scan-flush reset-four-state power-windows warp-latency-final \
-                   unit-skid unit-frame-store unit-store-rules
+SIGNOFF_RELEASE := signoff/efov_rev2.toml
+ECO_LAYOUT      := $(BUILD)/rev2
+ECO_TB          := $(ECO_DIR)/src/tb
+ECO_SETTINGS    := RTL_DIR=$(ECO_RTL) "TB_REVISION=8'h02" POWER_TB_DIR=$(ECO_TB) \
+                   "TB_SOURCES=$(addprefix $(ECO_TB)/,efov_tb_reg_master.sv efov_tb_frame_source.sv \
+                     efov_tb_tile_adapter.sv efov_tb.sv)" TB_INCLUDES=$(ECO_TB)/efov_tb_dut.svh \
+                   VIEWS_ODB=$(ECO_LAYOUT)/efov.odb VIEWS_SPEF=$(ECO_LAYOUT)/efov.spef \
+                   VIEWS_GDS=$(ECO_LAYOUT)/efov.gds VIEWS_NETLIST=$(ECO_LAYOUT)/efov.v \
+                   METRIC_ODB=$(ECO_LAYOUT)/efov.odb METRIC_DEF=$(ECO_LAYOUT)/efov.def \
+                   METRIC_SPEF=$(ECO_LAYOUT)/efov.spef POWER_NETLIST=$(ECO_LAYOUT)/efov.v \
+                   POWER_ODB=$(ECO_LAYOUT)/efov.odb POWER_DEF=$(ECO_LAYOUT)/efov.def \
+                   POWER_SPEF=$(ECO_LAYOUT)/efov.spef POWER_SDC=$(ECO_LAYOUT)/efov.sdc \
+                   SCAN_NETLIST=$(ECO_LAYOUT)/efov.v SPARES_LAYOUT=$(ECO_LAYOUT)
+OWN_CHECKS      := base-check equiv-rev2 flow-checks vt-share utilization clock-tree stage-slack \
+                   views-check views-clock-arcs abstract-route spares-final scan-flush reset-four-state \
+                   power-windows warp-latency-final unit-skid unit-frame-store unit-store-rules
 
-.PHONY: thread-counts
+.PHONY: thread-counts signoff-inputs
 thread-counts:
 	@printf '%-28s %s\n' \
 	  'layout steps (THREADS)' '$(THREADS)' \
@@ -512,18 +728,27 @@ thread-counts:
 	  'power windows' '$(POWER_SIM_THREADS) and $(POWER_PNR_THREADS), two at once' \
 	  'equivalence (EQUIV_THREADS)' '$(EQUIV_THREADS)'
 
-signoff: finish views
+# The base, the patched sources and their netlist, the edited layout and
+# its views
+signoff-inputs:
+	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory base-check
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory eco-rev2
+	$(MAKE) --no-print-directory views $(ECO_SETTINGS)
+
+signoff: signoff-inputs
 	@mkdir -p build/signoff/own
 	@rm -f build/signoff/own/checks.txt
 	@$(MAKE) --no-print-directory thread-counts | tee build/signoff/own/threads.txt
 	@status=0; \
 	start=$$(date +%s); \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_RELEASE) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	printf '%-24s %s %6d s\n' sign-off-command $$([ $$status = 0 ] && echo PASS || echo FAIL) \
 	  $$(( $$(date +%s) - start )) | tee -a build/signoff/own/checks.txt; \
 	for check in $(OWN_CHECKS); do \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$check > build/signoff/own/$$check.log 2>&1; then \
+	  if $(MAKE) --no-print-directory $$check $(ECO_SETTINGS) > build/signoff/own/$$check.log 2>&1; then \
 	    verdict=PASS; \
 	  else \
 	    verdict=FAIL; status=1; \
@@ -541,6 +766,11 @@ signoff: finish views
 cases:
 	python3 model/gen_cases.py
 
+# The benches and RTL checks read RTL_DIR unless given their own folder.
+TB_RTL_DIR      ?= $(RTL_DIR)
+RESET_RTL_DIR   ?= $(RTL_DIR)
+UNITS_RTL_DIR   ?= $(RTL_DIR)
+
 include tb/sim.mk
 include tb/checks.mk
 include eco/bench.mk
@@ -554,4 +784,4 @@ include tools/equiv.mk
 include ci.mk
 
 clean:
-	rm -rf $(BUILD)/eco_metal $(BUILD)/synth $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/efov_* $(BUILD)/final $(BUILD)/scan_chains.txt
+	rm -rf $(ECO_DIR) $(BUILD)/eco_metal $(BUILD)/synth $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/efov_* $(BUILD)/final $(BUILD)/scan_chains.txt

@@ -4,24 +4,21 @@
 # ============================================================================
 
 # Included from the top Makefile, after tb/sim.mk. Both targets take the
-# patched sources that make eco-sources writes to build/eco/src, and run
-# the bench's regs and id runs with the revision set to 8'h02 on both sides.
-ECO_BENCH_SRC                := build/eco/src
+# patched sources of make eco-sources, and run the bench's regs and id runs
+# with the revision set to 8'h02 on both sides.
 ECO_BENCH_DIR          := build/eco/bench
 ECO_BENCH_SUMMARY      := build/eco/bench_selftest.txt
 ECO_BENCH_RUNS         := test=regs test=id
 ECO_BENCH_MAKE          = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 ECO_BENCH_SETTINGS      = TB_RUNS="$(ECO_BENCH_RUNS)" TB_THREADS=$(TB_THREADS) TB_LANES=$(TB_LANES) \
                           TB_REVISION=8\'h02 TB_DUT_REVISION=8\'h02 \
-                          TB_SOURCES="$(addprefix $(ECO_BENCH_SRC)/,$(TB_SOURCES))" \
-                          TB_INCLUDES="$(addprefix $(ECO_BENCH_SRC)/,$(TB_INCLUDES))"
+                          TB_SOURCES="$(addprefix $(ECO_SRC)/,$(TB_SOURCES))" \
+                          TB_INCLUDES="$(addprefix $(ECO_SRC)/,$(TB_INCLUDES))"
 
 .PHONY: eco-bench eco-bench-selftest
 
-eco-bench:
-	@test -f $(ECO_BENCH_SRC)/rtl/efov_regs.sv && test -f $(ECO_BENCH_SRC)/tb/efov_tb.sv \
-	  || { echo "eco-bench: no patched sources in $(ECO_BENCH_SRC)"; exit 1; }
-	$(ECO_BENCH_MAKE) tb-run TB_BUILD=$(ECO_BENCH_DIR)/patched TB_RTL_DIR=$(ECO_BENCH_SRC)/rtl $(ECO_BENCH_SETTINGS)
+eco-bench: eco-sources
+	$(ECO_BENCH_MAKE) tb-run TB_BUILD=$(ECO_BENCH_DIR)/patched TB_RTL_DIR=$(ECO_SRC)/rtl $(ECO_BENCH_SETTINGS)
 
 # ---------------------------------------------------------------- bad inputs
 
@@ -32,9 +29,7 @@ eco-bench:
 # BENCH FAIL. The first failure of each input is listed.
 ECO_BENCH_INPUTS       := release_12 $(basename $(notdir $(wildcard tests/cases/read_only_*.patch)))
 
-eco-bench-selftest:
-	@test -f $(ECO_BENCH_SRC)/rtl/efov_regs.sv && test -f $(ECO_BENCH_SRC)/tb/efov_tb.sv \
-	  || { echo "eco-bench-selftest: no patched sources in $(ECO_BENCH_SRC)"; exit 1; }
+eco-bench-selftest: eco-sources
 	@rm -rf $(ECO_BENCH_DIR)/selftest $(ECO_BENCH_SUMMARY)
 	@mkdir -p $(ECO_BENCH_DIR)/selftest
 	@missed=0; \
@@ -43,7 +38,7 @@ eco-bench-selftest:
 	  if [ $$input = release_12 ]; then \
 	    rtl=rtl; \
 	  else \
-	    rtl=$$folder/rtl; cp -r $(ECO_BENCH_SRC)/rtl $$rtl; \
+	    rtl=$$folder/rtl; cp -r $(ECO_SRC)/rtl $$rtl; \
 	    patch --quiet -p1 -d $$folder < tests/cases/$$input.patch \
 	      || { echo "tests/cases/$$input.patch does not apply" | tee -a $(ECO_BENCH_SUMMARY); exit 1; }; \
 	  fi; \

@@ -71,7 +71,15 @@ t26              ``signoff run signoff/efov_rev2.toml --only     PARTIAL, the
                  lock,design,bench,coverage,mutants -j 4``       five groups
                                                                  pass
 rev2-bench-4     ``make eco-bench-selftest``                     see section 4
+rev2-bench-5     ``make eco-bench``, sources from ``make         both pass
+                 eco-sources``
 ================ =============================================== ==============
+
+Runs rev2-bench-1 to rev2-bench-4 and t26 took copies in ``build/eco/src/``
+patched with ``patch -p1``. Run rev2-bench-5 took them from ``make
+eco-sources``, which applied the three patches with no fuzz or offset.
+The model's self-test passes on the patched model and fails on the
+released one with the new writes added.
 
 In run rev2-bench-2 every error of the ``id`` run is the old expectation::
 
@@ -156,5 +164,7 @@ Its input ``write_flag`` (an RTL copy whose writes to ``ID`` while enabled
 set ``WRITE_IGNORED``) is no longer a fault under REVISION 0x02, and that
 self-test does not judge the patched bench. The comment above the ``id``
 extra bench in ``signoff/efov_rev2.toml`` still says that writes to ``ID``
-raise no flag, and section 5 of the interface document still says that
-writes to read-only registers set no flag.
+raise no flag.
+
+``make eco-bench-selftest`` is not part of any CI target. It builds the
+bench six times and took 29 minutes with four threads.
