@@ -73,6 +73,8 @@ t26              ``signoff run signoff/efov_rev2.toml --only     PARTIAL, the
 rev2-bench-4     ``make eco-bench-selftest``                     see section 4
 rev2-bench-5     ``make eco-bench``, sources from ``make         both pass
                  eco-sources``
+rev2-bench-6     ``make tb-four-state`` on the patched RTL and   both pass
+                 bench, ``regs`` and ``id``
 ================ =============================================== ==============
 
 Runs rev2-bench-1 to rev2-bench-4 and t26 took copies in ``build/eco/src/``
@@ -156,8 +158,8 @@ input. A failing run stops at 40 errors.
 The ``--release`` form of the sign-off command was not run. It refuses
 ``--only`` (``SIGNOFF ERROR: a release runs every check: drop --only``),
 and the layout of REVISION 0x02 was not built here, so the release bars for
-the mutants were not applied. The four-state runs and the gate-level runs
-were not made on the patched sources.
+the mutants were not applied. The four-state runs other than ``regs`` and
+``id``, and the gate-level runs, were not made on the patched sources.
 
 The self-test ``make tb-id-selftest`` runs the released bench on ``rtl/``.
 Its input ``write_flag`` (an RTL copy whose writes to ``ID`` while enabled

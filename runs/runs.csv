@@ -81,3 +81,4 @@ rev2-bench-3,patched bench on the RTL of release 1.2 (regs and id fail with 29 a
 t26,function groups of the sign-off command on efov_rev2 (lock design bench coverage mutants pass; lines 99.3% branches 98.9%; mutants 96.7% and 95.0%),,,,,,,,,eco_bench_1.rst
 rev2-bench-4,make eco-bench-selftest (release 1.2 RTL and five decode mutants all caught),,,,,,,,,eco_bench_1.rst
 rev2-bench-5,make eco-bench on the sources of make eco-sources (regs and id pass),,,,,,,,,eco_bench_1.rst
+rev2-bench-6,make tb-four-state on the patched RTL and bench (regs and id pass),,,,,,,,,eco_bench_1.rst
