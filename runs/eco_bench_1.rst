@@ -55,7 +55,7 @@ and ``make eco-bench-selftest`` runs them on the bad inputs.
 =======
 
 The runs of this record are listed in the following table. Every
-simulation ran with ``TB_REVISION=8'h02`` and four threads.
+simulation ran with ``TB_REVISION=8'h02`` and at most four threads.
 
 ================ =============================================== ==============
 Run              Sources and command                             Result
