@@ -773,6 +773,7 @@ UNITS_RTL_DIR   ?= $(RTL_DIR)
 
 include tb/sim.mk
 include tb/checks.mk
+include eco/bench.mk
 include tests/units/units.mk
 include scripts/metrics.mk
 include flow/views.mk

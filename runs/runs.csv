@@ -77,3 +77,8 @@ rev2-eq3,make equiv-rev2 as rev2-eq2 with the refusal's report removed first (eq
 rev2-eq-base,make equiv-rev2 on release 1.2's final DEF (failed; patched proof undecided at 300 s),,,,,,,,,eco_rev2_1.rst
 rev2-eq-elsewhere,refusal step of make equiv-rev2 on a stand-in with one frame_count gate changed (failed; 16 of 17 differences elsewhere),,,,,,,,,eco_rev2_1.rst
 ci-rev2-1,make ci-part-function-rev2 with empty bench and model patches (lock and design pass; bench fails test=regs on ID 0xef0a0002),,,,,,,,,eco_rev2_1.rst
+rev2-bench-3,patched bench on the RTL of release 1.2 (regs and id fail with 29 and 14 missing flags),,,,,,,,,eco_bench_1.rst
+t26,function groups of the sign-off command on efov_rev2 (lock design bench coverage mutants pass; lines 99.3% branches 98.9%; mutants 96.7% and 95.0%),,,,,,,,,eco_bench_1.rst
+rev2-bench-4,make eco-bench-selftest (release 1.2 RTL and five decode mutants all caught),,,,,,,,,eco_bench_1.rst
+rev2-bench-5,make eco-bench on the sources of make eco-sources (regs and id pass),,,,,,,,,eco_bench_1.rst
+rev2-bench-6,make tb-four-state on the patched RTL and bench (regs and id pass),,,,,,,,,eco_bench_1.rst
