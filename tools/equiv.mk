@@ -81,6 +81,7 @@ equiv-synth: $(EQUIV_SYNTH)/in/ref.v $(EQUIV_SYNTH)/in/stages/ladder.txt $(EQUIV
 EQUIV_FINAL          := $(EQUIV_DIR)/final
 EQUIV_FINAL_DEF      ?= $(FINAL)/efov.def
 EQUIV_FINAL_NETLIST  ?= $(EQUIV_FINAL)/layout/efov.v
+EQUIV_FINAL_JOB      ?= tools/equiv/final.job
 
 # Written afresh on every call, since the DEF can be swapped for another
 .PHONY: $(EQUIV_FINAL)/layout/efov.v
@@ -104,7 +105,7 @@ equiv-final: $(EQUIV_FINAL)/in/ref.v $(EQUIV_SYNTH)/in/stages/ladder.txt $(EQUIV
 	python3 tools/equiv/prepare_netlist.py --remove-port scan_out \
 	  $(foreach cell,$(EQUIV_PHYSICAL_CELLS),--drop-cell '$(cell)') \
 	  $(EQUIV_FINAL_NETLIST) $(EQUIV_FINAL)/in/efov.v
-	tools/equiv/run.sh $(EQUIV_FINAL) tools/equiv/final.job "$(EQUIV_LIBS)" \
+	tools/equiv/run.sh $(EQUIV_FINAL) $(EQUIV_FINAL_JOB) "$(EQUIV_LIBS)" \
 	  $(EQUIV_THREADS) $(EQUIV_WALL_S)
 
 # Bad input of the merge of clock gate copies: a copy whose enable is the
@@ -158,37 +159,58 @@ EQUIV_REV2_NETLIST   ?=
 EQUIV_REV2_MAKE       = $(MAKE) --no-print-directory EQUIV_FINAL_DEF=$(EQUIV_REV2_DEF) \
                         $(if $(EQUIV_REV2_NETLIST),EQUIV_FINAL_NETLIST=$(EQUIV_REV2_NETLIST))
 
-# The edited netlist against release 1.2's RTL must end NOT-EQUIVALENT, and
-# every difference that eqcheck names must lie on the changed behaviour:
-# the next state of WRITE_IGNORED (irq_status[3]) or of the interrupt
-# level, the bridge's read hold of ID bits 0 and 1, or read data bits 0, 1
-# and 3, which carry those ID bits and the flag. eqcheck names a register
-# by its cell in the reference, which differences.py maps to the RTL name.
+# The refusal is made in two proofs against release 1.2's RTL. The patched
+# synthesized netlist, which the edited netlist is proved equal to, must end
+# NOT-EQUIVALENT, and every difference that eqcheck names must lie on the
+# changed behaviour: the next state of WRITE_IGNORED (irq_status[3]) or of
+# the interrupt level, the bridge's read hold of ID bits 0 and 1, or read
+# data bits 0, 1 and 3, which carry those ID bits and the flag. eqcheck
+# names a register by its cell in the reference, which differences.py maps
+# to the RTL name. The edited netlist itself must then end NOT-EQUIVALENT
+# with its difference found on one of those read data bits or on irq.
+# Against the layout netlist eqcheck pairs no registers while the golden's
+# unread registers stay unknown, and ended undecided at 803 and 824 s, so
+# that proof takes the golden's unknown bits as don't-care
+# (tools/equiv/refusal.job) and its list of differing points, over 16,000
+# by simulation from unknown registers, is not judged.
 EQUIV_REV2_CHANGED   := u_regs\.irq_status\[3\]|u_regs\.irq_level|u_bridge\.read_hold\[[01]\]|reg_rdata\[[013]\]
+EQUIV_REV2_PORTS     := reg_rdata\[[013]\]|irq
 
-# The refusal ended after 239 to 251 s on the patched synthesized netlist
-# (runs rev2-eq1 to rev2-eq3 and rev2-eq-elsewhere), about as long as in the
-# revision drill of release 1.2 (239 to 270 s, and once still open at
-# 300 s), so it gets 900 s.
+# The first refusal ended after 239 to 251 s on the patched synthesized
+# netlist (runs rev2-eq1 to rev2-eq3 and rev2-eq-elsewhere), and the
+# second after about 300 s on the edited layout of run rev2-5, so each
+# gets 900 s.
 EQUIV_REV2_REFUSAL_WALL_S ?= 900
 
-# The refusal's report is removed first, so that a step that fails before
+# Each refusal's report is removed first, so that a step that fails before
 # the proof cannot leave an earlier report to be judged.
 .PHONY: equiv-rev2 equiv-eco-synth
 equiv-rev2:
 	@test -f $(EQUIV_REV2_DEF) || { echo "equiv-rev2: FAIL, no $(EQUIV_REV2_DEF)"; exit 1; }
-	@$(MAKE) --no-print-directory eco-sources
+	@$(MAKE) --no-print-directory eco-synth
 	@mkdir -p $(EQUIV_REV2_DIR)
 	$(EQUIV_REV2_MAKE) equiv-final RTL_DIR=$(ECO_RTL) EQUIV_DIR=$(EQUIV_REV2_DIR) \
 	  | tee $(EQUIV_REV2_DIR)/patched.log
 	@rm -f $(EQUIV_DIR)/rev2_release/report.json $(EQUIV_DIR)/rev2_release/eqcheck.out
-	@if $(EQUIV_REV2_MAKE) equiv-final RTL_DIR=rtl EQUIV_FINAL=$(EQUIV_DIR)/rev2_release \
-	  EQUIV_WALL_S=$(EQUIV_REV2_REFUSAL_WALL_S) > $(EQUIV_REV2_DIR)/release.log 2>&1; then \
+	@if $(MAKE) --no-print-directory equiv-final RTL_DIR=rtl EQUIV_FINAL=$(EQUIV_DIR)/rev2_release \
+	  EQUIV_FINAL_NETLIST=$(ECO_DIR)/synth/efov.v EQUIV_WALL_S=$(EQUIV_REV2_REFUSAL_WALL_S) \
+	  > $(EQUIV_REV2_DIR)/release.log 2>&1; then \
 	  tail -3 $(EQUIV_REV2_DIR)/release.log; \
-	  echo "equiv-rev2: FAIL, the edited netlist also proves equivalent to release 1.2's RTL"; exit 1; fi
+	  echo "equiv-rev2: FAIL, the patched netlist also proves equivalent to release 1.2's RTL"; exit 1; fi
 	@python3 tools/equiv/differences.py $(EQUIV_DIR)/rev2_release --changed '$(EQUIV_REV2_CHANGED)' \
 	  || { tail -5 $(EQUIV_REV2_DIR)/release.log; exit 1; }
-	@echo "equiv-rev2: PASS, equivalent to the patched RTL and refused by release 1.2's RTL on the changed behaviour"
+	@rm -f $(EQUIV_DIR)/rev2_layout/report.json $(EQUIV_DIR)/rev2_layout/eqcheck.out
+	@if $(EQUIV_REV2_MAKE) equiv-final RTL_DIR=rtl EQUIV_FINAL=$(EQUIV_DIR)/rev2_layout \
+	  EQUIV_FINAL_JOB=tools/equiv/refusal.job EQUIV_WALL_S=$(EQUIV_REV2_REFUSAL_WALL_S) \
+	  > $(EQUIV_REV2_DIR)/layout.log 2>&1; then \
+	  tail -3 $(EQUIV_REV2_DIR)/layout.log; \
+	  echo "equiv-rev2: FAIL, the edited netlist also proves equivalent to release 1.2's RTL"; exit 1; fi
+	@grep -q '^Verdict: NOT-EQUIVALENT' $(EQUIV_DIR)/rev2_layout/summary.txt \
+	  && grep -Eq 'Found difference for PO: ($(EQUIV_REV2_PORTS)) ' $(EQUIV_DIR)/rev2_layout/eqcheck.out \
+	  || { tail -5 $(EQUIV_REV2_DIR)/layout.log; \
+	       echo "equiv-rev2: FAIL, the edited netlist's refusal did not end on a port of the changed behaviour"; exit 1; }
+	@grep -h 'Found difference for PO' $(EQUIV_DIR)/rev2_layout/eqcheck.out | sed 's/^\[[^]]*\] \[[^]]*\] \[eqcheck\] //'
+	@echo "equiv-rev2: PASS, the edited netlist is equivalent to the patched RTL, and the patched netlist and the edited one are refused by release 1.2's RTL on the changed behaviour"
 
 equiv-eco-synth:
 	@$(MAKE) --no-print-directory eco-sources
