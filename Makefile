@@ -563,6 +563,15 @@ eco-rev2: $(ECO_REV2)/report.txt
 $(ECO_REV2)/report.txt: $(STAMPS)/eco_rev2.sha256 $(FINAL)/efov.def
 	$(call eco_metal_stage,eco/edits.txt,$(ECO_REV2))
 
+# Picture of the edited layout, as the final stage draws the base
+.PHONY: eco-rev2-picture
+eco-rev2-picture: $(ECO_REV2)/efov_route.png
+
+$(ECO_REV2)/efov_route.png: $(ECO_REV2)/report.txt flow/picture.tcl
+	DEF=$(ECO_REV2)/efov.def IMAGE=$@ PIXELS=600 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(ECO_REV2)/picture.log 2>&1 \
+	  || { tail -5 $(ECO_REV2)/picture.log; exit 1; }
+
 # Edits that take REVISION from FROM to TO in the final DEF
 REVISION_FROM   ?= 0x01
 REVISION_TO     ?= 0x02
@@ -734,7 +743,7 @@ signoff-inputs:
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory base-check
 	$(MAKE) --no-print-directory eco-synth
-	$(MAKE) --no-print-directory eco-rev2
+	$(MAKE) --no-print-directory eco-rev2 eco-rev2-picture
 	$(MAKE) --no-print-directory views $(ECO_SETTINGS)
 
 signoff: signoff-inputs
