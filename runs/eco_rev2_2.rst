@@ -157,11 +157,44 @@ route reroutes a touched net whole, so these layers cannot be held by
 this list. The configuration now holds M8 and M9, and bounds
 ``nets_rerouted`` at the 26 nets that the list touches.
 
-4. Not run or not met
+4. Equivalence
+==============
+
+``make equiv-rev2`` ran on the layout of the committed list at 4
+threads (run rev2-eq5, then rev2-eq6 with the second refusal). The
+edited netlist was proved equivalent to the patched RTL in 57 s (51 s in
+rev2-eq6), with 7 clock gate copies merged as in release 1.2.
+
+Its refusal by release 1.2's RTL, as the target first stood, ended
+INCONCLUSIVE after 803 s of its 900 s: eqcheck found no relation between
+the registers while 11,453 registers of the golden stayed unknown, and
+listed 16,228 differing points from simulation. The same proof with the
+stages of the patched RTL ended the same way after 824 s, and one with
+the resets ``rst_n`` and ``rrst_n`` named ran out of its budget. With the
+golden's unknown bits taken as don't-care it ended NOT-EQUIVALENT after
+about 300 s, with the port ``reg_rdata[0]``, which carries ``ID`` bit 0,
+found different.
+
+The refusal is now made twice (``tools/README.rst``). In rev2-eq6 the
+patched synthesized netlist was refused by release 1.2's RTL on two
+points, ``reg_rdata[3]`` and the next state of ``u_regs.irq_status[3]``,
+both on the changed behaviour, and the edited netlist was refused on
+``reg_rdata[0]``. The whole target took 13 min 21 s.
+
+The second refusal was seen to fail on a bad input (run rev2-eq-bad):
+release 1.2's own final netlist, under the same job, was proved
+equivalent to release 1.2's RTL in 51 s, which ``make equiv-rev2`` turns
+into a failure.
+
+5. Not run or not met
 =====================
 
 - Each touched net is rerouted whole, so nets that only gained a load
   (``net9275``, ``_002113_``) have all their wiring redrawn, on M1 to M7.
 - The list was derived from release 1.2's final netlist by a script that
   is not part of the project. The edited netlist is proved equivalent to
-  the patched RTL (section 5), which is what the list is judged by.
+  the patched RTL (section 4), which is what the list is judged by.
+- The edited netlist's own refusal judges only the port that eqcheck
+  finds different. Its list of differing points is not usable, so the
+  changed behaviour is placed by the patched netlist's refusal and the
+  proof of equivalence together.
