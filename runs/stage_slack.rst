@@ -10,17 +10,17 @@ register whose D pin is tied to a constant has no timed path, so Timed can be
 lower than Count.
 
 This file was written by flow/stage_slack.tcl in the router and by
-flow/stage_slack.py, from ``build/flow/final/efov.odb`` and ``build/flow/final/efov.spef``.
+flow/stage_slack.py, from ``build/flow/rev2/efov.odb`` and ``build/flow/rev2/efov.spef``.
 
 ================  ===============================  =====  =====  ================  ===============  ==================================================  =================================================
 Stage             Registers                        Count  Timed  Worst setup (ps)  Worst hold (ps)  Setup endpoint                                      Hold endpoint
 ================  ===============================  =====  =====  ================  ===============  ==================================================  =================================================
-``in_stage``      ``u_normalizer.in_stage_*``      116    116    307.8             58.8             ``u_normalizer.in_stage_valid$_SDFF_PP0_/D``        ``u_normalizer.in_stage_tag[6]$_DFF_P_/D``
+``in_stage``      ``u_normalizer.in_stage_*``      116    116    306.3             58.8             ``u_normalizer.in_stage_valid$_SDFF_PP0_/D``        ``u_normalizer.in_stage_tag[6]$_DFF_P_/D``
 ``mul_stage1``    ``u_normalizer.mul_stage1_*``    223    221    22.2              56.7             ``u_normalizer.mul_stage1_pq_high[16]$_DFF_P_/D``   ``u_normalizer.mul_stage1_pp_low[0]$_DFF_P_/D``
 ``mul_stage2``    ``u_normalizer.mul_stage2_*``    108    108    19.3              65.2             ``u_normalizer.mul_stage2_num[30]$_DFF_P_/D``       ``u_normalizer.mul_stage2_var_q[0]$_DFF_P_/D``
 ``mul_stage3``    ``u_normalizer.mul_stage3_*``    199    199    17.6              63.3             ``u_normalizer.mul_stage3_part3[31]$_DFF_P_/D``     ``u_normalizer.mul_stage3_num[16]$_DFF_P_/D``
 ``mul_stage4``    ``u_normalizer.mul_stage4_*``    109    109    26.3              64.3             ``u_normalizer.mul_stage4_product[51]$_DFF_P_/D``   ``u_normalizer.mul_stage4_tag[10]$_DFF_P_/D``
-``sqrt_stage1``   ``u_normalizer.sqrt_stage1.*``   110    110    318.3             62.0             ``u_normalizer.sqrt_stage1.valid$_SDFF_PP0_/D``     ``u_normalizer.sqrt_stage1.side[9]$_DFF_P_/D``
+``sqrt_stage1``   ``u_normalizer.sqrt_stage1.*``   110    110    316.8             62.0             ``u_normalizer.sqrt_stage1.valid$_SDFF_PP0_/D``     ``u_normalizer.sqrt_stage1.side[9]$_DFF_P_/D``
 ``sqrt_stage2``   ``u_normalizer.sqrt_stage2.*``   110    110    149.2             65.4             ``u_normalizer.sqrt_stage2.rem[3]$_DFF_P_/D``       ``u_normalizer.sqrt_stage2.side[25]$_DFF_P_/D``
 ``sqrt_stage3``   ``u_normalizer.sqrt_stage3.*``   110    110    80.5              60.9             ``u_normalizer.sqrt_stage3.rem[4]$_DFF_P_/D``       ``u_normalizer.sqrt_stage3.side[17]$_DFF_P_/D``
 ``sqrt_stage4``   ``u_normalizer.sqrt_stage4.*``   110    110    42.5              63.1             ``u_normalizer.sqrt_stage4.rem[1]$_DFF_P_/D``       ``u_normalizer.sqrt_stage4.side[22]$_DFF_P_/D``
@@ -47,11 +47,11 @@ Stage             Registers                        Count  Timed  Worst setup (ps
 ``norm``          ``u_normalizer.norm_*``          34     34     297.3             71.7             ``u_normalizer.norm_coef[2]$_DFF_P_/D``             ``u_normalizer.norm_dx[4]$_DFF_P_/D``
 ``wb_s1``         ``u_mosaic.u_warp.wb_s1_*``      65     65     149.6             90.6             ``u_mosaic.u_warp.wb_s1_v[23]$_DFFE_PP_/D``         ``u_mosaic.u_warp.wb_s1_u[33]$_DFFE_PP_/D``
 ``wb_s2``         ``u_mosaic.u_warp.wb_s2_*``      48     48     231.2             68.5             ``u_mosaic.u_warp.wb_s2_inside$_DFF_P_/D``          ``u_mosaic.u_warp.wb_s2_fu[3]$_DFF_P_/D``
-``wb_s3``         ``u_mosaic.u_warp.wb_s3_*``      48     48     332.0             66.7             ``u_mosaic.u_warp.wb_s3_valid$_SDFF_PP0_/D``        ``u_mosaic.u_warp.wb_s3_lane[8]$_DFF_P_/D``
-``wb_s4``         ``u_mosaic.u_warp.wb_s4_*``      48     48     332.3             68.6             ``u_mosaic.u_warp.wb_s4_valid$_SDFF_PP0_/D``        ``u_mosaic.u_warp.wb_s4_stamp[3]$_DFF_P_/D``
+``wb_s3``         ``u_mosaic.u_warp.wb_s3_*``      48     48     330.5             66.7             ``u_mosaic.u_warp.wb_s3_valid$_SDFF_PP0_/D``        ``u_mosaic.u_warp.wb_s3_lane[8]$_DFF_P_/D``
+``wb_s4``         ``u_mosaic.u_warp.wb_s4_*``      48     48     330.8             68.6             ``u_mosaic.u_warp.wb_s4_valid$_SDFF_PP0_/D``        ``u_mosaic.u_warp.wb_s4_stamp[3]$_DFF_P_/D``
 ``wb_s5``         ``u_mosaic.u_warp.wb_s5_*``      60     60     38.6              67.8             ``u_mosaic.u_warp.wb_s5_sample[3]$_DFF_P_/D``       ``u_mosaic.u_warp.wb_s5_stamp[4]$_DFF_P_/D``
 ``wb_s6``         ``u_mosaic.u_warp.wb_s6_*``      59     59     149.8             72.4             ``u_mosaic.u_warp.wb_s6_sample[4]$_DFF_P_/D``       ``u_mosaic.u_warp.wb_s6_word[1]$_DFF_P_/D``
-``wb_s7``         ``u_mosaic.u_warp.wb_s7_*``      102    102    253.3             70.1             ``u_mosaic.u_warp.wb_s7_valid$_SDFF_PP0_/D``        ``u_mosaic.u_warp.wb_s7_stamp[4]$_DFF_P_/D``
+``wb_s7``         ``u_mosaic.u_warp.wb_s7_*``      102    102    251.8             70.1             ``u_mosaic.u_warp.wb_s7_valid$_SDFF_PP0_/D``        ``u_mosaic.u_warp.wb_s7_stamp[4]$_DFF_P_/D``
 ``wb_s8``         ``u_mosaic.u_warp.wb_s8_*``      46     46     26.0              68.7             ``u_mosaic.u_warp.wb_s8_bottom[10]$_DFF_P_/D``      ``u_mosaic.u_warp.wb_s8_stamp[0]$_DFF_P_/D``
 ``wb_s9``         ``u_mosaic.u_warp.wb_s9_*``      95     95     43.5              62.6             ``u_mosaic.u_warp.wb_s9_total[11]$_DFF_P_/D``       ``u_mosaic.u_warp.wb_s9_stamp[0]$_DFF_P_/D``
 ``wb_s10``        ``u_mosaic.u_warp.wb_s10_*``     64     64     33.1              73.2             ``u_mosaic.u_warp.wb_s10_magnitude[11]$_DFF_P_/D``  ``u_mosaic.u_warp.wb_s10_word[2]$_DFF_P_/D``
