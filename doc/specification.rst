@@ -1123,7 +1123,11 @@ The grid points lie at the centres of 12 by 8 equal fields of the core,
 25.01 um apart both ways. A point in the open is then at most half the
 diagonal of a field from a grid point, 17.7 um, and a kind at the end of a
 cluster adds at most 3 um along the row. Every standard cell must lie
-within 25 um of a spare of each kind. A grid point on a macro or its
+within 25 um of a spare of each kind. The reach is judged on the
+placement of the spares in the base layers, which a metal-only change
+cannot alter. Spares that such a change uses no longer serve, so the
+layout of a metal-only change gets the table of the spares it leaves,
+which is reported and not judged. A grid point on a macro or its
 2 um halo takes the nearest free run instead, and is dropped where that
 run lies within half a pitch (12.5 um) of a cluster already placed, so
 that the channels between the banks keep one cluster a row. The clusters

@@ -129,6 +129,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="standard cell LEFs, for the cell centres")
     parser.add_argument("--limit", type=float, default=25.0, help="largest distance allowed, um")
+    parser.add_argument("--report", action="store_true",
+                        help="list the kinds beyond the limit without failing, for the spares left by an ECO")
     parser.add_argument("--guide", help="global route guides, for the demand around the clusters")
     parser.add_argument("--gcell", type=float, default=0.57, help="gcell size in um")
     parser.add_argument("--window", type=float, default=3.0, help="margin around a cluster, um")
@@ -200,10 +202,14 @@ def main():
 
     missing = [kind for kind, value in worst.items() if value is None]
     far = [kind for kind, value in worst.items() if value is not None and value > args.limit]
+    label = "INFO" if args.report else "FAIL"
     if missing:
-        print(f"FAIL kinds: no spare of kind {', '.join(missing)}")
+        print(f"{label} kinds: no spare of kind {', '.join(missing)}")
     if far:
-        print(f"FAIL reach: {', '.join(far)} farther than {args.limit:.1f} um from some cell")
+        print(f"{label} reach: {', '.join(far)} farther than {args.limit:.1f} um from some cell")
+    if (missing or far) and args.report:
+        print("spare-reach: REPORT, the spares left by an ECO are not judged")
+        return
     if missing or far:
         print("spare-reach: FAIL")
         sys.exit(1)

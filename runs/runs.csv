@@ -82,3 +82,11 @@ t26,function groups of the sign-off command on efov_rev2 (lock design bench cove
 rev2-bench-4,make eco-bench-selftest (release 1.2 RTL and five decode mutants all caught),,,,,,,,,eco_bench_1.rst
 rev2-bench-5,make eco-bench on the sources of make eco-sources (regs and id pass),,,,,,,,,eco_bench_1.rst
 rev2-bench-6,make tb-four-state on the patched RTL and bench (regs and id pass),,,,,,,,,eco_bench_1.rst
+rev2-1,make eco-rev2 on the first edit list (failed; setup -6.58 ps at SS through a spare AO32 after the level's AO332; four revision nets over 12 um),,-6.58,,6.33,,0,,,eco_metal_3.rst
+eco-metal-4r,make eco-metal on a trial list of two spare inverters and the revision tie swaps (passed with REVISION_NET_LIMIT=20),,13.10,,6.33,,0,,,eco_metal_3.rst
+rev2-4,make eco-rev2 with the status flag by a spare OAI21 and 0x10/0x11 from the read logic's decodes (passed; +3.25 ps at SS through the 0x11 decode and ID bit 1),,3.25,,6.33,,0,,,eco_rev2_2.rst
+rev2-5,make eco-rev2 on the committed edit list (passed; 26 nets touched; 23 rerouted; setup as release 1.2),,13.10,,6.33,,0,,,eco_rev2_2.rst
+frozen-1,frozen check of the sign-off command on rev2-5 (base layers pins outline clock tree unchanged; 24 nets rerouted; M6 and M7 changed),,,,,,,,,eco_rev2_2.rst
+rev2-eq5,make equiv-rev2 on rev2-5 (equivalent to the patched RTL in 57 s; refusal undecided at 803 s),,,,,,,,,eco_rev2_2.rst
+rev2-eq6,make equiv-rev2 with the two refusals (equivalent in 51 s; patched netlist refused on irq_status[3] and reg_rdata[3]; edited netlist refused on reg_rdata[0]; 13 min 21 s),,,,,,,,,eco_rev2_2.rst
+rev2-eq-bad,refusal job of make equiv-rev2 on release 1.2's final netlist (proved equivalent in 51 s; the check fails as it must),,,,,,,,,eco_rev2_2.rst
