@@ -409,7 +409,23 @@ ID read logic that loads the bit nets was placed 1.7 to 18.1 um from them
 the net ``u_regs.gen_revision[N].u_bit.value`` is moved from the output
 of the tie it uses to the output of the other tie of the same pair
 (``u_tie_high`` drives H, ``u_tie_low`` drives L). At release 1.2
-(REVISION = 0x01), bit 0 uses its TIEHI and bits 1 to 7 their TIELO.
+(REVISION = 0x01), bit 0 uses its TIEHI and bits 1 to 7 their TIELO. At
+release 1.2.1 (REVISION = 0x02), bit 1 uses its TIEHI and bits 0 and 2
+to 7 their TIELO.
+
+Release 1.2.1 uses eight spares, four in cluster c02_00 beside the
+address registers and four in cluster c03_00 below the register file
+(``eco/edits.txt``, ``runs/eco_rev2_2.rst``). They count as functional
+cells from then on. The reach of 25 um holds for the placement of all
+spares, but the spares left reach every cell within 19.6 um for seven
+kinds only: the NAND2, OAI21, OAI22 and AO32 spares left are up to 27.3,
+33.8, 27.5 and 27.8 um from some cell, near the address decode, and a
+later change there must take them from the next clusters.
+
+Release 1.2.1 has release 1.2's base layers, up to V0, and its M8, V7,
+V8 and M9. Its M1 to M7 and V1 to V6 differ from release 1.2's where the
+26 nets that the ECO touches run, so a chip built on release 1.2's base
+layers takes release 1.2.1's M1 to M7 and V1 to V6 and keeps the rest.
 
 10. Measured figures
 ====================

@@ -90,3 +90,5 @@ frozen-1,frozen check of the sign-off command on rev2-5 (base layers pins outlin
 rev2-eq5,make equiv-rev2 on rev2-5 (equivalent to the patched RTL in 57 s; refusal undecided at 803 s),,,,,,,,,eco_rev2_2.rst
 rev2-eq6,make equiv-rev2 with the two refusals (equivalent in 51 s; patched netlist refused on irq_status[3] and reg_rdata[3]; edited netlist refused on reg_rdata[0]; 13 min 21 s),,,,,,,,,eco_rev2_2.rst
 rev2-eq-bad,refusal job of make equiv-rev2 on release 1.2's final netlist (proved equivalent in 51 s; the check fails as it must),,,,,,,,,eco_rev2_2.rst
+dev-121a,make signoff SIGNOFF_ARGS=--record on the build of release 1.2 from commit b987bc2 (own checks read the working tree up to 1da59e4; command: 29 passed and rebuilt failed on the views not yet committed; own checks: spares-final failed on the reach of the spares left; the rest pass),92942,14.51,0.00,6.32,0 (seed 1),0,15216,65.20,release_1_2_1.rst
+bankclk-121,flow/macro_clocks.tcl at SS and FF on the edited layout of dev-121a (same arrivals as release 1.2's layout; bank misses -17.5 to +36.2 ps; tile buffers +66.8 and +63.1 ps),,,,,,,,,release_1_2_1.rst
