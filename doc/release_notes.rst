@@ -12,12 +12,12 @@ a clean checkout with a new, empty build folder and by the release run of
 the sign-off command on that build. The run records in ``runs/`` hold the
 verdicts and figures, and this document states what each release changed.
 
-1. Release 1.2.1, in preparation
-================================
+1. Release 1.2.1
+================
 
-Release 1.2.1 is not yet signed off. It is a change of release 1.2
-(commit 4cd4402) in the metal and via layers alone, and it carries
-revision 0x02. Software sees the following changes:
+Release 1.2.1 is commit 21d4488, a change of release 1.2 (commit 4cd4402)
+in the metal and via layers alone, and it carries revision 0x02.
+Software sees the following changes:
 
 - a write over the register port to a read-only register (``STATUS``,
   ``FIT_COUNT``, ``ELEV_SUM``, ``SEARCH_CYCLES``, ``PASS_CYCLES``,
@@ -36,16 +36,31 @@ unchanged on release 1.2.1 as long as it writes no read-only register.
 Software that takes ``WRITE_IGNORED`` as the sign of a write to a
 read-only register must check for revision 0x02 first.
 
-The added decode is built from spare gates and revision bits 0 and 1 are
-moved to their other ties, on the base layers of release 1.2. ``rtl/``
-and ``tb/`` stay as released, and the changes of the RTL, the reference
-model and the bench are patches under ``eco/`` (record RTL freeze). The
-ECO stage takes edits that create nets, the proofs and the revision tie
+Eight spare gates in two clusters form the added decode, and revision
+bits 0 and 1 move to their other ties, on the base layers of release
+1.2 (``eco/edits.txt``). The base layers, every cell and its place, the
+fill, pins, outline, clock tree and the M8 and M9 masks are release
+1.2's, and M1 to M7 and V1 to V6 differ where the 26 touched nets run.
+``rtl/`` and ``tb/`` stay as released, and the changes of the RTL, the
+reference model and the bench are patches under ``eco/`` (record RTL
+freeze). The ECO stage takes edits that create nets and routes the
+touched nets with every other net held, the proofs and the revision tie
 check read the patched RTL, the base-layer compare becomes a report of
 changed masks, and a spare that drives a load counts as functional
 (Design Review rows R27 to R31). The sign-off configuration of the
-release is ``efov_rev2``. Its runs and figures will be added from run
-record Release 1.2.1.
+release is ``efov_rev2``.
+
+Release 1.2.1 is signed off by run release-121d, ``make signoff`` from a
+clean checkout of 21d4488 with a new, empty build folder (SIGNOFF PASS,
+31 checks passed, 18 of 18 own checks, 109 minutes), and run
+release-121r, the release run of the sign-off command on its build
+(SIGNOFF PASS, release bars, nothing open). Run release-121v read the
+views back with no negative slack, and CI passed on a clean clone in
+1,870 s (run ci-26), 70 s over its 30-minute aim. Setup at SS is
++14.5 ps and hold at FF +6.3 ps, the frozen check counts 0 cells
+added, removed, resized or moved and 24 nets rerouted, and the masks M1
+to M7 and V1 to V6 differ from release 1.2's
+(``runs/release_1_2_1.rst``).
 
 2. Release 1.2
 ==============

@@ -39,8 +39,8 @@ Net             Function                             Used in
 ``_061275_``    not upper nibble 1                   read_only
 ``net4442``     ``reg_write``                        the set term
 ``net9275``,    inputs of the NOR2 ``_145995_``,     next state of
-``_085461_``    whose output was ``IRQ_STATUS[3]``'s  ``IRQ_STATUS[3]``
-                next state
+``_085461_``    the old next state of                ``IRQ_STATUS[3]``
+                ``IRQ_STATUS[3]``
 ==============  ===================================  =========================
 
 The spare gates and their functions are given in the following table.
@@ -76,32 +76,32 @@ build of release 1.2, and run frozen-1 was ``signoff run
 signoff/efov_rev2.toml --only frozen -j 4`` with its own ``--out`` on the
 layout of rev2-5.
 
-=========  ===========================================================  =========
-Run        List                                                         Result
-=========  ===========================================================  =========
-rev2-1     the status flag by a spare AO32 after the old next state,   failed
-           the level by a second AO32 after the AO332 ``_148408_``
-rev2-4     the status flag by the OAI21 of section 1, the level through  passed
+=========  ==============================================================  =========
+Run        List                                                            Result
+=========  ==============================================================  =========
+rev2-1     the status flag by a spare AO32 after the old next state, the   failed
+           level by a second AO32 after the AO332 ``_148408_``
+rev2-4     the status flag by the OAI21 of section 1, the level through    passed
            ``_148408_``, 0x10 and 0x11 from the read logic's decodes
-rev2-5     as rev2-4, with 0x10 and 0x11 from the upper-nibble decode   passed
-           and a spare NAND2 (the committed list)
-frozen-1   the frozen check of the sign-off command on rev2-5           failed
-                                                                        on M6, M7
-=========  ===========================================================  =========
+rev2-5     as rev2-4, with 0x10 and 0x11 from the upper-nibble decode and  passed
+           a spare NAND2 (the committed list)
+frozen-1   the frozen check of the sign-off command on rev2-5              failed on
+                                                                           M6, M7
+=========  ==============================================================  =========
 
 The following table gives the stage's timing of each run at SS (ps).
 
-=========================  ==========  =========  =========  =========
-Figure                     release 1.2 rev2-1     rev2-4     rev2-5
-=========================  ==========  =========  =========  =========
-Setup, func, SS            +13.10      -6.58      +3.25      +13.10
-Hold, func, SS / TT / FF   +19.76,     same       same       same
+=========================  ===========  =========  =========  =========
+Figure                     release 1.2  rev2-1     rev2-4     rev2-5
+=========================  ===========  =========  =========  =========
+Setup, func, SS            +13.10       -6.58      +3.25      +13.10
+Hold, func, SS / TT / FF   +19.76,      same       same       same
                            +10.97,
                            +6.33
-Slew and load over limit   0           0          0          0
-Router violations          0           0          0          0
-Nets touched / rerouted    \           27 / 25    26 / 23    26 / 23
-=========================  ==========  =========  =========  =========
+Slew and load over limit   0            0          0          0
+Router violations          0            0          0          0
+Nets touched / rerouted    \            27 / 25    26 / 23    26 / 23
+=========================  ===========  =========  =========  =========
 
 In rev2-1 the AO32 after ``_148408_`` added 81.2 ps to the level's path
 from ``acc_addr[0]``, with 18.5 um of wire to the cluster and 19.6 um back

@@ -92,3 +92,7 @@ rev2-eq6,make equiv-rev2 with the two refusals (equivalent in 51 s; patched netl
 rev2-eq-bad,refusal job of make equiv-rev2 on release 1.2's final netlist (proved equivalent in 51 s; the check fails as it must),,,,,,,,,eco_rev2_2.rst
 dev-121a,make signoff SIGNOFF_ARGS=--record on the build of release 1.2 from commit b987bc2 (own checks read the working tree up to 1da59e4; command: 29 passed and rebuilt failed on the views not yet committed; own checks: spares-final failed on the reach of the spares left; the rest pass),92942,14.51,0.00,6.32,0 (seed 1),0,15216,65.20,release_1_2_1.rst
 bankclk-121,flow/macro_clocks.tcl at SS and FF on the edited layout of dev-121a (same arrivals as release 1.2's layout; bank misses -17.5 to +36.2 ps; tile buffers +66.8 and +63.1 ps),,,,,,,,,release_1_2_1.rst
+ci-26,CI from a clean clone of release commit 21d4488 with an empty HOME beside release-121d (passed; 1870 s against the 1800 s aim; function 1870 s; function-rev2 61 s; flow 569 s; early 305 s),,,,,,,,,release_1_2_1.rst
+release-121d,whole sign-off from a clean checkout of 21d4488 (SIGNOFF PASS; 18 of 18 own checks pass; base final DEF byte-identical to release-12c),92942,14.51,0.00,6.32,0 (seed 1),0,15216,65.20,release_1_2_1.rst
+release-121r,release run of the sign-off command on the build of release-121d (SIGNOFF PASS; release bars; nothing open; mutants 96.7% and 95.0%),92942,14.51,0.00,6.32,0 (seed 1),0,15216,65.20,release_1_2_1.rst
+release-121v,views of release-121d read back at SS TT and FF in both modes (no negative slack; +13.10 ps setup SS and +6.33 ps hold FF),,,,,,,,,release_1_2_1.rst
