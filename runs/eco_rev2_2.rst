@@ -166,7 +166,7 @@ edited netlist was proved equivalent to the patched RTL in 57 s (51 s in
 rev2-eq6), with 7 clock gate copies merged as in release 1.2.
 
 Its refusal by release 1.2's RTL, as the target first stood, ended
-INCONCLUSIVE after 803 s of its 900 s: eqcheck found no relation between
+INCONCLUSIVE after 803 s of its 900 s: the checker found no relation between
 the registers while 11,453 registers of the golden stayed unknown, and
 listed 16,228 differing points from simulation. The same proof with the
 stages of the patched RTL ended the same way after 824 s, and one with
@@ -194,7 +194,7 @@ into a failure.
 - The list was derived from release 1.2's final netlist by a script that
   is not part of the project. The edited netlist is proved equivalent to
   the patched RTL (section 4), which is what the list is judged by.
-- The edited netlist's own refusal judges only the port that eqcheck
+- The edited netlist's own refusal judges only the port that the checker
   finds different. Its list of differing points is not usable, so the
   changed behaviour is placed by the patched netlist's refusal and the
   proof of equivalence together.
