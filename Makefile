@@ -43,12 +43,13 @@ endef
 # Synthesis
 # ----------------------------------------------------------------------------
 
-# RTL_DIR=build/eco/src/rtl takes the patched sources of the metal-only
-# ECO, which synthesize into their own folder. The layout stages read the
-# netlist of rtl/ alone.
+# RTL_DIR=build/eco/src/rtl takes the patched sources, rtl/ with the
+# patches of eco/, which synthesize into their own folder. The layout
+# stages read the netlist of the patched sources alone.
 RTL_DIR         ?= rtl
 ECO_DIR         := build/eco
 ECO_RTL         := $(ECO_DIR)/src/rtl
+LAYOUT_NETLIST  := $(ECO_DIR)/synth/efov.v
 RTL_FILES       ?= $(RTL_DIR)/efov_pkg.sv $(filter-out $(RTL_DIR)/efov_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 SYNTH_SDC       := constraints/efov_flow.sdc
 CONSTRAINTS     := $(wildcard constraints/*.sdc constraints/*.tcl)
@@ -113,7 +114,7 @@ revision-ties-selftest:
 # -p1 to a copy of its folder in build/eco/src. A patch that is missing,
 # or whose hunks need fuzz or an offset, stops the target.
 ECO_SRC         := $(ECO_DIR)/src
-ECO_PATCHES     := eco/rtl.patch eco/model.patch eco/tb.patch
+ECO_PATCHES     := eco/rtl.patch eco/rtl_1_2_2.patch eco/model.patch eco/tb.patch
 ECO_SOURCES     := $(shell find rtl tb model -type f -not -name '*.pyc' -not -path '*/__pycache__/*' | sort)
 
 $(eval $(call content_stamp,eco_sources,$(ECO_SOURCES) $(ECO_PATCHES),$(ECO_PATCHES)))
@@ -139,9 +140,16 @@ $(ECO_SRC)/applied.txt: $(STAMPS)/eco_sources.sha256
 	@rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC)
 	@cat $@
 
-# Patched RTL through the base's synthesis script and libraries
+# Patched RTL through the synthesis script and libraries. Outside the
+# patched sources' own make, the layout's netlist is always handed to it,
+# which rewrites the netlist only when its inputs' content has changed.
 eco-synth: eco-sources
 	$(MAKE) --no-print-directory synth RTL_DIR=$(ECO_RTL)
+
+ifneq ($(RTL_DIR),$(ECO_RTL))
+$(LAYOUT_NETLIST): FORCE
+	$(MAKE) --no-print-directory eco-synth
+endif
 
 # Revision ties of the edited layout's netlist at the patched REVISION
 revision-ties-rev2: eco-sources
@@ -151,7 +159,7 @@ revision-ties-rev2: eco-sources
 # Floorplan
 # ----------------------------------------------------------------------------
 
-FLOORPLAN_INPUTS := $(BUILD)/synth/efov.v $(CONSTRAINTS) flow/config.mk tools/tools.mk \
+FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) $(CONSTRAINTS) flow/config.mk tools/tools.mk \
                     flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl \
                     flow/tapcell.tcl flow/pdn.tcl flow/save_floorplan.tcl flow/spares.tcl
 
@@ -159,7 +167,7 @@ $(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS),$(PNR_VERSION) $(EFOV_
 
 floorplan: $(BUILD)/efov_floorplan.def
 
-$(BUILD)/efov_floorplan.def: $(STAMPS)/floorplan.sha256 $(BUILD)/synth/efov.v
+$(BUILD)/efov_floorplan.def: $(STAMPS)/floorplan.sha256 $(LAYOUT_NETLIST)
 	$(FLOW_RUN) DONT_USE_CELLS="$(EFOV_DONT_USE)" \
 	  do-yosys-canonicalize do-yosys do-1_synth do-floorplan
 	cp $(ORFS_RESULTS)/revision_sites.txt $(BUILD)/efov_revision_sites.txt

@@ -12,7 +12,7 @@ export DESIGN_NICKNAME          = efov
 export PLATFORM                 = asap7
 export WORK_HOME                = build/flow/orfs
 
-export SYNTH_NETLIST_FILES      = build/flow/synth/efov.v
+export SYNTH_NETLIST_FILES      = build/eco/synth/efov.v
 export SDC_FILE                 = constraints/efov_flow.sdc
 export EFOV_FLOW_SDC            = $(CURDIR)/constraints/efov_flow.sdc
 
