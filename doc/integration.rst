@@ -24,11 +24,13 @@ Clock    Functional mode           Shift     Setup uncertainty Hold
 ======== ========================= ========= ================= =============
 
 The compute clock is set so that one 128-bit beat per cycle matches an
-LPDDR5-5500 x32 channel. Both clocks must run while their reset is low,
-because every reset inside the block is synchronous. The clock trees of the
-block are its own, and the port budgets below count from their mean arrival,
-so the chip must deliver each clock to its pin without further balancing
-against the block's registers.
+LPDDR5-5500 x32 channel. The bounds in ``rclk`` cycles (Koblenz-EFOV
+Interface, section 4.2) hold at the rated clocks, ``clk`` at 727 ps and
+``rclk`` at 5 ns, with any phase between them. Both clocks must run while their
+reset is low, because every reset inside the block is synchronous. The clock
+trees of the block are its own, and the port budgets below count from their
+mean arrival, so the chip must deliver each clock to its pin without further
+balancing against the block's registers.
 
 The insertion delay from each clock pin to the block's register clock pins,
 for the SoC's clock balancing, is given in the following table. It was
@@ -296,10 +298,10 @@ reordered after the clock tree, so that the flops of one clock leaf net
 follow each other. The flow writes the final order of each chain with the
 netlist (``build/flow/scan_chains.txt``).
 
-Scan shift overwrites the words held in the stream skid buffers, so the
-chip must ignore the stream outputs from the start of shift until a reset
-on ``rst_n``, given after ``scan_en`` has fallen, has taken effect
-(Koblenz-EFOV Interface, sections 1 and 7.2).
+Scan shift overwrites the words held in the stream skid buffers and the
+handshake of the register port. A scan test must be followed by ``rst_n`` and
+``rrst_n``, low at the same time, before any port is used (Koblenz-EFOV
+Interface, sections 1 and 7.2).
 
 ======== ============ =============================== ========================
 Chains   Clock        Flops a chain                   Ports

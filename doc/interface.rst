@@ -57,8 +57,9 @@ The scan budget is 40% of the clock period. ``scan_en`` must be low in
 functional operation. After a scan test every stream output (``frm_tready``,
 ``tli_tready`` and the ``tlo_`` and ``dsc_`` outputs) holds what the last shift
 left, and a ``tvalid`` output can be high with a word that was never accepted.
-The streams must therefore be ignored from the start of shift until a compute
-reset after ``scan_en`` has fallen has taken effect (section 7.2).
+The handshake of the register port is left in the same way. A scan test must
+be followed by ``rst_n`` and ``rrst_n``, low at the same time, before any port
+is used (section 7.2).
 
 2. Frame stream
 ===============
@@ -79,19 +80,25 @@ beat 2,047 only.
 inside a frame (beats 1 to 2,047 are expected), or ``CTRL.ENABLE`` is 1 and the
 engine is idle (no frame in flight, no search, correlation, fit or mosaic
 pass). It is therefore low in every cycle after the handshake of a frame's
-valid last beat until that frame's mosaic pass has ended. Inside a frame the
-block never pauses the stream, so an unbroken source delivers a frame in
-2,048 cycles.
+valid last beat until that frame's mosaic pass has ended. It rises at most 8
+``clk`` cycles after the handshake of the pass's last ``tlo_`` beat or of the
+aborting beat, or after the write that sets ``ENABLE`` is performed. Inside a
+frame the block never pauses the stream, so an unbroken source delivers a frame
+in 2,048 cycles.
 
 2.3 Malformed frames
 --------------------
 
-Every beat is checked as listed in the following table, ``tuser`` before
-``tlast``. Every malformed event sets ``IRQ_STATUS.FRAME_ERROR``.
+Every beat is checked against the rows of the following table in order, and
+the first row that matches applies. Every malformed event sets
+``IRQ_STATUS.FRAME_ERROR``.
 
 ===================== ============================ ==========================
 Writer state          Beat                         Outcome
 ===================== ============================ ==========================
+any                   ``tuser`` = 1 and            a frame in progress is
+                      ``tlast`` = 1                aborted, beat discarded,
+                                                   error
 idle                  ``tuser`` = 0                beat discarded, error
 idle                  ``tuser`` = 1                beat 0 of a new frame
 inside, at beat k > 0 ``tuser`` = 1                frame aborted, error, the
@@ -167,9 +174,10 @@ following table.
 | or read ``t0`` sent when ``T`` = 1     |                                        |
 +----------------------------------------+----------------------------------------+
 
-The 128 ``tlo_`` beats of a write follow its descriptor and go out while the
-buffer drains, so they can overlap the descriptors that follow. The beats of
-the last tile ``T-1`` each go out as soon as they are blended. The read of
+A buffer starts to drain only once the write's descriptor has been handshaken
+on ``dsc_``. The 128 ``tlo_`` beats of the write go out while the buffer
+drains, so they can overlap the descriptors that follow. The beats of the last
+tile ``T-1`` each go out as soon as they are blended. The read of
 ``t+2`` follows the write of ``t`` at once, so that its latency runs while
 tile ``t`` drains. The read beats on ``tli_`` must come in the order of the
 read descriptors.
@@ -179,14 +187,14 @@ read descriptors.
 
 The adapter between these streams and the memory may serve the descriptors
 strictly in order, one at a time, and the block cannot deadlock with it. A pass
-of up to 54 tiles ends within 56,000 cycles, counted as ``PASS_CYCLES`` from
-the handshake of its first read descriptor to the handshake of its last
-``tlo_`` beat, when the adapter meets all of the following conditions.
+of up to 54 tiles ends within 56,000 cycles, counted as ``PASS_CYCLES``
+(section 5.1), when the adapter meets all of the following conditions.
 
 * ``dsc_tready`` and ``tlo_tready`` stay high, so that descriptors and write
   beats are taken while earlier read beats are still outstanding.
 * The first beat of every read arrives within 600 cycles of the handshake of
-  its descriptor (the read-latency allowance).
+  its descriptor or, if the read before it delivers its last beat later, in
+  the cycle after that beat's handshake (the read-latency allowance).
 * The following beats of a read arrive in every cycle in which ``tli_tready``
   is high.
 
@@ -259,7 +267,9 @@ All register port signals are sampled and launched on the rising edge of
 cycles after the first edge that samples ``reg_req`` high, and falls at most 5
 ``rclk`` cycles after the first edge that samples it low. An access therefore
 takes about 8 ``rclk`` cycles (40 ns). While ``rst`` is high the access waits,
-and these bounds start when the compute side leaves reset.
+and these bounds start when the compute side leaves reset. The bounds in
+``rclk`` cycles hold at the rated clocks, ``clk`` at 727 ps and ``rclk`` at
+5 ns, with any phase between them.
 
 5. Registers
 ============
@@ -317,8 +327,13 @@ beat and, when the search ends after that beat, takes its count at the end of
 the search. It therefore reads 0 after a first frame and after a search that
 ended before the last beat, and an aborted frame leaves it unchanged. ``PASS_CYCLES``,
 ``WARP_LATENCY`` and ``FRAME_COUNT`` change at the end of every pass.
-``PASS_CYCLES`` stops at 65,535, ``WARP_LATENCY`` is 0 after a pass with no
-tile, and ``FRAME_COUNT`` wraps at 2^32.
+``PASS_CYCLES`` is the difference of the cycles of two handshakes, that of the
+pass's first read descriptor and that of its last ``tlo_`` beat. It stops at
+65,535, ``WARP_LATENCY`` is 0 after a pass with no tile, and ``FRAME_COUNT``
+wraps at 2^32.
+
+A register or ``IRQ_STATUS`` bit shows a port event at most 8 ``clk`` cycles
+after the handshake that causes it.
 
 ``ID`` identifies the block and its revision. ``CODE`` is fixed in logic.
 ``REVISION`` is set by a pair of tie cells for each bit, and a metal-only
@@ -341,10 +356,13 @@ Bit Name            Set while
                     ends or it is aborted
 1   ``RECEIVING``   the writer is inside a frame
 2   ``SEARCHING``   the search runs
-3   ``FITTING``     correlation, normalizer or fit runs
+3   ``FITTING``     correlation, normalizer, fit or CORDIC runs (the CORDIC
+                    alone for a first frame)
 4   ``PASS_ACTIVE`` the mosaic pass runs
-5   ``PREV_VALID``  a previous frame exists (set at the end of each pass,
-                    cleared by reset and when ``ENABLE`` goes from 0 to 1)
+5   ``PREV_VALID``  a previous frame exists. It is set at the end of each pass,
+                    except the pass of a frame that was in flight when
+                    ``ENABLE`` went from 0 to 1 (section 7.1), and cleared by
+                    reset and when ``ENABLE`` goes from 0 to 1.
 === =============== ==========================================================
 
 The bits of ``IRQ_STATUS`` and ``IRQ_ENABLE`` are given in the following

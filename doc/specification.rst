@@ -79,9 +79,11 @@ The first frame after reset, and the first after ``CTRL.ENABLE`` goes from 0 to
 1, has no previous frame (``STATUS.PREV_VALID`` = 0). Each frame takes this
 decision once, at its first beat, so a change of ``ENABLE`` later in the
 frame affects only the frames after it. It skips steps 2 to 5
-except for the CORDIC, and its mosaic pass runs at the current pose. Every
-completed pass sets ``PREV_VALID``, so the frame just blended becomes the
-previous frame of the next one.
+except for the CORDIC, and its mosaic pass runs at the current pose.
+``PREV_VALID`` is set at the end of each pass, except the pass of a frame that
+was in flight when ``ENABLE`` went from 0 to 1 (Koblenz-EFOV Interface,
+section 7.1), so the frame just blended becomes the previous frame of the next
+one.
 
 3. Frame writer and frame store
 ===============================
@@ -491,12 +493,13 @@ Phase  Use
 ====== =====================================================================
 
 A buffer that is not being blended gives every cycle to fill or drain, which
-runs at one word per cycle, one beat every two cycles. During a blend the fill
-gets two words in four cycles against the warp's one, so a fill that is ahead
-stays ahead. A word is issued to the warp only after it has been filled, and
-the warp inserts bubbles of whole words while the fill is behind. The first
-tile therefore blends behind its own fill, and the last tile drains behind its
-own writes, in phases 2 and 3.
+runs at one word per cycle, one beat every two cycles. A tile's drain starts
+only once its write descriptor has been handshaken on ``dsc_``. During a blend
+the fill gets two words in four cycles against the warp's one, so a fill that
+is ahead stays ahead. A word is issued to the warp only after it has been
+filled, and the warp inserts bubbles of whole words while the fill is behind.
+The first tile therefore blends behind its own fill, and the last tile drains
+behind its own writes, in phases 2 and 3.
 
 The next tile of a buffer can arrive while the old tile still drains, when the
 adapter answers its read ahead of the old tile's write. The fill takes the
@@ -593,9 +596,10 @@ to zero runs the same way.
 The handshake registers on both sides are reset by ``rrst_n`` alone (``rrst``
 on ``rclk``, ``rrst_clk`` on ``clk``), never by ``rst_n``, so that a compute
 reset cannot cut a handshake in half. While ``rst`` is high the ``clk`` side
-performs no access. After its own reset the ``clk`` side takes a request only
-once it has seen the request level low, so a level left over from before an
-``rrst_n`` reset is never performed a second time.
+performs no access. The ``clk`` side takes a request only while its flag
+``req_low_seen`` is set. ``rrst_clk`` clears the flag, and every cycle in which
+the synchronized request level is low sets it, so a level left over from before
+an ``rrst_n`` reset is never performed a second time.
 
 ``irq_frame_done`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, formed in a
 ``clk`` register, carried to ``rclk`` by ``efov_sync2`` and driven from an
@@ -702,11 +706,12 @@ beat's handshake to the end of the search.
 12.3 Mosaic pass
 ----------------
 
-The pass is counted from the handshake of its first read descriptor to the
-handshake of its last ``tlo_`` beat. Each tile takes 1,024 blend cycles, one
-pixel per cycle. The first read may take up to 600 cycles to deliver its first
-beat (the read-latency allowance of the Koblenz-EFOV Interface, section 3.4).
-The derivation is given in the following table.
+The pass is counted as ``PASS_CYCLES`` (Koblenz-EFOV Interface, section 5.1),
+the difference of the cycles of the handshake of its first read descriptor and
+the handshake of its last ``tlo_`` beat. Each tile takes 1,024 blend cycles,
+one pixel per cycle. The first read may take up to 600 cycles to deliver its
+first beat (the read-latency allowance of the Koblenz-EFOV Interface, section
+3.4). The derivation is given in the following table.
 
 +----------------------------------------------+-----------------+-----------------+
 | Item                                         | 45 tiles        | 54 tiles        |
@@ -727,12 +732,24 @@ drain of the last beat through the output register, which is estimated to
 leave about 70 cycles of that allowance unused.
 
 Between tiles no time is lost when the adapter meets the conditions of the
-Koblenz-EFOV Interface, section 3.4. In each tile period of 1,024 cycles the
-buffer that is not blended must write back its old tile and receive the first
-beat of its next one. That takes 17 cycles for the old tile's last write, 256
-cycles to drain it at one word per cycle, and up to 600 cycles of read latency,
-873 cycles in all, which leaves 151 cycles. The rest of the new tile arrives
-during its own blend, ahead of the warp.
+Koblenz-EFOV Interface, section 3.4. The read of ``t1`` goes out at the pass
+start, so its first beat follows the last beat of ``t0``. Tile ``t0`` blends
+behind its own fill, which then gets one beat every four cycles, and its last
+beat arrives about 510 cycles after its first. The other buffer takes ``t1`` at
+one beat every two cycles, so ``t1`` is in place about 770 cycles after the
+first beat of ``t0``, before the blend of ``t0`` ends.
+
+The read of tile ``t+2`` goes out with the write of tile ``t``, 17 cycles after
+the last pixel of ``t`` has been issued, when its last word has been written.
+The read of ``t+1`` has delivered its last beat by then, so the allowance
+counts from the descriptor. The 600 cycles of read latency and 254 cycles for
+the remaining 127 beats put the whole of ``t+2`` in its buffer 871 cycles after
+that issue, which leaves 153 of the 1,024 cycles before the warp starts on
+it. The read of ``t+3`` therefore also finds the read before it complete. The
+drain of ``t`` starts once its write descriptor has been handshaken and ends
+about 280 cycles after that issue. A read that arrives earlier follows the
+drain through the buffer under the fill interlock, and its tile is still in
+place well within the 1,024 cycles.
 
 12.4 Warp latency
 -----------------
@@ -846,7 +863,8 @@ can offer a word that was never accepted, until a compute reset. After the
 first edge with ``rst`` high, ``in_ready`` and ``out_valid`` are low and
 ``out_data`` is zero, because entry 0 is cleared and selected, and the first
 beat accepted after the reset is the first beat delivered. A scan test must
-therefore be followed by a compute reset before any stream is used.
+be followed by ``rst_n`` and ``rrst_n``, low at the same time, before any port
+is used.
 
 The tree of ``clk`` is built from SLVT buffers for at most 30 ps of skew.
 Its depth is the tree builder's choice, and with LVT buffers one extra
