@@ -114,7 +114,7 @@ revision-ties-selftest:
 # -p1 to a copy of its folder in build/eco/src. A patch that is missing,
 # or whose hunks need fuzz or an offset, stops the target.
 ECO_SRC         := $(ECO_DIR)/src
-ECO_PATCHES     := eco/rtl.patch eco/rtl_1_2_2.patch eco/model.patch eco/tb.patch
+ECO_PATCHES     := eco/rtl.patch eco/rtl_1_2_2.patch eco/model.patch eco/tb.patch eco/tb_1_2_2.patch
 ECO_SOURCES     := $(shell find rtl tb model -type f -not -name '*.pyc' -not -path '*/__pycache__/*' | sort)
 
 $(eval $(call content_stamp,eco_sources,$(ECO_SOURCES) $(ECO_PATCHES),$(ECO_PATCHES)))
