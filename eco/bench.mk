@@ -112,4 +112,4 @@ tb-mends-selftest: eco-sources
 	  done; \
 	done; \
 	if [ $$missed -eq 0 ]; then echo "TB MENDS SELFTEST PASS" | tee -a $(TB_MENDS_SUMMARY); \
-	else echo "TB MENDS SELFTEST FAIL: $$missed of 4 expectations not met" | tee -a $(TB_MENDS_SUMMARY); exit 1; fi
+	else echo "TB MENDS SELFTEST FAIL: $$missed of $$((2 * $(words $(TB_MENDS_RUNS)))) expectations not met" | tee -a $(TB_MENDS_SUMMARY); exit 1; fi
