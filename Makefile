@@ -89,7 +89,7 @@ endif
 
 # Both ties of every revision bit, each bit net on the tie that REVISION
 # selects and read by the ID logic, the other tie unloaded
-REVISION_NETLIST ?= $(BUILD)/synth/efov.v
+REVISION_NETLIST ?= $(LAYOUT_NETLIST)
 REVISION         ?= $(shell sed -n "s/^ *parameter bit \[7:0\] REVISION *= *[0-9]*'h\([0-9A-Fa-f]*\).*/0x\1/p" $(RTL_DIR)/efov.sv)
 
 .PHONY: revision-ties revision-ties-selftest
@@ -210,11 +210,11 @@ SPARE_REACH_DEF ?= $(BUILD)/efov_place.def
 SPARE_REACH_GUIDE ?=
 SPARE_LEFS      := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 
-# Revision ties and spare reach of the final layout, for make signoff
+# Revision ties and spare reach of the final layout, for make signoff.
+# The reach is judged on the placement of the spares, which a metal-only
+# change cannot alter. An ECO's layout, given as SPARES_LAYOUT, then gets
+# the table of the spares it leaves, without a verdict on the reach.
 .PHONY: spares-final
-# The reach is judged on the placement of the spares, which is release
-# 1.2's and which a metal-only change cannot alter. An ECO's layout then
-# gets the table of the spares it leaves, without a verdict on the reach.
 SPARES_LAYOUT   ?= $(FINAL)
 
 spares-final:
@@ -445,12 +445,15 @@ $(FINAL)/efov.def: $(STAMPS)/finish.sha256 $(BUILD)/efov_eco.txt
 	  > $(BUILD)/efov_final_scan.txt || { grep -v '^PASS' $(BUILD)/efov_final_scan.txt; exit 1; }
 
 # ----------------------------------------------------------------------------
-# Base of the metal-only ECO
+# Base of a metal-only ECO
 # ----------------------------------------------------------------------------
 
-# The final DEF must be release 1.2's, byte for byte, before an ECO is made
-# on it. eco/base.sha256 is written by make base-digest. The DEF is never a
-# prerequisite here, so that a check cannot start a layout run.
+# The final DEF must be the released one, byte for byte, before an ECO is
+# made on it. eco/base.sha256 holds release 1.2's, on which the change of
+# REVISION 0x02 was made at commit 21d4488; the layout of this commit is
+# not release 1.2's and fails that check. make base-digest writes a new
+# digest. The DEF is never a prerequisite here, so that a check cannot
+# start a layout run.
 BASE_DEF        ?= $(FINAL)/efov.def
 BASE_DIGEST     ?= eco/base.sha256
 BASE_RUN        ?= release-12c
@@ -565,7 +568,9 @@ eco-metal: $(FINAL)/efov.def
 	@test -f "$(ECO_EDITS)" || { echo "eco-metal: cannot read $(ECO_EDITS)"; exit 1; }
 	$(call eco_metal_stage,$(ECO_EDITS),$(ECO_METAL))
 
-# The layout of REVISION 0x02, from release 1.2's final database
+# The layout of release 1.2.1, eco/edits.txt on release 1.2's final
+# database. It runs at commit 21d4488, whose make builds that database;
+# the instances that the list names are not those of this commit's layout.
 ECO_REV2_INPUTS := $(STAMPS)/finish.sha256 eco/edits.txt $(ECO_METAL_SCRIPTS)
 
 $(eval $(call content_stamp,eco_rev2,$(ECO_REV2_INPUTS),$(PNR_VERSION) $(ECO_CLOCK_LAYER) \
@@ -702,16 +707,13 @@ mask-changes-selftest:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The release is REVISION 0x02, the metal-only ECO on release 1.2's
-# layout. make signoff rebuilds release 1.2's database from rtl/, shows
-# that it is release 1.2's, applies the ECO's edit list to it, writes the
-# views from the edited layout, and then runs the sign-off command on the
-# ECO's configuration and every check of the project's own, each one even
-# when an earlier one failed. The checks read the edited layout and the
-# patched sources through ECO_SETTINGS. build/signoff/own/checks.txt lists
-# them with their verdicts and durations, and build/signoff/own/threads.txt
-# the thread count of every step. A run is recorded only when the caller
-# gives SIGNOFF_ARGS=--record.
+# make signoff builds the layout of the patched sources (rtl/ with the
+# patches of eco/) and its views, and then runs the sign-off command and
+# every check of the project's own, each one even when an earlier one
+# failed. The checks read the patched sources through RELEASE_SETTINGS.
+# build/signoff/own/checks.txt lists them with their verdicts and
+# durations, and build/signoff/own/threads.txt the thread count of every
+# step. A run is recorded only when the caller gives SIGNOFF_ARGS=--record.
 #
 # Thread counts are pinned here and in the tool settings, so that a run
 # repeats: the layout steps and views take THREADS and VIEWS_THREADS, the
@@ -721,22 +723,14 @@ mask-changes-selftest:
 # its record must say so.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_ARGS    ?=
-SIGNOFF_RELEASE := signoff/efov_rev2.toml
-ECO_LAYOUT      := $(BUILD)/rev2
-ECO_TB          := $(ECO_DIR)/src/tb
-ECO_SETTINGS    := RTL_DIR=$(ECO_RTL) "TB_REVISION=8'h02" POWER_TB_DIR=$(ECO_TB) \
-                   "TB_SOURCES=$(addprefix $(ECO_TB)/,efov_tb_reg_master.sv efov_tb_frame_source.sv \
-                     efov_tb_tile_adapter.sv efov_tb.sv)" TB_INCLUDES=$(ECO_TB)/efov_tb_dut.svh \
-                   VIEWS_ODB=$(ECO_LAYOUT)/efov.odb VIEWS_SPEF=$(ECO_LAYOUT)/efov.spef \
-                   VIEWS_GDS=$(ECO_LAYOUT)/efov.gds VIEWS_NETLIST=$(ECO_LAYOUT)/efov.v \
-                   METRIC_ODB=$(ECO_LAYOUT)/efov.odb METRIC_DEF=$(ECO_LAYOUT)/efov.def \
-                   METRIC_SPEF=$(ECO_LAYOUT)/efov.spef POWER_NETLIST=$(ECO_LAYOUT)/efov.v \
-                   POWER_ODB=$(ECO_LAYOUT)/efov.odb POWER_DEF=$(ECO_LAYOUT)/efov.def \
-                   POWER_SPEF=$(ECO_LAYOUT)/efov.spef POWER_SDC=$(ECO_LAYOUT)/efov.sdc \
-                   SCAN_NETLIST=$(ECO_LAYOUT)/efov.v SPARES_LAYOUT=$(ECO_LAYOUT)
-OWN_CHECKS      := base-check equiv-rev2 flow-checks vt-share utilization clock-tree stage-slack \
-                   views-check views-clock-arcs abstract-route spares-final scan-flush reset-four-state \
-                   power-windows warp-latency-final unit-skid unit-frame-store unit-store-rules
+SIGNOFF_RELEASE := signoff/efov.toml
+PATCHED_TB      := $(ECO_DIR)/src/tb
+RELEASE_SETTINGS := RTL_DIR=$(ECO_RTL) "TB_REVISION=8'h02" POWER_TB_DIR=$(PATCHED_TB) \
+                   "TB_SOURCES=$(addprefix $(PATCHED_TB)/,efov_tb_reg_master.sv efov_tb_frame_source.sv \
+                     efov_tb_tile_adapter.sv efov_tb.sv)" TB_INCLUDES=$(PATCHED_TB)/efov_tb_dut.svh
+OWN_CHECKS      := flow-checks vt-share utilization clock-tree stage-slack views-check views-clock-arcs \
+                   abstract-route spares-final scan-flush reset-four-state power-windows warp-latency-final \
+                   unit-skid unit-frame-store unit-store-rules tb-mends-selftest
 
 .PHONY: thread-counts signoff-inputs
 thread-counts:
@@ -750,14 +744,11 @@ thread-counts:
 	  'power windows' '$(POWER_SIM_THREADS) and $(POWER_PNR_THREADS), two at once' \
 	  'equivalence (EQUIV_THREADS)' '$(EQUIV_THREADS)'
 
-# The base, the patched sources and their netlist, the edited layout and
-# its views
+# The patched sources, their layout and its views
 signoff-inputs:
+	$(MAKE) --no-print-directory eco-sources
 	$(MAKE) --no-print-directory finish
-	$(MAKE) --no-print-directory base-check
-	$(MAKE) --no-print-directory eco-synth
-	$(MAKE) --no-print-directory eco-rev2 eco-rev2-picture
-	$(MAKE) --no-print-directory views $(ECO_SETTINGS)
+	$(MAKE) --no-print-directory views $(RELEASE_SETTINGS)
 
 signoff: signoff-inputs
 	@mkdir -p build/signoff/own
@@ -770,7 +761,7 @@ signoff: signoff-inputs
 	  $$(( $$(date +%s) - start )) | tee -a build/signoff/own/checks.txt; \
 	for check in $(OWN_CHECKS); do \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$check $(ECO_SETTINGS) > build/signoff/own/$$check.log 2>&1; then \
+	  if $(MAKE) --no-print-directory $$check $(RELEASE_SETTINGS) > build/signoff/own/$$check.log 2>&1; then \
 	    verdict=PASS; \
 	  else \
 	    verdict=FAIL; status=1; \
@@ -806,4 +797,4 @@ include tools/equiv.mk
 include ci.mk
 
 clean:
-	rm -rf $(ECO_DIR) $(BUILD)/eco_metal $(BUILD)/synth $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/efov_* $(BUILD)/final $(BUILD)/scan_chains.txt
+	rm -rf $(ECO_DIR) $(BUILD)/eco_metal $(BUILD)/rev2 $(BUILD)/synth $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/efov_* $(BUILD)/final $(BUILD)/scan_chains.txt

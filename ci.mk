@@ -6,14 +6,12 @@
 CI_STAGE        ?= finish
 CI_THREADS      ?= 8
 SIGNOFF_CONFIG  := signoff/efov.toml
-SIGNOFF_REV2    := signoff/efov_rev2.toml
 
 # The parts run side by side on 15 cores: the layout at the Makefile's 8
-# threads, release 1.2's function checks at 4 and those of REVISION 0x02 at
-# 3. The early check starts once the layout is done and takes its threads.
-CI_FUNCTION_THREADS ?= 4
-CI_REV2_THREADS     ?= 3
-CI_PARTS        := function function-rev2 flow early
+# threads and the function checks at 6. The early check starts once the
+# layout is done and takes its threads.
+CI_FUNCTION_THREADS ?= 6
+CI_PARTS        := function flow early
 CI_LOGS         := build/ci
 CI_AIM_S        := 1800
 CI_MAKEFILE      = $(firstword $(MAKEFILE_LIST))
@@ -64,26 +62,24 @@ ci:
 	[ $$status -eq 0 ]
 
 # ---------------------------------------------------------------- function
+# Every check reads the patched sources, rtl/ and tb/ with the patches of
+# eco/, through RELEASE_SETTINGS.
 ci-function:
+	$(MAKE) --no-print-directory eco-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	  -j $(CI_FUNCTION_THREADS) --out build/signoff/ci-function
-	$(MAKE) --no-print-directory tb-four-state
-	$(MAKE) --no-print-directory tb-search-selftest
-	$(MAKE) --no-print-directory tb-reset-selftest
-	$(MAKE) --no-print-directory tb-enable-take-selftest
+	$(MAKE) --no-print-directory tb-mends-selftest $(RELEASE_SETTINGS)
+	$(MAKE) --no-print-directory tb-four-state $(RELEASE_SETTINGS)
+	$(MAKE) --no-print-directory tb-search-selftest $(RELEASE_SETTINGS)
+	$(MAKE) --no-print-directory tb-reset-selftest $(RELEASE_SETTINGS)
+	$(MAKE) --no-print-directory tb-enable-take-selftest $(RELEASE_SETTINGS)
 	$(MAKE) --no-print-directory tb-id-selftest
 	$(MAKE) --no-print-directory equiv-prepare-selftest
 	$(MAKE) --no-print-directory revision-ties-selftest
-	$(MAKE) --no-print-directory base-check-selftest
-	$(MAKE) --no-print-directory reset-four-state
-	$(MAKE) --no-print-directory unit-skid unit-frame-store unit-store-rules
-	$(MAKE) --no-print-directory unit-skid-selftest unit-frame-store-selftest unit-store-rules-selftest
-
-# ---------------------------------------------------------------- function, REVISION 0x02
-ci-function-rev2:
-	$(MAKE) --no-print-directory eco-sources
-	signoff run $(SIGNOFF_REV2) --only lock,design,bench \
-	  -j $(CI_REV2_THREADS) --out build/signoff/ci-function-rev2
+	$(MAKE) --no-print-directory reset-four-state $(RELEASE_SETTINGS)
+	$(MAKE) --no-print-directory unit-skid unit-frame-store unit-store-rules $(RELEASE_SETTINGS)
+	$(MAKE) --no-print-directory unit-skid-selftest unit-frame-store-selftest unit-store-rules-selftest \
+	  $(RELEASE_SETTINGS)
 
 # ---------------------------------------------------------------- layout
 # The flow stops by itself on global route overflow or a failed final
@@ -91,15 +87,14 @@ ci-function-rev2:
 # of some kind. The flow checks then fail on an illegal macro, an unconnected
 # supply, an unrouted net, a router violation or negative slack that
 # signoff/pending doesn't list, and the final netlist is proved equal to
-# the RTL. The final DEF must be release 1.2's, byte for byte.
+# the patched RTL.
 ci-flow:
 	$(MAKE) --no-print-directory $(CI_STAGE)
-	$(MAKE) --no-print-directory revision-ties
+	$(MAKE) --no-print-directory revision-ties $(RELEASE_SETTINGS)
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory spare-reach spare-reach-selftest
 	$(MAKE) --no-print-directory flow-checks
-	$(MAKE) --no-print-directory equiv-final EQUIV_FINAL_DEF=build/flow/final/efov.def
-	$(MAKE) --no-print-directory base-check
+	$(MAKE) --no-print-directory equiv-final EQUIV_FINAL_DEF=build/flow/final/efov.def $(RELEASE_SETTINGS)
 
 # ---------------------------------------------------------------- constraints
 # Run by make ci once ci-flow has passed, on its placed DEF.
