@@ -31,12 +31,14 @@ all: synth floorplan place cts grt route eco-hold eco finish
 
 # A stage runs again only when the content of an input changes, not its
 # date. $(1) is the stage, $(2) its input files and $(3) its settings. The
-# stamp is rewritten only when the sums differ.
+# stamp is rewritten only when the sums differ. Each make writes its own
+# scratch copy, so that two makes side by side, as in CI, never compare
+# a copy that the other is still writing.
 define content_stamp
 $(STAMPS)/$(1).sha256: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); printf '%s\n' '$(3)' | sha256sum; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@scratch=$$@.$$$$$$$$.new; { sha256sum $(2); printf '%s\n' '$(3)' | sha256sum; } > $$$$scratch; \
+	if cmp -s $$$$scratch $$@; then rm $$$$scratch; else mv $$$$scratch $$@; fi
 endef
 
 # ----------------------------------------------------------------------------

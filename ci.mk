@@ -8,15 +8,16 @@ CI_THREADS      ?= 8
 SIGNOFF_CONFIG  := signoff/efov.toml
 
 # The parts run side by side on 15 cores: the layout at the Makefile's 8
-# threads and the function checks at 6. The early check starts once the
-# layout is done and takes its threads.
+# threads, the sign-off command's function checks at 6 and the bench's
+# self-tests one build at a time. The early check starts once the layout
+# is done and takes its threads.
 CI_FUNCTION_THREADS ?= 6
-CI_PARTS        := function flow early
+CI_PARTS        := function selftests flow early
 CI_LOGS         := build/ci
 CI_AIM_S        := 1800
 CI_MAKEFILE      = $(firstword $(MAKEFILE_LIST))
 
-.PHONY: ci ci-function ci-function-rev2 ci-flow ci-early
+.PHONY: ci ci-function ci-selftests ci-flow ci-early
 
 # ---------------------------------------------------------------- parts
 # Each part runs in a make of its own, without the job server or -k, so
@@ -44,6 +45,8 @@ ci-part-early: ci-part-flow
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
 	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory -f $(CI_MAKEFILE) eco-sources > $(CI_LOGS)/sources.log 2>&1 \
+	  || { cat $(CI_LOGS)/sources.log; exit 1; }; \
 	$(MAKE) --no-print-directory -f $(CI_MAKEFILE) -k -j $(words $(CI_PARTS)) $(addprefix ci-part-,$(filter-out flow,$(CI_PARTS))) \
 	  || status=1; \
 	total=$$(( $$(date +%s) - start )); \
@@ -63,20 +66,22 @@ ci:
 
 # ---------------------------------------------------------------- function
 # Every check reads the patched sources, rtl/ and tb/ with the patches of
-# eco/, through RELEASE_SETTINGS.
+# eco/, through RELEASE_SETTINGS. make ci makes them before the parts
+# start, so that no two parts rewrite them at once.
 ci-function:
-	$(MAKE) --no-print-directory eco-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	  -j $(CI_FUNCTION_THREADS) --out build/signoff/ci-function
-	$(MAKE) --no-print-directory tb-mends-selftest $(RELEASE_SETTINGS)
 	$(MAKE) --no-print-directory tb-four-state $(RELEASE_SETTINGS)
+	$(MAKE) --no-print-directory reset-four-state $(RELEASE_SETTINGS)
+
+ci-selftests:
+	$(MAKE) --no-print-directory tb-mends-selftest $(RELEASE_SETTINGS)
 	$(MAKE) --no-print-directory tb-search-selftest $(RELEASE_SETTINGS)
 	$(MAKE) --no-print-directory tb-reset-selftest $(RELEASE_SETTINGS)
 	$(MAKE) --no-print-directory tb-enable-take-selftest $(RELEASE_SETTINGS)
 	$(MAKE) --no-print-directory tb-id-selftest
 	$(MAKE) --no-print-directory equiv-prepare-selftest
 	$(MAKE) --no-print-directory revision-ties-selftest
-	$(MAKE) --no-print-directory reset-four-state $(RELEASE_SETTINGS)
 	$(MAKE) --no-print-directory unit-skid unit-frame-store unit-store-rules $(RELEASE_SETTINGS)
 	$(MAKE) --no-print-directory unit-skid-selftest unit-frame-store-selftest unit-store-rules-selftest \
 	  $(RELEASE_SETTINGS)
