@@ -456,3 +456,37 @@ Row R26 is the only change of function. Its RTL lives in patches under
 Rows R27 to R31 change the flow, the checks or the documents and leave
 the design as it is. Row R32 changes nothing and is answered by
 measurement.
+
+6. Release 1.2.2
+================
+
+Rows R33 and R34 are faults of the RTL of release 1.2.1, found by
+reading the RTL against the Koblenz-EFOV Interface, the Koblenz-EFOV
+Specification and the Koblenz-EFOV Integration Notes. The mends are
+``eco/rtl_1_2_2.patch``, and the layout is built anew from the patched
+sources. The results of the covering runs go in run record Release
+1.2.2. The rows are listed in the following table.
+
++------+--------------------------------+----------+--------------------------------+----------------------+
+| No.  | Failing case                   | Severity | Fix or reason for none         | Covering test or run |
++======+================================+==========+================================+======================+
+| R33  | With ``dsc_tready`` low, the   | high     | The drain of every write waits | descriptor_order run |
+|      | first ``tlo_`` beats of a tile |          | for the handshake of its write | with a held-queue    |
+|      | are handshaken before its      |          | descriptor (``drain_hold``).   | and a sparse-ready   |
+|      | write descriptor, because the  |          | An order check of the bench    | adapter; the order   |
+|      | drain starts one cycle after   |          | fails any run in which a       | check in every run;  |
+|      | the descriptor enters the      |          | ``tlo_`` beat goes out ahead   | make                 |
+|      | descriptor register. An        |          | of its descriptor.             | tb-mends-selftest    |
+|      | adapter files those beats      |          |                                |                      |
+|      | under the previous write.      |          |                                |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| R34  | A write taken just before a    | high     | The ``clk`` side takes a       | bridge_reset_guard   |
+|      | minimum-length ``rrst_n``,     |          | request only once it has seen  | run over rclk phases |
+|      | with the first ``rclk`` sample |          | the request level low since    | and reset starts,    |
+|      | of the reset lost, is          |          | ``rrst_clk`` (flag             | with the lost sample |
+|      | performed a second time once   |          | ``req_low_seen``,              | forced; make         |
+|      | ``rrst_clk`` ends, and a       |          | Specification, section 10).    | tb-mends-selftest    |
+|      | second write of 1 to           |          |                                |                      |
+|      | ``IRQ_STATUS`` loses the event |          |                                |                      |
+|      | set in between.                |          |                                |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+

@@ -392,9 +392,9 @@ section 18. A cluster is named by its grid column and row
 (``spare_c06_04_nand2_1``), and it stands in one row as close to its grid
 point as the taps and macros allow. Grid points on a macro or its halo
 that would put a second cluster within 12.5 um of another are dropped.
-Run spares-1 placed 1,136 spares in 71 clusters, 1.22% of the standard
-cells at global route, and every functional cell lay within 19.6 um of a
-spare of each kind.
+The layout of release 1.2.2 holds 1,136 spares in 71 clusters, 1.22% of
+the placed standard cells, none of them used, and every functional cell
+lies within 19.9 um of a spare of each kind (run release-122d).
 
 Every spare input is tied to the cluster's TIELO, every output is open,
 and the TIEHI output is free for an edit. A change that uses a spare
@@ -405,29 +405,15 @@ clear it on the cells that it uses.
 
 The 16 revision ties stand in one row at y = 26.46 um from x = 108.216 to
 110.808 um, in bit order, each bit's TIEHI to the west of its TIELO. The
-ID read logic that loads the bit nets was placed 1.7 to 18.1 um from them
-(x and y added) in run spares-1. The flow writes the site of every tie to
+flow writes the site of every tie to
 ``build/flow/efov_revision_sites.txt``. To change bit N of the revision,
 the net ``u_regs.gen_revision[N].u_bit.value`` is moved from the output
 of the tie it uses to the output of the other tie of the same pair
-(``u_tie_high`` drives H, ``u_tie_low`` drives L). At release 1.2
-(REVISION = 0x01), bit 0 uses its TIEHI and bits 1 to 7 their TIELO. At
-release 1.2.1 (REVISION = 0x02), bit 1 uses its TIEHI and bits 0 and 2
-to 7 their TIELO.
+(``u_tie_high`` drives H, ``u_tie_low`` drives L). At REVISION 0x02,
+bit 1 uses its TIEHI and bits 0 and 2 to 7 their TIELO.
 
-Release 1.2.1 uses eight spares, four in cluster c02_00 beside the
-address registers and four in cluster c03_00 below the register file
-(``eco/edits.txt``, ``runs/eco_rev2_2.rst``). They count as functional
-cells from then on. The reach of 25 um holds for the placement of all
-spares, but the spares left reach every cell within 19.6 um for seven
-kinds only: the NAND2, OAI21, OAI22 and AO32 spares left are up to 27.3,
-33.8, 27.5 and 27.8 um from some cell, near the address decode, and a
-later change there must take them from the next clusters.
-
-Release 1.2.1 has release 1.2's base layers, up to V0, and its M8, V7,
-V8 and M9. Its M1 to M7 and V1 to V6 differ from release 1.2's where the
-26 nets that the ECO touches run, so a chip built on release 1.2's base
-layers takes release 1.2.1's M1 to M7 and V1 to V6 and keeps the rest.
+Release 1.2.2 is a new layout, so every mask differs from those of
+releases 1.2 and 1.2.1.
 
 10. Measured figures
 ====================

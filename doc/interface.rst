@@ -339,8 +339,8 @@ after the handshake that causes it.
 ``REVISION`` is set by a pair of tie cells for each bit, and a metal-only
 change flips a bit by moving its net from one tie to the other, so a
 metal-only release can carry a new revision. ``REVISION`` reads 0x01 at
-release 1.2 and 0x02 at release 1.2.1, so ``ID`` reads 0xEF0A0001 or
-0xEF0A0002. ``ID`` is a constant that reset does not affect, and a write
+release 1.2 and 0x02 at releases 1.2.1 and 1.2.2, so ``ID`` reads
+0xEF0A0001 or 0xEF0A0002. ``ID`` is a constant that reset does not affect, and a write
 never changes it. Whether such a write sets ``WRITE_IGNORED`` depends on
 the revision (section 5.4).
 
@@ -399,10 +399,13 @@ frame is a first frame.
 
 Revisions 0x01 and 0x02 differ only in the writes that set
 ``WRITE_IGNORED`` and in the value of ``ID``, as given in the following
-table. Every other register, field, reset value and timing is the same.
+table. Every other register, field and reset value is the same. Release
+1.2.2 keeps revision 0x02, and its mends of the order of tile beats
+(section 3.3) and of the register bridge across a short ``rrst_n``
+(section 7.2) show in no register.
 
 +----------------------------------------+----------------------------------+----------------------------------+
-| Access                                 | REVISION 0x01 (release 1.2)      | REVISION 0x02 (release 1.2.1)    |
+| Access                                 | REVISION 0x01 (release 1.2)      | REVISION 0x02 (1.2.1 and 1.2.2)  |
 +========================================+==================================+==================================+
 | write to an RW* register, with         | written, no flag                 | written, no flag                 |
 | ``ENABLE`` = 0 and ``BUSY`` = 0        |                                  |                                  |

@@ -608,7 +608,7 @@ an ``rrst_n`` reset is never performed a second time.
 The read-only ``ID`` register (word address 0x11) holds no flip-flop. Its
 ``CODE`` field, 0xEF0A, is fixed in logic, and its ``REVISION`` field comes
 from the top parameter ``REVISION`` (8 bits, 8'h01 at release 1.2 and
-8'h02 at release 1.2.1), which ``efov`` passes to ``efov_regs``. Each of
+8'h02 from release 1.2.1 on), which ``efov`` passes to ``efov_regs``. Each of
 the eight bits is an instance of ``efov_revision_bit``
 (``u_regs.gen_revision[i].u_bit``), which holds a tie-high cell (``TIEHIx1_ASAP7_75t_R``, ``u_tie_high``) and a tie-low cell
 (``TIELOx1_ASAP7_75t_R``, ``u_tie_low``). The parameter selects which tie
@@ -631,12 +631,15 @@ are. The read-only registers themselves are never written. A write to an unmappe
 address sets no flag at either revision. The rules as software sees them
 are given in the Koblenz-EFOV Interface, sections 5.3 and 5.4.
 
-Release 1.2.1 carries revision 0x02 as a change in the metal and via
-layers alone on the layout of release 1.2. Its RTL is that of release 1.2
-with the patch ``eco/rtl.patch``, which adds the read-only decode and sets
-``REVISION`` to 8'h02, while ``rtl/`` keeps release 1.2. The layout makes
-the added decode from spare cells (section 18.1) and moves the nets of
-revision bits 0 and 1 to their other ties (section 18.2).
+``rtl/`` keeps release 1.2. The RTL of revision 0x02 is that of release
+1.2 with the patch ``eco/rtl.patch``, which adds the read-only decode and
+sets ``REVISION`` to 8'h02, and from release 1.2.2 on with
+``eco/rtl_1_2_2.patch`` after it, which holds the drain of section 8.4
+and the request flag above. Release 1.2.1 made revision 0x02 in the
+metal and via layers alone on the layout of release 1.2, from spare
+cells (section 18.1) and by moving the nets of revision bits 0 and 1 to
+their other ties (section 18.2). Release 1.2.2 is a new layout of the
+patched RTL, whose ties synthesis sets at 0x02.
 
 11. Memories
 ============
@@ -1177,8 +1180,8 @@ dont_touch from the floorplan on, ahead of the tie fanout repair, which
 would otherwise replace them. The 16 ties stand side by side in one row,
 fixed at the free run nearest to (109.5, 26.5) um, the centre of the
 register file's cells in the placement of release 1.1. The flow writes
-their sites to ``build/flow/efov_revision_sites.txt``. In the layout of
-release 1.2 they stand at y = 26.46 um from x = 108.216 to 110.808 um, in
+their sites to ``build/flow/efov_revision_sites.txt``. In the layouts of
+releases 1.2 and 1.2.2 they stand at y = 26.46 um from x = 108.216 to 110.808 um, in
 bit order, each bit's TIEHI to the west of its TIELO (run spares-1), so a
 bit net moved to the other tie of its pair changes only next to that row.
 
@@ -1190,7 +1193,7 @@ Revision  ``ID``       Release                      Bit nets
 0x01      0xEF0A0001   1.2                          bit 0 on its TIEHI, bits 1 to 7 on
                                                     their TIELO
 0x02      0xEF0A0002   1.2.1 (metal-only change)    bit 1 on its TIEHI, bits 0 and 2
-                                                    to 7 on their TIELO
+                       and 1.2.2                    to 7 on their TIELO
 ========  ===========  ===========================  ==================================
 
 Going from 0x01 to 0x02 moves the net of bit 0 from its TIEHI to its

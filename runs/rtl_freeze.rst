@@ -278,3 +278,33 @@ and ``eco/tb.patch`` in the same way.
 No synthesis, bench, coverage, mutant or equivalence run was made on the
 patched RTL for this record. Those figures, and the layout and sign-off of
 the change, are given in run record Release 1.2.1.
+
+Change after freeze for release 1.2.2
+=====================================
+
+Release 1.2.2 mends two faults of the RTL of release 1.2.1 and keeps
+revision 0x02:
+
+- A tile's drain onto ``tlo_`` waits until that tile's write descriptor
+  has been handshaken on ``dsc_``. The drain used to start one cycle
+  after the descriptor entered the descriptor register, so with
+  ``dsc_tready`` low the first beats of a tile could be handshaken ahead
+  of its descriptor (Koblenz-EFOV Interface, sections 3.3 and 7.1).
+- The ``clk`` side of the register bridge takes a request only after it
+  has seen the synchronized request level low since ``rrst_clk``. A
+  level left high across a minimum-length ``rrst_n`` could otherwise be
+  performed a second time (Koblenz-EFOV Specification, section 10).
+
+``eco/rtl_1_2_2.patch`` holds both mends and applies after
+``eco/rtl.patch``. ``efov_mosaic_ctrl`` registers the handshake of a
+write descriptor (``dsc_sent_write``) and keeps ``write_open`` from the
+push of a write to that handshake, and ``efov_tile_port`` holds
+``drain_go`` while ``drain_hold`` is set. ``efov_reg_bridge`` adds the
+flag ``req_low_seen``, cleared by ``rrst_clk`` and set in every cycle
+with ``req_sync`` low, and ANDs it into ``capture``. The bench changes
+are ``eco/tb_1_2_2.patch``. The layout is built anew from the netlist
+of the patched sources, so ``make`` no longer rebuilds release 1.2 from
+``rtl/``. Synthesis of the patched sources gives 80,896 cells and 20,172
+registers, against 80,678 and 20,169 for those of release 1.2.1 with
+the same script (runs synth-122 and synth-121). The other runs are
+given in run record Release 1.2.2.
