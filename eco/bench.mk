@@ -69,8 +69,8 @@ TB_MENDS_SUMMARY      := $(ECO_BENCH_DIR)/mends_selftest.txt
 TB_MENDS_RUNS         := test=descriptor_order test=bridge_reset_guard
 TB_MENDS_SETTINGS      = TB_RUNS="$(TB_MENDS_RUNS)" TB_THREADS=$(TB_THREADS) TB_LANES=$(TB_LANES) \
                          TB_REVISION=8\'h02 TB_DUT_REVISION=8\'h02 \
-                         TB_SOURCES="$(addprefix $(ECO_SRC)/,$(TB_SOURCES))" \
-                         TB_INCLUDES="$(addprefix $(ECO_SRC)/,$(TB_INCLUDES))"
+                         TB_SOURCES="$(addprefix $(ECO_SRC)/tb/,$(notdir $(TB_SOURCES)))" \
+                         TB_INCLUDES="$(addprefix $(ECO_SRC)/tb/,$(notdir $(TB_INCLUDES)))"
 
 .PHONY: tb-mends-selftest
 
