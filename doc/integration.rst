@@ -34,38 +34,40 @@ balancing against the block's registers.
 
 The insertion delay from each clock pin to the block's register clock pins,
 for the SoC's clock balancing, is given in the following table. It was
-measured by ``make clock-tree`` on the final layout of run release-12c
-(release 1.2), with extracted parasitics and without derates.
+measured by ``make clock-tree`` on the final layout of run release-122d
+(release 1.2.2), with extracted parasitics and without derates.
 
 ======  ========  =============  ===========  ===========
 Corner  Clock     Earliest (ps)  Latest (ps)  Spread (ps)
 ======  ========  =============  ===========  ===========
-SS      ``clk``   210.2          238.5        28.3
-SS      ``rclk``  89.1           90.2         1.1
-TT      ``clk``   158.6          182.6        24.0
-TT      ``rclk``  65.1           68.4         3.3
-FF      ``clk``   129.2          153.2        24.0
-FF      ``rclk``  51.6           56.3         4.7
+SS      ``clk``   237.5          258.2        20.7
+SS      ``rclk``  86.0           86.8         0.8
+TT      ``clk``   183.1          201.4        18.3
+TT      ``rclk``  62.7           65.5         2.8
+FF      ``clk``   151.5          171.2        19.7
+FF      ``rclk``  49.2           53.7         4.5
 ======  ========  =============  ===========  ===========
 
 The port budgets count from the mean arrival at the registers as the
-sign-off command computes it, 217.0, 164.7 and 136.6 ps for ``clk`` and
-85.7, 63.4 and 51.0 ps for ``rclk`` at SS, TT and FF (run release-12c).
+sign-off command computes it, 242.2, 187.4 and 158.3 ps for ``clk`` and
+83.6, 61.5 and 48.7 ps for ``rclk`` at SS, TT and FF (run release-122d).
 
-The ten SRAM clock pins hang on the ``clk`` tree and arrive at
-179.7 to 246.3 ps at SS (run release-12c). They are not balanced with the registers, and the
-paths to and from them are timed with these arrivals. Each tile buffer is
-clocked from the mosaic's clock gate itself, never from a region copy of
-it.
+The ten SRAM clock pins hang on the ``clk`` tree and arrive at 196.5 to
+273.3 ps at SS (run release-122d). They are not balanced with the
+registers, and the paths to and from them are timed with these arrivals.
+Each tile buffer is clocked from the mosaic's clock gate itself, never
+from a region copy of it.
 
 From release 1.1 each frame bank's clock pin is driven through a clock
 gate of its own, enabled by the bank's chip enable, so a bank's clock pin
 toggles only in cycles that write or read it, and none toggles while the
 block is idle. The gate heads the bank's buffer chain, taken from the
-free ``clk`` tree. Four banks' clock pins then arrive 60 to 80 ps later
-than the registers that capture their read data (up to 294.7 ps at SS at
-the tree stage), and the other four within 16 ps of their aim. Scan shift
-opens every gate through ``scan_en``.
+free ``clk`` tree. The aim of each SRAM clock pin is the mean arrival at
+the registers that it talks to. In run release-122d six of the ten pins
+lie more than 15 ps from their aim at SS. Frame banks 0, 2 and 6 arrive
+21.8, 56.0 and 58.3 ps late, frame bank 1 16.5 ps early, and the tile
+buffers 67.3 and 64.7 ps late. The other four banks lie within 11.4 ps of
+their aim. Scan shift opens every gate through ``scan_en``.
 
 2. Resets
 =========
@@ -178,21 +180,21 @@ budget. A longer wire between the block and its neighbour must be counted
 inside the neighbour's share of the period.
 
 The Liberty models give the port timing at each corner, as summarized in the
-following table (``make views-check`` in run release-12c). The clock-to-output
+following table (``make views-check`` in run release-122d). The clock-to-output
 arcs count from the clock pin, so they include the insertion delay of
 section 1, and each output has an early and a late arc.
 
 ======  =============================  ==========================
 Corner  Clock-to-output, outputs (ps)  Minimum period, ``clk``
 ======  =============================  ==========================
-SS      183.7 to 963.3                 713.9 ps
-TT      128.3 to 634.5                 515.9 ps
-FF      96.9 to 444.9                  417.0 ps
+SS      187.1 to 855.5                 710.3 ps
+TT      130.6 to 578.1                 510.4 ps
+FF      98.4 to 450.2                  411.6 ps
 ======  =============================  ==========================
 
-The largest entry at SS belongs to ``scan_out[0]`` (963.3 ps), which only
-shift uses. The largest entry of a functional output is 790.9 ps
-(``tlo_tdata[96]``), read from the SS model's tables.
+The largest entry at SS belongs to ``scan_out[0]`` (855.5 ps), which only
+shift uses. The largest entry of a functional output is 828.5 ps
+(``dsc_tdata[51]``), read from the SS model's tables.
 
 The views are written from constraints without a driving cell on any
 port, so their arcs hold for the transition that the chip's own clock tree
@@ -207,13 +209,13 @@ The models' setup, hold and clock-to-output arcs read at most 3 ps better
 and at most 5 ps worse than the routed timing of the same ports, which
 ``make views-check`` checks on sample ports of every group at SS, TT and
 FF, at clock and data transitions of 0 and 30 ps and loads of 0 and 5 fF.
-In run release-12c the largest differences were 2.98 ps (setup) and
-0.31 ps (hold), as ``make views-check`` reports them. At the tables' index
+In run release-122d the largest differences were 2.82 ps (setup) and
+0.25 ps (hold), as ``make views-check`` reports them. At the tables' index
 points the clock-to-output arcs agree within 0.01 ps, and the rest is the
 linear interpolation of the tables. The clock-to-output arcs carry the
 derates of the constraints (``runs/views_2.rst``, section 3). Within the
-block, the registers at the ports are clocked within 14.4 ps of the
-mean arrival at SS, TT and FF (port skew, run release-12c). Hold inside a
+block, the registers at the ports are clocked within 11.6 ps of the
+mean arrival at SS, TT and FF (port skew, run release-122d). Hold inside a
 block read 4 to 6 ps worse in flat timing than alone on other ASAP7
 designs, so a chip-level check of hold at the block's ports should use
 flat timing with the block's netlist and SPEF.
@@ -258,7 +260,7 @@ Net        First bump (um)       x pitch    y pitch   Bumps over the block
 ========== ===================== ========== ========= ====================
 
 The power and the static IR drop of the final layout are given in the
-following table (run release-12c and its ``make power-windows``). The
+following table (run release-122d and its ``make power-windows``). The
 workload is the testbench's sustained run at TT. The drop rests on the
 sign-off command's power of that workload, whose macro share comes from the
 macros' Liberty views, well above the 4 mW a frame bank and 1.5 mW a tile
@@ -272,12 +274,12 @@ Figure                                        Value
 power over the whole workload                 65.5 mW
 current of each rail, mean over the workload  94 mA at 0.7 V
 mean current a bump                           6.2 mA (VDD, 15 bumps), 7.8 mA (VSS, 12 bumps)
-full-load standard-cell power                 19.02 mW
-idle standard-cell power                      0.87 mW (4.57% of full load)
+full-load standard-cell power                 18.95 mW
+idle standard-cell power                      1.03 mW (5.46% of full load)
 macros in the idle window                     1.29 mW (leakage), no clock pin toggling
 unknown activity, full and idle window        0.00% and 0.00%
 static IR drop, VDD                           1.48% (10.4 mV)
-static IR drop, VSS                           2.06% (14.4 mV)
+static IR drop, VSS                           1.97% (13.8 mV)
 ============================================  ===============================================
 
 The 3% limit of the specification is the block's share of the chip's drop
@@ -313,7 +315,7 @@ Chains   Clock        Flops a chain                   Ports
 ======== ============ =============================== ========================
 
 ``make scan-flush`` shifts a pattern through every chain of the final
-netlist (0 failures, 24 chains, 20,169 registers, run release-12c).
+netlist (0 failures, 24 chains, 20,172 registers, run release-122d).
 
 8. Hand-off views
 =================
@@ -365,8 +367,8 @@ a VDD and a VSS strap is left open.
 ``make abstract-route`` places the block from its LEF in a test top 40 um
 larger on every side, joins each of the 589 signal pins to a pin on the
 die edge and routes the top on M2 to M7 with the router of the flow. On
-the LEF of ``views/``, written from the release 1.2 database, every net
-was routed with 0 design rule violations in run release-12c, where the
+the LEF of ``views/``, written from the release 1.2.2 database, every net
+was routed with 0 design rule violations in run release-122d, where the
 cut-outs of the minimum spacing left 1,586 on the release 1.1 database
 (run record Views 3, section 2). No supply
 connection to the straps was routed, so the cut-outs on M8 and M9 rest on
@@ -378,8 +380,8 @@ latest arrival at the register and SRAM clock pins with the derates of the
 constraints, as the clock-to-output arcs do. The min arc carries the early
 cell and net derate and the max arc the late one, so a chip-level timer
 must not derate the block's arcs again. ``make views-clock-arcs`` compares
-them with the derated routed tree at SS, TT and FF. In run release-12c
-all 72 arcs agreed within 0.28 ps at every corner, clock, edge and port
+them with the derated routed tree at SS, TT and FF. In run release-122d
+all 72 arcs agreed within 0.21 ps at every corner, clock, edge and port
 transition.
 
 9. Spare cells and revision ties
@@ -419,25 +421,24 @@ releases 1.2 and 1.2.1.
 ====================
 
 The figures that depend on the implementation are listed in the following
-table, from the final layout of run release-12c (release 1.2, commit
-4cd4402), made by ``make signoff`` from a clean checkout
-(``runs/release_1_2.rst``).
+table, from the final layout of run release-122d (release 1.2.2), made by
+``make signoff`` from a clean checkout (``runs/release_1_2_2.rst``).
 
 ==========================================  ===================================
 Figure                                      Value
 ==========================================  ===================================
 core outline                                300.13 x 200.07 um
 die outline and area                        304.452 x 204.390 um, 62,226.9 um^2
-synthesized cells, registers                80,698 and 20,169
-placed standard cells, hold buffers         92,934 and 1,770
+synthesized cells, registers                80,886 and 20,172
+placed standard cells, hold buffers         92,300 and 1,662
 spare cells, revision tie cells             1,136 and 16
-setup slack at SS, func and shift           +15.5 ps and +5,287 ps
-hold slack, worst corner                    +6.3 ps (FF)
-clock insertion delay, clk at SS            238.46 ps, spread 28.28 ps
-port skew at SS, clock pin slew at TT       14.4 ps and 29.3 ps
-idle and full-load standard-cell power, TT  0.87 and 19.02 mW (4.57%)
-static IR drop, VDD and VSS                 1.48% (10.4 mV) and 2.06% (14.4 mV)
-SLVT share of cells                         10.28%
+setup slack at SS, func and shift           +28.8 ps and +5,391 ps
+hold slack, worst corner                    +5.8 ps (FF)
+clock insertion delay, clk at SS            258.20 ps, spread 20.69 ps
+port skew, clock pin slew at TT             11.6 ps and 29.6 ps
+idle and full-load standard-cell power, TT  1.03 and 18.95 mW (5.46%)
+static IR drop, VDD and VSS                 1.48% (10.4 mV) and 1.97% (13.8 mV)
+SLVT share of cells                         13.10%
 warp-blend latency, RTL and final netlist   17 and 17 cycles
 search and longest pass, in cycles          16,367 and 52,848 (51 tiles)
 ==========================================  ===================================
@@ -457,7 +458,7 @@ which chip integration must replace with the macros' layout.
 12. Open points
 ===============
 
-The following points stay open at release 1.2, each recorded in the
+The following points stay open at release 1.2.2, each recorded in the
 runs named.
 
 - The LEF's cut-outs beside the M8 and M9 straps rest on the spacing
@@ -466,8 +467,8 @@ runs named.
 - The bench bounds the first register request after ``rrst_n`` through
   ``reg_ack``, so a take one or two ``rclk`` edges past the fifth edge is
   not seen (Koblenz-EFOV Design Review, row R21).
-- The frame banks' clock pins are not at their aim, and 342 hold
-  buffers sit on macro inputs (``runs/bank_clocks_2.rst``,
-  ``runs/release_1_2.rst``).
+- The frame banks' clock pins are not at their aim. Six of the ten SRAM
+  clock pins lie more than 15 ps from it at SS, and 264 hold buffers sit
+  on macro inputs (``runs/bank_clocks_2.rst``, ``runs/release_1_2_2.rst``).
 - At a release, where the design's own bench counts alone, the frame
   store's read-enable OR survives as a mutant (``runs/release_1_2.rst``).
