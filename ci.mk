@@ -9,15 +9,16 @@ SIGNOFF_CONFIG  := signoff/efov.toml
 
 # The parts run side by side on 15 cores: the layout at the Makefile's 8
 # threads, the sign-off command's function checks at 6 and the bench's
-# self-tests one build at a time. The early check starts once the layout
-# is done and takes its threads.
+# self-tests in two parts of one build at a time, at 3 threads each. The
+# early check starts once the layout is done and takes its threads.
 CI_FUNCTION_THREADS ?= 6
-CI_PARTS        := function selftests flow early
+CI_SELFTEST_THREADS ?= 3
+CI_PARTS        := function selftests more-selftests flow early
 CI_LOGS         := build/ci
 CI_AIM_S        := 1800
 CI_MAKEFILE      = $(firstword $(MAKEFILE_LIST))
 
-.PHONY: ci ci-function ci-selftests ci-flow ci-early
+.PHONY: ci ci-function ci-selftests ci-more-selftests ci-flow ci-early
 
 # ---------------------------------------------------------------- parts
 # Each part runs in a make of its own, without the job server or -k, so
@@ -75,11 +76,13 @@ ci-function:
 	$(MAKE) --no-print-directory reset-four-state $(RELEASE_SETTINGS)
 
 ci-selftests:
-	$(MAKE) --no-print-directory tb-mends-selftest $(RELEASE_SETTINGS)
-	$(MAKE) --no-print-directory tb-search-selftest $(RELEASE_SETTINGS)
-	$(MAKE) --no-print-directory tb-reset-selftest $(RELEASE_SETTINGS)
-	$(MAKE) --no-print-directory tb-enable-take-selftest $(RELEASE_SETTINGS)
-	$(MAKE) --no-print-directory tb-id-selftest
+	$(MAKE) --no-print-directory tb-mends-selftest $(RELEASE_SETTINGS) TB_THREADS=$(CI_SELFTEST_THREADS)
+	$(MAKE) --no-print-directory tb-search-selftest $(RELEASE_SETTINGS) TB_THREADS=$(CI_SELFTEST_THREADS)
+	$(MAKE) --no-print-directory tb-reset-selftest $(RELEASE_SETTINGS) TB_THREADS=$(CI_SELFTEST_THREADS)
+
+ci-more-selftests:
+	$(MAKE) --no-print-directory tb-enable-take-selftest $(RELEASE_SETTINGS) TB_THREADS=$(CI_SELFTEST_THREADS)
+	$(MAKE) --no-print-directory tb-id-selftest TB_THREADS=$(CI_SELFTEST_THREADS)
 	$(MAKE) --no-print-directory equiv-prepare-selftest
 	$(MAKE) --no-print-directory revision-ties-selftest
 	$(MAKE) --no-print-directory unit-skid unit-frame-store unit-store-rules $(RELEASE_SETTINGS)
