@@ -12,7 +12,47 @@ a clean checkout with a new, empty build folder and by the release run of
 the sign-off command on that build. The run records in ``runs/`` hold the
 verdicts and figures, and this document states what each release changed.
 
-1. Release 1.2.1
+1. Release 1.2.2
+================
+
+Release 1.2.2 is commit 9b8e2dc. It mends two faults of release 1.2.1 and
+keeps revision 0x02, so ``ID`` still reads 0xEF0A0002. The following
+behaviour changes:
+
+- the drain of a tile onto ``tlo_`` starts only once that tile's write
+  descriptor has been handshaken on ``dsc_``, for every write of a pass,
+  so no beat goes out ahead of its descriptor while ``dsc_tready`` is
+  low (Koblenz-EFOV Interface, section 3.3, Design Review row R33);
+- the ``clk`` side of the register bridge takes a request only once it
+  has seen the request level low since its own reset, so a write taken
+  just before a minimum-length ``rrst_n`` is performed once or not at
+  all (Koblenz-EFOV Specification, section 10, Design Review row R34).
+
+An adapter whose ``dsc_tready`` is always high sees the same order and
+timing as before, and the 51-tile pass of the workload still takes
+52,848 cycles. Software sees no register change.
+
+The mends are ``eco/rtl_1_2_2.patch`` and the bench's checks
+``eco/tb_1_2_2.patch``, applied after the patches of release 1.2.1.
+The layout is a new run of the flow from the netlist of the patched
+sources, with release 1.2's outline, pins and floorplan, so every mask
+differs from release 1.2.1's and all 1,136 spares are free. The
+sign-off configuration is ``efov`` again. The documents also close nine
+gaps, among them the read-latency allowance, the resets after a scan
+test and the count of ``PASS_CYCLES``.
+
+Release 1.2.2 is signed off by run release-122d, ``make signoff`` from a
+clean checkout of 9b8e2dc with a new, empty build folder (SIGNOFF PASS,
+31 checks passed, 18 of 18 own checks, 69 minutes), and run
+release-122r, the release run of the sign-off command on its build
+(SIGNOFF PASS, release bars, nothing open). Run release-122v read the views back with no negative
+slack, and CI passed on a clean clone in 2,722 s (run ci-32), over its
+30-minute aim, beside release-122d. With the self-tests split into two
+parts, CI of commit 174aa44 passed alone in 1,577 s (run ci-32b). Setup at SS is +28.8 ps and hold at FF
++5.8 ps, 6 of the 10 macro clock pins miss their 15 ps window (7 at
+release 1.2.1), and the workload takes 65.5 mW (``runs/release_1_2_2.rst``).
+
+2. Release 1.2.1
 ================
 
 Release 1.2.1 is commit 21d4488, a change of release 1.2 (commit 4cd4402)
@@ -62,7 +102,7 @@ added, removed, resized or moved and 24 nets rerouted, and the masks M1
 to M7 and V1 to V6 differ from release 1.2's
 (``runs/release_1_2_1.rst``).
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 is commit 4cd4402. It prepares the block for revisions made in
@@ -97,7 +137,7 @@ release commit (run ci-23, ``runs/release_1_2.rst``). The
 gate-headed bank clock chains missed their 15 ps window after routing
 by 0.5 ps and are not in the flow (``runs/bank_clocks_2.rst``).
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 is commit 77863d5. It gives each frame bank and each data
@@ -140,7 +180,7 @@ against the targets are those of the README. An earlier candidate,
 commit 9a176d2 with 4,609 hold buffers, was not released: its run
 release-11b failed the sign-off record and the model arc check.
 
-4. Release 1.0.1
+5. Release 1.0.1
 ================
 
 Release 1.0.1 is commit cd07fad. It changes the layout of release 1.0 in
@@ -182,7 +222,7 @@ Mutants caught, all and control    96.7% and 95.0%
 Views read back, SS and FF         +10.19 ps setup, +10.30 ps hold
 =================================  ==========================
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 Release 1.0 is commit 169de7c, signed off by run release-1

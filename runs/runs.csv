@@ -96,3 +96,16 @@ ci-26,CI from a clean clone of release commit 21d4488 with an empty HOME beside 
 release-121d,whole sign-off from a clean checkout of 21d4488 (SIGNOFF PASS; 18 of 18 own checks pass; base final DEF byte-identical to release-12c),92942,14.51,0.00,6.32,0 (seed 1),0,15216,65.20,release_1_2_1.rst
 release-121r,release run of the sign-off command on the build of release-121d (SIGNOFF PASS; release bars; nothing open; mutants 96.7% and 95.0%),92942,14.51,0.00,6.32,0 (seed 1),0,15216,65.20,release_1_2_1.rst
 release-121v,views of release-121d read back at SS TT and FF in both modes (no negative slack; +13.10 ps setup SS and +6.33 ps hold FF),,,,,,,,,release_1_2_1.rst
+synth-121,synthesis of rtl/ with eco/rtl.patch alone by the flow's script (80678 cells; 20169 registers),,,,,,,,,rtl_freeze.rst
+synth-122,synthesis of the patched sources with eco/rtl_1_2_2.patch (80896 cells; 20172 registers),,,,,,,,,rtl_freeze.rst
+exp-latency,workload run with a scratch tile adapter that holds each read's first beat until 600 cycles after the previous read's last beat (pass of 56443 cycles for 51 tiles; second pass 54258; not committed),,,,,,,,,release_1_2_2.rst
+dev-122a,make finish and make views on build b32 then signoff run --record and the own checks (command: 29 passed and mutants failed on the bridge_reset_guard bench then listed; own checks pass; figures recorded),92300,28.81,0.00,5.83,0 (seed 4),0,15138,65.07,release_1_2_2.rst
+dev32m2,signoff run --only bench coverage mutants on build b32 with the committed configuration (passed; mutants 96.7% and 100%; own bench alone 96.7% and 95.0%),,,,,,,,,release_1_2_2.rst
+mends-122,make tb-mends-selftest on build b32 (descriptor_order and bridge_reset_guard pass on the patched RTL and fail on release 1.2.1's RTL; 125 of 592 writes performed twice there),,,,,,,,,release_1_2_2.rst
+bankclk-122,flow/macro_clocks.tcl at SS and FF on the layout of dev-122a (bank misses -16.5 to +58.3 ps; tile buffers +67.3 and +64.7 ps; 6 of 10 outside 15 ps),,,,,,,,,release_1_2_2.rst
+ci-32t,CI from a clean clone of ee331bc with an empty HOME beside dev-122a (failed; tb-mends-selftest prefixed the patched bench's paths twice; function 536 s; flow 432 s; early 190 s; whole 623 s),,,,,,,,,release_1_2_2.rst
+release-122d,whole sign-off from a clean checkout of 9b8e2dc (SIGNOFF PASS; 31 passed; 18 of 18 own checks pass; final DEF byte-identical to dev-122a),92300,28.81,0.00,5.83,0 (seed 4),0,15138,65.07,release_1_2_2.rst
+release-122r,release run of the sign-off command on the build of release-122d made alone after a first attempt beside release-122d and ci-32 was stopped by the out-of-memory killer (SIGNOFF PASS; release bars; nothing open; mutants 96.7% and 95.0%),92300,28.81,0.00,5.83,0 (seed 4),0,15138,65.07,release_1_2_2.rst
+release-122v,views of release-122d read back at SS TT and FF in both modes (no negative slack; +16.73 ps setup SS and +6.15 ps hold FF),,,,,,,,,release_1_2_2.rst
+ci-32,CI from a clean clone of release commit 9b8e2dc with an empty HOME beside release-122d (passed; 2722 s against the 1800 s aim; function 493 s; selftests 2722 s; flow 316 s; early 196 s),,,,,,,,,release_1_2_2.rst
+ci-32b,CI from a clean clone of 174aa44 (self-tests in two parts) with an empty HOME and nothing else running (passed; 1577 s against the 1800 s aim; function 476 s; selftests 1576 s; more-selftests 1176 s; flow 294 s; early 186 s),,,,,,,,,release_1_2_2.rst
